@@ -1,0 +1,457 @@
+Salpinx-SGE interface and arithmetic
+====================================
+
+The gather engine takes particle records on one link and a potential grid on
+another, and returns one force record for each particle on a third link, in
+the order in which the particles arrived. Control and the energy sum are on an
+AXI4-Lite slave in the configuration clock domain. This document gives what
+is seen at every port and register, and every rounding and width of the
+arithmetic, fully enough to verify the block from it. The reference model in
+``model/`` follows it bit for bit.
+
+Ports
+-----
+
+All signals are active high unless their name ends in ``_n``. Every transfer
+on a valid/ready link takes place at a rising ``clk`` edge at which both
+valid and ready are high.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 10 60
+
+   * - Port
+     - Dir
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     -
+     - core clock, 1.125 GHz
+   * - ``rst_n``
+     - in
+     -
+     - core reset, asserted asynchronously, released through a synchronizer
+   * - ``cfg_rst_n``
+     - in
+     -
+     - configuration reset, asserted asynchronously, released through a
+       synchronizer on ``cfg_clk``
+   * - ``cfg_phase``
+     - in
+     - ``clk``
+     - level of the tile's own configuration clock
+   * - ``part_in_valid``, ``part_in_ready``, ``part_in_data[127:0]``
+     - in, out, in
+     - ``clk``
+     - particle link
+   * - ``grid_in_valid``, ``grid_in_ready``, ``grid_in_data[127:0]``
+     - in, out, in
+     - ``clk``
+     - grid load link, four grid points a beat
+   * - ``force_out_valid``, ``force_out_ready``, ``force_out_data[127:0]``
+     - out, in, out
+     - ``clk``
+     - force link
+   * - ``s_axil_aw*``, ``s_axil_w*``, ``s_axil_b*``, ``s_axil_ar*``,
+       ``s_axil_r*``
+     - both
+     - ``cfg_clk``
+     - AXI4-Lite slave, 8-bit address, 32-bit data, with ``wstrb[3:0]``,
+       ``bresp[1:0]`` and ``rresp[1:0]``
+   * - ``test_mode``, ``scan_en``
+     - in
+     - ``clk``
+     - test controls, low in functional operation
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - in, out
+     - ``clk``
+     - eight scan chains
+
+``part_in_ready``, ``grid_in_ready``, ``force_out_valid`` and the AXI4-Lite
+ready and valid outputs each come from a register and are then forced low by
+their domain's synchronized reset as soon as it asserts.
+
+Clocks
+------
+
+``cfg_clk`` is ``clk`` divided by two inside the block. The tile drives
+``cfg_phase`` with the level of its own configuration clock, which changes
+just after every rising ``clk`` edge. A port register samples ``cfg_phase``
+and the divider register loads from that register, so ``cfg_clk`` rises two
+``clk`` edges after the edge at which the tile's configuration clock rose,
+which is again a rising edge of the tile's configuration clock. The AXI4-Lite
+master of the tile therefore runs on the same edges as the slave. The tile
+must keep ``cfg_phase`` toggling whenever ``clk`` runs, resets included.
+After ``cfg_phase`` starts toggling, ``cfg_clk`` is in phase from its third
+rising ``clk`` edge on.
+
+In test mode (``test_mode`` high) ``cfg_clk`` is ``clk``, and both reset
+synchronizers are bypassed by their ports.
+
+Resets
+------
+
+Each reset is asserted asynchronously. The core reset is released at the
+second rising ``clk`` edge after ``rst_n`` is sampled high, and the
+configuration reset at the second rising ``cfg_clk`` edge after ``cfg_rst_n``
+is sampled high. The cycle after that edge is the first cycle out of reset,
+and in it every port of that domain behaves as described for normal operation
+(for example, ``part_in_ready`` is high if the particle queue has room).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Reset
+     - Effect
+   * - core reset alone
+     - Empties the particle queue, the gather pipeline and the result queue,
+       and clears the energy sum and the particle count. Keeps the grid banks,
+       the grid beat count and the grid state, so that a load in progress
+       continues with its next beat and a loaded grid stays in use. The
+       configuration registers are not affected.
+   * - configuration reset alone
+     - Returns every register to its default, which clears ``enable``, so no
+       further particle leaves the particle queue. Particles that have left
+       it finish with the order that they latched. Clears the latched energy
+       high word. The core keeps running.
+   * - both together
+     - Both of the above, and the grid state returns to empty with a beat
+       count of zero, as at power-up. Both synchronized resets must be
+       asserted together for at least one ``clk`` cycle.
+
+While a domain is in reset its ports accept no transfer: ``part_in_ready``,
+``grid_in_ready`` and ``force_out_valid`` are low during the core reset, and
+``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``
+and ``s_axil_rvalid`` are low during the configuration reset. A record
+offered on ``force_out`` when the core reset asserts is lost.
+
+Particle record
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[19:0]``
+     - ``x_frac``
+     - fraction of the x coordinate, unsigned, in units of 2\ :sup:`-20`
+       grid spacings
+   * - ``[23:20]``
+     - ``x_index``
+     - grid index of the x coordinate, 0 to 15
+   * - ``[43:24]``, ``[47:44]``
+     - ``y_frac``, ``y_index``
+     - as for x
+   * - ``[67:48]``, ``[71:68]``
+     - ``z_frac``, ``z_index``
+     - as for x
+   * - ``[95:72]``
+     - ``charge``
+     - signed two's complement, 16 fraction bits
+   * - ``[111:96]``
+     - ``tag``
+     - returned unchanged in the force record
+   * - ``[112]``
+     - ``end_of_step``
+     - set on the last particle of a time step
+   * - ``[127:113]``
+     -
+     - zero; ignored by the block
+
+The particle lies at ``u = index + frac / 2^20`` along each axis, in grid
+spacings, on a periodic 16-point axis.
+
+Force record
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 15 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - ``[31:0]``
+     - ``force_x``
+     - signed, rounded to nearest even and saturated (see below)
+   * - ``[63:32]``
+     - ``force_y``
+     - as for x
+   * - ``[95:64]``
+     - ``force_z``
+     - as for x
+   * - ``[111:96]``
+     - ``tag``
+     - the particle's tag
+   * - ``[112]``
+     - ``end_of_step``
+     - the particle's flag
+   * - ``[113]``
+     - ``order6``
+     - set if the particle was gathered at order 6, clear for order 4
+   * - ``[114]``
+     - ``saturated``
+     - set if any of the three forces was saturated
+   * - ``[127:115]``
+     -
+     - zero
+
+Stencil
+-------
+
+A particle of order ``p`` (4 or 6) is gathered from the ``p x p x p`` grid
+points ``(ox + i, oy + j, oz + k) mod 16`` for ``i, j, k = 0 .. p-1``, where
+the stencil origin along each axis is ``o = (index - p + 1) mod 16``. Point
+``o + i`` carries the weight ``theta[i] = M_p(u - o - i)`` and the derivative
+``dtheta[i]`` of its axis, where ``M_p`` is the cardinal B-spline of order
+``p`` on ``[0, p]``. This is the usual convention of smooth particle-mesh
+Ewald, and the charge-spreading engine must use the same one.
+
+B-spline weights
+----------------
+
+Weights and derivatives are computed for each axis from its fraction ``f``
+(an integer, ``0 <= f < 2^20``) by the cardinal B-spline recursion, scaled so
+that every value stays an integer with 20 fraction bits. All values below are
+integers, ``>>`` is an arithmetic shift to the right (rounding toward minus
+infinity), and array elements outside their range read as zero.
+
+Order 2::
+
+    A2[0] = 2^20 - f
+    A2[1] = f
+
+Order ``n`` from order ``n - 1``, for ``n = 3 .. p`` and ``m = 0 .. n-1``::
+
+    P[m]  = (f * A(n-1)[m]) >> 20                       for m = 0 .. n-2
+    An[m] = (n-1-m) * A(n-1)[m-1] + P[m-1] + (m+1) * A(n-1)[m] - P[m]
+
+``An[m]`` approximates ``(n-1)! * 2^20`` times the weight of point ``m`` at
+order ``n``, and is never negative. ``A4`` fits in 23 bits and ``A6`` in 27.
+The weight and derivative numerators at order ``p`` are::
+
+    WN[m] = Ap[m]
+    DN[m] = A(p-1)[m-1] - A(p-1)[m]
+
+They are scaled to the output widths by a constant multiply with rounding
+half up::
+
+    theta[m]  = (WN[m] * KW + 2^27) >> 28        unsigned, 18 bits, 18 fraction bits
+    dtheta[m] = (DN[m] * KD + 2^27) >> 28        signed, 18 bits, 17 fraction bits
+
+.. list-table::
+   :header-rows: 1
+
+   * - Order
+     - ``KW``
+     - ``KD``
+   * - 4
+     - 11184811 (``round(2^28 / 24)``)
+     - 16777216 (``2^28 / 16``)
+   * - 6
+     - 559241 (``round(2^28 / 480)``)
+     - 1398101 (``round(2^28 / 192)``)
+
+No weight exceeds 174763 and no derivative exceeds 87382 in magnitude, so
+neither saturates.
+
+Gather arithmetic
+-----------------
+
+Grid values ``g`` are 32-bit two's complement. For each stencil point the lane
+products are truncated to 14 fraction bits::
+
+    LW = (g * theta_x[i]) >> 4
+    LD = (g * dtheta_x[i]) >> 3
+
+For each row ``(j, k)`` the sums over ``i`` are exact::
+
+    SW[j,k] = sum over i of LW
+    SD[j,k] = sum over i of LD
+
+The y-z weight products are rounded half up to 18 bits::
+
+    WYZ = (theta_y[j] * theta_z[k] + 2^17) >> 18      unsigned, 18 fraction bits
+    DYZ = (dtheta_y[j] * theta_z[k] + 2^17) >> 18     signed, 17 fraction bits
+    WDZ = (theta_y[j] * dtheta_z[k] + 2^17) >> 18     signed, 17 fraction bits
+
+Each row adds four terms, truncated to 14 fraction bits, into four 48-bit
+accumulators that start at zero for each particle::
+
+    AX += (SD * WYZ) >> 18
+    AY += (SW * DYZ) >> 17
+    AZ += (SW * WDZ) >> 17
+    AE += (SW * WYZ) >> 18
+
+The accumulators hold grid units with 14 fraction bits. No sum or
+accumulator can overflow its width for any input, because the weights of an
+axis add to at most 1 and the magnitudes of its derivatives to at most 2.
+
+Force and energy
+----------------
+
+With the particle's charge ``q``, the three forces are the negated products,
+rounded to nearest even at 30 fraction bits and saturated to 32 bits::
+
+    force_x = sat32(rne(-(AX * q), 30))
+    force_y = sat32(rne(-(AY * q), 30))
+    force_z = sat32(rne(-(AZ * q), 30))
+
+``rne(v, s)`` divides ``v`` by ``2^s`` and rounds to the nearest integer, ties
+to even. ``sat32`` limits a value to ``-2^31 .. 2^31 - 1``. The particle's
+energy is ``rne(AE * q, 30)``, kept at full width, and is added to the 64-bit
+energy sum, which wraps modulo ``2^64``. The energy sum and the particle count
+advance when the force record enters the result queue.
+
+Grid load and storage
+---------------------
+
+A load is 1,024 beats. Beat ``b`` carries the four points
+``x = 4 * b[1:0] + e`` for ``e = 0 .. 3``, at ``y = b[5:2]`` and
+``z = b[9:6]``, with point ``e`` in bits ``[32e+31:32e]``. Beats are counted
+by the block, so the link carries no address.
+
+The grid point ``(x, y, z)`` is stored in bank ``{z[0], y[0], x[0]}`` (bank 0
+to 7), in the word at address ``{z[3:1], y[3:1], x[3:2] ^ {z[1], y[1]}}``, in
+the low half of the 64-bit word if ``x[1]`` is 0 and the high half if it is 1.
+A beat therefore writes one whole word in each of two banks. Any ``2 x 2 x 2``
+sub-cube of a stencil, across the periodic wrap too, holds one point in each
+bank. The exclusive-or skew spreads the columns of neighbouring row pairs
+over different word positions.
+
+Grid state
+----------
+
+The grid is in one of three states, which the status register shows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - State
+     - Behaviour
+   * - empty
+     - ``grid_in_ready`` is high. No particle leaves the particle queue.
+   * - loading
+     - ``grid_in_ready`` is high. After the 1,024th beat the state becomes
+       loaded in the next cycle and ``grid_in_ready`` is low from that cycle
+       on.
+   * - loaded
+     - ``grid_in_ready`` is low. Particles leave the particle queue while
+       ``enable`` is set and the result queue has room.
+
+The particle with ``end_of_step`` set retires the grid once all its grid
+reads have been issued: the state returns to empty with a beat count of zero,
+and ``grid_in_ready`` rises within four cycles, before the particle's force
+record is offered. No particle behind it leaves the queue until the next load
+is complete, so particles of the next step that arrive before their grid wait
+for it and are never gathered against the old grid. A load offered while a
+grid is loaded waits, with ``grid_in_valid`` high and ``grid_in_ready`` low,
+until the retirement.
+
+The retire command has the same effect as a flagged particle. It takes
+effect when no particle is being gathered, so the particle in progress, if
+any, finishes against the grid. The clear command returns the grid state to
+empty with a beat count of zero at once, abandoning a partial load; it is
+meant for recovery when a load lost beats, and must not be issued while
+particles are being gathered. Neither command erases the banks, and neither
+is needed in normal operation.
+
+Queues and ordering
+-------------------
+
+The particle queue accepts records whatever the grid state and ``enable``.
+With ``enable`` clear it holds at least 256 records; ``part_in_ready`` is low
+while it is full. ``part_in_ready`` can also be low for one cycle each time
+the queue reads its memory. A particle leaves the queue, and latches its
+order, when ``enable`` is set, the grid is loaded, the gather can take a new
+particle and the result queue has room for its record. Force records leave
+in the order in which the particles arrived.
+
+The result queue holds at least 256 records. While ``force_out_ready`` is low
+the record on ``force_out_data`` stays unchanged with ``force_out_valid``
+high. When the result queue is full no further particle leaves the particle
+queue, so backpressure on the force link reaches the particle link after
+about 256 records.
+
+The order is latched for each particle as it leaves the queue and travels
+with it, so a write of ``order6`` takes effect at a particle boundary, and
+particles of both orders can be in flight. The ``order6`` bit of each force
+record shows the order that was used. Clearing ``enable`` stops further
+particles at the next boundary; those already past the queue head finish.
+
+Throughput and latency
+----------------------
+
+With ``LANES`` lanes, the block gathers one particle every ``64 / LANES``
+cycles at order 4 and every ``216 / LANES`` cycles at order 6, with no bubble
+between particles of the same order while particles are waiting, the grid is
+loaded and the force link is ready. The latency from the cycle in which a
+particle is accepted on ``part_in`` to the first cycle in which its record is
+offered on ``force_out`` is at most 50 cycles at order 4 and 88 at order 6
+when the pipeline is otherwise empty and the force link is ready.
+
+Registers
+---------
+
+The AXI4-Lite slave is on ``cfg_clk``. It accepts a write address and write
+data independently, each while its holding register is empty, performs the
+write once it holds both, and answers with ``bresp`` OKAY. It accepts a read
+address while no read response is pending and answers with ``rresp`` OKAY in
+a later cycle. A new write or read is accepted only after the previous
+response on that channel has been taken. Writes change a register only where
+``wstrb[0]`` is set, since every writable field lies in byte 0. Unused
+addresses read as zero and ignore writes. Address bits ``[1:0]`` are ignored.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 8 64
+
+   * - Address
+     - Register
+     - Access
+     - Fields
+   * - 0x00
+     - ``CONTROL``
+     - RW
+     - bit 0 ``enable`` (default 0), bit 1 ``order6`` (default 0, order 4)
+   * - 0x04
+     - ``COMMAND``
+     - W
+     - bit 0 ``grid_retire``, bit 1 ``grid_clear``, bit 2 ``energy_clear``;
+       writing 1 issues the command, reads return 0
+   * - 0x08
+     - ``ENERGY_LO``
+     - R
+     - bits 31:0 of the energy sum; the read latches bits 63:32
+   * - 0x0C
+     - ``ENERGY_HI``
+     - R
+     - bits 63:32 as latched by the last read of ``ENERGY_LO``
+   * - 0x10
+     - ``PARTICLE_COUNT``
+     - R
+     - force records written since reset or ``energy_clear``, wrapping
+   * - 0x14
+     - ``STATUS``
+     - R
+     - bits 1:0 grid state (0 empty, 1 loading, 2 loaded), bit 2 gather busy,
+       bit 3 particle queue empty, bit 4 result queue empty, bits 26:16 beats
+       received in the current load (0 to 1,024)
+   * - 0x18
+     - ``LANES``
+     - R
+     - the lane count, 2, 4 or 8
+
+A read of the energy sum takes ``ENERGY_LO`` first and ``ENERGY_HI`` second.
+``ENERGY_HI`` returns the word latched with the low word even if particles
+were added in between, so the pair is never torn. ``energy_clear`` clears the
+energy sum and the particle count in the core domain. Commands and control
+changes reach the core two ``clk`` cycles after the ``cfg_clk`` edge that
+wrote them. Status and energy values are sampled at the ``cfg_clk`` edge that
+accepts the read address.
