@@ -1,0 +1,108 @@
+Design review
+=============
+
+The plan was reviewed before any design work against the requirements by
+reviewers who had no part in it. Each finding below was shown with a failing
+case. The table gives the fix that is now part of the plan, or the reason for
+none, and the test or run that covers it. Test names are the testbench's runs
+(``+test=NAME``), described in ``tb/README.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The next step's particles arrive before the next grid and about 125
+       of them are gathered against the old grid with no flag.
+     - serious
+     - End-of-step flag in particle bit 112. The flagged particle retires
+       the grid after its reads, a load is accepted only into a retired
+       grid, and particles wait for all 1,024 beats. A register command also
+       retires the grid.
+     - ``steps``
+   * - R2
+     - A configuration reset held the divider, so ``cfg_clk`` stopped and
+       the configuration domain was never reset; ``s_axil_rvalid`` stayed
+       high and a read completed in reset.
+     - serious
+     - No reset holds the divider. The configuration reset is released by a
+       synchronizer on ``cfg_clk``.
+     - ``cfg_reset``, four-state check after reset
+   * - R3
+     - The phase of ``cfg_clk`` against the tile was left to chance, which
+       left 178.8 ps for AXI4-Lite inputs, and a ``cfg_phase`` output needed
+       SLVT cells.
+     - serious
+     - ``cfg_phase`` is an input with the tile's divided clock level. A port
+       register takes it and the divider loads from that register, so the
+       edges agree by construction.
+     - every run drives ``cfg_phase`` as the tile does; ``registers``;
+       sign-off port budget on ``cfg_phase``
+   * - R4
+     - A handshake pending on the first edge of a reset completed while the
+       receiving register was reset, and its data was lost.
+     - serious
+     - Every valid and ready output is gated by its domain's synchronized
+       reset as soon as that asserts.
+     - ``core_reset``, ``cfg_reset``, with assertions in every run
+   * - R5
+     - A core reset alone marked a loaded grid as not loaded, or restarted
+       the beat count in mid-load, and the node deadlocked.
+     - serious
+     - Banks, beat count and grid state are kept through a core reset alone,
+       and cleared only by both resets together or by the clear command.
+     - ``core_reset`` (reset at beat 600, and after a complete load)
+   * - R6
+     - With the divider clocked from a balanced leaf, ``cfg_clk`` insertion
+       would reach about 605 ps against 420 ps.
+     - serious
+     - The divider's clock pin is taken near the root, and the ``cfg_clk``
+       subtree lands with the ``clk`` leaves.
+     - clock report after the tree is built (not yet run)
+   * - R7
+     - AXI4-Lite budgets counted from a ``cfg_clk`` arrival that the tile
+       does not share.
+     - serious
+     - As for R6, the means of both clocks agree within the skew window.
+     - clock report after the tree is built (not yet run)
+   * - R8
+     - Lane counts 3, 5, 6 and 7 were refused although 2 to 8 are accepted.
+     - serious
+     - None to the function. With eight parity banks those counts read a
+       stencil no faster than the power of two below them, so their extra
+       lanes would serve nothing, and two lanes already miss the order-4
+       latency. The RTL stops elaboration with a message for them.
+     - elaboration and a short simulation at 2 and 8 lanes
+   * - R9
+     - The size limit of 100,000 cells was read as relaxing the 50,000-cell
+       target.
+     - serious
+     - None. The limit is a ceiling at twice the estimate; ``LANES`` sets the
+       size toward 50,000 placed cells.
+     - cell count by unit of the first synthesis and of placement, in the
+       run record
+   * - R10
+     - With stencil origin x = 1 the half-word select changed every cycle,
+       so the crossbar select did not change only with dz.
+     - minor
+     - The half is selected beside each bank with ``x[1]`` carried along
+       with the address.
+     - ``edges`` (origins of both ``x[1]`` values, across the wrap)
+   * - R11
+     - A two-word energy sum could be read torn across a carry.
+     - minor
+     - Reading the low word latches the high word; the interface document
+       gives the read order.
+     - ``registers``
+   * - R12
+     - Four separate 48x24 charge multipliers cost about 11,000 cells, not
+       4,000.
+     - minor
+     - One 48x24 multiplier shared by the four sums.
+     - cell count by unit of the first synthesis; latency figures of
+       ``workload``
