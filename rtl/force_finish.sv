@@ -1,0 +1,142 @@
+module force_finish (
+  input  logic               clk,
+  input  logic               rst,
+  input  logic               in_valid,
+  input  logic signed [47:0] acc_x,
+  input  logic signed [47:0] acc_y,
+  input  logic signed [47:0] acc_z,
+  input  logic signed [47:0] acc_e,
+  input  logic signed [23:0] charge,
+  input  logic [15:0]        tag,
+  input  logic               end_of_step,
+  input  logic               order6,
+  output logic               out_valid,
+  output logic [127:0]       out_record,
+  input  logic               energy_clear,
+  output logic [63:0]        energy_sum,
+  output logic [31:0]        particle_count
+);
+
+  // stage of each sum: multiply in cycles 0 to 3, add in 1 to 4, round in 2 to 5
+  logic [6:1]         valid_delay;
+  logic signed [47:0] held_y;
+  logic signed [47:0] held_z;
+  logic signed [47:0] held_e;
+  logic signed [23:0] held_charge;
+  logic signed [23:0] charge_operand;
+  logic signed [47:0] multiplicand;
+  logic signed [36:0] partial [4];
+  logic signed [71:0] product;
+  logic signed [41:0] quotient;
+  logic               round_up;
+  logic signed [42:0] negated;
+  logic signed [31:0] force_value;
+  logic               force_saturated;
+  logic signed [41:0] energy_value;
+  logic [31:0]        force_x;
+  logic [31:0]        force_y;
+  logic [31:0]        force_z;
+  logic [15:0]        held_tag;
+  logic               held_end_of_step;
+  logic               held_order6;
+  logic               saturated;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_delay <= '0;
+    end else begin
+      valid_delay <= {valid_delay[5:1], in_valid};
+    end
+  end
+
+  assign out_valid = valid_delay[6];
+
+  // inputs held for the later products
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      held_y <= acc_y;
+      held_z <= acc_z;
+      held_e <= acc_e;
+      held_charge <= charge;
+      held_tag <= tag;
+      held_end_of_step <= end_of_step;
+      held_order6 <= order6;
+    end
+  end
+
+  // shared multiplier, four 12-bit slices of the accumulator
+  always_comb begin
+    if (valid_delay[1]) begin
+      multiplicand = held_y;
+    end else if (valid_delay[2]) begin
+      multiplicand = held_z;
+    end else if (valid_delay[3]) begin
+      multiplicand = held_e;
+    end else begin
+      multiplicand = acc_x;
+    end
+  end
+
+  assign charge_operand = (valid_delay[1] | valid_delay[2] | valid_delay[3]) ? held_charge : charge;
+
+  always_ff @(posedge clk) begin
+    partial[0] <= $signed({1'b0, multiplicand[11:0]}) * charge_operand;
+    partial[1] <= $signed({1'b0, multiplicand[23:12]}) * charge_operand;
+    partial[2] <= $signed({1'b0, multiplicand[35:24]}) * charge_operand;
+    partial[3] <= $signed(multiplicand[47:36]) * charge_operand;
+  end
+
+  always_ff @(posedge clk) begin
+    product <= 72'(partial[0]) + (72'(partial[1]) <<< 12) + (72'(partial[2]) <<< 24) + (72'(partial[3]) <<< 36);
+  end
+
+  // rounding to nearest even at 30 fraction bits
+  assign quotient = product[71:30];
+  assign round_up = product[29] & (product[30] | (product[28:0] != 29'd0));
+
+  // the force is the negated product, and negation commutes with this rounding
+  assign negated = ~43'(quotient) + 43'(!round_up);
+  assign force_saturated = (negated[42:31] != {12{negated[31]}});
+
+  always_comb begin
+    if (!force_saturated) begin
+      force_value = negated[31:0];
+    end else if (negated[42]) begin
+      force_value = 32'sh80000000;
+    end else begin
+      force_value = 32'sh7fffffff;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (valid_delay[2]) begin
+      force_x <= force_value;
+      saturated <= force_saturated;
+    end
+    if (valid_delay[3]) begin
+      force_y <= force_value;
+      saturated <= saturated | force_saturated;
+    end
+    if (valid_delay[4]) begin
+      force_z <= force_value;
+      saturated <= saturated | force_saturated;
+    end
+    if (valid_delay[5]) begin
+      energy_value <= quotient + 42'(round_up);
+    end
+  end
+
+  assign out_record = {13'd0, saturated, held_order6, held_end_of_step, held_tag, force_z, force_y, force_x};
+
+  // energy sum and count advance with the record; a clear in the same cycle wins
+  always_ff @(posedge clk) begin
+    if (rst || energy_clear) begin
+      energy_sum <= 64'd0;
+      particle_count <= 32'd0;
+    end else if (out_valid) begin
+      energy_sum <= energy_sum + 64'(energy_value);
+      particle_count <= particle_count + 32'd1;
+    end
+  end
+
+endmodule
