@@ -1,0 +1,2092 @@
+`timescale 1ns/1ps
+
+module sge_tb;
+
+  localparam int MAX_PARTICLES = 4096;
+  localparam int MAX_GRIDS = 8;
+  localparam int BEATS = 1024;
+  localparam int ERROR_LIMIT = 20;
+
+  // particles that may already be past the queue head when enable or the order changes: one
+  // computing weights, one reading, and the tail of the pipeline at eight lanes
+  localparam int PAST_HEAD_LIMIT = 8;
+
+  localparam logic [7:0] ADDR_CONTROL = 8'h00;
+  localparam logic [7:0] ADDR_COMMAND = 8'h04;
+  localparam logic [7:0] ADDR_ENERGY_LO = 8'h08;
+  localparam logic [7:0] ADDR_ENERGY_HI = 8'h0C;
+  localparam logic [7:0] ADDR_PARTICLE_COUNT = 8'h10;
+  localparam logic [7:0] ADDR_STATUS = 8'h14;
+  localparam logic [7:0] ADDR_LANES = 8'h18;
+
+  localparam logic [31:0] COMMAND_GRID_RETIRE = 32'h1;
+  localparam logic [31:0] COMMAND_GRID_CLEAR = 32'h2;
+  localparam logic [31:0] COMMAND_ENERGY_CLEAR = 32'h4;
+
+  localparam int ANY = -1;
+
+  // a reset is released at the edge after the one that first samples its input high, and the cycle
+  // after that edge is the first one out of reset
+  localparam int RELEASE_EDGES = 1;
+
+  // a particle is carried by its case index, with the flag and the ignored bits as sent
+  typedef struct packed {
+    int index;
+    bit flag;
+    logic [14:0] ignored;
+    int accept_edge;
+  } particle_t;
+
+  // run settings
+  string test_name;
+  int seed;
+  real period_ns;
+  real high_ns;
+  real low_ns;
+  real drive_ns;
+  real action_ns;
+  int watchdog_cycles;
+  int errors = 0;
+
+  // ports
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic cfg_rst_n = 1'b0;
+  logic cfg_phase = 1'b0;
+
+  logic part_in_valid = 1'b0;
+  wire part_in_ready;
+  logic [127:0] part_in_data = '0;
+
+  logic grid_in_valid = 1'b0;
+  wire grid_in_ready;
+  logic [127:0] grid_in_data = '0;
+
+  wire force_out_valid;
+  logic force_out_ready = 1'b0;
+  wire [127:0] force_out_data;
+
+  logic s_axil_awvalid = 1'b0;
+  wire s_axil_awready;
+  logic [7:0] s_axil_awaddr = '0;
+  logic s_axil_wvalid = 1'b0;
+  wire s_axil_wready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  wire s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  wire [1:0] s_axil_bresp;
+  logic s_axil_arvalid = 1'b0;
+  wire s_axil_arready;
+  logic [7:0] s_axil_araddr = '0;
+  wire s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+  wire [31:0] s_axil_rdata;
+  wire [1:0] s_axil_rresp;
+
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = '0;
+  wire [7:0] scan_out;
+
+  sge dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .cfg_rst_n(cfg_rst_n),
+    .cfg_phase(cfg_phase),
+    .part_in_valid(part_in_valid),
+    .part_in_ready(part_in_ready),
+    .part_in_data(part_in_data),
+    .grid_in_valid(grid_in_valid),
+    .grid_in_ready(grid_in_ready),
+    .grid_in_data(grid_in_data),
+    .force_out_valid(force_out_valid),
+    .force_out_ready(force_out_ready),
+    .force_out_data(force_out_data),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // case data
+  string case_name = "";
+  int case_particles = 0;
+  int case_grids = 0;
+  logic [127:0] case_particle [0:MAX_PARTICLES-1];
+  logic [127:0] case_expect4 [0:MAX_PARTICLES-1];
+  logic [127:0] case_expect6 [0:MAX_PARTICLES-1];
+  logic [63:0] case_energy4 [0:MAX_PARTICLES-1];
+  logic [63:0] case_energy6 [0:MAX_PARTICLES-1];
+  logic [127:0] case_grid [0:MAX_GRIDS*BEATS-1];
+  int case_step [0:MAX_PARTICLES-1];
+  int step_first [0:MAX_GRIDS-1];
+  int step_last [0:MAX_GRIDS-1];
+  int case_steps = 0;
+
+  // sources and sink
+  particle_t part_source [$];
+  bit part_taken = 1'b0;
+  int part_gap_pct = 0;
+
+  logic [127:0] grid_source [$];
+  bit grid_taken = 1'b0;
+  int grid_gap_pct = 0;
+  int grid_limit = 32'h7fffffff;
+
+  int force_ready_pct = 100;
+
+  // scoreboard
+  particle_t scoreboard [$];
+  logic [63:0] energy_expected = '0;
+  logic [31:0] count_expected = '0;
+  int records_received = 0;
+  int particles_accepted = 0;
+  int grid_beats_accepted = 0;
+  bit head_offered = 1'b0;
+  int head_offer_edge = 0;
+  int last_accept_edge = 0;
+  int last_offer_edge = 0;
+  int record_edges [$];
+  int record_offers [$];
+  int record_steps [$];
+  bit record_flags [$];
+  bit record_source_busy [$];
+  int grid_beat_edges [$];
+
+  // order of each record
+  bit expected_order6 = 1'b0;
+  bit order_switch_allowed = 1'b0;
+  bit order_switched = 1'b0;
+  int order_switch_record = -1;
+
+  // monitor state
+  int cycle = 0;
+  int cfg_cycle = 0;
+  bit tile_edge = 1'b0;
+  bit previous_tile_edge = 1'b1;
+  int core_hold = RELEASE_EDGES + 1;
+  bit core_block = 1'b1;
+  int core_release_edge = -1000;
+  int cfg_hold = RELEASE_EDGES + 1;
+  bit cfg_block = 1'b1;
+  int cfg_release_cycle = -1000;
+  int part_first_edge_after_release = -1;
+  int grid_first_edge_after_release = -1;
+  int first_cycle_core_accesses = 0;
+  int first_cycle_cfg_accesses = 0;
+  int part_ready_low_run = 0;
+  bit force_waiting = 1'b0;
+  logic [127:0] force_data_held = '0;
+  logic [44:0] axi_outputs_previous = '0;
+
+  // AXI4-Lite monitor state, valid in the slot after a tile edge
+  bit aw_fired = 1'b0;
+  bit w_fired = 1'b0;
+  bit ar_fired = 1'b0;
+  bit b_fired = 1'b0;
+  bit r_fired = 1'b0;
+  logic [1:0] b_seen_resp = '0;
+  logic [31:0] r_seen_data = '0;
+  logic [1:0] r_seen_resp = '0;
+  int aw_count = 0;
+  int w_count = 0;
+  int b_count = 0;
+  int ar_count = 0;
+  int r_count = 0;
+  bit b_waiting = 1'b0;
+  bit r_waiting = 1'b0;
+  logic [1:0] b_held = '0;
+  logic [33:0] r_held = '0;
+
+  int lanes = 0;
+  bit started = 1'b0;
+  bit known_test;
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR cycle %0d: %s", cycle, message);
+    if (errors >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: %0d errors, %s", errors, test_name);
+      $finish;
+    end
+  endtask
+
+  function automatic int minimum(input int a, input int b);
+    return (a < b) ? a : b;
+  endfunction
+
+  // clock and configuration phase
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 0.8888;
+    high_ns = $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    low_ns = $rtoi(period_ns * 1000.0 + 0.5) / 1000.0 - high_ns;
+    drive_ns = period_ns * 0.1;
+    action_ns = period_ns * 0.2;
+    forever begin
+      #(low_ns) clk = 1'b1;
+      #(high_ns) clk = 1'b0;
+    end
+  end
+
+  // edge monitor
+  always @(posedge clk) begin
+    logic part_fire;
+    logic grid_fire;
+    logic force_fire;
+    logic aw_fire;
+    logic w_fire;
+    logic ar_fire;
+    logic b_fire;
+    logic r_fire;
+    logic [44:0] axi_outputs;
+    particle_t entry;
+    logic [127:0] record;
+    logic [127:0] wanted;
+    logic [63:0] energy;
+    bit order6;
+
+    cycle++;
+    if (cycle > watchdog_cycles) begin
+      $display("ERROR cycle %0d: watchdog expired", cycle);
+      $display("BENCH FAIL: watchdog, %s", test_name);
+      $finish;
+    end
+    previous_tile_edge = tile_edge;
+    tile_edge = (cfg_phase == 1'b0);
+
+    // core reset window
+    if (rst_n !== 1'b1) begin
+      core_release_edge = -1000;
+      core_hold = RELEASE_EDGES + 1;
+      core_block = 1'b1;
+    end else if (core_hold > 0) begin
+      if (core_hold == RELEASE_EDGES + 1)
+        core_release_edge = cycle;
+      core_block = 1'b1;
+      core_hold--;
+    end else begin
+      core_block = 1'b0;
+    end
+
+    part_fire = (part_in_valid === 1'b1) && (part_in_ready === 1'b1);
+    grid_fire = (grid_in_valid === 1'b1) && (grid_in_ready === 1'b1);
+    force_fire = (force_out_valid === 1'b1) && (force_out_ready === 1'b1);
+
+    if (cycle >= 3) begin
+      if ($isunknown({part_in_ready, grid_in_ready, force_out_valid}))
+        fail($sformatf("core handshake output unknown: part_in_ready %b grid_in_ready %b force_out_valid %b",
+                       part_in_ready, grid_in_ready, force_out_valid));
+      if (force_out_valid === 1'b1 && $isunknown(force_out_data))
+        fail($sformatf("force_out_data unknown while valid: %h", force_out_data));
+      if (core_block && (part_in_ready !== 1'b0 || grid_in_ready !== 1'b0 || force_out_valid !== 1'b0))
+        fail($sformatf("core reset: part_in_ready %b grid_in_ready %b force_out_valid %b, all must be low",
+                       part_in_ready, grid_in_ready, force_out_valid));
+    end
+    if (core_block && (part_fire || grid_fire || force_fire))
+      fail($sformatf("transfer during core reset: part_in %b grid_in %b force_out %b", part_fire, grid_fire, force_fire));
+
+    // first cycle out of core reset
+    if (cycle == core_release_edge + RELEASE_EDGES + 1) begin
+      if (part_in_valid === 1'b1) begin
+        first_cycle_core_accesses++;
+        if (!part_fire)
+          fail("part_in transfer refused in the first cycle out of core reset");
+      end
+    end
+    if (!core_block && core_release_edge > 0) begin
+      if (part_fire && part_first_edge_after_release < 0)
+        part_first_edge_after_release = cycle;
+      if (grid_fire && grid_first_edge_after_release < 0)
+        grid_first_edge_after_release = cycle;
+    end
+
+    // held record
+    if (force_waiting && rst_n === 1'b1 && !core_block) begin
+      if (force_out_valid !== 1'b1)
+        fail("force_out_valid fell while force_out_ready was low");
+      else if (force_out_data !== force_data_held)
+        fail($sformatf("force_out_data changed while held: %h -> %h", force_data_held, force_out_data));
+    end
+    force_waiting = (force_out_valid === 1'b1) && (force_out_ready !== 1'b1);
+    force_data_held = force_out_data;
+
+    if (part_in_valid === 1'b1 && part_in_ready !== 1'b1)
+      part_ready_low_run++;
+    else
+      part_ready_low_run = 0;
+
+    // particle accepted
+    if (part_fire) begin
+      if (part_source.size() == 0) begin
+        fail("part_in transfer with no particle offered");
+      end else begin
+        entry = part_source.pop_front();
+        entry.accept_edge = cycle;
+        scoreboard.push_back(entry);
+        particles_accepted++;
+      end
+      part_taken = 1'b1;
+    end
+
+    // grid beat accepted
+    if (grid_fire) begin
+      if (grid_source.size() == 0)
+        fail("grid_in transfer with no beat offered");
+      else
+        void'(grid_source.pop_front());
+      grid_taken = 1'b1;
+      grid_beat_edges.push_back(cycle);
+      grid_beats_accepted++;
+    end
+
+    // force record
+    if (force_out_valid === 1'b1 && !head_offered && !core_block) begin
+      head_offered = 1'b1;
+      head_offer_edge = cycle;
+    end
+    if (force_fire) begin
+      record = force_out_data;
+      if (scoreboard.size() == 0) begin
+        fail($sformatf("force record with no particle outstanding: %h", record));
+      end else begin
+        entry = scoreboard.pop_front();
+        order6 = record[113];
+        if (order6 !== expected_order6) begin
+          if (order_switch_allowed && !order_switched && !$isunknown(order6)) begin
+            order_switched = 1'b1;
+            order_switch_record = records_received;
+            expected_order6 = order6;
+          end else begin
+            fail($sformatf("particle %0d gathered at order %0d, expected order %0d%s", entry.index,
+                           order6 ? 6 : 4, expected_order6 ? 6 : 4,
+                           order_switched ? " (the order already changed once)" : ""));
+          end
+        end
+        wanted = (expected_order6 == 1'b1) ? case_expect6[entry.index] : case_expect4[entry.index];
+        wanted[112] = entry.flag;
+        energy = (expected_order6 == 1'b1) ? case_energy6[entry.index] : case_energy4[entry.index];
+        if (record !== wanted)
+          fail($sformatf("particle %0d (step %0d): record %h, expected %h; fx %h/%h fy %h/%h fz %h/%h tag %h/%h status %b/%b",
+                         entry.index, case_step[entry.index], record, wanted, record[31:0], wanted[31:0], record[63:32], wanted[63:32],
+                         record[95:64], wanted[95:64], record[111:96], wanted[111:96], record[114:112], wanted[114:112]));
+        energy_expected += energy;
+        count_expected++;
+        records_received++;
+        last_accept_edge = entry.accept_edge;
+        last_offer_edge = head_offered ? head_offer_edge : cycle;
+        record_edges.push_back(cycle);
+        record_offers.push_back(last_offer_edge);
+        record_steps.push_back(case_step[entry.index]);
+        record_flags.push_back(entry.flag);
+        record_source_busy.push_back(part_source.size() > 0);
+      end
+      head_offered = 1'b0;
+    end
+
+    // core reset drops everything past the particle link
+    if (rst_n !== 1'b1) begin
+      scoreboard.delete();
+      energy_expected = '0;
+      count_expected = '0;
+      head_offered = 1'b0;
+      force_waiting = 1'b0;
+    end
+
+    // configuration domain
+    axi_outputs = {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_bresp,
+                   s_axil_rvalid, s_axil_rdata, s_axil_rresp};
+    if (cycle >= 12) begin
+      if ($isunknown({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid}))
+        fail($sformatf("AXI4-Lite handshake output unknown: awready %b wready %b arready %b bvalid %b rvalid %b",
+                       s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+      if (s_axil_bvalid === 1'b1 && $isunknown(s_axil_bresp))
+        fail("bresp unknown while bvalid");
+      if (s_axil_rvalid === 1'b1 && $isunknown({s_axil_rdata, s_axil_rresp}))
+        fail($sformatf("rdata or rresp unknown while rvalid: %h %b", s_axil_rdata, s_axil_rresp));
+      if (!previous_tile_edge && axi_outputs !== axi_outputs_previous)
+        fail($sformatf("AXI4-Lite outputs changed after a clk edge at which the configuration clock falls: %h -> %h",
+                       axi_outputs_previous, axi_outputs));
+      if (cfg_rst_n !== 1'b1 && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0)
+        fail($sformatf("configuration reset: awready %b wready %b arready %b bvalid %b rvalid %b, all must be low",
+                       s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+    end
+    axi_outputs_previous = axi_outputs;
+
+    if (tile_edge) begin
+      cfg_cycle++;
+      if (cfg_rst_n !== 1'b1) begin
+        cfg_release_cycle = -1000;
+        cfg_hold = RELEASE_EDGES + 1;
+        cfg_block = 1'b1;
+      end else if (cfg_hold > 0) begin
+        if (cfg_hold == RELEASE_EDGES + 1)
+          cfg_release_cycle = cfg_cycle;
+        cfg_block = 1'b1;
+        cfg_hold--;
+      end else begin
+        cfg_block = 1'b0;
+      end
+
+      aw_fire = (s_axil_awvalid === 1'b1) && (s_axil_awready === 1'b1);
+      w_fire = (s_axil_wvalid === 1'b1) && (s_axil_wready === 1'b1);
+      ar_fire = (s_axil_arvalid === 1'b1) && (s_axil_arready === 1'b1);
+      b_fire = (s_axil_bvalid === 1'b1) && (s_axil_bready === 1'b1);
+      r_fire = (s_axil_rvalid === 1'b1) && (s_axil_rready === 1'b1);
+
+      if (cycle >= 12 && cfg_block
+          && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0)
+        fail($sformatf("configuration reset: awready %b wready %b arready %b bvalid %b rvalid %b, all must be low",
+                       s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
+      if (cfg_block && (aw_fire || w_fire || ar_fire || b_fire || r_fire))
+        fail($sformatf("AXI4-Lite handshake during configuration reset: aw %b w %b ar %b b %b r %b",
+                       aw_fire, w_fire, ar_fire, b_fire, r_fire));
+
+      // first cycle out of configuration reset
+      if (cfg_cycle == cfg_release_cycle + RELEASE_EDGES + 1) begin
+        if (s_axil_awvalid === 1'b1 || s_axil_wvalid === 1'b1 || s_axil_arvalid === 1'b1)
+          first_cycle_cfg_accesses++;
+        if (s_axil_awvalid === 1'b1 && !aw_fire)
+          fail("write address refused in the first cycle out of configuration reset");
+        if (s_axil_wvalid === 1'b1 && !w_fire)
+          fail("write data refused in the first cycle out of configuration reset");
+        if (s_axil_arvalid === 1'b1 && !ar_fire)
+          fail("read address refused in the first cycle out of configuration reset");
+      end
+
+      // held responses
+      if (b_waiting && !cfg_block && (s_axil_bvalid !== 1'b1 || s_axil_bresp !== b_held))
+        fail("write response dropped or changed before bready");
+      if (r_waiting && !cfg_block && (s_axil_rvalid !== 1'b1 || {s_axil_rdata, s_axil_rresp} !== r_held))
+        fail("read response dropped or changed before rready");
+      b_waiting = (s_axil_bvalid === 1'b1) && (s_axil_bready !== 1'b1);
+      r_waiting = (s_axil_rvalid === 1'b1) && (s_axil_rready !== 1'b1);
+      b_held = s_axil_bresp;
+      r_held = {s_axil_rdata, s_axil_rresp};
+
+      // transaction order
+      if (cfg_block) begin
+        aw_count = 0;
+        w_count = 0;
+        b_count = 0;
+        ar_count = 0;
+        r_count = 0;
+        b_waiting = 1'b0;
+        r_waiting = 1'b0;
+      end
+      if (s_axil_bvalid === 1'b1 && b_count >= minimum(aw_count, w_count))
+        fail("bvalid with no write outstanding");
+      if (s_axil_rvalid === 1'b1 && r_count >= ar_count)
+        fail("rvalid with no read outstanding");
+      if (b_fire)
+        b_count++;
+      if (r_fire)
+        r_count++;
+      if (aw_fire && aw_count != b_count)
+        fail("write address accepted before the previous write response was taken");
+      if (w_fire && w_count != b_count)
+        fail("write data accepted before the previous write response was taken");
+      if (ar_fire && ar_count != r_count)
+        fail("read address accepted before the previous read response was taken");
+      if (aw_fire)
+        aw_count++;
+      if (w_fire)
+        w_count++;
+      if (ar_fire)
+        ar_count++;
+
+      aw_fired = aw_fire;
+      w_fired = w_fire;
+      ar_fired = ar_fire;
+      b_fired = b_fire;
+      r_fired = r_fire;
+      b_seen_resp = s_axil_bresp;
+      r_seen_data = s_axil_rdata;
+      r_seen_resp = s_axil_rresp;
+    end
+  end
+
+  // drivers, a small delay after each rising edge
+  bit drivers_seeded = 1'b0;
+
+  always @(posedge clk) begin
+    #(drive_ns);
+    if (!drivers_seeded) begin
+      void'($urandom(seed));
+      drivers_seeded = 1'b1;
+    end
+    cfg_phase = ~cfg_phase;
+
+    if (part_source.size() == 0) begin
+      part_in_valid = 1'b0;
+    end else if (!(part_in_valid && !part_taken)) begin
+      if ($urandom_range(99) >= part_gap_pct) begin
+        part_in_valid = 1'b1;
+        part_in_data = particle_data(part_source[0]);
+      end else begin
+        part_in_valid = 1'b0;
+      end
+    end
+    if (!part_in_valid)
+      part_in_data = {$urandom, $urandom, $urandom, $urandom};
+    part_taken = 1'b0;
+
+    if (grid_source.size() == 0) begin
+      grid_in_valid = 1'b0;
+    end else if (!(grid_in_valid && !grid_taken)) begin
+      if (grid_beats_accepted < grid_limit && ($urandom_range(99) >= grid_gap_pct)) begin
+        grid_in_valid = 1'b1;
+        grid_in_data = grid_source[0];
+      end else begin
+        grid_in_valid = 1'b0;
+      end
+    end
+    if (!grid_in_valid)
+      grid_in_data = {$urandom, $urandom, $urandom, $urandom};
+    grid_taken = 1'b0;
+
+    if (force_ready_pct >= 100)
+      force_out_ready = 1'b1;
+    else
+      force_out_ready = ($urandom_range(99) < force_ready_pct);
+  end
+
+  // test sequencing runs in the slot after an edge
+  task automatic tick(input int count = 1);
+    repeat (count) @(posedge clk);
+    #(action_ns);
+  endtask
+
+  task automatic cfg_tick();
+    do
+      @(posedge clk);
+    while (cfg_phase !== 1'b0);
+    #(action_ns);
+  endtask
+
+  task automatic end_of_run();
+    tick(20);
+    finish_run();
+  endtask
+
+  task automatic finish_run();
+    if (scoreboard.size() != 0)
+      fail($sformatf("%0d force records missing at the end of the run", scoreboard.size()));
+    if (errors == 0) begin
+      $display("run %s: %0d particles accepted, %0d records checked, %0d grid beats, %0d cycles",
+               test_name, particles_accepted, records_received, grid_beats_accepted, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors, %s", errors, test_name);
+    end
+    $finish;
+  endtask
+
+  // case files
+  task automatic load_case(input string name);
+    logic [31:0] counts [0:1];
+    string folder;
+    int flags;
+    folder = {"tests/cases/", name, "/"};
+    counts[0] = 'x;
+    counts[1] = 'x;
+    $readmemh({folder, "count.hex"}, counts);
+    if ($isunknown(counts[0]) || $isunknown(counts[1]) || counts[0] == 0 || counts[1] == 0
+        || counts[0] > MAX_PARTICLES || counts[1] > MAX_GRIDS) begin
+      fail($sformatf("case %s: count.hex missing or out of range (%h %h)", name, counts[0], counts[1]));
+      finish_run();
+    end
+    case_name = name;
+    case_particles = counts[0];
+    case_grids = counts[1];
+    $readmemh({folder, "particles.hex"}, case_particle, 0, case_particles - 1);
+    $readmemh({folder, "expect4.hex"}, case_expect4, 0, case_particles - 1);
+    $readmemh({folder, "expect6.hex"}, case_expect6, 0, case_particles - 1);
+    $readmemh({folder, "energy4.hex"}, case_energy4, 0, case_particles - 1);
+    $readmemh({folder, "energy6.hex"}, case_energy6, 0, case_particles - 1);
+    for (int g = 0; g < case_grids; g++)
+      $readmemh($sformatf("%sgrid_%0d.hex", folder, g), case_grid, g * BEATS, g * BEATS + BEATS - 1);
+
+    flags = 0;
+    step_first[0] = 0;
+    for (int i = 0; i < case_particles; i++) begin
+      if ($isunknown({case_particle[i], case_expect4[i], case_expect6[i], case_energy4[i], case_energy6[i]}))
+        fail($sformatf("case %s: particle %0d incomplete", name, i));
+      case_step[i] = flags;
+      if (case_particle[i][112] === 1'b1) begin
+        if (flags < MAX_GRIDS)
+          step_last[flags] = i;
+        flags++;
+        if (flags < MAX_GRIDS)
+          step_first[flags] = i + 1;
+      end
+    end
+    case_steps = (case_particle[case_particles-1][112] === 1'b1) ? flags : flags + 1;
+    if (case_steps > case_grids)
+      fail($sformatf("case %s: %0d steps but %0d grids", name, case_steps, case_grids));
+    if (case_steps <= MAX_GRIDS && case_particle[case_particles-1][112] !== 1'b1)
+      step_last[case_steps-1] = case_particles - 1;
+    for (int b = 0; b < case_grids * BEATS; b++)
+      if ($isunknown(case_grid[b])) begin
+        fail($sformatf("case %s: grid beat %0d missing", name, b));
+        break;
+      end
+    $display("case %s: %0d particles, %0d grids, %0d steps", name, case_particles, case_grids, case_steps);
+  endtask
+
+  function automatic logic [127:0] particle_data(input particle_t p);
+    logic [127:0] data;
+    data = case_particle[p.index];
+    data[112] = p.flag;
+    data[127:113] = p.ignored;
+    return data;
+  endfunction
+
+  task automatic send_particle(input int i, input int flag = ANY, input bit junk = 1'b0);
+    particle_t p;
+    p.index = i;
+    p.flag = (flag == ANY) ? case_particle[i][112] : flag[0];
+    p.ignored = junk ? 15'($urandom) : case_particle[i][127:113];
+    p.accept_edge = 0;
+    part_source.push_back(p);
+  endtask
+
+  task automatic send_particles(input int first, input int count);
+    for (int i = 0; i < count; i++)
+      send_particle((first + i) % case_particles);
+  endtask
+
+  task automatic send_grid(input int g);
+    for (int b = 0; b < BEATS; b++)
+      grid_source.push_back(case_grid[g * BEATS + b]);
+  endtask
+
+  // waits
+  task automatic wait_drained(input int limit = 200000);
+    int waited;
+    waited = 0;
+    while (part_source.size() != 0 || part_in_valid || scoreboard.size() != 0) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("timeout: %0d particles unsent, %0d records outstanding (state %s)",
+                       part_source.size(), scoreboard.size(), test_name));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_records(input int count, input int limit = 100000);
+    int waited;
+    waited = 0;
+    while (records_received < count) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("timeout waiting for %0d records, %0d received", count, records_received));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_beats(input int count, input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (grid_beats_accepted < count) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("timeout waiting for %0d grid beats, %0d accepted", count, grid_beats_accepted));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_grid_sent(input int limit = 20000);
+    int waited;
+    waited = 0;
+    while (grid_source.size() != 0) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("timeout: %0d grid beats not accepted", grid_source.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  // AXI4-Lite master on the edges of the tile's configuration clock
+  bit request_write = 1'b0;
+  logic [7:0] request_address = '0;
+  logic [31:0] request_data = '0;
+  logic [3:0] request_strobe = '0;
+  logic [31:0] request_result = '0;
+  int request_ticket = 0;
+  int request_done = 0;
+
+  localparam int SERVICE_WRITE = 0;
+  localparam int SERVICE_READ = 1;
+  localparam int SERVICE_EXPECT = 2;
+  localparam int SERVICE_COUNTERS = 3;
+  localparam int SERVICE_STATUS = 4;
+  int request_kind = SERVICE_READ;
+  string request_what = "";
+  int request_fields [0:4] = '{0, 0, 0, 0, 0};
+
+  // test code hands every register access and check to this process, so that the master and the
+  // checks are compiled once rather than at each call
+  initial begin
+    wait (started);
+    void'($urandom(seed + 1));
+    forever begin
+      wait (request_ticket != request_done);
+      case (request_kind)
+        SERVICE_WRITE: master_write();
+        SERVICE_READ: master_read();
+        SERVICE_EXPECT: begin
+          master_read();
+          if (request_result !== request_data)
+            fail($sformatf("%s: 0x%02h read %h, expected %h", request_what, request_address, request_result, request_data));
+        end
+        SERVICE_COUNTERS: compare_counters();
+        default: compare_status();
+      endcase
+      request_done = request_ticket;
+    end
+  end
+
+  task automatic compare_counters();
+    logic [31:0] low;
+    logic [31:0] high;
+    request_address = ADDR_ENERGY_LO;
+    master_read();
+    low = request_result;
+    request_address = ADDR_ENERGY_HI;
+    master_read();
+    high = request_result;
+    if ({high, low} !== energy_expected)
+      fail($sformatf("%s: energy sum %h_%h, expected %h_%h", request_what, high, low,
+                     energy_expected[63:32], energy_expected[31:0]));
+    request_address = ADDR_PARTICLE_COUNT;
+    master_read();
+    if (request_result !== count_expected)
+      fail($sformatf("%s: particle count %0d, expected %0d", request_what, request_result, count_expected));
+  endtask
+
+  task automatic compare_status();
+    logic [31:0] status;
+    string field_names [0:4];
+    logic [10:0] field_values [0:4];
+    field_names = '{"grid state", "beat count", "gather busy", "particle queue empty", "result queue empty"};
+    request_address = ADDR_STATUS;
+    master_read();
+    status = request_result;
+    field_values[0] = status[1:0];
+    field_values[1] = status[26:16];
+    field_values[2] = status[2];
+    field_values[3] = status[3];
+    field_values[4] = status[4];
+    for (int k = 0; k < 5; k++)
+      if (request_fields[k] != ANY && field_values[k] !== request_fields[k][10:0])
+        fail($sformatf("%s: STATUS %s %0d, expected %0d (STATUS %h)", request_what, field_names[k], field_values[k],
+                       request_fields[k], status));
+    if (status[15:5] !== '0 || status[31:27] !== '0)
+      fail($sformatf("%s: STATUS unused bits set (STATUS %h)", request_what, status));
+  endtask
+
+  task automatic master_write();
+    bit address_done;
+    bit data_done;
+    int waited;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    waited = 0;
+    cfg_tick();
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = request_address;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = request_data;
+    s_axil_wstrb = request_strobe;
+    s_axil_bready = 1'b1;
+    forever begin
+      cfg_tick();
+      if (aw_fired) begin
+        address_done = 1'b1;
+        s_axil_awvalid = 1'b0;
+        s_axil_awaddr = $urandom;
+      end
+      if (w_fired) begin
+        data_done = 1'b1;
+        s_axil_wvalid = 1'b0;
+        s_axil_wdata = $urandom;
+        s_axil_wstrb = $urandom;
+      end
+      if (b_fired) begin
+        s_axil_bready = 1'b0;
+        if (!address_done || !data_done)
+          fail($sformatf("write response to 0x%02h before its address and data were taken", request_address));
+        if (b_seen_resp !== 2'b00)
+          fail($sformatf("write to 0x%02h answered bresp %b", request_address, b_seen_resp));
+        break;
+      end
+      waited++;
+      if (waited > 64) begin
+        fail($sformatf("write to 0x%02h not answered", request_address));
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        s_axil_bready = 1'b0;
+        break;
+      end
+    end
+  endtask
+
+  task automatic master_read();
+    int waited;
+    waited = 0;
+    request_result = 'x;
+    cfg_tick();
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = request_address;
+    s_axil_rready = 1'b1;
+    forever begin
+      cfg_tick();
+      if (ar_fired) begin
+        s_axil_arvalid = 1'b0;
+        s_axil_araddr = $urandom;
+      end
+      if (r_fired) begin
+        s_axil_rready = 1'b0;
+        request_result = r_seen_data;
+        if (r_seen_resp !== 2'b00)
+          fail($sformatf("read of 0x%02h answered rresp %b", request_address, r_seen_resp));
+        break;
+      end
+      waited++;
+      if (waited > 64) begin
+        fail($sformatf("read of 0x%02h not answered", request_address));
+        s_axil_arvalid = 1'b0;
+        s_axil_rready = 1'b0;
+        break;
+      end
+    end
+  endtask
+
+  task automatic request(input int kind);
+    request_kind = kind;
+    request_ticket++;
+    wait (request_done == request_ticket);
+  endtask
+
+  task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
+    request_address = address;
+    request_data = data;
+    request_strobe = strobe;
+    request(SERVICE_WRITE);
+  endtask
+
+  task automatic axi_read(input logic [7:0] address, output logic [31:0] data);
+    request_address = address;
+    request(SERVICE_READ);
+    data = request_result;
+  endtask
+
+  task automatic expect_register(input logic [7:0] address, input logic [31:0] expected, input string what);
+    request_address = address;
+    request_data = expected;
+    request_what = what;
+    request(SERVICE_EXPECT);
+  endtask
+
+  task automatic set_control(input bit enable, input bit order6);
+    axi_write(ADDR_CONTROL, {30'b0, order6, enable});
+    if (!order_switch_allowed)
+      expected_order6 = order6;
+  endtask
+
+  task automatic issue_command(input logic [31:0] command);
+    axi_write(ADDR_COMMAND, command);
+    tick(8);
+  endtask
+
+  task automatic check_counters(input string what);
+    request_what = what;
+    request(SERVICE_COUNTERS);
+  endtask
+
+  task automatic check_status(input int state, input int beats, input int busy, input int particles_empty,
+                              input int results_empty, input string what);
+    request_fields = '{state, beats, busy, particles_empty, results_empty};
+    request_what = what;
+    request(SERVICE_STATUS);
+  endtask
+
+  task automatic read_lanes();
+    logic [31:0] data;
+    axi_read(ADDR_LANES, data);
+    if (data !== 32'd2 && data !== 32'd4 && data !== 32'd8)
+      fail($sformatf("LANES reads %h, expected 2, 4 or 8", data));
+    lanes = (data === 32'd2 || data === 32'd4 || data === 32'd8) ? int'(data) : 4;
+  endtask
+
+  // resets, driven in the slot after a rising edge of the tile's configuration clock
+  task automatic wait_out_of_reset();
+    int waited;
+    waited = 0;
+    while (core_block || cfg_block) begin
+      tick();
+      waited++;
+      if (waited > 40) begin
+        fail("resets not released");
+        break;
+      end
+    end
+  endtask
+
+  task automatic power_on_reset();
+    void'($urandom(seed + 2));
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    tick(16);
+    cfg_tick();
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    wait_out_of_reset();
+    tick(4);
+  endtask
+
+  // a pending access is taken in the first cycle out of configuration reset
+  task automatic read_in_first_cfg_cycle(input logic [7:0] address, output logic [31:0] data);
+    int waited;
+    int accesses;
+    waited = 0;
+    data = 'x;
+    accesses = first_cycle_cfg_accesses;
+    while (cfg_release_cycle < 0 || cfg_cycle < cfg_release_cycle + RELEASE_EDGES) begin
+      cfg_tick();
+      waited++;
+      if (waited > 20) begin
+        fail("configuration reset release not seen");
+        return;
+      end
+    end
+    if (cfg_cycle != cfg_release_cycle + RELEASE_EDGES)
+      fail("bench missed the first cycle out of configuration reset");
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = address;
+    s_axil_rready = 1'b1;
+    waited = 0;
+    forever begin
+      cfg_tick();
+      if (ar_fired) begin
+        s_axil_arvalid = 1'b0;
+      end
+      if (r_fired) begin
+        s_axil_rready = 1'b0;
+        data = r_seen_data;
+        break;
+      end
+      waited++;
+      if (waited > 32) begin
+        fail("read in the first cycle out of configuration reset not answered");
+        s_axil_arvalid = 1'b0;
+        s_axil_rready = 1'b0;
+        break;
+      end
+    end
+    if (first_cycle_cfg_accesses == accesses)
+      fail("no access was offered in the first cycle out of configuration reset");
+  endtask
+
+  task automatic measure_latency(input int count, output int worst);
+    int latency;
+    worst = 0;
+    for (int k = 0; k < count; k++) begin
+      tick(64);
+      send_particle((k * 37) % case_particles);
+      wait_drained();
+      latency = last_offer_edge - last_accept_edge;
+      if (latency > worst)
+        worst = latency;
+    end
+  endtask
+
+  // record spacing while the particle source still had particles waiting
+  function automatic real record_spacing(input int skip, output int intervals);
+    int first;
+    int last;
+    first = skip;
+    last = -1;
+    for (int i = skip; i < record_edges.size(); i++)
+      if (record_source_busy[i])
+        last = i;
+    intervals = last - first;
+    if (intervals <= 0)
+      return 0.0;
+    return real'(record_edges[last] - record_edges[first]) / real'(intervals);
+  endfunction
+
+  task automatic clear_record_edges();
+    record_edges.delete();
+    record_source_busy.delete();
+  endtask
+
+  // a whole case at one order, each grid offered as soon as the last one retires
+  task automatic run_case_pass(input bit order6);
+    logic [31:0] status;
+    axi_read(ADDR_STATUS, status);
+    if (status[1:0] == 2'd2) begin
+      issue_command(COMMAND_GRID_RETIRE);
+      check_status(0, 0, 0, 1, 1, "after grid_retire");
+    end
+    set_control(1'b1, order6);
+    for (int g = 0; g < case_steps; g++)
+      send_grid(g);
+    for (int i = 0; i < case_particles; i++)
+      send_particle(i);
+    wait_drained();
+    wait_grid_sent();
+    check_counters($sformatf("case %s at order %0d", case_name, order6 ? 6 : 4));
+  endtask
+
+  // workload: sustained streams at both orders, the figures
+  task automatic run_workload();
+    real spacing4;
+    real spacing6;
+    int intervals4;
+    int intervals6;
+    int latency4;
+    int latency6;
+    int stream_length;
+
+    power_on_reset();
+    read_lanes();
+    load_case("stream");
+    stream_length = case_particles + 320;
+
+    set_control(1'b1, 1'b0);
+    send_grid(0);
+    clear_record_edges();
+    send_particles(0, stream_length);
+    wait_drained();
+    spacing4 = record_spacing(16, intervals4);
+    check_counters("order 4 stream");
+    measure_latency(8, latency4);
+
+    set_control(1'b1, 1'b1);
+    clear_record_edges();
+    send_particles(0, stream_length);
+    wait_drained();
+    spacing6 = record_spacing(16, intervals6);
+    measure_latency(8, latency6);
+    check_counters("order 6 stream");
+    check_status(2, BEATS, 0, 1, 1, "after the streams");
+
+    $display("FIGURE lanes %0d", lanes);
+    $display("FIGURE cycles_per_particle_order4 %0.3f", spacing4);
+    $display("FIGURE cycles_per_particle_order6 %0.3f", spacing6);
+    $display("FIGURE latency_order4 %0d", latency4);
+    $display("FIGURE latency_order6 %0d", latency6);
+    $display("spacing measured over %0d and %0d records", intervals4, intervals6);
+
+    if (intervals4 < 100 || intervals6 < 100)
+      fail($sformatf("stream too short for a steady state: %0d and %0d intervals", intervals4, intervals6));
+    if (spacing4 * lanes > 64.0)
+      fail($sformatf("order 4: %0.3f cycles per particle, target %0d", spacing4, 64 / lanes));
+    if (spacing6 * lanes > 216.0)
+      fail($sformatf("order 6: %0.3f cycles per particle, target %0d", spacing6, 216 / lanes));
+    if (latency4 > 50)
+      fail($sformatf("order 4 latency %0d cycles, limit 50", latency4));
+    if (latency6 > 88)
+      fail($sformatf("order 6 latency %0d cycles, limit 88", latency6));
+  endtask
+
+  // backpressure: random gaps and ready, then both queues filled
+  task automatic run_backpressure();
+    int accepted_before;
+    int queue_fill;
+    int total_fill;
+    int next_index;
+    int records_before;
+
+    power_on_reset();
+    load_case("stream");
+    set_control(1'b1, 1'b0);
+    part_gap_pct = 30;
+    grid_gap_pct = 30;
+    force_ready_pct = 50;
+    send_grid(0);
+    send_particles(0, case_particles);
+    wait_drained();
+    wait_grid_sent();
+    check_counters("random gaps");
+    part_gap_pct = 0;
+    grid_gap_pct = 0;
+    force_ready_pct = 100;
+
+    // particle queue with the engine disabled
+    set_control(1'b0, 1'b0);
+    accepted_before = particles_accepted;
+    next_index = 0;
+    send_particles(next_index, 320);
+    next_index += 320;
+    while (part_ready_low_run < 64) begin
+      tick();
+      if (part_source.size() == 0)
+        break;
+    end
+    queue_fill = particles_accepted - accepted_before;
+    $display("particle queue took %0d records with the engine disabled", queue_fill);
+    if (queue_fill < 256)
+      fail($sformatf("particle queue took %0d records, at least 256 expected", queue_fill));
+    if (part_ready_low_run < 64)
+      fail("part_in_ready did not stay low with the particle queue full");
+    if (records_received != count_expected)
+      fail("records counted twice");
+    check_status(2, BEATS, 0, 0, 1, "particle queue full, engine disabled");
+
+    // result queue held by force_out_ready
+    force_ready_pct = 0;
+    records_before = records_received;
+    set_control(1'b1, 1'b0);
+    while (part_ready_low_run < 400) begin
+      tick();
+      if (part_source.size() < 16) begin
+        send_particles(next_index, 16);
+        next_index += 16;
+      end
+      if (particles_accepted - accepted_before > 1200) begin
+        fail("particle link never stopped with force_out_ready low");
+        break;
+      end
+    end
+    total_fill = particles_accepted - accepted_before;
+    $display("particle link stopped after %0d records with force_out_ready low", total_fill);
+    if (total_fill < 512)
+      fail($sformatf("queues held %0d records, at least 512 expected", total_fill));
+    if (records_received != records_before)
+      fail("record taken while force_out_ready was low");
+    if (force_out_valid !== 1'b1)
+      fail("no record offered with the result queue full");
+    check_status(2, BEATS, ANY, 0, 0, "both queues full");
+
+    // release
+    force_ready_pct = 70;
+    wait_drained();
+    force_ready_pct = 100;
+    check_counters("after the queues drained");
+    check_status(2, BEATS, 0, 1, 1, "after the queues drained");
+  endtask
+
+  // offer edge of the first record of a step, or of its flagged record
+  function automatic int step_offer_edge(input int step, input bit flagged_only);
+    for (int r = 0; r < record_steps.size(); r++)
+      if (record_steps[r] == step && (!flagged_only || record_flags[r]))
+        return record_offers[r];
+    return -1;
+  endfunction
+
+  // steps: particles ahead of their grid, a load offered into a loaded grid, retire and clear commands
+  task automatic run_steps();
+    int base;
+    int grid1_first;
+    int flagged_offer;
+    int step_offer;
+    int records_before;
+    logic [31:0] status;
+
+    power_on_reset();
+    load_case("steps");
+    if (case_steps < 3)
+      fail("case steps must hold three steps");
+
+    // grid 0 with steps 0 and 1 queued, engine disabled, grid 1 offered behind it
+    set_control(1'b0, 1'b0);
+    send_grid(0);
+    send_particles(step_first[0], step_last[1] - step_first[0] + 1);
+    wait_beats(BEATS);
+    send_grid(1);
+    tick(200);
+    if (grid_beats_accepted != BEATS)
+      fail($sformatf("load accepted into a loaded grid: %0d beats", grid_beats_accepted));
+    if (grid_in_ready !== 1'b0)
+      fail("grid_in_ready high with a grid loaded");
+    check_status(2, BEATS, 0, 0, 1, "grid 0 loaded, engine disabled");
+    if (records_received != 0)
+      fail("records with the engine disabled");
+
+    // the flagged particle retires grid 0 and grid 1 loads behind it
+    set_control(1'b1, 1'b0);
+    wait_drained();
+    wait_grid_sent();
+    grid1_first = grid_beat_edges[BEATS];
+    flagged_offer = step_offer_edge(0, 1'b1);
+    if (flagged_offer < 0 || grid1_first >= flagged_offer)
+      fail($sformatf("first beat of grid 1 at edge %0d, not before the flagged record offered at %0d",
+                     grid1_first, flagged_offer));
+    step_offer = step_offer_edge(1, 1'b0);
+    if (step_offer <= grid_beat_edges[2 * BEATS - 1])
+      fail($sformatf("step 1 record offered at edge %0d, before grid 1 completed at %0d",
+                     step_offer, grid_beat_edges[2 * BEATS - 1]));
+    check_status(0, 0, 0, 1, 1, "after step 1");
+
+    // step 2 particles wait for their grid
+    records_before = records_received;
+    send_particles(step_first[2], step_last[2] - step_first[2] + 1);
+    tick(400);
+    if (records_received != records_before || force_out_valid !== 1'b0)
+      fail("step 2 gathered with no grid loaded");
+    check_status(0, 0, 0, 0, 1, "step 2 particles waiting");
+    base = grid_beats_accepted;
+    send_grid(2);
+    wait_drained();
+    wait_grid_sent();
+    step_offer = step_offer_edge(2, 1'b0);
+    if (step_offer <= grid_beat_edges[base + BEATS - 1])
+      fail("step 2 record offered before grid 2 completed");
+    check_counters("after three steps");
+    check_status(case_particle[step_last[2]][112] === 1'b1 ? 0 : 2, ANY, 0, 1, 1, "after step 2");
+    axi_read(ADDR_STATUS, status);
+    if (status[1:0] == 2'd2)
+      issue_command(COMMAND_GRID_RETIRE);
+
+    // grid_retire after a lost flagged particle
+    send_grid(0);
+    wait_grid_sent();
+    send_particles(step_first[0], step_last[0] - step_first[0]);
+    wait_drained();
+    check_status(2, BEATS, 0, 1, 1, "step 0 without its flagged particle");
+    base = grid_beats_accepted;
+    send_grid(1);
+    tick(100);
+    if (grid_beats_accepted != base)
+      fail("load accepted before grid_retire");
+    issue_command(COMMAND_GRID_RETIRE);
+    wait_grid_sent();
+    tick(4);
+    check_status(2, BEATS, 0, 1, 1, "grid 1 loaded after grid_retire");
+    send_particles(step_first[1], step_last[1] - step_first[1] + 1);
+    wait_drained();
+    check_status(0, 0, 0, 1, 1, "after step 1 again");
+
+    // grid_clear abandons a partial load
+    for (int b = 0; b < 300; b++)
+      grid_source.push_back({$urandom, $urandom, $urandom, $urandom});
+    wait_grid_sent();
+    tick(4);
+    check_status(1, 300, 0, 1, 1, "partial load");
+    issue_command(COMMAND_GRID_CLEAR);
+    check_status(0, 0, 0, 1, 1, "after grid_clear");
+    send_grid(2);
+    wait_grid_sent();
+    tick(4);
+    check_status(2, BEATS, 0, 1, 1, "grid 2 loaded after grid_clear");
+    send_particles(step_first[2], step_last[2] - step_first[2] + 1);
+    wait_drained();
+    check_counters("after the retire and clear commands");
+  endtask
+
+  // core reset alone: handshakes pending, a load at beat 600, a loaded grid kept
+  task automatic run_core_reset();
+    int base;
+    int waited;
+    bit armed;
+    logic [31:0] data;
+
+    power_on_reset();
+    load_case("small");
+    set_control(1'b1, 1'b0);
+    send_grid(0);
+    wait_grid_sent();
+
+    // the last particle retires the grid, and its records wait in the result queue
+    force_ready_pct = 0;
+    for (int i = 0; i < 8; i++)
+      send_particle(i % case_particles, i == 7);
+    waited = 0;
+    while (!(grid_in_ready === 1'b1 && force_out_valid === 1'b1 && scoreboard.size() == 8)) begin
+      tick();
+      waited++;
+      if (waited > 2000) begin
+        fail("flagged particle did not retire the grid");
+        break;
+      end
+    end
+    tick(60);
+
+    // reload; at beat 600 a core reset with a transfer pending on every link
+    base = grid_beats_accepted;
+    grid_limit = base + 600;
+    send_grid(0);
+    wait_beats(base + 600);
+    tick(2);
+    send_particles(0, 24);
+    tick(3);
+    force_ready_pct = 100;
+    armed = 1'b0;
+    for (int k = 0; k < 40 && !armed; k++) begin
+      if (part_in_valid === 1'b1 && part_in_ready === 1'b1 && force_out_valid === 1'b1 && force_out_ready === 1'b1
+          && grid_in_ready === 1'b1 && grid_beats_accepted == base + 600) begin
+        grid_in_valid = 1'b1;
+        grid_in_data = grid_source[0];
+        grid_limit = 32'h7fffffff;
+        #(period_ns * 0.1);
+        rst_n = 1'b0;
+        armed = 1'b1;
+      end else begin
+        tick();
+      end
+    end
+    if (!armed) begin
+      fail($sformatf("could not line up transfers on all three links at beat 600 (part %b/%b force %b/%b grid ready %b)",
+                     part_in_valid, part_in_ready, force_out_valid, force_out_ready, grid_in_ready));
+      grid_limit = 32'h7fffffff;
+      rst_n = 1'b0;
+    end
+    tick(6);
+    rst_n = 1'b1;
+    part_first_edge_after_release = -1;
+    grid_first_edge_after_release = -1;
+    wait_out_of_reset();
+    tick(2);
+    if (part_first_edge_after_release != core_release_edge + RELEASE_EDGES + 1)
+      fail($sformatf("first particle after core reset at edge %0d, expected %0d",
+                     part_first_edge_after_release, core_release_edge + RELEASE_EDGES + 1));
+    if (grid_first_edge_after_release != core_release_edge + RELEASE_EDGES + 1)
+      fail($sformatf("beat 600 after core reset at edge %0d, expected %0d",
+                     grid_first_edge_after_release, core_release_edge + RELEASE_EDGES + 1));
+    wait_grid_sent();
+    if (grid_beats_accepted != base + BEATS)
+      fail($sformatf("load took %0d beats around the core reset, expected %0d", grid_beats_accepted - base, BEATS));
+    wait_drained();
+    check_counters("after the core reset during a load");
+    check_status(2, BEATS, 0, 1, 1, "after the core reset during a load");
+    expect_register(ADDR_CONTROL, 32'h1, "CONTROL kept through a core reset");
+
+    // core reset during a gather, then the particles resent against the kept grid
+    force_ready_pct = 0;
+    send_particles(0, 16);
+    tick(120);
+    if (force_out_valid !== 1'b1)
+      fail("no record waiting before the core reset");
+    rst_n = 1'b0;
+    send_particles(0, case_particles);
+    tick(5);
+    rst_n = 1'b1;
+    part_first_edge_after_release = -1;
+    wait_out_of_reset();
+    tick(2);
+    if (part_first_edge_after_release != core_release_edge + RELEASE_EDGES + 1)
+      fail($sformatf("first particle after core reset at edge %0d, expected %0d",
+                     part_first_edge_after_release, core_release_edge + RELEASE_EDGES + 1));
+    force_ready_pct = 100;
+    wait_drained();
+    check_counters("particles resent after a core reset");
+    check_status(2, BEATS, 0, 1, 1, "grid kept through a core reset");
+    axi_read(ADDR_CONTROL, data);
+    if (data[1:0] !== 2'b01)
+      fail($sformatf("CONTROL %h after core reset, expected enable kept", data));
+    if (first_cycle_core_accesses < 2)
+      fail("access in the first cycle out of core reset not exercised");
+  endtask
+
+  // configuration reset alone during traffic
+  task automatic run_cfg_reset();
+    logic [31:0] data;
+    logic [31:0] latched;
+    int records_at_reset;
+    int accesses;
+    int waited;
+    bit write_done;
+    bit read_done;
+
+    power_on_reset();
+    load_case("stream");
+    set_control(1'b1, 1'b1);
+    order_switch_allowed = 1'b1;
+    send_grid(0);
+    send_particles(0, case_particles);
+    wait_records(12);
+
+    // a nonzero high word latched by ENERGY_LO
+    latched = 0;
+    for (int k = 0; k < 8 && latched == 0; k++) begin
+      axi_read(ADDR_ENERGY_LO, data);
+      axi_read(ADDR_ENERGY_HI, latched);
+      if (latched == 0)
+        wait_records(records_received + 2);
+    end
+    if (latched == 0)
+      fail("no nonzero energy high word to clear");
+
+    // reset with a write and a read each in mid-handshake
+    cfg_tick();
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = 8'h40;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = 32'hFFFF_FFFF;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b1;
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = ADDR_ENERGY_HI;
+    s_axil_rready = 1'b1;
+    if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1 || s_axil_arready !== 1'b1)
+      fail($sformatf("slave not ready while idle: awready %b wready %b arready %b",
+                     s_axil_awready, s_axil_wready, s_axil_arready));
+    #(period_ns * 0.1);
+    cfg_rst_n = 1'b0;
+    records_at_reset = records_received;
+    repeat (40)
+      cfg_tick();
+    accesses = first_cycle_cfg_accesses;
+    cfg_rst_n = 1'b1;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    waited = 0;
+    while (!(write_done && read_done)) begin
+      cfg_tick();
+      if (aw_fired)
+        s_axil_awvalid = 1'b0;
+      if (w_fired)
+        s_axil_wvalid = 1'b0;
+      if (ar_fired)
+        s_axil_arvalid = 1'b0;
+      if (b_fired) begin
+        s_axil_bready = 1'b0;
+        write_done = 1'b1;
+        if (b_seen_resp !== 2'b00)
+          fail("bresp not OKAY after configuration reset");
+      end
+      if (r_fired) begin
+        s_axil_rready = 1'b0;
+        read_done = 1'b1;
+        if (r_seen_data !== 32'h0)
+          fail($sformatf("ENERGY_HI reads %h after configuration reset, expected the latched word cleared", r_seen_data));
+      end
+      waited++;
+      if (waited > 40) begin
+        fail("pending accesses not completed after configuration reset");
+        break;
+      end
+    end
+    if (first_cycle_cfg_accesses == accesses)
+      fail("pending accesses were not offered in the first cycle out of configuration reset");
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL after configuration reset");
+
+    // particles past the queue head finish, then the flow stops
+    tick(600);
+    records_at_reset = records_received - records_at_reset;
+    $display("%0d records finished after the configuration reset", records_at_reset);
+    if (records_at_reset > PAST_HEAD_LIMIT)
+      fail($sformatf("%0d records after enable was cleared by configuration reset", records_at_reset));
+    waited = records_received;
+    tick(300);
+    if (records_received != waited)
+      fail("particles still leave the queue with enable cleared");
+    check_status(2, BEATS, 0, 0, 1, "engine stopped by configuration reset");
+    check_counters("core counters through a configuration reset");
+
+    // reset with both responses waiting
+    set_control(1'b1, 1'b0);
+    wait_records(records_received + 10);
+    cfg_tick();
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = 8'h44;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = 32'h0;
+    s_axil_wstrb = 4'hF;
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = ADDR_LANES;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    waited = 0;
+    while (!(s_axil_bvalid === 1'b1 && s_axil_rvalid === 1'b1)) begin
+      cfg_tick();
+      if (aw_fired)
+        s_axil_awvalid = 1'b0;
+      if (w_fired)
+        s_axil_wvalid = 1'b0;
+      if (ar_fired)
+        s_axil_arvalid = 1'b0;
+      waited++;
+      if (waited > 20) begin
+        fail("responses never offered");
+        break;
+      end
+    end
+    s_axil_bready = 1'b1;
+    s_axil_rready = 1'b1;
+    #(period_ns * 0.1);
+    cfg_rst_n = 1'b0;
+    records_at_reset = records_received;
+    repeat (6)
+      cfg_tick();
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    cfg_rst_n = 1'b1;
+    read_in_first_cfg_cycle(ADDR_CONTROL, data);
+    if (data !== 32'h0)
+      fail($sformatf("CONTROL %h in the first cycle after configuration reset, expected 0", data));
+    tick(400);
+    records_at_reset = records_received - records_at_reset;
+    if (records_at_reset > PAST_HEAD_LIMIT)
+      fail($sformatf("%0d records after the second configuration reset", records_at_reset));
+
+    set_control(1'b1, 1'b0);
+    wait_drained();
+    check_counters("after both configuration resets");
+    if (!order_switched)
+      fail("records never changed from order 6 to order 4 after configuration reset");
+  endtask
+
+  // both resets together, in a load and in a gather
+  task automatic run_both_reset();
+    logic [31:0] data;
+    power_on_reset();
+    load_case("stream");
+    set_control(1'b1, 1'b0);
+    send_grid(0);
+    wait_beats(500);
+    cfg_tick();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    grid_source.delete();
+    tick(10);
+    cfg_tick();
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    wait_out_of_reset();
+    tick(4);
+    check_status(0, 0, 0, 1, 1, "both resets during a load");
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL after both resets");
+    check_counters("both resets during a load");
+
+    set_control(1'b1, 1'b0);
+    send_grid(0);
+    send_particles(0, 40);
+    wait_drained();
+    wait_grid_sent();
+    check_counters("fresh load after both resets");
+    check_status(2, BEATS, 0, 1, 1, "fresh load after both resets");
+
+    // both resets while particles are gathered and records wait
+    force_ready_pct = 50;
+    send_particles(40, 200);
+    wait_records(records_received + 20);
+    cfg_tick();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    part_source.delete();
+    send_particles(0, 8);
+    tick(10);
+    cfg_tick();
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    read_in_first_cfg_cycle(ADDR_STATUS, data);
+    if (data[1:0] !== 2'd0 || data[26:16] !== 11'd0)
+      fail($sformatf("STATUS %h in the first cycle after both resets, expected grid empty with no beats", data));
+    wait_out_of_reset();
+    tick(20);
+    force_ready_pct = 100;
+    check_status(0, 0, 0, 0, 1, "both resets during a gather");
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL after both resets");
+    expect_register(ADDR_PARTICLE_COUNT, 32'h0, "PARTICLE_COUNT after both resets");
+
+    set_control(1'b1, 1'b1);
+    send_grid(0);
+    wait_drained();
+    wait_grid_sent();
+    check_counters("gather after both resets");
+    check_status(2, BEATS, 0, 1, 1, "gather after both resets");
+  endtask
+
+  // order change with particles in flight
+  task automatic run_order_change();
+    int late;
+    power_on_reset();
+    load_case("stream");
+    set_control(1'b1, 1'b0);
+    send_grid(0);
+    send_particles(0, case_particles);
+    wait_records(100);
+    order_switch_allowed = 1'b1;
+    late = records_received;
+    set_control(1'b1, 1'b1);
+    late = records_received;
+    wait_drained();
+    if (!order_switched)
+      fail("order never changed");
+    else begin
+      $display("order changed at record %0d, %0d records after the write completed", order_switch_record,
+               order_switch_record - late);
+      if (order_switch_record - late > PAST_HEAD_LIMIT)
+        fail($sformatf("order change took %0d particles after the write", order_switch_record - late));
+    end
+    check_counters("after the order change");
+  endtask
+
+  task automatic run_case_both_orders(input string name);
+    power_on_reset();
+    load_case(name);
+    run_case_pass(1'b0);
+    run_case_pass(1'b1);
+    check_status(ANY, ANY, 0, 1, 1, {"case ", name});
+  endtask
+
+  // registers: map, access, defaults, strobes, the energy pair
+  task automatic run_registers();
+    logic [31:0] data;
+    logic [31:0] latched;
+    logic [63:0] next_sum;
+    int crossings;
+    int i;
+    bit order6;
+
+    power_on_reset();
+    read_lanes();
+
+    // defaults
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL default");
+    expect_register(ADDR_COMMAND, 32'h0, "COMMAND reads zero");
+    expect_register(ADDR_ENERGY_LO, 32'h0, "ENERGY_LO default");
+    expect_register(ADDR_ENERGY_HI, 32'h0, "ENERGY_HI default");
+    expect_register(ADDR_PARTICLE_COUNT, 32'h0, "PARTICLE_COUNT default");
+    expect_register(ADDR_STATUS, 32'h18, "STATUS default");
+
+    // address bits 1:0 ignored
+    for (int b = 1; b < 4; b++) begin
+      expect_register(ADDR_LANES | b[7:0], lanes, "LANES with address bits 1:0 set");
+      expect_register(ADDR_STATUS | b[7:0], 32'h18, "STATUS with address bits 1:0 set");
+    end
+    axi_write(ADDR_CONTROL | 8'h3, 32'h2);
+    expect_register(ADDR_CONTROL, 32'h2, "CONTROL written with address bits 1:0 set");
+    axi_write(ADDR_CONTROL | 8'h1, 32'h0);
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL cleared with address bits 1:0 set");
+
+    // unused addresses read zero and ignore writes
+    for (int a = 8'h1C; a < 256; a += 4)
+      axi_write(a[7:0], 32'hFFFF_FFFF);
+    for (int a = 8'h1C; a < 256; a += 4)
+      expect_register(a[7:0], 32'h0, "unused address");
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL after writes to unused addresses");
+    expect_register(ADDR_STATUS, 32'h18, "STATUS after writes to unused addresses");
+
+    // CONTROL fields and write strobes
+    axi_write(ADDR_CONTROL, 32'h1);
+    expect_register(ADDR_CONTROL, 32'h1, "CONTROL enable");
+    axi_write(ADDR_CONTROL, 32'h2);
+    expect_register(ADDR_CONTROL, 32'h2, "CONTROL order6");
+    axi_write(ADDR_CONTROL, 32'h3, 4'b1110);
+    expect_register(ADDR_CONTROL, 32'h2, "CONTROL written with wstrb[0] clear");
+    axi_write(ADDR_CONTROL, 32'hFFFF_FF01, 4'b0001);
+    expect_register(ADDR_CONTROL, 32'h1, "CONTROL written with wstrb[0] alone");
+    axi_write(ADDR_CONTROL, 32'h0);
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL cleared");
+
+    // read-only registers ignore writes
+    axi_write(ADDR_LANES, 32'hFFFF_FFFF);
+    expect_register(ADDR_LANES, lanes, "LANES after a write");
+    axi_write(ADDR_STATUS, 32'hFFFF_FFFF);
+    axi_write(ADDR_ENERGY_LO, 32'hFFFF_FFFF);
+    axi_write(ADDR_ENERGY_HI, 32'hFFFF_FFFF);
+    axi_write(ADDR_PARTICLE_COUNT, 32'hFFFF_FFFF);
+    expect_register(ADDR_STATUS, 32'h18, "STATUS after a write");
+    check_counters("read-only counters after writes");
+
+    // write address and data apart, in both orders
+    cfg_tick();
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = ADDR_CONTROL;
+    s_axil_bready = 1'b1;
+    repeat (3) begin
+      cfg_tick();
+      if (aw_fired)
+        s_axil_awvalid = 1'b0;
+      if (b_fired)
+        fail("write answered before its data");
+    end
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = 32'h1;
+    s_axil_wstrb = 4'hF;
+    wait_write_response();
+    expect_register(ADDR_CONTROL, 32'h1, "CONTROL written with address first");
+    cfg_tick();
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = 32'h3;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b1;
+    repeat (3) begin
+      cfg_tick();
+      if (w_fired)
+        s_axil_wvalid = 1'b0;
+      if (b_fired)
+        fail("write answered before its address");
+    end
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = ADDR_CONTROL;
+    wait_write_response();
+    expect_register(ADDR_CONTROL, 32'h3, "CONTROL written with data first");
+
+    // a second write waits until the first response is taken
+    cfg_tick();
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = ADDR_CONTROL;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = 32'h2;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b0;
+    repeat (4) begin
+      cfg_tick();
+      if (aw_fired)
+        s_axil_awvalid = 1'b0;
+      if (w_fired)
+        s_axil_wvalid = 1'b0;
+    end
+    if (s_axil_bvalid !== 1'b1 || s_axil_awvalid || s_axil_wvalid)
+      fail("first write not answered");
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = 32'h0;
+    repeat (4) begin
+      cfg_tick();
+      if (aw_fired || w_fired)
+        fail("second write taken while the first response waited");
+    end
+    s_axil_bready = 1'b1;
+    cfg_tick();
+    if (!b_fired)
+      fail("first write response not taken");
+    if (aw_fired)
+      s_axil_awvalid = 1'b0;
+    if (w_fired)
+      s_axil_wvalid = 1'b0;
+    wait_write_response();
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL after two writes");
+
+    // a second read waits likewise
+    cfg_tick();
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = ADDR_LANES;
+    s_axil_rready = 1'b0;
+    for (int k = 0; k < 8 && s_axil_araddr == ADDR_LANES; k++) begin
+      cfg_tick();
+      if (ar_fired)
+        s_axil_araddr = ADDR_STATUS;
+    end
+    repeat (4) begin
+      cfg_tick();
+      if (ar_fired)
+        fail("second read taken while the first response waited");
+    end
+    if (s_axil_rvalid !== 1'b1 || s_axil_rdata !== lanes)
+      fail($sformatf("first read response: rvalid %b rdata %h, expected LANES", s_axil_rvalid, s_axil_rdata));
+    s_axil_rready = 1'b1;
+    cfg_tick();
+    if (!r_fired)
+      fail("first read response not taken");
+    if (ar_fired)
+      s_axil_arvalid = 1'b0;
+    for (int k = 0; k < 16; k++) begin
+      cfg_tick();
+      if (ar_fired)
+        s_axil_arvalid = 1'b0;
+      if (r_fired) begin
+        s_axil_rready = 1'b0;
+        if (r_seen_data !== 32'h18)
+          fail($sformatf("second read returned %h, expected STATUS 18", r_seen_data));
+        break;
+      end
+      if (k == 15)
+        fail("second read not answered");
+    end
+    s_axil_arvalid = 1'b0;
+    s_axil_rready = 1'b0;
+
+    // CONTROL returns to its default in a configuration reset
+    axi_write(ADDR_CONTROL, 32'h3);
+    cfg_tick();
+    cfg_rst_n = 1'b0;
+    repeat (4)
+      cfg_tick();
+    cfg_rst_n = 1'b1;
+    read_in_first_cfg_cycle(ADDR_CONTROL, data);
+    if (data !== 32'h0)
+      fail($sformatf("CONTROL %h after configuration reset", data));
+
+    // energy pair across a carry into the high word
+    load_case("energy");
+    if (case_steps != 1)
+      fail("case energy must be a single step");
+    set_control(1'b1, 1'b0);
+    send_grid(0);
+    wait_grid_sent();
+    crossings = 0;
+    i = 0;
+    while (i < case_particles) begin
+      send_particle(i);
+      i++;
+      wait_drained();
+      axi_read(ADDR_ENERGY_LO, data);
+      latched = energy_expected[63:32];
+      if (data !== energy_expected[31:0])
+        fail($sformatf("ENERGY_LO %h, expected %h", data, energy_expected[31:0]));
+      next_sum = energy_expected + case_energy4[i % case_particles];
+      if (i < case_particles && next_sum[63:32] !== latched) begin
+        send_particle(i);
+        i++;
+        wait_drained();
+        crossings++;
+        $display("particle %0d moves the energy sum from %h to %h between the two reads", i - 1,
+                 {latched, data}, energy_expected);
+      end
+      axi_read(ADDR_ENERGY_HI, data);
+      if (data !== latched)
+        fail($sformatf("ENERGY_HI %h, expected the word latched with ENERGY_LO, %h (sum now %h)",
+                       data, latched, energy_expected));
+    end
+    if (crossings == 0)
+      fail("energy case never carries into the high word");
+    check_counters("energy case");
+
+    // energy_clear, and a command with wstrb[0] clear
+    axi_write(ADDR_COMMAND, COMMAND_ENERGY_CLEAR, 4'b1110);
+    tick(8);
+    check_counters("energy_clear with wstrb[0] clear");
+    issue_command(COMMAND_ENERGY_CLEAR);
+    energy_expected = '0;
+    count_expected = '0;
+    check_counters("after energy_clear");
+    expect_register(ADDR_COMMAND, 32'h0, "COMMAND reads zero");
+    send_particles(0, minimum(case_particles, 4));
+    wait_drained();
+    check_counters("energy after energy_clear");
+
+    // status during loading and with records held
+    issue_command(COMMAND_GRID_RETIRE);
+    check_status(0, 0, 0, 1, 1, "after grid_retire");
+    grid_limit = grid_beats_accepted + 100;
+    send_grid(0);
+    wait_beats(grid_limit);
+    tick(4);
+    check_status(1, 100, 0, 1, 1, "load paused at beat 100");
+    grid_limit = 32'h7fffffff;
+    wait_grid_sent();
+    tick(4);
+    check_status(2, BEATS, 0, 1, 1, "load complete");
+    force_ready_pct = 0;
+    set_control(1'b1, 1'b1);
+    send_particles(0, 40);
+    tick(200);
+    check_status(2, BEATS, 1, 0, 0, "gather with records held");
+    force_ready_pct = 100;
+    wait_drained();
+    check_counters("end of register run");
+  endtask
+
+  task automatic wait_write_response();
+    s_axil_bready = 1'b1;
+    for (int k = 0; k < 16; k++) begin
+      cfg_tick();
+      if (aw_fired)
+        s_axil_awvalid = 1'b0;
+      if (w_fired)
+        s_axil_wvalid = 1'b0;
+      if (b_fired) begin
+        s_axil_bready = 1'b0;
+        return;
+      end
+    end
+    fail("write not answered");
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+  endtask
+
+  // mixed: junk in the ignored particle bits, enable toggled in a stream, energy_clear between orders
+  task automatic run_mixed();
+    int records_at_stop;
+    int waited;
+    power_on_reset();
+    load_case("stream");
+    set_control(1'b1, 1'b0);
+    part_gap_pct = 20;
+    force_ready_pct = 60;
+    send_grid(0);
+    for (int i = 0; i < 160; i++)
+      send_particle(i % case_particles, ANY, 1'b1);
+    wait_records(40);
+    set_control(1'b0, 1'b0);
+    records_at_stop = records_received;
+    tick(300);
+    waited = records_received;
+    tick(300);
+    if (records_received != waited)
+      fail("records still leave with enable cleared");
+    if (records_received - records_at_stop > PAST_HEAD_LIMIT)
+      fail($sformatf("%0d records after enable was cleared", records_received - records_at_stop));
+    check_status(2, BEATS, 0, 0, 1, "enable cleared in a stream");
+    set_control(1'b1, 1'b0);
+    wait_drained();
+    check_counters("stream with enable toggled");
+
+    issue_command(COMMAND_ENERGY_CLEAR);
+    energy_expected = '0;
+    count_expected = '0;
+    check_counters("after energy_clear");
+    set_control(1'b1, 1'b1);
+    force_ready_pct = 30;
+    part_gap_pct = 50;
+    for (int i = 160; i < 220; i++)
+      send_particle(i % case_particles, ANY, 1'b1);
+    wait_drained();
+    check_counters("order 6 with random gaps");
+    force_ready_pct = 100;
+    part_gap_pct = 0;
+    check_status(2, BEATS, 0, 1, 1, "order 6 stream done");
+
+    // grid_retire during a gather; the same grid is loaded again for the particles left waiting
+    send_particles(0, 40);
+    wait_records(records_received + 3);
+    records_at_stop = records_received;
+    issue_command(COMMAND_GRID_RETIRE);
+    tick(400);
+    if (records_received - records_at_stop > PAST_HEAD_LIMIT)
+      fail($sformatf("%0d records after grid_retire", records_received - records_at_stop));
+    waited = records_received;
+    tick(300);
+    if (records_received != waited)
+      fail("particles gathered after grid_retire with no grid loaded");
+    check_status(0, 0, 0, 0, 1, "grid_retire during a gather");
+    send_grid(0);
+    wait_drained();
+    wait_grid_sent();
+    check_counters("after grid_retire during a gather");
+    check_status(2, BEATS, 0, 1, 1, "end of mixed run");
+  endtask
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
+      watchdog_cycles = 300000;
+    void'($urandom(seed));
+    $display("run %s, seed %0d", test_name, seed);
+
+    known_test = test_name inside {"workload", "backpressure", "steps", "core_reset", "cfg_reset", "both_reset",
+                                   "order_change", "edges", "extreme", "registers", "mixed"};
+    if (!known_test) begin
+      fail({"unknown test ", test_name});
+      finish_run();
+    end
+    started = 1'b1;
+  end
+
+  // one process a run keeps each compiled coroutine small
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      run_workload();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "backpressure") begin
+      run_backpressure();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "steps") begin
+      run_steps();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "core_reset") begin
+      run_core_reset();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "cfg_reset") begin
+      run_cfg_reset();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "both_reset") begin
+      run_both_reset();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "order_change") begin
+      run_order_change();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "edges") begin
+      run_case_both_orders("edges");
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "extreme") begin
+      run_case_both_orders("extreme");
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "registers") begin
+      run_registers();
+      end_of_run();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "mixed") begin
+      run_mixed();
+      end_of_run();
+    end
+  end
+
+endmodule
