@@ -92,12 +92,14 @@ synchronizers are bypassed by their ports.
 Resets
 ------
 
-Each reset is asserted asynchronously. The core reset is released at the
-second rising ``clk`` edge after ``rst_n`` is sampled high, and the
-configuration reset at the second rising ``cfg_clk`` edge after ``cfg_rst_n``
-is sampled high. The cycle after that edge is the first cycle out of reset,
-and in it every port of that domain behaves as described for normal operation
-(for example, ``part_in_ready`` is high if the particle queue has room).
+Each reset is asserted asynchronously and released by a two-register
+synchronizer. If ``rst_n`` is first sampled high at rising ``clk`` edge
+``s``, the core reset is released at edge ``s + 1``, and the cycle after that
+edge is the first cycle out of reset. In it every port of the domain behaves
+as described for normal operation (for example, ``part_in_ready`` is high if
+the particle queue has room), so the first transfer can complete at edge
+``s + 2``. The configuration reset is released in the same way by
+``cfg_rst_n`` on ``cfg_clk`` edges.
 
 .. list-table::
    :header-rows: 1
