@@ -218,49 +218,35 @@ B-spline weights
 ----------------
 
 Weights and derivatives are computed for each axis from its fraction ``f``
-(an integer, ``0 <= f < 2^20``) by the cardinal B-spline recursion, scaled so
-that every value stays an integer with 20 fraction bits. All values below are
-integers, ``>>`` is an arithmetic shift to the right (rounding toward minus
-infinity), and array elements outside their range read as zero.
+(an integer, ``0 <= f < 2^20``) by the cardinal B-spline recursion. The
+factor ``1 / (p-1)!`` that normalizes the spline is applied once, to the
+order-2 values, so the recursion ends on the weights themselves, held with 28
+fraction bits. All values below are integers, ``>>`` is an arithmetic shift
+to the right (rounding toward minus infinity), and array elements outside
+their range read as zero.
 
-Order 2::
+Order 2, with ``KS = 44739243`` (``round(2^28 / 3!)``) at order 4 and
+``KS = 2236962`` (``round(2^28 / 5!)``) at order 6::
 
-    A2[0] = 2^20 - f
-    A2[1] = f
+    S2[1] = (f * KS) >> 20
+    S2[0] = KS - S2[1]
 
 Order ``n`` from order ``n - 1``, for ``n = 3 .. p`` and ``m = 0 .. n-1``::
 
-    P[m]  = (f * A(n-1)[m]) >> 20                       for m = 0 .. n-2
-    An[m] = (n-1-m) * A(n-1)[m-1] + P[m-1] + (m+1) * A(n-1)[m] - P[m]
+    P[m]  = (f * S(n-1)[m]) >> 20                       for m = 0 .. n-2
+    Sn[m] = (n-1-m) * S(n-1)[m-1] + P[m-1] + (m+1) * S(n-1)[m] - P[m]
 
-``An[m]`` approximates ``(n-1)! * 2^20`` times the weight of point ``m`` at
-order ``n``, and is never negative. ``A4`` fits in 23 bits and ``A6`` in 27.
-The weight and derivative numerators at order ``p`` are::
+``Sp[m]`` approximates ``2^28`` times the weight of point ``m``, and
+``(p-1) * (S(p-1)[m-1] - S(p-1)[m])`` approximates ``2^28`` times its
+derivative. Every ``Sn[m]`` is non-negative and fits in 28 bits. The outputs
+are rounded half up::
 
-    WN[m] = Ap[m]
-    DN[m] = A(p-1)[m-1] - A(p-1)[m]
+    theta[m]  = (Sp[m] + 2^9) >> 10                                   unsigned, 18 bits, 18 fraction bits
+    dtheta[m] = ((p-1) * (S(p-1)[m-1] - S(p-1)[m]) + 2^10) >> 11      signed, 18 bits, 17 fraction bits
 
-They are scaled to the output widths by a constant multiply with rounding
-half up::
-
-    theta[m]  = (WN[m] * KW + 2^27) >> 28        unsigned, 18 bits, 18 fraction bits
-    dtheta[m] = (DN[m] * KD + 2^27) >> 28        signed, 18 bits, 17 fraction bits
-
-.. list-table::
-   :header-rows: 1
-
-   * - Order
-     - ``KW``
-     - ``KD``
-   * - 4
-     - 11184811 (``round(2^28 / 24)``)
-     - 16777216 (``2^28 / 16``)
-   * - 6
-     - 559241 (``round(2^28 / 480)``)
-     - 1398101 (``round(2^28 / 192)``)
-
-No weight exceeds 174763 and no derivative exceeds 87382 in magnitude, so
-neither saturates.
+No weight exceeds 174763 and no derivative exceeds 87381 in magnitude, so
+neither saturates. Every weight and derivative lies within 0.55 of its exact
+value in units of its last bit.
 
 Gather arithmetic
 -----------------

@@ -8,10 +8,10 @@ BANKS = 8
 BANK_WORDS = 256
 ACCUMULATOR_BITS = 48
 
-# scale constants (KW, KD) for each order
-SCALE = {
-    4: (11184811, 16777216),
-    6: (559241, 1398101),
+# normalizing constant KS = round(2^28 / (p-1)!) for each order
+SPLINE_SCALE = {
+    4: 44739243,
+    6: 2236962,
 }
 
 Particle = namedtuple(
@@ -42,12 +42,15 @@ def to_unsigned(value, bits):
 # b-spline recursion
 
 def spline_tables(frac, order):
-    """Return {n: [An[0], .., An[n-1]]} for n = 2 .. order.
+    """Return {n: [Sn[0], .., Sn[n-1]]} for n = 2 .. order.
 
     Works on Python integers and, elementwise, on numpy int64 arrays.
     """
-    one = 1 << FRACTION_BITS
-    tables = {2: [one - frac, frac]}
+    if order not in SPLINE_SCALE:
+        raise ValueError("order must be 4 or 6")
+    scale = SPLINE_SCALE[order]
+    upper = (frac * scale) >> FRACTION_BITS
+    tables = {2: [scale - upper, upper]}
     for n in range(3, order + 1):
         previous = tables[n - 1]
 
@@ -71,6 +74,7 @@ def spline_tables(frac, order):
 
 
 def spline_numerators(frac, order):
+    """Return Sp and (p-1) * (S(p-1)[m-1] - S(p-1)[m]), both with 28 fraction bits."""
     tables = spline_tables(frac, order)
     lower = tables[order - 1]
 
@@ -80,7 +84,7 @@ def spline_numerators(frac, order):
         return 0
 
     weights = list(tables[order])
-    derivatives = [read(m - 1) - read(m) for m in range(order)]
+    derivatives = [(order - 1) * (read(m - 1) - read(m)) for m in range(order)]
     return weights, derivatives
 
 
@@ -90,12 +94,9 @@ def spline_weights(frac, order):
     theta has 18 fraction bits and dtheta 17, both for the point at offset
     i from the stencil origin.
     """
-    if order not in SCALE:
-        raise ValueError("order must be 4 or 6")
-    weight_scale, derivative_scale = SCALE[order]
     weights, derivatives = spline_numerators(frac, order)
-    theta = [(w * weight_scale + (1 << 27)) >> 28 for w in weights]
-    dtheta = [(d * derivative_scale + (1 << 27)) >> 28 for d in derivatives]
+    theta = [(w + (1 << 9)) >> 10 for w in weights]
+    dtheta = [(d + (1 << 10)) >> 11 for d in derivatives]
     return theta, dtheta
 
 

@@ -54,7 +54,7 @@ def float_weights(frac, order):
 # b-spline weights
 
 def check_weight_sums(model):
-    # the recursion keeps the sum of An exact, so only the p final roundings remain
+    # the recursion keeps the sum of Sn exact, so only the p final roundings remain
     for order in (4, 6):
         theta, dtheta = model.spline_weights(ALL_FRACTIONS, order)
         limit = order // 2
@@ -67,17 +67,18 @@ def check_weight_sums(model):
 def check_spline_ranges(model):
     for order in (4, 6):
         tables = model.spline_tables(ALL_FRACTIONS, order)
+        scale = round(2 ** 28 / math.factorial(order - 1))
         for n, table in tables.items():
             assert min(int(a.min()) for a in table) >= 0, (order, n)
+            assert max(int(a.max()) for a in table) < 1 << 28, (order, n)
+            # every step multiplies the total by n - 1 exactly
             total = sum(table)
-            expected = math.factorial(n - 1) << 20
+            expected = scale * math.factorial(n - 1)
             assert (total == expected).all(), (order, n)
-        widest = max(int(a.max()) for a in tables[order])
-        assert widest < 1 << {4: 23, 6: 27}[order], (order, widest)
         theta, dtheta = model.spline_weights(ALL_FRACTIONS, order)
         assert max(int(a.max()) for a in theta) <= 174763
         assert min(int(a.min()) for a in theta) >= 0
-        assert max(int(np.abs(a).max()) for a in dtheta) <= 87382
+        assert max(int(np.abs(a).max()) for a in dtheta) <= 87381
 
 
 def check_weights_match_bspline(model):
@@ -425,10 +426,10 @@ CHECKS = {
 
 # each check must reject a model with a deliberate fault
 MUTATIONS = {
-    "weight_sums": ("(w * weight_scale + (1 << 27)) >> 28", "(w * weight_scale + (1 << 28)) >> 28"),
+    "weight_sums": ("theta = [(w + (1 << 9)) >> 10", "theta = [(w + (1 << 10)) >> 10"),
     "spline_ranges": ("(n - 1 - m) * read(m - 1)", "(n - m) * read(m - 1)"),
     "weights_match_bspline": ("for w in weights]", "for w in reversed(weights)]"),
-    "derivatives_match_difference": ("6: (559241, 1398101)", "6: (559241, 2796203)"),
+    "derivatives_match_difference": ("(order - 1) * (read(m - 1) - read(m))", "order * (read(m - 1) - read(m))"),
     "forces_match_float_gather": ("acc_y += (sum_w * d_yz) >> 17", "acc_y += (sum_w * d_yz) >> 18"),
     "accumulators_never_wrap": ("ACCUMULATOR_BITS = 48", "ACCUMULATOR_BITS = 46"),
     "rounding": ("remainder == half and quotient & 1", "remainder == half"),
