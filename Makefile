@@ -1,0 +1,97 @@
+BUILD := build/flow
+THREADS := 4
+EARLY_OUT ?= build/signoff/early
+export THREADS
+
+include tools/tools.mk
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+ifeq ($(RTL),)
+RTL := $(sort $(wildcard rtl/*.sv))
+endif
+FUNC_SDC := constraints/func.sdc constraints/drivers.sdc
+FLOW_TCL := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl
+TOOLS := tools/tools.mk tools/hooks/layout.tcl
+
+.PHONY: synth synth-units floorplan place early equivalence picture check-floorplan test-check-floorplan ci-flow clean-flow FORCE
+
+# a stage runs again only when the sha256 of its inputs changes, because its stamp is
+# rewritten only then and make compares the stamp's date with the stage's outputs
+define stamp
+@mkdir -p $(@D)
+@{ sha256sum $(1); echo "$(2)"; } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# synthesis
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl $(TOOLS),threads $(THREADS))
+
+$(BUILD)/synth/sge.v: $(BUILD)/synth/inputs.sha256
+	rm -rf $(BUILD)/synth/stages
+	$(call synthesize,$(BUILD)/synth,$(subst $() ,$(comma),$(FUNC_SDC)),$(RTL))
+
+synth: $(BUILD)/synth/sge.v
+
+# cells by unit, from a run that keeps the units apart
+# clock_reset stays flat, because the constraints name a pin inside it by its flat name
+UNITS := particle_queue spline_weights stencil_sequencer grid_store bank_crossbar gather_lane \
+	x_reduce yz_apply force_finish result_queue axil_regs
+synth-units: $(BUILD)/synth/inputs.sha256
+	mkdir -p $(BUILD)/units
+	SYNTH_KEEP="$(UNITS)" $(call synthesize,$(BUILD)/units,$(subst $() ,$(comma),$(FUNC_SDC)),$(RTL))
+	python3 tools/unit_cells.py $(BUILD)/units/cells.txt
+
+# floorplan, power grid and scan flops
+$(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/sge.v FORCE
+	$(call stamp,$< $(FUNC_SDC) $(FLOW_TCL) flow/floorplan.tcl flow/power.tcl $(TOOLS),threads $(THREADS))
+
+$(BUILD)/floorplan/2_scan.odb: $(BUILD)/floorplan/inputs.sha256
+	FLOW_OUT=$(@D) FLOW_NETLIST=$(BUILD)/synth/sge.v FLOW_SDC="$(FUNC_SDC)" \
+	$(call layout,flow/floorplan.tcl,$(@D)/floorplan.log)
+	$(call check_layout_log,$(@D)/floorplan.log)
+
+floorplan: $(BUILD)/floorplan/2_scan.odb
+
+# placement and scan chains
+$(BUILD)/place/inputs.sha256: $(BUILD)/floorplan/2_scan.odb FORCE
+	$(call stamp,$< $(FUNC_SDC) $(FLOW_TCL) flow/place.tcl $(TOOLS),threads $(THREADS))
+
+$(BUILD)/place/3_place.def: $(BUILD)/place/inputs.sha256
+	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/floorplan/2_scan.odb FLOW_SDC="$(FUNC_SDC)" \
+	$(call layout,flow/place.tcl,$(@D)/place.log)
+	$(call check_layout_log,$(@D)/place.log)
+
+place: $(BUILD)/place/3_place.def
+
+# checks on the placed design
+equivalence: $(BUILD)/place/3_place.def
+	$(call equivalence,$(BUILD)/place/3_place.v,$(BUILD)/synth/stages,$(BUILD)/equivalence,$(RTL))
+
+early: $(BUILD)/place/3_place.def
+	signoff run signoff/sge.toml --early $< --out $(EARLY_OUT) -j $(THREADS)
+
+picture: $(BUILD)/place/3_place.def
+	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/place/3_place.png QT_QPA_PLATFORM=offscreen \
+		openroad -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+check-floorplan: $(BUILD)/place/3_place.def
+	python3 flow/check_floorplan.py $(BUILD)/floorplan/2_floorplan.def $< flow/settings.tcl
+
+# the check must fail on a placed design whose bank 5 was moved into the middle of the core
+test-check-floorplan: $(BUILD)/floorplan/2_scan.odb
+	! python3 flow/check_floorplan.py $(BUILD)/floorplan/2_floorplan.def \
+		tests/cases/floorplan/bank_moved.def.gz flow/settings.tcl > $(BUILD)/bank_moved.txt
+	grep -q "^FAIL: .*bank_5.* halo hold no standard cell" $(BUILD)/bank_moved.txt
+	@echo "check_floorplan.py fails on tests/cases/floorplan/bank_moved.def.gz, as it must"
+
+ci-flow: place
+	$(MAKE) equivalence
+	$(MAKE) early
+	$(MAKE) check-floorplan
+	$(MAKE) test-check-floorplan
+
+clean-flow:
+	rm -rf $(BUILD)
+
+comma := ,

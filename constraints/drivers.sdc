@@ -1,0 +1,2 @@
+# port drivers
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]

@@ -1,0 +1,53 @@
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+
+# kit
+set site_name asap7sc7p5t
+set site_width 0.054
+set row_height 0.27
+set lib_corner SS
+set threshold_flavors {RVT LVT SLVT}
+set macro_masters {fakeram_256x128 fakeram_256x64}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
+
+# floorplan
+set core_utilization 0.46
+set core_aspect [expr {3.0 / 4.0}]
+set core_margin 2.16
+set macro_grid 2.16
+set site_grid 0.432
+set macro_halo 1.62
+set edge_channel 16.2
+set bank_channel 17.388
+set min_row_width 14.0
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# pins
+set pin_layers_horizontal {M4 M6}
+set pin_layers_vertical {M5 M7}
+set clock_pin_span 20.0
+set pin_spacing 0.4
+
+# power grid
+set rail_width 0.018
+set vertical_strap_width 1.2
+set vertical_strap_pitch 10.8
+set vertical_strap_spacing 4.2
+set vertical_strap_offset 2.0
+set horizontal_strap_width 0.4
+set horizontal_strap_pitch 4.32
+set horizontal_strap_spacing 1.76
+set horizontal_strap_offset 0.5
+
+# routing
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# scan
+set scan_chain_count 8
+set scan_excluded {u_clock_reset.*}
+set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
+
+# placement
+set place_density 0.60
