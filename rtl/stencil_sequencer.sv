@@ -69,7 +69,7 @@ module stencil_sequencer #(
   // the particle has waited this many cycles after its start. These follow
   // the weight unit's latency, and the assertion below checks them.
   localparam logic [4:0] WEIGHT_AGE_4 = 5'd5;
-  localparam logic [4:0] WEIGHT_AGE_6 = 5'd17;
+  localparam logic [4:0] WEIGHT_AGE_6 = 5'd11;
 
   // particle that has left the queue
   logic         pending_valid;

@@ -6,9 +6,9 @@ module spline_weights_tb;
   localparam int FIELDS = 14;
   localparam int PARTICLES = 2400;
   localparam int LATENCY_ORDER4 = 9;
-  localparam int LATENCY_ORDER6 = 21;
-  localparam int RATE_ORDER4 = 8;
-  localparam int RATE_ORDER6 = 27;
+  localparam int LATENCY_ORDER6 = 15;
+  localparam int RATE_ORDER4 = 6;
+  localparam int RATE_ORDER6 = 14;
 
   logic         clk = 1'b0;
   logic         rst = 1'b1;
