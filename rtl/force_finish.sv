@@ -17,13 +17,12 @@ module force_finish (
   output logic [31:0]        particle_count
 );
 
-  // stage of each sum: multiply in cycles 0 to 3, add in 1 to 4, round in 2 to 5
-  logic [6:1]         valid_delay;
+  // stage of each sum: operand in cycles 0 to 3, multiply in 1 to 4, add in 2 to 5, round in 3 to 6
+  logic [7:1]         valid_delay;
   logic signed [47:0] held_y;
   logic signed [47:0] held_z;
   logic signed [47:0] held_e;
   logic signed [23:0] held_charge;
-  logic signed [23:0] charge_operand;
   logic signed [47:0] multiplicand;
   logic signed [36:0] partial [4];
   logic signed [71:0] product;
@@ -45,11 +44,14 @@ module force_finish (
     if (rst) begin
       valid_delay <= '0;
     end else begin
-      valid_delay <= {valid_delay[5:1], in_valid};
+      valid_delay <= {valid_delay[6:1], in_valid};
     end
   end
 
-  assign out_valid = valid_delay[6];
+  assign out_valid = valid_delay[7];
+
+  // the held inputs serve one sum until its record leaves
+  sum_spacing : assert property (@(posedge clk) disable iff (rst) !in_valid || (valid_delay[6:1] == '0));
 
   // inputs held for the later products
   always_ff @(posedge clk) begin
@@ -64,26 +66,26 @@ module force_finish (
     end
   end
 
-  // shared multiplier, four 12-bit slices of the accumulator
-  always_comb begin
-    if (valid_delay[1]) begin
-      multiplicand = held_y;
+  // The operand is registered to keep the select of the four sums out of
+  // the product stage. The held charge serves all four products.
+  always_ff @(posedge clk) begin
+    if (in_valid) begin
+      multiplicand <= acc_x;
+    end else if (valid_delay[1]) begin
+      multiplicand <= held_y;
     end else if (valid_delay[2]) begin
-      multiplicand = held_z;
+      multiplicand <= held_z;
     end else if (valid_delay[3]) begin
-      multiplicand = held_e;
-    end else begin
-      multiplicand = acc_x;
+      multiplicand <= held_e;
     end
   end
 
-  assign charge_operand = (valid_delay[1] | valid_delay[2] | valid_delay[3]) ? held_charge : charge;
-
+  // shared multiplier, four 12-bit slices of the operand
   always_ff @(posedge clk) begin
-    partial[0] <= $signed({1'b0, multiplicand[11:0]}) * charge_operand;
-    partial[1] <= $signed({1'b0, multiplicand[23:12]}) * charge_operand;
-    partial[2] <= $signed({1'b0, multiplicand[35:24]}) * charge_operand;
-    partial[3] <= $signed(multiplicand[47:36]) * charge_operand;
+    partial[0] <= $signed({1'b0, multiplicand[11:0]}) * held_charge;
+    partial[1] <= $signed({1'b0, multiplicand[23:12]}) * held_charge;
+    partial[2] <= $signed({1'b0, multiplicand[35:24]}) * held_charge;
+    partial[3] <= $signed(multiplicand[47:36]) * held_charge;
   end
 
   always_ff @(posedge clk) begin
@@ -109,19 +111,19 @@ module force_finish (
   end
 
   always_ff @(posedge clk) begin
-    if (valid_delay[2]) begin
+    if (valid_delay[3]) begin
       force_x <= force_value;
       saturated <= force_saturated;
     end
-    if (valid_delay[3]) begin
+    if (valid_delay[4]) begin
       force_y <= force_value;
       saturated <= saturated | force_saturated;
     end
-    if (valid_delay[4]) begin
+    if (valid_delay[5]) begin
       force_z <= force_value;
       saturated <= saturated | force_saturated;
     end
-    if (valid_delay[5]) begin
+    if (valid_delay[6]) begin
       energy_value <= quotient + 42'(round_up);
     end
   end

@@ -19,10 +19,10 @@ module gather_lane #(
   logic [2:0]  index;
   logic [17:0] theta;
   logic [17:0] dtheta;
-  logic [14:0] theta_low;
-  logic [14:0] theta_high;
-  logic [14:0] dtheta_low;
-  logic [14:0] dtheta_high;
+  logic [2:0][14:0] theta_low;
+  logic [2:0][14:0] theta_high;
+  logic [2:0][14:0] dtheta_low;
+  logic [2:0][14:0] dtheta_high;
 
   clock_gate u_clock_gate (
     .clk         (clk),
@@ -46,19 +46,32 @@ module gather_lane #(
     end
   endfunction
 
+  // Every digit is held in three copies, each selecting a third of the row
+  // bits (0 to 10, 11 to 21, 22 up, where the sign extension is a single
+  // gate), so that no digit register drives more than about a dozen gates.
+  function automatic logic [40:0] row_mask(input logic [2:0] copies);
+    row_mask = {{19{copies[2]}}, {11{copies[1]}}, {11{copies[0]}}};
+  endfunction
+
   // five booth rows and their negation carries
-  function automatic logic [40:0] booth_product(input logic [31:0] multiplicand, input logic [14:0] digits);
+  function automatic logic [40:0] booth_product(input logic [31:0] multiplicand, input logic [2:0][14:0] digits);
     logic [40:0] value;
     logic [40:0] row;
+    logic [40:0] one;
+    logic [40:0] two;
+    logic [40:0] negative;
     logic [40:0] carries;
     value = {{9{multiplicand[31]}}, multiplicand};
     carries = '0;
     booth_product = '0;
     for (int digit = 0; digit < 5; digit++) begin
-      row = ({41{digits[3 * digit]}} & value) | ({41{digits[3 * digit + 1]}} & {value[39:0], 1'b0});
-      row = row ^ {41{digits[3 * digit + 2]}};
+      one = row_mask({digits[2][3 * digit], digits[1][3 * digit], digits[0][3 * digit]});
+      two = row_mask({digits[2][3 * digit + 1], digits[1][3 * digit + 1], digits[0][3 * digit + 1]});
+      negative = row_mask({digits[2][3 * digit + 2], digits[1][3 * digit + 2], digits[0][3 * digit + 2]});
+      row = (one & value) | (two & {value[39:0], 1'b0});
+      row = row ^ negative;
       booth_product = booth_product + (row << (2 * digit));
-      carries[2 * digit] = digits[3 * digit + 2];
+      carries[2 * digit] = digits[0][3 * digit + 2];
     end
     booth_product = booth_product + carries;
   endfunction
@@ -96,10 +109,12 @@ module gather_lane #(
   end
 
   always_ff @(posedge lane_clk) begin
-    theta_low <= booth_digits({1'b0, theta[8:0]});
-    theta_high <= booth_digits({1'b0, theta[17:9]});
-    dtheta_low <= booth_digits({1'b0, dtheta[8:0]});
-    dtheta_high <= booth_digits({dtheta[17], dtheta[17:9]});
+    for (int copy = 0; copy < 3; copy++) begin
+      theta_low[copy] <= booth_digits({1'b0, theta[8:0]});
+      theta_high[copy] <= booth_digits({1'b0, theta[17:9]});
+      dtheta_low[copy] <= booth_digits({1'b0, dtheta[8:0]});
+      dtheta_high[copy] <= booth_digits({dtheta[17], dtheta[17:9]});
+    end
   end
 
   // products with the low and high nine bits of the weight, joined in the x reduction

@@ -7,6 +7,9 @@ module reset_sync (
 
   logic stage_1;
   logic stage_2;
+  logic synchronized_reset;
+  logic functional_mode;
+  logic port_reset;
 
   // asserted at once, released on the second edge after arst_n rises
   always_ff @(posedge clk or negedge arst_n) begin
@@ -19,6 +22,27 @@ module reset_sync (
     end
   end
 
-  assign rst = test_mode ? ~arst_n : ~stage_2;
+  assign synchronized_reset = ~stage_2;
+
+  // The test bypass is built of kit cells, so that the reset leaves from the
+  // output of u_bypass_mux and a constant test_mode cuts the unused input at
+  // its pins. Synthesis would otherwise merge the select into the reset gates.
+  INVx1_ASAP7_75t_R u_test_mode_inv (
+    .A (test_mode),
+    .Y (functional_mode)
+  );
+
+  INVx1_ASAP7_75t_R u_port_reset_inv (
+    .A (arst_n),
+    .Y (port_reset)
+  );
+
+  AO22x2_ASAP7_75t_R u_bypass_mux (
+    .A1 (port_reset),
+    .A2 (test_mode),
+    .B1 (synchronized_reset),
+    .B2 (functional_mode),
+    .Y  (rst)
+  );
 
 endmodule

@@ -63,7 +63,7 @@ module stencil_sequencer #(
   // The result memory holds 256 records and its output register one more.
   localparam logic [8:0] RESULT_ROOM = 9'd257;
 
-  // The weight unit presents a set 9 (order 4) or 21 (order 6) cycles after
+  // The weight unit presents a set 9 (order 4) or 15 (order 6) cycles after
   // its start, and the active particle takes its set three cycles after the
   // advance. The advance may therefore come before the set is valid, once
   // the particle has waited this many cycles after its start. These follow

@@ -4,7 +4,7 @@ module force_finish_tb;
 
   localparam int LINES = 2106;
   localparam int FIELDS = 10;
-  localparam int LATENCY = 6;
+  localparam int LATENCY = 7;
 
   logic               clk = 1'b0;
   logic               rst = 1'b1;
