@@ -13,7 +13,7 @@ FUNC_SDC := constraints/func.sdc constraints/drivers.sdc
 FLOW_TCL := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl
 TOOLS := tools/tools.mk tools/hooks/layout.tcl
 
-.PHONY: synth synth-units floorplan place early equivalence picture check-floorplan test-check-floorplan ci-flow clean-flow FORCE
+.PHONY: ci synth synth-units floorplan place early equivalence picture check-floorplan test-check-floorplan ci-flow clean-flow FORCE
 
 # a stage runs again only when the sha256 of its inputs changes, because its stamp is
 # rewritten only then and make compares the stamp's date with the stage's outputs
@@ -95,3 +95,7 @@ clean-flow:
 	rm -rf $(BUILD)
 
 comma := ,
+
+# continuous integration: every check, ending with an "N passed, N failed" line
+ci:
+	THREADS=$(THREADS) tests/ci.sh

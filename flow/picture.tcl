@@ -8,4 +8,9 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
     read_lef $platform_dir/lef/$macro.lef
 }
 read_def $::env(PICTURE_DEF)
-save_image -resolution 0.15 $::env(PICTURE_PNG)
+# cells, macros and pins only: the supply straps would hide the placement
+set hidden {}
+foreach control {Nets/Power Nets/Ground Layers/M8 Layers/M9} {
+    lappend hidden -display_option [list $control false]
+}
+save_image -resolution 0.2 {*}$hidden $::env(PICTURE_PNG)
