@@ -123,13 +123,48 @@ take 32 read cycles at order 4, which with the fixed part of the pipeline
 misses the 50-cycle latency. The RTL therefore accepts 2, 4 and 8 lanes and
 stops elaboration with a message for other values.
 
+The first synthesis gives about 54,700 cells at four lanes and about 56,300
+once placed with scan flops and repair. Eight lanes would add at least 14,000
+more, so the block is built with ``LANES = 4``, the count nearer the planned
+50,000 placed cells.
+
 Latency
 -------
 
 Throughput needs no bubble between particles, so the next particle's weights
 are computed while the current one is read and the queue head is prefetched.
 The fixed part of the latency, everything but the stencil reads, must stay
-within 34 cycles at both orders (50 - 16 and 88 - 54).
+within 34 cycles at both orders (50 - 16 and 88 - 54). A lone particle takes
+``L + N + 14`` cycles at four lanes, where ``N`` is the number of read cycles
+and ``L`` the weight unit's latency (9 cycles at order 4 and 15 at order 6).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - particle accepted into the head register (queue empty), weight unit
+       started
+     - 1
+   * - weight unit, of which the last 3 overlap the first address, bank and
+       crossbar cycles
+     - 9 or 15
+   * - stencil reads
+     - 16 or 54
+   * - bank read, crossbar, lane products, x reduction, y-z products and
+       accumulation after the last read
+     - 8
+   * - force unit (operand register, four products on one multiplier,
+       rounding and saturation)
+     - 7
+   * - result queue output register
+     - 1
+   * - total at order 4 and order 6
+     - 39 and 83
+
+The weight unit computes the three axes through one pool of five recursion
+multipliers, each axis advancing one order every three cycles, so its latency
+grows with the order while its cost does not.
 
 Memories
 --------
@@ -290,10 +325,14 @@ cells and the ten macros over the core area.
        +--------------------------------------------------------+
             south: s_axil_*, cfg_phase, clk, resets, scan
 
-Particles flow west to east and the grid north to south. The particle queue
-stands at the west edge with its pins facing the edge, and the input register
-sits in the channel between them. The result queue is mirrored at the east
-edge, pins facing the force pins. Four banks stand in the north row and four
+The core is sized from the first synthesis: 7,569 um2 of cells and 8,427 um2
+of macros at 46% give 34,770 um2, a core of 215.3 x 161.5 um. Particles flow
+west to east and the grid north to south. The particle queue stands at the
+west edge in the south row with its pins facing the edge, and the input
+register sits in the channel between them. The result queue is its mirror
+image at the east edge in the north row, pins facing the force pins. Placed
+at the middle of their edges, the two queues walled off the edge columns and
+cut the rails apart, so each stands in a row of its own. Four banks stand in the north row and four
 in the south row, in facing pairs whose pins share a channel, so that each
 bank's address, write data and 32 selected read bits use that channel toward
 the crossbar at the centre. Signals cross the macros on M5 to M7, which the
@@ -303,9 +342,12 @@ blockage, so that every row gets taps.
 Power grid
 ----------
 
-Rails on M1 and M2 follow the rows. Straps run on M8 (horizontal) and M9
-(vertical), joined to the rails and to the SRAMs' M4 supply pins by stacked
-vias. No supply strap is drawn on M3 to M7, which carry signals. The block's
+Rails on M1 and M2 follow the rows. Vertical straps on M9 (1.2 um wide at a
+10.8 um pitch) are joined to the rails by stacked vias, and horizontal M8
+straps run over the SRAMs, joined to their M4 supply pins and to M9. No
+supply strap is drawn on M3 to M7, which carry signals. M8 straps are kept
+to the macros, because over the rows they would block the stacked vias from
+the rails to M9, and no strap on M3 to M7 may take their place. The block's
 supply pins are its M9 straps, where the tile's grid lands. The static drop
 stays within 3% of the supply on each rail, with each 256x64 macro at 1.5 mW
 and each 256x128 macro at 2.5 mW, 17 mW for the ten.

@@ -1,0 +1,77 @@
+Runs
+====
+
+Each decisive run has a record in this folder. Timing is setup at SS unless
+a column says otherwise; a dash means the run stopped before that figure
+exists. Area is the cell and macro area of the design (for a unit alone,
+its own cell area).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+     - Record
+   * - weight unit alone, before
+     - ``ddaf5dc``
+     - synthesis
+     - -44.6
+     -
+     -
+     -
+     -
+     - 18,581
+     - 
+     - ``02_weight_unit.rst``
+   * - weight unit alone, after
+     - ``c26d5d7``
+     - synthesis
+     - +76.6
+     -
+     -
+     -
+     -
+     - 11,960
+     - 1,715
+     - ``02_weight_unit.rst``
+   * - first synthesis by unit
+     - ``c26d5d7``
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 54,714
+     - 15,996
+     - ``01_first_synthesis.rst``
+   * - trial placement, first
+     - ``c26d5d7``
+     - placement
+     - +8.4
+     - 0
+     -
+     -
+     -
+     - 56,266
+     - 16,715
+     - ``03_trial_placement.rst``
+   * - trial placement, after fixes
+     - ``9e00177``
+     - placement
+     - +10.4
+     - 0
+     -
+     -
+     -
+     - 56,310
+     - 16,950
+     - ``03_trial_placement.rst``
