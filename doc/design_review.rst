@@ -77,7 +77,8 @@ none, and the test or run that covers it. Test names are the testbench's runs
        stencil no faster than the power of two below them, so their extra
        lanes would serve nothing, and two lanes already miss the order-4
        latency. The RTL stops elaboration with a message for them.
-     - elaboration and a short simulation at 2 and 8 lanes
+     - the lane-count test (``tools/run_lanes.sh``): bit-exact runs and
+       throughput at 2 and 8 lanes, and elaboration stopping at 3
    * - R9
      - The size limit of 100,000 cells was read as relaxing the 50,000-cell
        target.

@@ -46,6 +46,7 @@ module sge_tb;
   real drive_ns;
   real action_ns;
   int watchdog_cycles;
+  int latency_check;
   int errors = 0;
 
   // ports
@@ -169,11 +170,14 @@ module sge_tb;
   int record_steps [$];
   bit record_flags [$];
   bit record_source_busy [$];
+  logic [63:0] record_energies [$];
   int grid_beat_edges [$];
 
   // order of each record
   bit expected_order6 = 1'b0;
   bit order_switch_allowed = 1'b0;
+  bit order_free = 1'b0;
+  int order_changes = 0;
   bit order_switched = 1'b0;
   int order_switch_record = -1;
 
@@ -204,6 +208,9 @@ module sge_tb;
   bit b_fired = 1'b0;
   bit r_fired = 1'b0;
   logic [1:0] b_seen_resp = '0;
+  bit b_seen_valid = 1'b0;
+  int b_rise_edge = 0;
+  int ar_edge = 0;
   logic [31:0] r_seen_data = '0;
   logic [1:0] r_seen_resp = '0;
   int aw_count = 0;
@@ -231,6 +238,10 @@ module sge_tb;
 
   function automatic int minimum(input int a, input int b);
     return (a < b) ? a : b;
+  endfunction
+
+  function automatic int maximum(input int a, input int b);
+    return (a > b) ? a : b;
   endfunction
 
   // clock and configuration phase
@@ -370,6 +381,10 @@ module sge_tb;
       end else begin
         entry = scoreboard.pop_front();
         order6 = record[113];
+        if (order_free && !$isunknown(order6) && order6 !== expected_order6) begin
+          expected_order6 = order6;
+          order_changes++;
+        end
         if (order6 !== expected_order6) begin
           if (order_switch_allowed && !order_switched && !$isunknown(order6)) begin
             order_switched = 1'b1;
@@ -398,6 +413,7 @@ module sge_tb;
         record_steps.push_back(case_step[entry.index]);
         record_flags.push_back(entry.flag);
         record_source_busy.push_back(part_source.size() > 0);
+        record_energies.push_back(energy);
       end
       head_offered = 1'b0;
     end
@@ -519,6 +535,11 @@ module sge_tb;
       b_fired = b_fire;
       r_fired = r_fire;
       b_seen_resp = s_axil_bresp;
+      if (ar_fire)
+        ar_edge = cycle;
+      if (s_axil_bvalid === 1'b1 && !b_seen_valid)
+        b_rise_edge = cycle;
+      b_seen_valid = (s_axil_bvalid === 1'b1);
       r_seen_data = s_axil_rdata;
       r_seen_resp = s_axil_rresp;
     end
@@ -742,6 +763,11 @@ module sge_tb;
   int request_ticket = 0;
   int request_done = 0;
 
+  // the response is raised at the edge that performs the write, and read data is sampled at the edge that
+  // takes the address
+  int write_edge = 0;
+  int read_edge = 0;
+
   localparam int SERVICE_WRITE = 0;
   localparam int SERVICE_READ = 1;
   localparam int SERVICE_EXPECT = 2;
@@ -841,6 +867,7 @@ module sge_tb;
       end
       if (b_fired) begin
         s_axil_bready = 1'b0;
+        write_edge = b_rise_edge - 2;
         if (!address_done || !data_done)
           fail($sformatf("write response to 0x%02h before its address and data were taken", request_address));
         if (b_seen_resp !== 2'b00)
@@ -875,6 +902,7 @@ module sge_tb;
       if (r_fired) begin
         s_axil_rready = 1'b0;
         request_result = r_seen_data;
+        read_edge = ar_edge;
         if (r_seen_resp !== 2'b00)
           fail($sformatf("read of 0x%02h answered rresp %b", request_address, r_seen_resp));
         break;
@@ -1061,7 +1089,7 @@ module sge_tb;
       send_grid(g);
     for (int i = 0; i < case_particles; i++)
       send_particle(i);
-    wait_drained();
+    wait_drained(case_particles * 256 + case_steps * 4096);
     wait_grid_sent();
     check_counters($sformatf("case %s at order %0d", case_name, order6 ? 6 : 4));
   endtask
@@ -1112,10 +1140,14 @@ module sge_tb;
       fail($sformatf("order 4: %0.3f cycles per particle, target %0d", spacing4, 64 / lanes));
     if (spacing6 * lanes > 216.0)
       fail($sformatf("order 6: %0.3f cycles per particle, target %0d", spacing6, 216 / lanes));
-    if (latency4 > 50)
-      fail($sformatf("order 4 latency %0d cycles, limit 50", latency4));
-    if (latency6 > 88)
-      fail($sformatf("order 6 latency %0d cycles, limit 88", latency6));
+    if (latency_check) begin
+      if (latency4 > 50)
+        fail($sformatf("order 4 latency %0d cycles, limit 50", latency4));
+      if (latency6 > 88)
+        fail($sformatf("order 6 latency %0d cycles, limit 88", latency6));
+    end else begin
+      $display("latency limits not applied");
+    end
   endtask
 
   // backpressure: random gaps and ready, then both queues filled
@@ -1405,6 +1437,8 @@ module sge_tb;
       fail($sformatf("CONTROL %h after core reset, expected enable kept", data));
     if (first_cycle_core_accesses < 2)
       fail("access in the first cycle out of core reset not exercised");
+
+    run_reset_sweep();
   endtask
 
   // configuration reset alone during traffic
@@ -1593,9 +1627,10 @@ module sge_tb;
     cfg_tick();
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
+    // the source is flushed with the tile, so the driver must see it empty before new particles
     part_source.delete();
-    send_particles(0, 8);
     tick(10);
+    send_particles(0, 8);
     cfg_tick();
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -1643,11 +1678,191 @@ module sge_tb;
   endtask
 
   task automatic run_case_both_orders(input string name);
-    power_on_reset();
     load_case(name);
     run_case_pass(1'b0);
     run_case_pass(1'b1);
     check_status(ANY, ANY, 0, 1, 1, {"case ", name});
+  endtask
+
+  // Offer edge of a record minus the edge at which it entered the result queue, found from reads of
+  // PARTICLE_COUNT at every phase. A read counts the records that entered up to the edge that takes its
+  // address, because cfg_clk is generated from clk and rises after it.
+  int entry_delay = 0;
+
+  task automatic calibrate_entry_delay();
+    int edges [$];
+    int counts [$];
+    int first;
+    int next;
+    int low;
+    int high;
+    logic [31:0] data;
+
+    low = -1000;
+    high = 1000;
+    for (int round = 0; round < 4 && low != high; round++) begin
+      wait_drained();
+      issue_command(COMMAND_ENERGY_CLEAR);
+      energy_expected = '0;
+      count_expected = '0;
+      first = records_received;
+      edges.delete();
+      counts.delete();
+
+      // sparse arrivals, so that records enter at both clk phases of cfg_clk
+      part_gap_pct = 94;
+      send_particles(round * 40, 40);
+      while (part_source.size() != 0 || part_in_valid || scoreboard.size() != 0) begin
+        axi_read(ADDR_PARTICLE_COUNT, data);
+        edges.push_back(read_edge);
+        counts.push_back(int'(data));
+      end
+      part_gap_pct = 0;
+
+      for (int k = 0; k < edges.size(); k++) begin
+        next = first + counts[k];
+        if (counts[k] < 0 || next > records_received) begin
+          fail($sformatf("PARTICLE_COUNT read %0d at edge %0d, but only %0d records were offered", counts[k], edges[k],
+                         records_received - first));
+          continue;
+        end
+        if (next > first)
+          low = maximum(low, record_offers[next - 1] - edges[k]);
+        if (next < records_received)
+          high = minimum(high, record_offers[next] - edges[k] - 1);
+      end
+    end
+    if (low > high)
+      fail($sformatf("PARTICLE_COUNT reads fit no fixed delay from the result queue to force_out (%0d > %0d)", low, high));
+    else if (low < high)
+      fail($sformatf("PARTICLE_COUNT reads leave the entry delay between %0d and %0d cycles", low, high));
+    entry_delay = low;
+    $display("records are offered %0d cycles after they enter the result queue", entry_delay);
+  endtask
+
+  // The write of energy_clear is performed at the edge that raises bvalid, and it reaches the core two
+  // clk edges later. A record that enters the result queue at that edge or after is counted.
+  task automatic run_clear_timing();
+    int spacing;
+    int first;
+    int threshold;
+    int offset;
+    bit reached [0:4];
+    logic [63:0] energy;
+    logic [31:0] count;
+
+    read_lanes();
+    spacing = 64 / lanes;
+    set_control(1'b1, 1'b0);
+    calibrate_entry_delay();
+    reached = '{default: 1'b0};
+    for (int trial = 0; trial < 2 * spacing; trial++) begin
+      wait_drained();
+      tick(1 + trial % 2);
+      first = records_received;
+      send_particles((trial * 5) % case_particles, 6);
+      wait_records(first + 2);
+      tick(trial / 2);
+      axi_write(ADDR_COMMAND, COMMAND_ENERGY_CLEAR);
+      threshold = write_edge + 2;
+      wait_drained();
+
+      energy = '0;
+      count = '0;
+      for (int r = first; r < records_received; r++) begin
+        offset = record_offers[r] - entry_delay - threshold;
+        if (offset >= -2 && offset <= 2)
+          reached[offset + 2] = 1'b1;
+        if (offset >= 0) begin
+          energy += record_energies[r];
+          count++;
+        end
+      end
+      energy_expected = energy;
+      count_expected = count;
+      check_counters($sformatf("energy_clear written at edge %0d with %0d records entering from edge %0d on",
+                               write_edge, count, threshold));
+    end
+    for (int k = 0; k < 5; k++)
+      if (!reached[k])
+        fail($sformatf("no record entered the result queue %0d cycles from the energy_clear edge", k - 2));
+  endtask
+
+  // short core resets at every phase of the record period, with particles in flight
+  task automatic run_reset_sweep();
+    int spacing;
+    int first;
+
+    read_lanes();
+    spacing = 64 / lanes;
+    for (int trial = 0; trial < 2 * spacing; trial++) begin
+      wait_drained();
+      tick(4);
+      first = records_received;
+      send_particles((trial * 3) % case_particles, 5);
+      wait_records(first + 1);
+      tick(trial / 2);
+      rst_n = 1'b0;
+      tick(1 + trial % 2);
+      rst_n = 1'b1;
+      wait_out_of_reset();
+      tick(100);
+    end
+    wait_drained();
+    tick(100);
+    check_counters("after the short core resets");
+  endtask
+
+  // order6 written again and again during a stream, so that consecutive particles differ in order at
+  // every spacing. Each record is checked at the order that it reports.
+  task automatic run_order_toggle();
+    int first;
+    first = order_changes;
+    order_free = 1'b1;
+    for (int pass = 0; pass < 2; pass++) begin
+      part_gap_pct = pass ? 85 : 0;
+      send_particles(pass * 100, 100);
+      for (int k = 0; part_source.size() != 0 || part_in_valid || scoreboard.size() > 2; k++) begin
+        axi_write(ADDR_CONTROL, {30'b0, 1'(k % 2), 1'b1});
+        tick($urandom % 24);
+      end
+      wait_drained();
+    end
+    part_gap_pct = 0;
+    order_free = 1'b0;
+    set_control(1'b1, 1'b0);
+    $display("order changed %0d times between consecutive records", order_changes - first);
+    if (order_changes - first < 40)
+      fail($sformatf("order changed only %0d times between consecutive records", order_changes - first));
+    check_counters("order toggled in a stream");
+  endtask
+
+  // arrivals spaced from back to back up to beyond the gather time, so that a particle can come while the
+  // weights of the one before are still in use
+  task automatic run_arrival_sweep(input bit order6);
+    int accepted;
+    int waited;
+    int span;
+
+    read_lanes();
+    span = (order6 ? 216 : 64) / lanes + 24;
+    set_control(1'b1, order6);
+    for (int gap = 0; gap < span; gap++) begin
+      accepted = particles_accepted;
+      send_particle((gap * 7) % case_particles);
+      waited = 0;
+      while (particles_accepted == accepted) begin
+        tick();
+        waited++;
+        if (waited > 1000) begin
+          fail("particle of the arrival sweep not accepted");
+          finish_run();
+        end
+      end
+      tick(gap);
+    end
+    wait_drained();
+    check_counters($sformatf("arrival sweep at order %0d", order6 ? 6 : 4));
   endtask
 
   // registers: map, access, defaults, strobes, the energy pair
@@ -1865,6 +2080,33 @@ module sge_tb;
       fail("energy case never carries into the high word");
     check_counters("energy case");
 
+    // Unused addresses again, now that every register holds a nonzero value. The high word latched first
+    // is then changed in the sum, so that a read that latches it again shows.
+    set_control(1'b1, 1'b1);
+    axi_read(ADDR_ENERGY_LO, data);
+    latched = energy_expected[63:32];
+    for (int k = 0; k < case_particles; k++) begin
+      next_sum = energy_expected + case_energy6[k];
+      if (next_sum[63:32] !== latched) begin
+        send_particle(k);
+        break;
+      end
+    end
+    wait_drained();
+    if (energy_expected[63:32] === latched)
+      fail("no particle of the energy case changes the high word of the sum");
+    for (int a = 8'h1C; a < 256; a += 4)
+      expect_register(a[7:0], 32'h0, "unused address with the registers set");
+    expect_register(ADDR_ENERGY_HI, latched, "ENERGY_HI after reads of unused addresses");
+    set_control(1'b0, 1'b0);
+    for (int a = 8'h1C; a < 256; a += 4)
+      axi_write(a[7:0], 32'hFFFF_FFFF);
+    tick(8);
+    expect_register(ADDR_CONTROL, 32'h0, "CONTROL after writes to unused addresses with a grid loaded");
+    check_status(2, BEATS, 0, 1, 1, "after writes to unused addresses with a grid loaded");
+    check_counters("after writes to unused addresses with the counters set");
+    set_control(1'b1, 1'b0);
+
     // energy_clear, and a command with wstrb[0] clear
     axi_write(ADDR_COMMAND, COMMAND_ENERGY_CLEAR, 4'b1110);
     tick(8);
@@ -1979,6 +2221,11 @@ module sge_tb;
     wait_grid_sent();
     check_counters("after grid_retire during a gather");
     check_status(2, BEATS, 0, 1, 1, "end of mixed run");
+
+    run_arrival_sweep(1'b0);
+    run_arrival_sweep(1'b1);
+    run_order_toggle();
+    run_clear_timing();
   endtask
 
   initial begin
@@ -1988,6 +2235,8 @@ module sge_tb;
       seed = 1;
     if (!$value$plusargs("watchdog_cycles=%d", watchdog_cycles))
       watchdog_cycles = 300000;
+    if (!$value$plusargs("latency_check=%d", latency_check))
+      latency_check = 1;
     void'($urandom(seed));
     $display("run %s, seed %0d", test_name, seed);
 
@@ -2060,6 +2309,7 @@ module sge_tb;
   initial begin
     wait (started);
     if (test_name == "edges") begin
+      power_on_reset();
       run_case_both_orders("edges");
       end_of_run();
     end
@@ -2068,7 +2318,9 @@ module sge_tb;
   initial begin
     wait (started);
     if (test_name == "extreme") begin
+      power_on_reset();
       run_case_both_orders("extreme");
+      run_case_both_orders("random");
       end_of_run();
     end
   end

@@ -135,6 +135,35 @@ def steps_case():
     return Case("steps", grids, particles)
 
 
+def large_charge(rng, low_bits):
+    magnitude = rng.randrange(1 << low_bits, CHARGE_MAX + 1)
+    return magnitude if rng.random() < 0.5 else -magnitude
+
+
+def random_case():
+    # The full-range grid exercises the high bits of every product. On the
+    # small grids large charges keep most forces unsaturated, so that an
+    # error in the last bits of an accumulator changes the rounded force.
+    rng = random.Random(0x4A9D)
+    steps = (
+        (1 << 31, 200, random_charge),
+        (1 << 23, 600, lambda r: large_charge(r, 21)),
+        (1 << 22, 600, lambda r: large_charge(r, 22)),
+        (1 << 25, 600, lambda r: large_charge(r, 19)),
+    )
+    grids = []
+    particles = []
+    for step, (amplitude, size, charge) in enumerate(steps):
+        grids.append(random_grid(rng, amplitude))
+        batch = [random_particle(rng, (step << 12) | n, charge(rng)) for n in range(size)]
+        particles += flag_last(batch)
+    case = Case("random", grids, particles)
+    for order, result in case.results.items():
+        saturated = sum(1 for r in result.records if (r >> 114) & 1)
+        assert saturated < len(particles) // 4, (order, saturated)
+    return case
+
+
 def edges_case():
     rng = random.Random(0xED9E)
     particles = []
@@ -478,7 +507,7 @@ def finish_vectors():
 
 def generate():
     files = {}
-    for build in (small_case, stream_case, steps_case, edges_case, extreme_case, energy_case):
+    for build in (small_case, stream_case, steps_case, edges_case, extreme_case, energy_case, random_case):
         files.update(build().files())
     files["unit/spline_vectors.hex"] = spline_vectors()
     files["unit/finish_vectors.hex"] = finish_vectors()
