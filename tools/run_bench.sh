@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Usage: tools/run_bench.sh [verilator|poppy|both] [RUN ...]
-# RUN is a run name such as workload; all runs by default.
+# RUN is a run name such as workload; all runs by default. BENCH_OUT is the build folder, build/bench by default.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -19,7 +19,7 @@ runs=(
   "+test=mixed"
 )
 period="+period_ns=0.8888"
-out=build/bench
+out=${BENCH_OUT:-build/bench}
 files=tb/sge_tb.f
 
 simulators="verilator poppy"
@@ -55,6 +55,7 @@ mkdir -p "$out"
 summary=$out/summary.txt
 : > "$summary"
 failures=0
+passes=0
 
 # a run passes on BENCH PASS as its last line, with no failure message before it
 judge() {
@@ -76,7 +77,9 @@ record() {
   local result=$3
   local seconds=$4
   printf '%-10s %-28s %-5s %6.2f s\n' "$simulator" "$run" "$result" "$seconds" | tee -a "$summary"
-  if [ "$result" != PASS ]; then
+  if [ "$result" = PASS ]; then
+    passes=$((passes + 1))
+  else
     failures=$((failures + 1))
   fi
 }
@@ -116,8 +119,5 @@ if [[ " $simulators " == *" poppy "* ]]; then
 fi
 
 grep -h '^FIGURE' "$out"/*/test=workload.log 2>/dev/null | sort -u
-if [ "$failures" -ne 0 ]; then
-  echo "$failures runs failed"
-  exit 1
-fi
-echo "all runs passed"
+echo "$passes passed, $failures failed"
+[ "$failures" -eq 0 ]
