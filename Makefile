@@ -1,4 +1,8 @@
 BUILD := build/flow
+
+# the kit's platform and the kits, where the machine keeps them
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
 THREADS := 4
 EARLY_OUT ?= build/signoff/early
 export THREADS

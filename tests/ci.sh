@@ -4,6 +4,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${THREADS:-4}
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export PDK_ROOT=${PDK_ROOT:-/opt/pdk}
 log=build/ci
 rm -rf "$log"
 mkdir -p "$log"
