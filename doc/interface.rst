@@ -344,7 +344,8 @@ until the retirement.
 
 The retire command has the same effect as a flagged particle. It takes
 effect when no particle is being gathered, so the particle in progress, if
-any, finishes against the grid. The clear command returns the grid state to
+any, finishes against the grid. A retire command while no grid is loaded has
+no effect. The clear command returns the grid state to
 empty with a beat count of zero at once, abandoning a partial load; it is
 meant for recovery when a load lost beats, and must not be issued while
 particles are being gathered. Neither command erases the banks, and neither
@@ -354,14 +355,15 @@ Queues and ordering
 -------------------
 
 The particle queue accepts records whatever the grid state and ``enable``.
-With ``enable`` clear it holds at least 256 records; ``part_in_ready`` is low
-while it is full. ``part_in_ready`` can also be low for one cycle each time
+With ``enable`` clear it holds 257 records (256 in its memory and one in the
+head register); ``part_in_ready`` is low while it is full. ``part_in_ready`` can also be low for one cycle each time
 the queue reads its memory. A particle leaves the queue, and latches its
 order, when ``enable`` is set, the grid is loaded, the gather can take a new
 particle and the result queue has room for its record. Force records leave
 in the order in which the particles arrived.
 
-The result queue holds at least 256 records. While ``force_out_ready`` is low
+The result queue holds 257 records (256 in its memory and one in the output
+register). While ``force_out_ready`` is low
 the record on ``force_out_data`` stays unchanged with ``force_out_valid``
 high. When the result queue is full no further particle leaves the particle
 queue, so backpressure on the force link reaches the particle link after
@@ -394,7 +396,8 @@ address while no read response is pending and answers with ``rresp`` OKAY in
 a later cycle. A new write or read is accepted only after the previous
 response on that channel has been taken. Writes change a register only where
 ``wstrb[0]`` is set, since every writable field lies in byte 0. Unused
-addresses read as zero and ignore writes. Address bits ``[1:0]`` are ignored.
+addresses read as zero and ignore writes, and bits that the table below does
+not name read as zero. Address bits ``[1:0]`` are ignored.
 
 .. list-table::
    :header-rows: 1
