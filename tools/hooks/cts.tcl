@@ -1,0 +1,13 @@
+# laypnr's own options for the stages after placement
+
+# the tree builder spends skew on setup unless a limit bounds it
+if {[info exists ::clock_max_skew]} {
+    set ::clock_tree_options [list -max_skew $::clock_max_skew]
+}
+
+# hold repair pads only the ends that miss the margin
+set ::hold_repair_options {-hold_missed_only}
+
+# setup repair on global routes changes only the cells of failing paths, because by default it
+# resizes the whole design before detailed routing
+set ::route_setup_options {-few_cells}
