@@ -17,7 +17,8 @@ FUNC_SDC := constraints/func.sdc constraints/drivers.sdc
 FLOW_TCL := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl
 TOOLS := tools/tools.mk tools/hooks/layout.tcl
 
-.PHONY: ci synth synth-units floorplan place early equivalence picture check-floorplan test-check-floorplan ci-flow clean-flow FORCE
+.PHONY: ci synth synth-units floorplan place cts clock-report test-clock-report global-route clock-report-grt \
+	early equivalence picture check-floorplan test-check-floorplan ci-flow clean-flow FORCE
 
 # a stage runs again only when the sha256 of its inputs changes, because its stamp is
 # rewritten only then and make compares the stamp's date with the stage's outputs
@@ -67,6 +68,51 @@ $(BUILD)/place/3_place.def: $(BUILD)/place/inputs.sha256
 	$(call check_layout_log,$(@D)/place.log)
 
 place: $(BUILD)/place/3_place.def
+
+# clock tree and post-tree repair
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/3_place.def FORCE
+	$(call stamp,$(BUILD)/place/3_place.odb $(FUNC_SDC) $(FLOW_TCL) flow/cts.tcl tools/hooks/cts.tcl $(TOOLS),threads $(THREADS))
+
+$(BUILD)/cts/4_cts.def: $(BUILD)/cts/inputs.sha256
+	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/place/3_place.odb FLOW_SDC="$(FUNC_SDC)" FLOW_STAGE_HOOK=tools/hooks/cts.tcl \
+	$(call layout,flow/cts.tcl,$(@D)/cts.log)
+	$(call check_layout_log,$(@D)/cts.log)
+
+cts: $(BUILD)/cts/4_cts.def
+
+# insertion, skew and the offset of the two clocks' means, one corner a session
+$(BUILD)/cts/clock_%.txt: $(BUILD)/cts/4_cts.def flow/clock_report.tcl
+	CLOCK_CORNER=$* CLOCK_DB=$(BUILD)/cts/4_cts.odb CLOCK_REPORT=$@.new FLOW_SDC="$(FUNC_SDC)" \
+	$(call layout,flow/clock_report.tcl,$(@D)/clock_$*.log)
+	mv $@.new $@
+
+clock-report: $(BUILD)/cts/clock_SS.txt $(BUILD)/cts/clock_TT.txt $(BUILD)/cts/clock_FF.txt
+
+# the clock report must fail on a skew limit below the measured skew
+test-clock-report: $(BUILD)/cts/4_cts.def
+	! CLOCK_LIMIT_SKEW=10 CLOCK_CORNER=SS CLOCK_DB=$(BUILD)/cts/4_cts.odb CLOCK_REPORT=$(BUILD)/cts/clock_tight.txt \
+	FLOW_SDC="$(FUNC_SDC)" $(call layout,flow/clock_report.tcl,$(BUILD)/cts/clock_tight.log)
+	grep -q "^fault: skew .* over 10.0 ps" $(BUILD)/cts/clock_tight.txt
+	grep -q "^FAIL: clock tree at SS" $(BUILD)/cts/clock_tight.txt
+	@echo "clock_report.tcl fails on a skew limit of 10 ps, as it must"
+
+# global route
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/4_cts.def FORCE
+	$(call stamp,$(BUILD)/cts/4_cts.odb $(FUNC_SDC) $(FLOW_TCL) flow/route.tcl tools/hooks/cts.tcl $(TOOLS),threads $(THREADS))
+
+$(BUILD)/route/5_1_grt.def: $(BUILD)/route/inputs.sha256
+	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/cts/4_cts.odb FLOW_SDC="$(FUNC_SDC)" FLOW_STAGE_HOOK=tools/hooks/cts.tcl \
+	$(call layout,flow/route.tcl,$(@D)/route.log)
+	$(call check_layout_log,$(@D)/route.log)
+
+global-route: $(BUILD)/route/5_1_grt.def
+
+$(BUILD)/route/clock_%.txt: $(BUILD)/route/5_1_grt.def flow/clock_report.tcl
+	CLOCK_CORNER=$* CLOCK_DB=$(BUILD)/route/5_1_grt.odb CLOCK_REPORT=$@.new CLOCK_PARASITICS=global_routing \
+	FLOW_SDC="$(FUNC_SDC)" $(call layout,flow/clock_report.tcl,$(@D)/clock_$*.log)
+	mv $@.new $@
+
+clock-report-grt: $(BUILD)/route/clock_SS.txt $(BUILD)/route/clock_TT.txt $(BUILD)/route/clock_FF.txt
 
 # checks on the placed design
 equivalence: $(BUILD)/place/3_place.def

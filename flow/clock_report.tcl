@@ -1,0 +1,156 @@
+source [file join [file dirname [info script]] settings.tcl]
+set_thread_count $threads
+
+set corner $::env(CLOCK_CORNER)
+set report_file $::env(CLOCK_REPORT)
+set parasitics [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "placement"}]
+
+# limits in ps
+set limits [dict create clk 350.0 cfg_clk 420.0 skew 80.0]
+foreach {name variable} {clk CLOCK_LIMIT_CLK cfg_clk CLOCK_LIMIT_CFG_CLK skew CLOCK_LIMIT_SKEW} {
+    if {[info exists ::env($variable)]} {
+        dict set limits $name $::env($variable)
+    }
+}
+
+# one corner a session, because a divided clock mixes the latencies of several
+set lib_dir $platform_dir/lib/NLDM
+foreach vt $threshold_flavors {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+foreach macro $macro_masters {
+    read_liberty $lib_dir/$macro.lib
+}
+read_db $::env(CLOCK_DB)
+
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC) {
+    read_sdc $sdc
+}
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_propagated_clock [all_clocks]
+estimate_parasitics -$parasitics
+
+# arrival of the rising edge at each clock pin, midway between early and late
+proc rising_arrivals {pin} {
+    with_output_to_variable text {report_arrival -digits 3 $pin}
+    set found {}
+    foreach line [split $text \n] {
+        if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+            dict set found $clock [expr {($early + $late) / 2.0}]
+        }
+    }
+    return $found
+}
+
+# registers that feed a generated clock, through buffers and inverters
+set register_names [lmap register [all_registers -cells] {get_full_name $register}]
+set clock_sources {}
+foreach clock [all_clocks] {
+    if {![get_property $clock is_generated]} continue
+    foreach source [get_property $clock sources] {
+        set inst [get_property $source instance]
+        for {set depth 0} {$depth < 4 && $inst ne ""} {incr depth} {
+            if {[get_full_name $inst] in $register_names} {
+                lappend clock_sources [get_full_name $inst]
+                break
+            }
+            set inputs [get_pins -of_objects $inst -filter "direction == input"]
+            if {[llength $inputs] != 1} break
+            set driver [get_pins -quiet -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]
+            set inst [expr {[llength $driver] == 1 ? [get_property $driver instance] : ""}]
+        }
+    }
+}
+
+# sinks by group: registers by clock, srams, and the registers that drive a clock
+set groups [dict create clk {} cfg_clk {} sram {} divider {}]
+set unread {}
+foreach pin [all_registers -clock_pins -edge_triggered] {
+    set inst [get_property $pin instance]
+    set arrivals [rising_arrivals $pin]
+    if {![dict size $arrivals]} {
+        lappend unread [get_full_name $pin]
+        continue
+    }
+    set drives_clock [expr {[get_full_name $inst] in $clock_sources}]
+    dict for {clock time} $arrivals {
+        if {[get_property $inst ref_name] in $macro_masters} {
+            dict lappend groups sram $time
+        } elseif {$drives_clock} {
+            dict lappend groups divider $time
+        } elseif {[dict exists $groups $clock]} {
+            dict lappend groups $clock $time
+        } else {
+            lappend unread [get_full_name $pin]
+        }
+    }
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+set faults {}
+foreach group {clk cfg_clk sram divider} {
+    if {[llength [dict get $groups $group]] == 0} {
+        lappend faults "no clock pin reached in group $group"
+    }
+}
+if {[llength $unread]} {
+    lappend faults "[llength $unread] clock pins have no rising arrival of clk or cfg_clk, first [lindex $unread 0]"
+}
+
+set lines {}
+lappend lines "clock tree of sge at $corner, from $::env(CLOCK_DB)"
+lappend lines "rising-edge arrivals in ps, midway between early and late, on $parasitics estimates"
+lappend lines ""
+lappend lines [format "%-10s %6s %8s %8s %8s %8s" group pins mean min max limit]
+foreach group {clk cfg_clk sram divider} {
+    set times [dict get $groups $group]
+    if {![llength $times]} continue
+    set limit [expr {[dict exists $limits $group] ? [format %.1f [dict get $limits $group]] : "-"}]
+    lappend lines [format "%-10s %6d %8.1f %8.1f %8.1f %8s" $group [llength $times] [mean $times] \
+        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $limit]
+    if {[dict exists $limits $group] && [tcl::mathfunc::max {*}$times] > [dict get $limits $group]} {
+        lappend faults [format "%s insertion %.1f ps over %.1f ps" $group \
+            [tcl::mathfunc::max {*}$times] [dict get $limits $group]]
+    }
+}
+
+set registers [concat [dict get $groups clk] [dict get $groups cfg_clk]]
+if {[llength [dict get $groups clk]] && [llength [dict get $groups cfg_clk]]} {
+    set skew [expr {[tcl::mathfunc::max {*}$registers] - [tcl::mathfunc::min {*}$registers]}]
+    set offset [expr {[mean [dict get $groups cfg_clk]] - [mean [dict get $groups clk]]}]
+    set with_srams [concat $registers [dict get $groups sram]]
+    set sram_skew [expr {[tcl::mathfunc::max {*}$with_srams] - [tcl::mathfunc::min {*}$with_srams]}]
+    lappend lines ""
+    lappend lines [format "skew over the registers of both clocks    %8.1f (limit %.1f)" $skew [dict get $limits skew]]
+    lappend lines [format "skew with the sram clock pins             %8.1f" $sram_skew]
+    lappend lines [format "offset of the means, cfg_clk less clk     %8.1f" $offset]
+    if {$skew > [dict get $limits skew]} {
+        lappend faults [format "skew %.1f ps over %.1f ps" $skew [dict get $limits skew]]
+    }
+}
+
+lappend lines ""
+if {[llength $faults]} {
+    foreach fault $faults {
+        lappend lines "fault: $fault"
+    }
+    lappend lines "FAIL: clock tree at $corner"
+} else {
+    lappend lines "PASS: clock tree at $corner"
+}
+set channel [open $report_file w]
+puts $channel [join $lines \n]
+close $channel
+puts [join $lines \n]
+if {[llength $faults]} {
+    exit 1
+}

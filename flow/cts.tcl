@@ -1,0 +1,267 @@
+set flow_dir [file dirname [info script]]
+source $flow_dir/setup.tcl
+source $flow_dir/checks.tcl
+
+set block [ord::get_db_block]
+
+# skew bound of the tree, in ps
+set clock_max_skew 40
+
+# the router's own options for the tree and the repairs, if it has any
+set clock_tree_options {}
+set hold_repair_options {}
+if {[info exists ::env(FLOW_STAGE_HOOK)]} {
+    source $::env(FLOW_STAGE_HOOK)
+}
+
+# fast corner beside the slow one
+# the sram views are typical only, so both scenes share them
+set slow_libraries [lmap library [get_libs *] {get_name $library}]
+set lib_dir $platform_dir/lib/NLDM
+foreach vt $threshold_flavors {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+set fast_libraries {}
+foreach library [get_libs *] {
+    set name [get_name $library]
+    if {$name ni $slow_libraries} {
+        lappend fast_libraries $name
+    }
+}
+set mode [get_name [lindex [get_modes *] 0]]
+define_scene SS -mode $mode -liberty $slow_libraries
+define_scene FF -mode $mode -liberty [concat $fast_libraries $macro_masters]
+
+# clock wires on m5
+set clock_layer M5
+set_wire_rc -clock -layer $clock_layer
+estimate_parasitics -placement
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+proc output_net {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getNet]
+        }
+    }
+    return ""
+}
+
+proc count_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::tap_cell} {
+            incr count
+        }
+    }
+    return $count
+}
+set counts [list placed [count_cells]]
+
+# sram clock pins off the tree
+set clock_port_net [[$block findBTerm clk] getNet]
+set sram_pins {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        if {[$pin getNet] ne $clock_port_net} {
+            error "cts: [$inst getName] is not clocked from the clk port"
+        }
+        $pin disconnect
+        lappend sram_pins $pin
+    }
+}
+puts "cts: [llength $sram_pins] sram clock pins taken off clk"
+
+# divider chain in slvt
+# the cfg_clk leaves sit behind the divider's clock-to-output, an inverter, the clock buffer and
+# the test clock mux, so these cells are made fast enough for the cfg_clk tree to land among
+# the clk leaves
+set divider_register {u_clock_reset.u_divider.divider$_DFF_P_}
+set divider_buffer u_clock_reset.u_divider.u_cfg_clk_buf
+set test_clock_mux u_clock_reset.u_divider.u_test_clk_mux
+set divider_inverter [driver_of [input_net [$block findInst $divider_buffer]]]
+foreach {name cell} [list \
+    $divider_register DFFHQNx2_ASAP7_75t_SL \
+    [$divider_inverter getName] INVx2_ASAP7_75t_SL \
+    $divider_buffer BUFx4f_ASAP7_75t_SL \
+    $test_clock_mux AO22x2_ASAP7_75t_SL] {
+    replace_cell [get_cells $name] $cell
+}
+
+# tree
+set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+clock_tree_synthesis -buf_list $clock_buffers -apply_ndr none {*}$clock_tree_options
+report_cts -out_file $::env(FLOW_OUT)/cts.txt
+
+# divider at the root
+set pin [[$block findInst $divider_register] findITerm CLK]
+if {[$pin getNet] ne $clock_port_net} {
+    $pin disconnect
+    $pin connect $clock_port_net
+    puts "cts: divider moved onto the clk port net"
+}
+
+# srams on the register tree
+# each sram gets a leaf buffer of its own, fed from the parent of the nearest ungated register
+# leaf, so that it shares all but the last stage with its neighbours
+# an sram clock pin loads 25 fF, as much as fifty flops, so the buffer is a strong one
+set sram_clock_buffer BUFx16f_ASAP7_75t_L
+
+proc on_plain_tree {net root} {
+    set inverted 0
+    while {$net ne $root} {
+        set inst [driver_of $net]
+        if {$inst eq ""} {
+            return 0
+        }
+        set master [[$inst getMaster] getName]
+        if {[string match INV* $master]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match BUF* $master]} {
+            return 0
+        }
+        set net [input_net $inst]
+    }
+    expr {!$inverted}
+}
+
+set register_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [output_net $inst]
+    if {$net eq "" || $net eq "NULL"} continue
+    set registers 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+            incr registers
+        }
+    }
+    if {$registers && [on_plain_tree $net $clock_port_net]} {
+        lappend register_leaves $inst
+    }
+}
+
+set dbu [$block getDbUnitsPerMicron]
+foreach pin $sram_pins {
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set nearest_distance inf
+    foreach leaf $register_leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $nearest_distance} {
+            set nearest $leaf
+            set nearest_distance $distance
+        }
+    }
+    set sram [[$pin getInst] getName]
+    $pin connect [input_net $nearest]
+    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $sram/clk] \
+        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
+        -buffer_name sram_clock_buffer -net_name sram_clock
+    puts [format "cts: %s hung beside %s, %.1f um away" $sram [$nearest getName] \
+        [expr {double($nearest_distance) / $dbu}]]
+}
+detailed_placement
+lappend counts tree [count_cells]
+
+# root nets at double width and spacing
+# from the clk port and from the test clock mux, two levels down, while a net drives buffers alone
+create_ndr -name clock_root -width *2 -spacing *2
+set root_nets [list $clock_port_net [output_net [$block findInst $test_clock_mux]]]
+set level $root_nets
+for {set depth 0} {$depth < 2} {incr depth} {
+    set next {}
+    foreach net $level {
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            if {![string match BUF* [[$inst getMaster] getName]]} continue
+            set child [output_net $inst]
+            set buffers_only 1
+            foreach load [$child getITerms] {
+                if {[$load isInputSignal] && ![string match BUF* [[[$load getInst] getMaster] getName]]} {
+                    set buffers_only 0
+                }
+            }
+            if {$buffers_only} {
+                lappend next $child
+            }
+        }
+    }
+    set root_nets [concat $root_nets $next]
+    set level $next
+}
+foreach net $root_nets {
+    assign_ndr -ndr clock_root -net [$net getName]
+}
+puts "cts: [llength $root_nets] root nets at double width and spacing"
+
+# constraints again, now with the tree
+# the rc script that comes with them sets the platform's clock wires, so m5 is set again
+set ::clock_tree_built 1
+read_constraints
+set_wire_rc -clock -layer $clock_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# setup at ss, hold at both corners
+repair_timing -setup
+lappend counts setup [count_cells]
+set hold_margin 5
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+lappend counts hold [count_cells]
+detailed_placement
+check_placement
+global_connect
+check_supplies
+check_macros
+
+save_stage 4_cts
+
+# reports
+set reports $::env(FLOW_OUT)/reports
+file mkdir $reports
+estimate_parasitics -placement
+set summary [open $reports/summary.txt w]
+foreach scene {SS FF} {
+    puts $summary [format "%s setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $scene \
+        [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+        [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+}
+set previous ""
+foreach {step count} $counts {
+    puts $summary [format "cells after %-6s %6d%s" $step $count \
+        [expr {$previous eq "" ? "" : [format " (%+d)" [expr {$count - $previous}]]}]]
+    set previous $count
+}
+close $summary
+report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} > $reports/setup.txt
+report_checks -path_delay min -scenes FF -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ff.txt
+report_checks -path_delay min -scenes SS -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ss.txt
+report_design_area > $reports/area.txt

@@ -1,0 +1,228 @@
+set flow_dir [file dirname [info script]]
+
+# constraints with the tree in place
+set ::clock_tree_built 1
+source $flow_dir/setup.tcl
+source $flow_dir/checks.tcl
+
+set block [ord::get_db_block]
+
+# the router's own options for the repairs, if it has any
+set route_setup_options {}
+set hold_repair_options {}
+if {[info exists ::env(FLOW_STAGE_HOOK)]} {
+    source $::env(FLOW_STAGE_HOOK)
+}
+
+# fast corner beside the slow one
+set slow_libraries [lmap library [get_libs *] {get_name $library}]
+set lib_dir $platform_dir/lib/NLDM
+foreach vt $threshold_flavors {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+set fast_libraries {}
+foreach library [get_libs *] {
+    set name [get_name $library]
+    if {$name ni $slow_libraries} {
+        lappend fast_libraries $name
+    }
+}
+set mode [get_name [lindex [get_modes *] 0]]
+define_scene SS -mode $mode -liberty $slow_libraries
+define_scene FF -mode $mode -liberty [concat $fast_libraries $macro_masters]
+set_propagated_clock [all_clocks]
+
+# routing reserve
+# m2 and m3 keep no reserve, because a quarter of them held back left single gcells beside pin
+# clusters one or two tracks over, though no edge was short of real tracks
+set_global_routing_layer_adjustment M2-M3 0
+set_global_routing_layer_adjustment M4-M7 0.25
+
+# the router writes a congestion report only where gcell edges overflow, so old ones go first
+set congestion_reports [list $::env(FLOW_OUT)/congestion.txt $::env(FLOW_OUT)/congestion_repaired.txt]
+file delete {*}$congestion_reports
+global_route -congestion_report_file [lindex $congestion_reports 0]
+estimate_parasitics -global_routing
+
+proc count_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::tap_cell} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc slack_line {label} {
+    set line $label
+    foreach scene {SS FF} {
+        append line [format " | %s setup %.1f (%.1f) hold %.1f (%.1f)" $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+    return $line
+}
+set slacks [list [slack_line "global route"]]
+
+# repair on global routes
+set hold_margin 5
+set before [count_cells]
+global_route -start_incremental
+repair_design
+repair_timing -setup {*}$route_setup_options
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+detailed_placement
+global_route -end_incremental -congestion_report_file [lindex $congestion_reports 1]
+estimate_parasitics -global_routing
+lappend slacks [slack_line "repaired"]
+puts "route: repair added [expr {[count_cells] - $before}] cells"
+
+check_placement
+global_connect
+check_supplies
+check_macros
+
+save_stage 5_1_grt
+
+# reports
+set reports $::env(FLOW_OUT)/reports
+file mkdir $reports
+set summary [open $reports/summary.txt w]
+puts $summary [join $slacks \n]
+puts $summary "cells [count_cells]"
+foreach label {"global route" repaired} report $congestion_reports {
+    set edges 0
+    if {[file exists $report]} {
+        set channel [open $report]
+        set edges [regexp -all {violation type} [read $channel]]
+        close $channel
+    }
+    puts $summary "$label: $edges gcell edges over the routing reserve"
+}
+close $summary
+report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} > $reports/setup.txt
+report_checks -path_delay min -scenes FF -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ff.txt
+report_checks -path_delay min -scenes SS -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ss.txt
+report_design_area > $reports/area.txt
+
+# routing usage by layer: global route wire over track length in square tiles, for the centre
+# of the core and for the whole core, where tiles that a macro covers lose its blocked layers
+set segments_file $::env(FLOW_OUT)/5_1_grt_segments.txt
+write_global_route_segments $segments_file
+set dbu [$block getDbUnitsPerMicron]
+set tile [expr {5 * $dbu}]
+set core [$block getCoreArea]
+set core_x [$core xMin]
+set core_y [$core yMin]
+set columns [expr {int(ceil(double([$core xMax] - $core_x) / $tile))}]
+set rows [expr {int(ceil(double([$core yMax] - $core_y) / $tile))}]
+set core_width [expr {[$core xMax] - $core_x}]
+set core_height [expr {[$core yMax] - $core_y}]
+set centre [list [expr {$core_x + $core_width / 4}] [expr {$core_y + $core_height / 4}] \
+    [expr {[$core xMax] - $core_width / 4}] [expr {[$core yMax] - $core_height / 4}]]
+set macro_layers {M1 M2 M3 M4}
+set layers {M2 M3 M4 M5 M6 M7}
+
+proc overlap {a_min a_max b_min b_max} {
+    expr {max(0, min($a_max, $b_max) - max($a_min, $b_min))}
+}
+
+# free area of each tile on the layers under the macros
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
+set free [dict create]
+for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+        set x_min [expr {$core_x + $column * $tile}]
+        set y_min [expr {$core_y + $row * $tile}]
+        set x_max [expr {min($x_min + $tile, [$core xMax])}]
+        set y_max [expr {min($y_min + $tile, [$core yMax])}]
+        set area [expr {double($x_max - $x_min) * ($y_max - $y_min)}]
+        set covered 0.0
+        foreach box $macro_boxes {
+            lassign $box box_x_min box_y_min box_x_max box_y_max
+            set covered [expr {$covered + double([overlap $x_min $x_max $box_x_min $box_x_max]) *
+                [overlap $y_min $y_max $box_y_min $box_y_max]}]
+        }
+        dict set free $column,$row [list $area [expr {$area - $covered}] \
+            [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]]
+    }
+}
+
+# wire length of each layer in each tile
+set wire [dict create]
+set segments 0
+set channel [open $segments_file]
+while {[gets $channel line] >= 0} {
+    if {[llength $line] != 6} continue
+    lassign $line x1 y1 layer1 x2 y2 layer2
+    if {$layer1 ne $layer2} continue
+    incr segments
+    set along_x [expr {$y1 == $y2}]
+    if {$along_x} {
+        lassign [lsort -integer [list $x1 $x2]] from to
+        set row [expr {($y1 - $core_y) / $tile}]
+        for {set column [expr {($from - $core_x) / $tile}]} {$column <= ($to - $core_x) / $tile} {incr column} {
+            set x_min [expr {$core_x + $column * $tile}]
+            dict incr wire $layer1,$column,$row [overlap $from $to $x_min [expr {$x_min + $tile}]]
+        }
+    } else {
+        lassign [lsort -integer [list $y1 $y2]] from to
+        set column [expr {($x1 - $core_x) / $tile}]
+        for {set row [expr {($from - $core_y) / $tile}]} {$row <= ($to - $core_y) / $tile} {incr row} {
+            set y_min [expr {$core_y + $row * $tile}]
+            dict incr wire $layer1,$column,$row [overlap $from $to $y_min [expr {$y_min + $tile}]]
+        }
+    }
+}
+close $channel
+file delete $segments_file
+if {$segments == 0} {
+    error "route: no wire segments in the global route"
+}
+
+set usage [open $reports/usage.txt w]
+puts $usage [format "tiles of %.0f um; centre of the core %.1f %.1f to %.1f %.1f um" [expr {$tile / $dbu}] \
+    {*}[lmap value $centre {expr {double($value) / $dbu}}]]
+puts $usage [format "%-6s %-7s %7s %8s %8s  %s" layer region tiles mean peak "peak at (um)"]
+foreach layer_name $layers {
+    set pitch [[[[ord::get_db] getTech] findLayer $layer_name] getPitch]
+    foreach region {centre core} {
+        set tracks 0.0
+        set used 0.0
+        set peak 0.0
+        set peak_at {}
+        set count 0
+        dict for {key value} $free {
+            lassign $value area open x y
+            if {$layer_name in $macro_layers} {
+                set area $open
+            }
+            if {$area < 0.25 * $tile * $tile} continue
+            if {$region eq "centre" && !($x >= [lindex $centre 0] && $x < [lindex $centre 2] &&
+                $y >= [lindex $centre 1] && $y < [lindex $centre 3])} continue
+            set length [expr {[dict exists $wire $layer_name,$key] ? [dict get $wire $layer_name,$key] : 0}]
+            set supply [expr {$area / $pitch}]
+            set tracks [expr {$tracks + $supply}]
+            set used [expr {$used + $length}]
+            incr count
+            if {$length / $supply > $peak} {
+                set peak [expr {$length / $supply}]
+                set peak_at [format "%.0f %.0f" [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+            }
+        }
+        puts $usage [format "%-6s %-7s %7d %7.1f%% %7.1f%%  %s" $layer_name $region $count \
+            [expr {100 * $used / $tracks}] [expr {100 * $peak}] $peak_at]
+    }
+}
+close $usage
