@@ -75,3 +75,25 @@ its own cell area).
      - 56,310
      - 16,950
      - ``03_trial_placement.rst``
+   * - clock tree and repair
+     - ``fd9419e``
+     - clock tree
+     - +1.3
+     - 0
+     - +5.0 (FF)
+     -
+     -
+     - 58,007
+     -
+     - ``04_clock_tree.rst``
+   * - global route and repair
+     - ``fd9419e``
+     - global route
+     - +11.4
+     - 0
+     - +5.2 (FF)
+     - 2 edges
+     -
+     - 58,277
+     -
+     - ``04_clock_tree.rst``
