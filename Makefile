@@ -18,6 +18,7 @@ FLOW_TCL := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl
 TOOLS := tools/tools.mk tools/hooks/layout.tcl
 
 .PHONY: ci synth synth-units floorplan place cts clock-report test-clock-report global-route clock-report-grt \
+	netsim-scan netsim-scan-rejects netsim-xcheck netsim-xcheck-rejects \
 	early equivalence picture check-floorplan test-check-floorplan ci-flow clean-flow FORCE
 
 # a stage runs again only when the sha256 of its inputs changes, because its stamp is
@@ -113,6 +114,19 @@ $(BUILD)/route/clock_%.txt: $(BUILD)/route/5_1_grt.def flow/clock_report.tcl
 	mv $@.new $@
 
 clock-report-grt: $(BUILD)/route/clock_SS.txt $(BUILD)/route/clock_TT.txt $(BUILD)/route/clock_FF.txt
+
+# netlist simulations of the placed design: a flush of every scan chain, and outputs known after reset
+netsim-scan: $(BUILD)/place/3_place.def
+	tools/scan_shift.sh $(BUILD)/place/3_place.v
+
+netsim-scan-rejects: $(BUILD)/place/3_place.def
+	tools/scan_shift.sh --rejects $(BUILD)/place/3_place.v
+
+netsim-xcheck: $(BUILD)/place/3_place.def
+	tools/xcheck.sh both $(BUILD)/place/3_place.v
+
+netsim-xcheck-rejects: $(BUILD)/place/3_place.def
+	tools/xcheck.sh --rejects $(BUILD)/place/3_place.v
 
 # checks on the placed design
 equivalence: $(BUILD)/place/3_place.def
