@@ -31,16 +31,19 @@ signoff_partial() {
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PARTIAL")' "$out/report.json"
 }
 
-checks=(model cases units lanes function flow floorplan-check-rejects)
+checks=(model cases units lanes xcheck-rtl function flow floorplan-check-rejects scan-shift scan-shift-rejects)
 
 check model python3 model/test_model.py
 check cases python3 tests/gen_cases.py --check
 check units python3 tests/unit/run_units.py
 check lanes tools/run_lanes.sh
+check xcheck-rtl tools/xcheck.sh rtl
 check function signoff_partial build/signoff/ci --only lock,design,bench,coverage,mutants &
 check flow make ci-flow THREADS="$threads" &
 wait
 check floorplan-check-rejects make test-check-floorplan THREADS="$threads"
+check scan-shift make netsim-scan THREADS="$threads"
+check scan-shift-rejects make netsim-scan-rejects THREADS="$threads"
 
 passed=0
 failed=0
