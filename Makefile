@@ -18,6 +18,7 @@ FLOW_TCL := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl
 TOOLS := tools/tools.mk tools/hooks/layout.tcl
 
 .PHONY: ci synth synth-units floorplan place cts clock-report test-clock-report global-route clock-report-grt \
+	detail-route gds views check-views test-check-views signoff \
 	netsim-scan netsim-scan-rejects netsim-xcheck netsim-xcheck-rejects \
 	early equivalence picture check-floorplan test-check-floorplan ci-flow clean-flow FORCE
 
@@ -114,6 +115,78 @@ $(BUILD)/route/clock_%.txt: $(BUILD)/route/5_1_grt.def flow/clock_report.tcl
 	mv $@.new $@
 
 clock-report-grt: $(BUILD)/route/clock_SS.txt $(BUILD)/route/clock_TT.txt $(BUILD)/route/clock_FF.txt
+
+# detailed route, repair on extracted wires, fill and the final database
+ROUTE_THREADS := 8
+
+$(BUILD)/route/final.sha256: $(BUILD)/route/5_1_grt.def FORCE
+	$(call stamp,$(BUILD)/route/5_1_grt.odb $(FUNC_SDC) $(FLOW_TCL) flow/detail_route.tcl tools/hooks/route.tcl $(TOOLS),threads $(ROUTE_THREADS))
+
+$(BUILD)/route/6_final.def: $(BUILD)/route/final.sha256
+	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/route/5_1_grt.odb FLOW_SDC="$(FUNC_SDC)" FLOW_STAGE_HOOK=tools/hooks/route.tcl \
+	THREADS=$(ROUTE_THREADS) $(call layout,flow/detail_route.tcl,$(@D)/detail_route.log)
+	$(call check_layout_log,$(@D)/detail_route.log)
+
+detail-route: $(BUILD)/route/6_final.def
+
+# layout stream for the decks
+$(BUILD)/route/6_final.gds: $(BUILD)/route/6_final.def flow/stream.py
+	python3 flow/stream.py $< $@ > $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; exit 1; }
+
+gds: $(BUILD)/route/6_final.gds
+
+# views for the tile owner, from the final database
+FINAL := $(BUILD)/route/6_final
+VIEWS := $(BUILD)/views
+# the timing models are written without the port drivers, because a model may count the clock driver into every arc
+VIEWS_SDC := constraints/func.sdc
+
+$(VIEWS)/inputs.sha256: $(FINAL).def FORCE
+	$(call stamp,$(FINAL).odb $(FUNC_SDC) flow/settings.tcl flow/views.tcl $(TOOLS),threads $(THREADS))
+
+# lef, netlist and sdc, on the slow corner's spef
+$(VIEWS)/sge.lef: $(VIEWS)/sge_ss.lib
+	VIEWS_STEP=common FLOW_OUT=$(@D) FLOW_DB=$(FINAL).odb FLOW_SDC="$(FUNC_SDC)" \
+	$(call layout,flow/views.tcl,$(@D)/common.log)
+	$(call check_layout_log,$(@D)/common.log)
+
+# one corner a session, with its spef beside its liberty
+$(VIEWS)/sge_%.lib: $(VIEWS)/inputs.sha256
+	VIEWS_STEP=$* FLOW_OUT=$(@D) FLOW_DB=$(FINAL).odb FLOW_SDC="$(VIEWS_SDC)" \
+	$(call layout,flow/views.tcl,$(@D)/$*.log)
+	$(call check_layout_log,$(@D)/$*.log)
+
+views: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib $(FINAL).gds
+
+$(VIEWS)/check.txt: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib flow/check_views.py design.json $(RTL)
+	python3 flow/check_views.py $(VIEWS) $(FINAL).def > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+check-views: $(VIEWS)/check.txt
+	@cat $<
+
+# the check must fail on a lef without the pin scan_out[3], and on a fast view that holds the slow timing
+test-check-views: $(VIEWS)/check.txt
+	rm -rf $(VIEWS)/rejects
+	mkdir -p $(VIEWS)/rejects/pin $(VIEWS)/rejects/corner
+	for view in sge.lef sge.v sge.sdc sge_ss.lib sge_ff.lib sge_ss.spef sge_ff.spef; do \
+		ln -s ../../$$view $(VIEWS)/rejects/pin/$$view; ln -s ../../$$view $(VIEWS)/rejects/corner/$$view; done
+	rm $(VIEWS)/rejects/pin/sge.lef $(VIEWS)/rejects/corner/sge_ff.lib
+	sed '/^  PIN scan_out\[3\]$$/,/^  END scan_out\[3\]$$/d' $(VIEWS)/sge.lef > $(VIEWS)/rejects/pin/sge.lef
+	sed 's/^library (sge_ss)/library (sge_ff)/' $(VIEWS)/sge_ss.lib > $(VIEWS)/rejects/corner/sge_ff.lib
+	! python3 flow/check_views.py $(VIEWS)/rejects/pin $(FINAL).def > $(VIEWS)/rejects/pin.txt
+	grep -q "^FAIL: lef pins have the direction and width of the ports, scan_out is output \[7:0\] without bits \[3\]" $(VIEWS)/rejects/pin.txt
+	! python3 flow/check_views.py $(VIEWS)/rejects/corner $(FINAL).def > $(VIEWS)/rejects/corner.txt
+	grep -q "^FAIL: ff clock to output is at most" $(VIEWS)/rejects/corner.txt
+	grep -q "^FAIL: ff minimum period of clk" $(VIEWS)/rejects/corner.txt
+	@echo "check_views.py fails on a lef without scan_out[3] and on an ff view with the ss timing, as it must"
+
+# the whole sign-off on the final layout, then the project's own checks; one run at a time
+signoff: $(FINAL).gds
+	status=0; \
+	signoff run signoff/sge.toml -j 8 --out build/signoff/full || status=1; \
+	$(MAKE) -k clock-report-grt netsim-scan netsim-xcheck check-views || status=1; \
+	exit $$status
 
 # netlist simulations of the placed design: a flush of every scan chain, and outputs known after reset
 netsim-scan: $(BUILD)/place/3_place.def

@@ -29,3 +29,11 @@ set_input_delay {*}$clk_reference -max 4000 $data_inputs
 set_input_delay {*}$clk_reference -min 0 $data_inputs
 set_output_delay {*}$clk_reference -max 4000 [all_outputs]
 set_output_delay {*}$clk_reference -min 0 [all_outputs]
+
+# resets
+# test_mode takes both reset ports around their synchronizers, and the tester holds them steady
+# through every shift, so no release happens in this mode and the paths are only bounded to one
+# shift period, from any clock latency
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
+# a release never follows a shift edge, so no hold or removal check applies at the port
+set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

@@ -39,6 +39,11 @@ set horizontal_strap_width 0.4
 set horizontal_strap_pitch 4.32
 set horizontal_strap_spacing 1.76
 set horizontal_strap_offset 0.5
+# only the strap columns within half a strap pitch of a macro's pin edge lose stacks, one in
+# four kept there, because thinning every column over the macros raised their static drop from
+# 126 to 194 mV, and the pin columns alone to 129 mV
+set sram_stack_step 4
+set sram_pin_reach 5.4
 
 # routing
 set signal_layers M2-M7
