@@ -20,6 +20,26 @@ synth = "build/flow/synth/sge.v"
 def = "build/flow/route/6_final.def"
 gds = "build/flow/route/6_final.gds"
 
+# supply bumps
+# each rail has a bump every 50 um in both directions, the VSS columns 25 um either side of the
+# VDD ones, and each bump feeds every m9 strap of its own net that its 16 um pad covers
+[power]
+sources.VDD = [
+    ["M9", 31.16, 33.0], ["M9", 41.96, 33.0], ["M9", 85.16, 33.0], ["M9", 128.36, 33.0],
+    ["M9", 139.16, 33.0], ["M9", 182.36, 33.0], ["M9", 31.16, 83.0], ["M9", 41.96, 83.0],
+    ["M9", 85.16, 83.0], ["M9", 128.36, 83.0], ["M9", 139.16, 83.0], ["M9", 182.36, 83.0],
+    ["M9", 31.16, 133.0], ["M9", 41.96, 133.0], ["M9", 85.16, 133.0], ["M9", 128.36, 133.0],
+    ["M9", 139.16, 133.0], ["M9", 182.36, 133.0],
+]
+sources.VSS = [
+    ["M9", 4.16, 33.0], ["M9", 14.96, 33.0], ["M9", 58.16, 33.0], ["M9", 112.16, 33.0],
+    ["M9", 155.36, 33.0], ["M9", 166.16, 33.0], ["M9", 209.36, 33.0], ["M9", 4.16, 83.0],
+    ["M9", 14.96, 83.0], ["M9", 58.16, 83.0], ["M9", 112.16, 83.0], ["M9", 155.36, 83.0],
+    ["M9", 166.16, 83.0], ["M9", 209.36, 83.0], ["M9", 4.16, 133.0], ["M9", 14.96, 133.0],
+    ["M9", 58.16, 133.0], ["M9", 112.16, 133.0], ["M9", 155.36, 133.0], ["M9", 166.16, 133.0],
+    ["M9", 209.36, 133.0],
+]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
@@ -37,3 +57,23 @@ scheme = "other"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 reason = "test_mode takes the reset ports around their synchronizers, and the tester holds both resets steady while shifting"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp", "s_axil_rresp"]
+reason = "every AXI4-Lite response is OKAY, as the interface document's register section states"
+
+[[allow]]
+what = "unread_input"
+names = ["part_in_data[113]", "part_in_data[114]", "part_in_data[115]", "part_in_data[116]", "part_in_data[117]", "part_in_data[118]", "part_in_data[119]", "part_in_data[120]", "part_in_data[121]", "part_in_data[122]", "part_in_data[123]", "part_in_data[124]", "part_in_data[125]", "part_in_data[126]", "part_in_data[127]"]
+reason = "particle record bits 127:113 are zero and ignored by the block, as the interface document's particle record states"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "address bits 1:0 are ignored, since every register is a 32-bit word"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wstrb[1]", "s_axil_wstrb[2]", "s_axil_wstrb[3]", "s_axil_wdata[3]", "s_axil_wdata[4]", "s_axil_wdata[5]", "s_axil_wdata[6]", "s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]", "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[16]", "s_axil_wdata[17]", "s_axil_wdata[18]", "s_axil_wdata[19]", "s_axil_wdata[20]", "s_axil_wdata[21]", "s_axil_wdata[22]", "s_axil_wdata[23]", "s_axil_wdata[24]", "s_axil_wdata[25]", "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]", "s_axil_wdata[31]"]
+reason = "every writable field lies in byte 0, so only wstrb[0] and wdata[2:0] are read"
