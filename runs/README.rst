@@ -97,3 +97,14 @@ its own cell area).
      - 58,277
      -
      - ``04_clock_tree.rst``
+   * - detailed route and full sign-off
+     - ``2410d8e``
+     - sign-off
+     - +6.6
+     - 0
+     - +2.3 (FF)
+     - 0
+     - 42,139
+     - 58,301
+     - 17,137
+     - ``05_first_signoff.rst``
