@@ -31,12 +31,12 @@ valid and ready are high.
    * - ``rst_n``
      - in
      -
-     - core reset, asserted asynchronously, released through a synchronizer
+     - core reset, asserted and released through a synchronizer on ``clk``
    * - ``cfg_rst_n``
      - in
      -
-     - configuration reset, asserted asynchronously, released through a
-       synchronizer on ``cfg_clk``
+     - configuration reset, asserted and released through a synchronizer on
+       ``cfg_clk``
    * - ``cfg_phase``
      - in
      - ``clk``
@@ -70,7 +70,7 @@ valid and ready are high.
 
 ``part_in_ready``, ``grid_in_ready``, ``force_out_valid`` and the AXI4-Lite
 ready and valid outputs each come from a register and are then forced low by
-their domain's synchronized reset as soon as it asserts.
+their domain's reset register while that reset is asserted.
 
 Clocks
 ------
@@ -92,14 +92,24 @@ synchronizers are bypassed by their ports.
 Resets
 ------
 
-Each reset is asserted asynchronously and released by a two-register
-synchronizer. If ``rst_n`` is first sampled high at rising ``clk`` edge
-``s``, the core reset is released at edge ``s + 1``, and the cycle after that
-edge is the first cycle out of reset. In it every port of the domain behaves
-as described for normal operation (for example, ``part_in_ready`` is high if
+Each reset input goes through a two-register synchronizer whose second
+register is the domain's reset register. A low input clears the first
+register at once, and the reset register takes the cleared value at the next
+rising edge of the domain's clock, so the reset asserts and releases only at
+clock edges. If ``rst_n`` falls between ``clk`` edges ``k - 1`` and ``k``, the
+core reset is asserted from edge ``k`` on (from edge ``k + 1`` if it falls
+within the setup window of edge ``k``). A transfer that completes at edge
+``k`` or before it is taken by logic that is not yet in reset, and no
+transfer completes after it until the release. A low pulse of any length
+asserts the reset for at least one cycle.
+
+If ``rst_n`` is first sampled high at rising ``clk`` edge ``s``, the core
+reset is released at edge ``s + 1``, and the cycle after that edge is the
+first cycle out of reset. In it every port of the domain behaves as
+described for normal operation (for example, ``part_in_ready`` is high if
 the particle queue has room), so the first transfer can complete at edge
-``s + 2``. The configuration reset is released in the same way by
-``cfg_rst_n`` on ``cfg_clk`` edges.
+``s + 2``. The configuration reset is asserted and released in the same way
+by ``cfg_rst_n`` on ``cfg_clk`` edges.
 
 .. list-table::
    :header-rows: 1
@@ -109,15 +119,18 @@ the particle queue has room), so the first transfer can complete at edge
      - Effect
    * - core reset alone
      - Empties the particle queue, the gather pipeline and the result queue,
-       and clears the energy sum and the particle count. Keeps the grid banks,
-       the grid beat count and the grid state, so that a load in progress
-       continues with its next beat and a loaded grid stays in use. The
+       and clears the energy sum, the particle count, the step energy and the
+       step count. Keeps the grid banks, the grid beat count and the grid
+       state, so that a load in progress continues with its next beat and a
+       loaded grid stays in use, and keeps a retire command that the core has
+       taken. A command written during the reset is taken after it. The
        configuration registers are not affected.
    * - configuration reset alone
      - Returns every register to its default, which clears ``enable``, so no
        further particle leaves the particle queue. Particles that have left
        it finish with the order that they latched. Clears the latched energy
-       high word. The core keeps running.
+       high word, the latched step energy and any command that the core has
+       not yet taken. The core keeps running.
    * - both together
      - Both of the above, and the grid state returns to empty with a beat
        count of zero, as at power-up. Both synchronized resets must be
@@ -161,7 +174,12 @@ Particle record
    * - ``[112]``
      - ``end_of_step``
      - set on the last particle of a time step
-   * - ``[127:113]``
+   * - ``[113]``
+     - ``empty_step``
+     - set on a record that carries no particle and ends a time step in
+       which the tile holds no particle (see Grid state); the other fields
+       are then ignored
+   * - ``[127:114]``
      -
      - zero; ignored by the block
 
@@ -296,6 +314,15 @@ energy is ``rne(AE * q, 30)``, kept at full width, and is added to the 64-bit
 energy sum, which wraps modulo ``2^64``. The energy sum and the particle count
 advance when the force record enters the result queue.
 
+The energy sum holds the energy of the current time step. When the record
+of a particle with ``end_of_step`` set enters the result queue, the sum with
+that particle's energy added is copied to the step energy, the step count
+advances by one and the energy sum restarts from zero in the same cycle. A
+record with ``empty_step`` set does the same with no energy added, when it
+leaves the particle queue. The host reads the energy of each step from the
+step registers at any time before the next step ends, while the next step's
+particles are already being added.
+
 Grid load and storage
 ---------------------
 
@@ -342,6 +369,14 @@ for it and are never gathered against the old grid. A load offered while a
 grid is loaded waits, with ``grid_in_valid`` high and ``grid_in_ready`` low,
 until the retirement.
 
+The tile must send a record with ``empty_step`` set for every time step in
+which it holds no particle, so that the step's grid is also retired in queue
+order. Such a record leaves the particle queue under the same conditions as a
+particle and once every record ahead of it has entered the result queue. It
+then retires the grid, starts no gather, gives no force record and ends the
+step of the energy sum (see Force and energy). Particles behind it wait for
+the next load, as they do behind a flagged particle.
+
 The retire command has the same effect as a flagged particle. It takes
 effect when no particle is being gathered, so the particle in progress, if
 any, finishes against the grid. A retire command while no grid is loaded has
@@ -359,8 +394,12 @@ With ``enable`` clear it holds 257 records (256 in its memory and one in the
 head register); ``part_in_ready`` is low while it is full. ``part_in_ready`` can also be low for one cycle each time
 the queue reads its memory. A particle leaves the queue, and latches its
 order, when ``enable`` is set, the grid is loaded, the gather can take a new
-particle and the result queue has room for its record. Force records leave
-in the order in which the particles arrived.
+particle and the result queue has room for its record. Room is reserved as
+the particle leaves: the records stored in the result queue and the
+particles that have left the particle queue without their record entering
+the result queue never exceed its 257 records, so a record never waits for
+room and none is lost. Force records leave in the order in which the
+particles arrived.
 
 The result queue holds 257 records (256 in its memory and one in the output
 register). While ``force_out_ready`` is low
@@ -438,11 +477,40 @@ not name read as zero. Address bits ``[1:0]`` are ignored.
      - ``LANES``
      - R
      - the lane count, 2, 4 or 8
+   * - 0x1C
+     - ``STEP_COUNT``
+     - R
+     - time steps ended since reset or ``energy_clear``, wrapping; the read
+       latches the step energy of the last step ended
+   * - 0x20
+     - ``STEP_ENERGY_LO``
+     - R
+     - bits 31:0 of the step energy as latched by the last read of
+       ``STEP_COUNT``
+   * - 0x24
+     - ``STEP_ENERGY_HI``
+     - R
+     - bits 63:32 of the step energy as latched by the last read of
+       ``STEP_COUNT``
 
 A read of the energy sum takes ``ENERGY_LO`` first and ``ENERGY_HI`` second.
 ``ENERGY_HI`` returns the word latched with the low word even if particles
 were added in between, so the pair is never torn. ``energy_clear`` clears the
-energy sum and the particle count in the core domain. Commands and control
-changes reach the core two ``clk`` cycles after the ``cfg_clk`` edge that
-wrote them. Status and energy values are sampled at the ``cfg_clk`` edge that
-accepts the read address.
+energy sum, the particle count, the step energy and the step count in the
+core domain. The step energy of a step is read as ``STEP_COUNT`` first, which
+tells whether a step has ended since the last read, and then
+``STEP_ENERGY_LO`` and ``STEP_ENERGY_HI``, which return the energy of the
+step that the count names, however many steps end in between.
+
+A control change reaches the core two ``clk`` cycles after the ``cfg_clk``
+edge that wrote it. A command is held in the configuration domain until the
+core takes it. The core takes a command in the first ``clk`` cycle after the
+``cfg_clk`` edge that performed the write, or in the first cycle out of reset
+if the core reset is asserted then, and the command acts at the end of that
+cycle. An ``energy_clear`` that acts at the edge at which a record enters the
+result queue also clears that record's energy and count. The write response of
+``COMMAND`` is given at the first ``cfg_clk`` edge after the edge at which the
+command acts, so a command written during a core reset is never lost, and its
+response waits for the release. The write response of any other register is
+given at the edge that performs the write. Status and energy values are
+sampled at the ``cfg_clk`` edge that accepts the read address.

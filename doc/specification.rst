@@ -92,7 +92,7 @@ edge. The grid arrives from the north and is written into eight banks.
      - y-z weight products, four 48x18 products, four 48-bit accumulators
    * - ``force_finish``
      - one 48x24 multiplier shared by the four sums, rounding, saturation,
-       energy sum and particle count
+       energy sum, particle count, step energy and step count
    * - ``result_queue``
      - 256x128 SRAM queue, output register
    * - ``axil_regs``
@@ -227,15 +227,25 @@ Resets
 ------
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
-Both are asserted asynchronously and released through two-register
-synchronizers, the core's on ``clk`` and the configuration domain's on
-``cfg_clk``, which keeps running during either reset. All other registers
-use a synchronous reset, because no ASAP7 scan flop has an asynchronous one.
-Every valid and ready output is forced low by a gate after its register as
-soon as its domain's synchronized reset asserts, so that no handshake
-completes on the first edge of a reset. In test mode the synchronizers are
-bypassed by their ports. The resets keep a bounded delay in the constraints
-(``set_max_delay`` with ``set_false_path -hold``).
+Each goes through a two-register synchronizer, the core's on ``clk`` and the
+configuration domain's on ``cfg_clk``, which keeps running during either
+reset. The input clears the first register asynchronously, and the second,
+a plain register, is the domain's reset register, so the reset asserts and
+releases only at clock edges. A reset that asserted at once would reach the
+handshake gates and the synchronous resets at any point in the cycle, and a
+source outside could then see a transfer complete that the logic inside did
+not take. All other registers use a synchronous reset, because no ASAP7 scan
+flop has an asynchronous one. Every valid and ready output is forced low by
+a gate after its register while the reset register is set. The paths from
+the reset registers are ordinary single-cycle paths. In test mode the
+synchronizers are bypassed by their ports. The reset inputs keep a bounded
+delay to the first registers in the constraints (``set_max_delay`` with
+``set_false_path -hold``).
+
+A command from the register file is held in the configuration domain until
+the core, out of reset, takes it, and only then is the write answered. A
+retire command that the core has taken is kept through a core reset alone,
+like the grid state.
 
 Scan and modes
 --------------

@@ -16,12 +16,13 @@ SPLINE_SCALE = {
 
 Particle = namedtuple(
     "Particle",
-    "x_frac x_index y_frac y_index z_frac z_index charge tag end_of_step",
+    "x_frac x_index y_frac y_index z_frac z_index charge tag end_of_step empty_step",
+    defaults=(0,),
 )
 
 Finish = namedtuple("Finish", "force_x force_y force_z saturated energy")
 
-Result = namedtuple("Result", "records energies energy_sum count")
+Result = namedtuple("Result", "records energies energy_sum count step_energies")
 
 
 def mask(bits):
@@ -200,6 +201,7 @@ def unpack_particle(word):
         charge=to_signed(word >> 72, 24),
         tag=(word >> 96) & 0xFFFF,
         end_of_step=(word >> 112) & 1,
+        empty_step=(word >> 113) & 1,
     )
 
 
@@ -213,6 +215,7 @@ def pack_particle(particle):
     word |= to_unsigned(particle.charge, 24) << 72
     word |= (particle.tag & 0xFFFF) << 96
     word |= (particle.end_of_step & 1) << 112
+    word |= (particle.empty_step & 1) << 113
     return word
 
 
@@ -287,9 +290,12 @@ class GridStore:
 def run(particle_words, grid_loads, order):
     """Gather a stream of particle records against a sequence of grid loads.
 
-    order is 4, 6 or a sequence holding the order latched by each particle.
-    Particle records are taken in arrival order. The first particle and
-    every particle after an end_of_step flag wait for the next grid load.
+    order is 4, 6 or a sequence holding the order latched by each record
+    (ignored for empty_step records). Records are taken in arrival order.
+    The first record and every record after an end_of_step or empty_step
+    record wait for the next grid load. An empty_step record gives no force
+    record and no energy, and ends its step like a flagged particle.
+    step_energies holds the energy of each step ended, in order.
     """
     if isinstance(order, int):
         orders = [order] * len(particle_words)
@@ -302,6 +308,7 @@ def run(particle_words, grid_loads, order):
     energies = []
     energy_sum = 0
     count = 0
+    step_energies = []
 
     for word, particle_order in zip(particle_words, orders):
         if not loaded:
@@ -312,6 +319,12 @@ def run(particle_words, grid_loads, order):
             loaded = True
 
         particle = unpack_particle(word)
+        if particle.empty_step:
+            step_energies.append(energy_sum)
+            energy_sum = 0
+            loaded = False
+            continue
+
         accumulators = gather(store.read, particle, particle_order)
         result = finish(*accumulators, particle.charge)
         records.append(pack_force(
@@ -328,6 +341,8 @@ def run(particle_words, grid_loads, order):
         count = (count + 1) & mask(32)
 
         if particle.end_of_step:
+            step_energies.append(energy_sum)
+            energy_sum = 0
             loaded = False
 
-    return Result(records, energies, energy_sum, count)
+    return Result(records, energies, energy_sum, count, step_energies)

@@ -372,7 +372,9 @@ def check_records(model):
         | 1 << 112
     )
     assert word == expected, hex(word)
-    assert model.unpack_particle(word | (0x7FFF << 113)) == particle
+    assert model.unpack_particle(word | (0x3FFF << 114)) == particle
+    assert model.unpack_particle(word | (1 << 113)) == particle._replace(empty_step=1)
+    assert model.pack_particle(particle._replace(empty_step=1)) == word | (1 << 113)
     force = model.pack_force(-1, 2, -(1 << 31), 0x1234, 1, True, False)
     assert force == 0xFFFFFFFF | 2 << 32 | 0x80000000 << 64 | 0x1234 << 96 | 1 << 112 | 1 << 113
     force = model.pack_force(0, 0, 0, 0, 0, False, True)
@@ -404,8 +406,43 @@ def check_stream_follows_steps(model):
         assert (record >> 113) & 1 == int(order == 6)
         assert energy == finished.energy
         total += finished.energy
-    assert result.energy_sum == total % (1 << 64)
+    assert result.energy_sum == 0
     assert result.count == len(particles)
+    assert len(result.step_energies) == 3
+
+
+def check_empty_steps(model):
+    rng = random.Random(7)
+    grids = [random_grid(rng, 1 << 24) for _ in range(5)]
+    loads = [model.grid_beats(grid.tolist()) for grid in grids]
+    marker = random_particle(model, rng)._replace(empty_step=1)
+    # steps 1 and 2 are empty, and step 4 is still open at the end
+    plan = [(0, 3), (1, 0), (2, 0), (3, 2), (4, 2)]
+    words = []
+    expected = []
+    step_energies = []
+    for step, size in plan:
+        energy = 0
+        for n in range(size):
+            particle = random_particle(model, rng)._replace(end_of_step=int(n == size - 1 and step < 4))
+            words.append(model.pack_particle(particle))
+            grid = grids[step]
+            accumulators = model.gather(lambda x, y, z: int(grid[z, y, x]), particle, 4)
+            finished = model.finish(*accumulators, particle.charge)
+            expected.append((finished.force_x & 0xFFFFFFFF, particle.tag))
+            energy += finished.energy
+        if size == 0:
+            words.append(model.pack_particle(marker))
+        if step < 4:
+            step_energies.append(energy % (1 << 64))
+        else:
+            open_energy = energy % (1 << 64)
+    result = model.run(words, loads, 4)
+    assert [(r & 0xFFFFFFFF, (r >> 96) & 0xFFFF) for r in result.records] == expected
+    assert result.count == len(expected)
+    assert result.step_energies == step_energies
+    assert step_energies[1] == 0 and step_energies[2] == 0
+    assert result.energy_sum == open_energy
 
 
 CHECKS = {
@@ -422,6 +459,7 @@ CHECKS = {
     "grid_load_round_trip": check_grid_load_round_trip,
     "records": check_records,
     "stream_follows_steps": check_stream_follows_steps,
+    "empty_steps": check_empty_steps,
 }
 
 # each check must reject a model with a deliberate fault
@@ -439,6 +477,7 @@ MUTATIONS = {
     "grid_load_round_trip": ("y = (beat >> 2) & 0xF", "y = (beat >> 3) & 0xF"),
     "records": ("else 0) << 113", "else 0) << 114"),
     "stream_follows_steps": ("            loaded = False\n\n    return", "            pass\n\n    return"),
+    "empty_steps": ("            loaded = False\n            continue", "            continue"),
 }
 
 

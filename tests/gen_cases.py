@@ -84,10 +84,12 @@ class Case:
         self.particles = particles
         self.words = words or [model.pack_particle(p) for p in particles]
         self.notes = None
-        steps = sum(p.end_of_step for p in particles[:-1])
+        unpacked = [model.unpack_particle(word) for word in self.words]
+        steps = sum(p.end_of_step | p.empty_step for p in unpacked[:-1])
         assert steps < len(grids), name
         loads = [model.grid_beats(grid) for grid in grids]
         self.results = {order: model.run(self.words, loads, order) for order in model.ORDERS}
+        self.markers = [p.empty_step for p in unpacked]
 
     def files(self):
         files = {
@@ -96,9 +98,14 @@ class Case:
         }
         for g, grid in enumerate(self.grids):
             files["grid_%d.hex" % g] = hex_lines(model.grid_beats(grid), 128)
+        # an empty_step record has no force record, so its lines hold zero
         for order, result in self.results.items():
-            files["expect%d.hex" % order] = hex_lines(result.records, 128)
-            files["energy%d.hex" % order] = hex_lines(result.energies, 64)
+            records = iter(result.records)
+            energies = iter(result.energies)
+            expected = [0 if marker else next(records) for marker in self.markers]
+            energy = [0 if marker else next(energies) for marker in self.markers]
+            files["expect%d.hex" % order] = hex_lines(expected, 128)
+            files["energy%d.hex" % order] = hex_lines(energy, 64)
         if self.notes:
             files["notes.rst"] = self.notes
         return {"%s/%s" % (self.name, name): text for name, text in files.items()}
@@ -120,7 +127,7 @@ def stream_case():
         word = model.pack_particle(particle)
         # reserved bits are set on about half the records, since the block ignores them
         if rng.random() < 0.5:
-            word |= rng.randrange(1, 1 << 15) << 113
+            word |= rng.randrange(1, 1 << 14) << 114
         words.append(word)
     return Case("stream", [random_grid(rng)], particles, words)
 
@@ -133,6 +140,24 @@ def steps_case():
         batch = [random_particle(rng, (step << 8) | n) for n in range(size)]
         particles += flag_last(batch)
     return Case("steps", grids, particles)
+
+
+def empty_steps_case():
+    rng = random.Random(0xE5)
+    grids = [random_grid(rng, 1 << 24) for _ in range(6)]
+    words = []
+    # steps 1, 2 and 4 have no particle; the marker of step 2 also carries
+    # end_of_step and random fields, which it ignores
+    for step, size in enumerate((30, 0, 0, 25, 0, 20)):
+        batch = [random_particle(rng, (step << 8) | n) for n in range(size)]
+        if batch:
+            words += [model.pack_particle(p) for p in flag_last(batch)]
+        else:
+            marker = model.Particle(0, 0, 0, 0, 0, 0, 0, 0xFF00 | step, 0, 1)
+            if step == 2:
+                marker = random_particle(rng, 0xFF02)._replace(end_of_step=1, empty_step=1)
+            words.append(model.pack_particle(marker))
+    return Case("empty_steps", grids, [model.unpack_particle(word) for word in words], words)
 
 
 def large_charge(rng, low_bits):
@@ -507,7 +532,7 @@ def finish_vectors():
 
 def generate():
     files = {}
-    for build in (small_case, stream_case, steps_case, edges_case, extreme_case, energy_case, random_case):
+    for build in (small_case, stream_case, steps_case, empty_steps_case, edges_case, extreme_case, energy_case, random_case):
         files.update(build().files())
     files["unit/spline_vectors.hex"] = spline_vectors()
     files["unit/finish_vectors.hex"] = finish_vectors()
