@@ -28,6 +28,8 @@ module axil_regs #(
   output logic        cmd_grid_retire,
   output logic        cmd_grid_clear,
   output logic        cmd_energy_clear,
+  output logic        command_waiting,
+  input  logic        command_taken,
 
   input  logic [63:0] energy_sum,
   input  logic [31:0] particle_count,
@@ -35,7 +37,9 @@ module axil_regs #(
   input  logic        gather_busy,
   input  logic        pq_empty,
   input  logic        rq_empty,
-  input  logic [10:0] beat_count
+  input  logic [10:0] beat_count,
+  input  logic [31:0] step_count,
+  input  logic [63:0] step_energy
 );
 
   localparam logic [5:0] WORD_CONTROL = 6'h00;
@@ -45,8 +49,11 @@ module axil_regs #(
   localparam logic [5:0] WORD_PARTICLE_COUNT = 6'h04;
   localparam logic [5:0] WORD_STATUS = 6'h05;
   localparam logic [5:0] WORD_LANES = 6'h06;
+  localparam logic [5:0] WORD_STEP_COUNT = 6'h07;
+  localparam logic [5:0] WORD_STEP_ENERGY_LO = 6'h08;
+  localparam logic [5:0] WORD_STEP_ENERGY_HI = 6'h09;
 
-  // each ready and valid register is forced low by the reset as soon as it asserts
+  // each ready and valid register is forced low while the reset is asserted
   logic        awready_held;
   logic        wready_held;
   logic        bvalid_held;
@@ -62,12 +69,16 @@ module axil_regs #(
   logic        write_strobe;
   logic [31:0] read_value;
   logic [31:0] energy_high_latched;
+  logic [63:0] step_energy_latched;
   logic        control_write;
+  logic        command_write;
+  logic        command_done;
 
   logic        address_clock;
   logic        data_clock;
   logic        read_clock;
   logic        energy_high_clock;
+  logic        step_energy_clock;
   logic        control_clock;
 
   assign s_axil_awready = awready_held & ~cfg_rst;
@@ -82,8 +93,11 @@ module axil_regs #(
   assign write_data_taken = s_axil_wvalid & s_axil_wready;
   assign read_address_taken = s_axil_arvalid & s_axil_arready;
 
-  // a write is done once address and data are both held and no response is pending
-  assign write_now = ~awready_held & ~wready_held & ~bvalid_held & ~cfg_rst;
+  // A write is done once address and data are both held and no response is
+  // pending. A command write is answered only once the core has taken it.
+  assign write_now = ~awready_held & ~wready_held & ~bvalid_held & ~command_waiting & ~cfg_rst;
+  assign command_write = write_now & (write_word == WORD_COMMAND);
+  assign command_done = command_waiting & command_taken;
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
@@ -97,7 +111,7 @@ module axil_regs #(
       if (write_data_taken) begin
         wready_held <= 1'b0;
       end
-      if (write_now) begin
+      if ((write_now & ~command_write) | command_done) begin
         bvalid_held <= 1'b1;
       end
       if (s_axil_bvalid && s_axil_bready) begin
@@ -168,15 +182,23 @@ module axil_regs #(
     end
   end
 
+  // commands held until the core takes them
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin
+      command_waiting <= 1'b0;
       cmd_grid_retire <= 1'b0;
       cmd_grid_clear <= 1'b0;
       cmd_energy_clear <= 1'b0;
-    end else begin
-      cmd_grid_retire <= write_now & write_strobe & (write_word == WORD_COMMAND) & write_bits[0];
-      cmd_grid_clear <= write_now & write_strobe & (write_word == WORD_COMMAND) & write_bits[1];
-      cmd_energy_clear <= write_now & write_strobe & (write_word == WORD_COMMAND) & write_bits[2];
+    end else if (command_write) begin
+      command_waiting <= 1'b1;
+      cmd_grid_retire <= write_strobe & write_bits[0];
+      cmd_grid_clear <= write_strobe & write_bits[1];
+      cmd_energy_clear <= write_strobe & write_bits[2];
+    end else if (command_done) begin
+      command_waiting <= 1'b0;
+      cmd_grid_retire <= 1'b0;
+      cmd_grid_clear <= 1'b0;
+      cmd_energy_clear <= 1'b0;
     end
   end
 
@@ -189,6 +211,9 @@ module axil_regs #(
       WORD_PARTICLE_COUNT: read_value = particle_count;
       WORD_STATUS: read_value = {5'd0, beat_count, 11'd0, rq_empty, pq_empty, gather_busy, grid_state};
       WORD_LANES: read_value = 32'(LANES);
+      WORD_STEP_COUNT: read_value = step_count;
+      WORD_STEP_ENERGY_LO: read_value = step_energy_latched[31:0];
+      WORD_STEP_ENERGY_HI: read_value = step_energy_latched[63:32];
       default: read_value = 32'd0;
     endcase
   end
@@ -217,6 +242,22 @@ module axil_regs #(
       energy_high_latched <= 32'd0;
     end else begin
       energy_high_latched <= energy_sum[63:32];
+    end
+  end
+
+  // the step energy is latched by the read of the step count
+  clock_gate u_step_energy_gate (
+    .clk         (cfg_clk),
+    .enable      (cfg_rst | (read_address_taken & (s_axil_araddr[7:2] == WORD_STEP_COUNT))),
+    .test_enable (scan_en),
+    .gclk        (step_energy_clock)
+  );
+
+  always_ff @(posedge step_energy_clock) begin
+    if (cfg_rst) begin
+      step_energy_latched <= 64'd0;
+    end else begin
+      step_energy_latched <= step_energy;
     end
   end
 

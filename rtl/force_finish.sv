@@ -12,9 +12,12 @@ module force_finish (
   input  logic               order6,
   output logic               out_valid,
   output logic [127:0]       out_record,
+  input  logic               empty_step,
   input  logic               energy_clear,
   output logic [63:0]        energy_sum,
-  output logic [31:0]        particle_count
+  output logic [31:0]        particle_count,
+  output logic [63:0]        step_energy,
+  output logic [31:0]        step_count
 );
 
   // stage of each sum: operand in cycles 0 to 3, multiply in 1 to 4, add in 2 to 5, round in 3 to 6
@@ -39,6 +42,8 @@ module force_finish (
   logic               held_end_of_step;
   logic               held_order6;
   logic               saturated;
+  logic [63:0]        energy_total;
+  logic               step_end;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -51,7 +56,7 @@ module force_finish (
   assign out_valid = valid_delay[7];
 
   // the held inputs serve one sum until its record leaves
-  sum_spacing : assert property (@(posedge clk) disable iff (rst) !in_valid || (valid_delay[6:1] == '0));
+  sum_spacing : assert property (@(posedge clk) disable iff (rst !== 1'b0) !in_valid || (valid_delay[6:1] == '0));
 
   // inputs held for the later products
   always_ff @(posedge clk) begin
@@ -130,14 +135,30 @@ module force_finish (
 
   assign out_record = {13'd0, saturated, held_order6, held_end_of_step, held_tag, force_z, force_y, force_x};
 
+  // An empty step comes only with the pipeline empty, so never with a record.
+  empty_step_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(empty_step && out_valid));
+
   // energy sum and count advance with the record; a clear in the same cycle wins
+  assign energy_total = energy_sum + (out_valid ? 64'(energy_value) : 64'd0);
+  assign step_end = (out_valid & held_end_of_step) | empty_step;
+
   always_ff @(posedge clk) begin
     if (rst || energy_clear) begin
       energy_sum <= 64'd0;
       particle_count <= 32'd0;
-    end else if (out_valid) begin
-      energy_sum <= energy_sum + 64'(energy_value);
-      particle_count <= particle_count + 32'd1;
+      step_energy <= 64'd0;
+      step_count <= 32'd0;
+    end else begin
+      if (out_valid) begin
+        particle_count <= particle_count + 32'd1;
+      end
+      if (step_end) begin
+        energy_sum <= 64'd0;
+        step_energy <= energy_total;
+        step_count <= step_count + 32'd1;
+      end else if (out_valid) begin
+        energy_sum <= energy_total;
+      end
     end
   end
 

@@ -8,7 +8,7 @@ module particle_queue (
   output logic         in_ready,
 
   output logic         head_valid,
-  output logic [112:0] head_data,
+  output logic [113:0] head_data,
   input  logic         head_pop,
 
   output logic         empty
@@ -17,7 +17,7 @@ module particle_queue (
   localparam logic [8:0] LIMIT = 9'd255;
 
   logic         input_valid;
-  logic [112:0] input_data;
+  logic [113:0] input_data;
   logic [7:0]   write_pointer;
   logic [7:0]   read_pointer;
   logic [8:0]   stored;
@@ -97,7 +97,7 @@ module particle_queue (
   );
 
   always_ff @(posedge input_clk) begin
-    input_data <= in_data[112:0];
+    input_data <= in_data[113:0];
   end
 
   // queue memory
@@ -107,7 +107,7 @@ module particle_queue (
     .chip_enable  (write | read_planned),
     .write_enable (write),
     .address      (write ? write_pointer : read_pointer),
-    .write_data   ({15'd0, input_data}),
+    .write_data   ({14'd0, input_data}),
     .read_data    (read_data)
   );
 
@@ -121,11 +121,11 @@ module particle_queue (
 
   always_ff @(posedge head_clk) begin
     if (read_returning) begin
-      head_data <= read_data[112:0];
+      head_data <= read_data[113:0];
     end else if (move) begin
       head_data <= input_data;
     end else begin
-      head_data <= in_data[112:0];
+      head_data <= in_data[113:0];
     end
   end
 

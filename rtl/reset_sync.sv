@@ -11,15 +11,20 @@ module reset_sync (
   logic functional_mode;
   logic port_reset;
 
-  // asserted at once, released on the second edge after arst_n rises
+  // The input clears only the first register at once. The second is the
+  // reset register, so the domain's reset asserts at a clock edge as well
+  // as releasing at one, and its fanout is timed as ordinary paths. It has
+  // no value before the first edge, so the units' assertions wait for it.
   always_ff @(posedge clk or negedge arst_n) begin
     if (!arst_n) begin
       stage_1 <= 1'b0;
-      stage_2 <= 1'b0;
     end else begin
       stage_1 <= 1'b1;
-      stage_2 <= stage_1;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_2 <= stage_1;
   end
 
   assign synchronized_reset = ~stage_2;

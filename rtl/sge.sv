@@ -61,9 +61,9 @@ module sge #(
   logic                   cmd_grid_retire;
   logic                   cmd_grid_clear;
   logic                   cmd_energy_clear;
-  logic                   retire_seen;
-  logic                   clear_seen;
-  logic                   energy_clear_seen;
+  logic                   command_waiting;
+  logic                   command_taken;
+  logic                   command_take;
   logic                   retire_command;
   logic                   clear_command;
   logic                   energy_clear;
@@ -71,7 +71,7 @@ module sge #(
   // particle queue
   logic                   particle_ready;
   logic                   head_valid;
-  logic [112:0]           head_data;
+  logic [113:0]           head_data;
   logic                   head_pop;
   logic                   pq_empty;
 
@@ -98,6 +98,7 @@ module sge #(
   logic [1:0]             grid_state;
   logic [10:0]            beat_count;
   logic                   grid_retire;
+  logic                   empty_step;
   logic [7:0]             read_enable;
   logic [7:0][7:0]        read_address;
   logic [7:0]             read_half;
@@ -144,6 +145,8 @@ module sge #(
   logic [127:0]           record;
   logic [63:0]            energy_sum;
   logic [31:0]            particle_count;
+  logic [63:0]            step_energy;
+  logic [31:0]            step_count;
   logic                   result_valid;
   logic                   rq_empty;
 
@@ -161,16 +164,18 @@ module sge #(
   // the grid survives a core reset alone
   assign grid_reset = core_rst & cfg_rst;
 
-  // Commands last one cfg_clk cycle, two clk cycles, and act on the first.
+  // A command waits in the register file until the core, out of reset,
+  // takes it for one cycle. The taken flag holds until the register file
+  // has seen it and dropped the command, so a core reset in between cannot
+  // take it twice.
   always_ff @(posedge clk) begin
-    retire_seen <= cmd_grid_retire;
-    clear_seen <= cmd_grid_clear;
-    energy_clear_seen <= cmd_energy_clear;
+    command_taken <= command_waiting & (command_taken | ~core_rst);
   end
 
-  assign retire_command = cmd_grid_retire & ~retire_seen;
-  assign clear_command = cmd_grid_clear & ~clear_seen;
-  assign energy_clear = cmd_energy_clear & ~energy_clear_seen;
+  assign command_take = command_waiting & ~command_taken & ~core_rst;
+  assign retire_command = command_take & cmd_grid_retire;
+  assign clear_command = command_take & cmd_grid_clear;
+  assign energy_clear = command_take & cmd_energy_clear;
 
   // handshake outputs leave their registers through the reset gate
   assign part_in_ready = particle_ready & ~core_rst;
@@ -215,6 +220,7 @@ module sge #(
   ) u_stencil_sequencer (
     .clk                  (clk),
     .rst                  (core_rst),
+    .grid_reset           (grid_reset),
     .scan_en              (scan_en),
     .enable               (enable),
     .order6               (order6),
@@ -240,6 +246,7 @@ module sge #(
     .dtheta_z             (dtheta_z),
     .grid_loaded          (grid_state == 2'd2),
     .grid_retire          (grid_retire),
+    .empty_step           (empty_step),
     .read_enable          (read_enable),
     .read_address         (read_address),
     .read_half            (read_half),
@@ -377,9 +384,12 @@ module sge #(
     .order6         (sum_order6),
     .out_valid      (record_valid),
     .out_record     (record),
+    .empty_step     (empty_step),
     .energy_clear   (energy_clear),
     .energy_sum     (energy_sum),
-    .particle_count (particle_count)
+    .particle_count (particle_count),
+    .step_energy    (step_energy),
+    .step_count     (step_count)
   );
 
   result_queue u_result_queue (
@@ -422,13 +432,17 @@ module sge #(
     .cmd_grid_retire  (cmd_grid_retire),
     .cmd_grid_clear   (cmd_grid_clear),
     .cmd_energy_clear (cmd_energy_clear),
+    .command_waiting  (command_waiting),
+    .command_taken    (command_taken),
     .energy_sum       (energy_sum),
     .particle_count   (particle_count),
     .grid_state       (grid_state),
     .gather_busy      (gather_busy),
     .pq_empty         (pq_empty),
     .rq_empty         (rq_empty),
-    .beat_count       (beat_count)
+    .beat_count       (beat_count),
+    .step_count       (step_count),
+    .step_energy      (step_energy)
   );
 
   // chains are stitched in the layout

@@ -459,6 +459,6 @@ module spline_weights (
   assign theta_z = theta_bus[2];
   assign dtheta_z = dtheta_bus[2];
 
-  ring_entry_free : assert property (@(posedge clk) disable iff (rst) !(scale_valid && wait_valid));
+  ring_entry_free : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(scale_valid && wait_valid));
 
 endmodule

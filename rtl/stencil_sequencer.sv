@@ -3,6 +3,7 @@ module stencil_sequencer #(
 ) (
   input  logic              clk,
   input  logic              rst,
+  input  logic              grid_reset,
   input  logic              scan_en,
 
   input  logic              enable,
@@ -10,7 +11,7 @@ module stencil_sequencer #(
   input  logic              retire_command,
 
   input  logic              head_valid,
-  input  logic [112:0]      head_data,
+  input  logic [113:0]      head_data,
   output logic              head_pop,
 
   input  logic              weights_ready,
@@ -32,6 +33,7 @@ module stencil_sequencer #(
 
   input  logic              grid_loaded,
   output logic              grid_retire,
+  output logic              empty_step,
   output logic [7:0]        read_enable,
   output logic [7:0][7:0]   read_address,
   output logic [7:0]        read_half,
@@ -103,6 +105,8 @@ module stencil_sequencer #(
   logic         offset_z;
 
   logic         take_due;
+  logic         marker;
+  logic         particle_pop;
   logic         end_pending;
   logic         retire_pending;
   logic [8:0]   outstanding;
@@ -159,9 +163,13 @@ module stencil_sequencer #(
 
   // The weight unit may start the next particle while the active one has
   // not yet taken its set, because it holds its first write until the take.
-  assign head_pop = head_valid & enable & grid_loaded & weights_ready & ~pending_valid &
-                    ~retire_pending & ~end_pending & room;
-  assign weights_start = head_pop;
+  // An empty-step record leaves only once every record ahead of it has been
+  // written, so that it closes the energy of its step in order.
+  assign marker = head_data[113];
+  assign head_pop = head_valid & enable & grid_loaded & ~pending_valid & ~retire_pending & ~end_pending &
+                    (marker ? ~busy : (weights_ready & room));
+  assign particle_pop = head_pop & ~marker;
+  assign weights_start = particle_pop;
 
   assign origin_x = head_data[23:20] - (order6 ? 4'd5 : 4'd3);
   assign origin_y = head_data[47:44] - (order6 ? 4'd5 : 4'd3);
@@ -170,7 +178,7 @@ module stencil_sequencer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       pending_valid <= 1'b0;
-    end else if (head_pop) begin
+    end else if (particle_pop) begin
       pending_valid <= 1'b1;
     end else if (advance) begin
       pending_valid <= 1'b0;
@@ -180,7 +188,7 @@ module stencil_sequencer #(
   // Half coordinates of the first even (index 0) and odd (index 1) point
   // along each axis, so that a bank of either parity adds only its pair count.
   always_ff @(posedge clk) begin
-    if (head_pop) begin
+    if (particle_pop) begin
       pending_order6 <= order6;
       pending_age <= 5'd0;
       pending_parity <= {origin_z[0], origin_y[0], origin_x[0]};
@@ -359,7 +367,7 @@ module stencil_sequencer #(
   end
 
   // the set must be valid when it is taken
-  weights_in_time : assert property (@(posedge clk) disable iff (rst) !weights_take || weights_valid);
+  weights_in_time : assert property (@(posedge clk) disable iff (rst !== 1'b0) !weights_take || weights_valid);
 
   clock_gate u_weight_gate (
     .clk         (clk),
@@ -387,21 +395,30 @@ module stencil_sequencer #(
     end
   end
 
-  // A flagged particle holds back the queue until its last read has retired
-  // the grid. The retire command waits until no particle has left the queue.
+  // A flagged particle or an empty step holds back the queue until the grid
+  // is retired. The retire command waits until no particle has left the queue.
   assign retire_now = retire_pending & ~pending_valid & ~active_valid;
-  assign grid_retire = retire_read | retire_now;
+  assign grid_retire = retire_read | retire_now | empty_step;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       end_pending <= 1'b0;
-      retire_pending <= 1'b0;
+      empty_step <= 1'b0;
     end else begin
-      if (head_pop & head_data[112]) begin
+      if (head_pop & (head_data[112] | marker)) begin
         end_pending <= 1'b1;
-      end else if (retire_read) begin
+      end else if (grid_retire) begin
         end_pending <= 1'b0;
       end
+      empty_step <= head_pop & marker;
+    end
+  end
+
+  // A taken retire command is kept through a core reset alone, as the grid is.
+  always_ff @(posedge clk) begin
+    if (grid_reset) begin
+      retire_pending <= 1'b0;
+    end else begin
       retire_pending <= grid_loaded & ((retire_pending & ~retire_now) | retire_command);
     end
   end
@@ -410,7 +427,7 @@ module stencil_sequencer #(
   // late, which only delays the room it frees. The late pop selects among
   // counts and limits that are formed from the registers.
   always_comb begin
-    case ({head_pop, sent})
+    case ({particle_pop, sent})
       2'b10: begin
         outstanding_next = outstanding + 9'd1;
         room_next = outstanding < RESULT_ROOM - 9'd1;
@@ -436,7 +453,7 @@ module stencil_sequencer #(
       sent <= record_sent;
       outstanding <= outstanding_next;
       room <= room_next;
-      in_flight <= in_flight + {3'd0, head_pop} - {3'd0, record_written};
+      in_flight <= in_flight + {3'd0, particle_pop} - {3'd0, record_written};
     end
   end
 

@@ -18,8 +18,8 @@ module clock_reset_tb;
   int   edges = 0;
   int   phase_edges = 0;
   int   matched_rises = 0;
-  int   core_edges_after_release = -1;
-  int   cfg_edges_after_release = -1;
+  int   core_edges = -1;
+  int   cfg_edges = -1;
 
   clock_reset dut (
     .clk       (clk),
@@ -67,41 +67,107 @@ module clock_reset_tb;
     end
   end
 
-  // releases counted in edges of each domain
+  // assertions and releases counted in edges of each domain
   always @(posedge clk) begin
-    if (core_edges_after_release >= 0) core_edges_after_release++;
+    if (core_edges >= 0) core_edges++;
   end
 
   always @(posedge cfg_clk) begin
-    if (cfg_edges_after_release >= 0) cfg_edges_after_release++;
+    if (cfg_edges >= 0) cfg_edges++;
   end
 
   task automatic release_core(input int expected_edges);
     @(negedge clk);
     #0.2;
     rst_n = 1'b1;
-    core_edges_after_release = 0;
-    while (core_rst === 1'b1 && core_edges_after_release < 10) begin
+    core_edges = 0;
+    while (core_rst === 1'b1 && core_edges < 10) begin
       #0.05;
     end
-    if (core_edges_after_release != expected_edges) begin
-      fail($sformatf("core reset released after %0d clk edges", core_edges_after_release));
+    if (core_edges != expected_edges) begin
+      fail($sformatf("core reset released after %0d clk edges", core_edges));
     end
-    core_edges_after_release = -1;
+    core_edges = -1;
   endtask
 
   task automatic release_configuration(input int expected_edges);
     @(negedge cfg_clk);
     #0.3;
     cfg_rst_n = 1'b1;
-    cfg_edges_after_release = 0;
-    while (cfg_rst === 1'b1 && cfg_edges_after_release < 10) begin
+    cfg_edges = 0;
+    while (cfg_rst === 1'b1 && cfg_edges < 10) begin
       #0.05;
     end
-    if (cfg_edges_after_release != expected_edges) begin
-      fail($sformatf("configuration reset released after %0d cfg_clk edges", cfg_edges_after_release));
+    if (cfg_edges != expected_edges) begin
+      fail($sformatf("configuration reset released after %0d cfg_clk edges", cfg_edges));
     end
-    cfg_edges_after_release = -1;
+    cfg_edges = -1;
+  endtask
+
+  // each reset asserts at the first rising edge of its own clock after its input falls
+  task automatic drop_resets(input bit core, input bit configuration);
+    int core_at;
+    int cfg_at;
+    if (core) rst_n = 1'b0;
+    if (configuration) cfg_rst_n = 1'b0;
+    core_edges = 0;
+    cfg_edges = 0;
+    core_at = core ? -1 : 0;
+    cfg_at = configuration ? -1 : 0;
+    while ((core_at < 0 || cfg_at < 0) && core_edges < 10) begin
+      if (core_at < 0 && core_rst === 1'b1) core_at = core_edges;
+      if (cfg_at < 0 && cfg_rst === 1'b1) cfg_at = cfg_edges;
+      #0.05;
+    end
+    if (core && core_at != 1) fail($sformatf("core reset asserted after %0d clk edges", core_at));
+    if (configuration && cfg_at != 1) fail($sformatf("configuration reset asserted after %0d cfg_clk edges", cfg_at));
+    if (!core && core_rst !== 1'b0) fail("core reset asserted by cfg_rst_n");
+    if (!configuration && cfg_rst !== 1'b0) fail("configuration reset asserted by rst_n");
+    core_edges = -1;
+    cfg_edges = -1;
+  endtask
+
+  // held while the inputs stay low
+  task automatic hold_resets(input bit core, input bit configuration, input int cycles);
+    repeat (cycles) begin
+      @(negedge clk);
+      if (core && core_rst !== 1'b1) fail("core reset dropped while rst_n is low");
+      if (configuration && cfg_rst !== 1'b1) fail("configuration reset dropped while cfg_rst_n is low");
+    end
+  endtask
+
+  // a low pulse shorter than a cycle still gives one cycle of reset, from the next edge
+  task automatic pulse_core(input realtime width);
+    int asserted;
+    rst_n = 1'b0;
+    #width;
+    rst_n = 1'b1;
+    core_edges = 0;
+    while (core_rst !== 1'b1 && core_edges < 10) #0.05;
+    asserted = core_edges;
+    while (core_rst === 1'b1 && core_edges < 10) #0.05;
+    if (asserted != 1 || core_edges != 2) begin
+      fail($sformatf("short rst_n pulse gave core reset from clk edge %0d to %0d", asserted, core_edges));
+    end
+    if (cfg_rst !== 1'b0) fail("configuration reset asserted by a rst_n pulse");
+    core_edges = -1;
+  endtask
+
+  task automatic pulse_configuration(input realtime width);
+    int asserted;
+    cfg_rst_n = 1'b0;
+    #width;
+    cfg_rst_n = 1'b1;
+    cfg_edges = 0;
+    while (cfg_rst !== 1'b1 && cfg_edges < 10) #0.05;
+    asserted = cfg_edges;
+    while (cfg_rst === 1'b1 && cfg_edges < 10) #0.05;
+    if (asserted != 1 || cfg_edges != 2) begin
+      fail($sformatf("short cfg_rst_n pulse gave configuration reset from cfg_clk edge %0d to %0d", asserted,
+                     cfg_edges));
+    end
+    if (core_rst !== 1'b0) fail("core reset asserted by a cfg_rst_n pulse");
+    cfg_edges = -1;
   endtask
 
   initial begin
@@ -111,43 +177,63 @@ module clock_reset_tb;
     #0.1;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    #0.1;
-    if (core_rst !== 1'b1 || cfg_rst !== 1'b1) fail("resets not asserted at power-up");
+    @(negedge clk);
+    if (core_rst !== 1'b1) fail("core reset not asserted at power-up");
     repeat (2) @(negedge clk);
     tile_running = 1'b1;
     repeat (8) @(negedge clk);
     if (matched_rises == 0) fail("cfg_clk does not run");
+    if (core_rst !== 1'b1 || cfg_rst !== 1'b1) fail("resets not asserted at power-up");
 
     release_core(inject_fault ? 3 : 2);
     release_configuration(2);
     if (core_rst !== 1'b0 || cfg_rst !== 1'b0) fail("resets not released");
 
-    // each reset alone asserts at once, mid-cycle, and the other domain runs on
+    // each reset alone, its input falling in either half of a cycle, and the other domain runs on
     repeat (5) @(negedge clk);
     #0.13;
-    rst_n = 1'b0;
-    #0.01;
-    if (core_rst !== 1'b1 || cfg_rst !== 1'b0) fail("core reset did not assert alone and at once");
-    repeat (3) @(negedge clk);
+    drop_resets(1'b1, 1'b0);
+    hold_resets(1'b1, 1'b0, 3);
     release_core(2);
 
-    repeat (5) @(negedge clk);
+    repeat (3) @(negedge clk);
+    #0.71;
+    drop_resets(1'b1, 1'b0);
+    release_core(2);
+
+    // a clk edge that is not a cfg_clk edge lies between the fall and the assertion
+    repeat (5) @(posedge cfg_clk);
     #0.37;
-    cfg_rst_n = 1'b0;
-    #0.01;
-    if (cfg_rst !== 1'b1 || core_rst !== 1'b0) fail("configuration reset did not assert alone and at once");
-    repeat (6) @(negedge clk);
+    drop_resets(1'b0, 1'b1);
+    hold_resets(1'b0, 1'b1, 6);
+    release_configuration(2);
+
+    repeat (3) @(negedge cfg_clk);
+    #0.22;
+    drop_resets(1'b0, 1'b1);
     release_configuration(2);
 
     // both together
-    repeat (4) @(negedge clk);
-    rst_n = 1'b0;
-    cfg_rst_n = 1'b0;
-    #0.01;
-    if (core_rst !== 1'b1 || cfg_rst !== 1'b1) fail("resets did not assert together");
-    repeat (4) @(negedge clk);
+    repeat (4) @(posedge cfg_clk);
+    #0.3;
+    drop_resets(1'b1, 1'b1);
+    hold_resets(1'b1, 1'b1, 4);
     release_core(2);
     release_configuration(2);
+
+    // short pulses, the configuration one across a clk edge
+    repeat (4) @(negedge clk);
+    #0.1;
+    pulse_core(0.2);
+    repeat (3) @(negedge clk);
+    #0.6;
+    pulse_core(0.3);
+    repeat (3) @(posedge cfg_clk);
+    #0.3;
+    pulse_configuration(1.2);
+    repeat (3) @(posedge cfg_clk);
+    #1.1;
+    pulse_configuration(0.1);
 
     // test mode: cfg_clk is clk, the synchronizers are bypassed by their ports
     repeat (4) @(negedge clk);
