@@ -6,6 +6,7 @@ module sge_tb;
   localparam int MAX_GRIDS = 8;
   localparam int BEATS = 1024;
   localparam int ERROR_LIMIT = 20;
+  localparam int RUN_ERROR_LIMIT = 200;
 
   // particles that may already be past the queue head when enable or the order changes: one
   // computing weights, one reading, and the tail of the pipeline at eight lanes
@@ -18,6 +19,10 @@ module sge_tb;
   localparam logic [7:0] ADDR_PARTICLE_COUNT = 8'h10;
   localparam logic [7:0] ADDR_STATUS = 8'h14;
   localparam logic [7:0] ADDR_LANES = 8'h18;
+  localparam logic [7:0] ADDR_STEP_COUNT = 8'h1C;
+  localparam logic [7:0] ADDR_STEP_ENERGY_LO = 8'h20;
+  localparam logic [7:0] ADDR_STEP_ENERGY_HI = 8'h24;
+  localparam int FIRST_UNUSED = 8'h28;
 
   localparam logic [31:0] COMMAND_GRID_RETIRE = 32'h1;
   localparam logic [31:0] COMMAND_GRID_CLEAR = 32'h2;
@@ -25,15 +30,21 @@ module sge_tb;
 
   localparam int ANY = -1;
 
+  // With force_out_ready low, the result queue and the particles that have left the particle queue for it
+  // hold at most its 257 records, and the particle queue 257 more, so the particle link stops after 514.
+  localparam int PARTICLE_QUEUE_RECORDS = 257;
+  localparam int RESULT_QUEUE_RECORDS = 257;
+
   // a reset is released at the edge after the one that first samples its input high, and the cycle
   // after that edge is the first one out of reset
   localparam int RELEASE_EDGES = 1;
 
-  // a particle is carried by its case index, with the flag and the ignored bits as sent
+  // a particle is carried by its case index, with the flags and the ignored bits as sent
   typedef struct packed {
     int index;
     bit flag;
-    logic [14:0] ignored;
+    bit empty;
+    logic [13:0] ignored;
     int accept_edge;
   } particle_t;
 
@@ -138,6 +149,8 @@ module sge_tb;
   logic [63:0] case_energy6 [0:MAX_PARTICLES-1];
   logic [127:0] case_grid [0:MAX_GRIDS*BEATS-1];
   int case_step [0:MAX_PARTICLES-1];
+  logic [63:0] case_step_energy4 [0:MAX_GRIDS-1];
+  logic [63:0] case_step_energy6 [0:MAX_GRIDS-1];
   int step_first [0:MAX_GRIDS-1];
   int step_last [0:MAX_GRIDS-1];
   int case_steps = 0;
@@ -153,11 +166,17 @@ module sge_tb;
   int grid_limit = 32'h7fffffff;
 
   int force_ready_pct = 100;
+  int force_ready_pulses = 0;
 
   // scoreboard
   particle_t scoreboard [$];
   logic [63:0] energy_expected = '0;
   logic [31:0] count_expected = '0;
+  logic [63:0] step_energy_expected = '0;
+  logic [31:0] step_count_expected = '0;
+  int step_ends_accepted = 0;
+  int step_end_accept_edges [$];
+  int markers_retired = 0;
   int records_received = 0;
   int particles_accepted = 0;
   int grid_beats_accepted = 0;
@@ -186,17 +205,29 @@ module sge_tb;
   int cfg_cycle = 0;
   bit tile_edge = 1'b0;
   bit previous_tile_edge = 1'b1;
-  int core_hold = RELEASE_EDGES + 1;
   bit core_block = 1'b1;
   int core_release_edge = -1000;
-  int cfg_hold = RELEASE_EDGES + 1;
   bit cfg_block = 1'b1;
   int cfg_release_cycle = -1000;
+
+  // reset synchronizers as the bench expects them, 1 in a reset register meaning asserted
+  bit core_first_high = 1'b0;
+  bit core_reset_register = 1'b1;
+  int core_assert_edge = -1;
+  bit [2:0] core_assert_fires = '0;
+  bit cfg_first_high = 1'b0;
+  bit cfg_reset_register = 1'b1;
+  int cfg_assert_cycle = -1;
+  realtime clk_rise_time = -1.0;
+  realtime cfg_rise_time = -1.0;
   int part_first_edge_after_release = -1;
   int grid_first_edge_after_release = -1;
   int first_cycle_core_accesses = 0;
   int first_cycle_cfg_accesses = 0;
   int part_ready_low_run = 0;
+  bit grid_ready_seen = 1'b0;
+  int grid_ready_rise_edge = -1;
+  int last_cfg_edge = 0;
   bit force_waiting = 1'b0;
   logic [127:0] force_data_held = '0;
   logic [44:0] axi_outputs_previous = '0;
@@ -211,6 +242,8 @@ module sge_tb;
   bit b_seen_valid = 1'b0;
   int b_rise_edge = 0;
   int ar_edge = 0;
+  int aw_edge = 0;
+  int w_edge = 0;
   logic [31:0] r_seen_data = '0;
   logic [1:0] r_seen_resp = '0;
   int aw_count = 0;
@@ -227,13 +260,42 @@ module sge_tb;
   bit started = 1'b0;
   bit known_test;
 
+  // parts of the run
+  string run_parts [$];
+  string current_part = "";
+  int part_serial = 0;
+  process part_process;
+  bit part_over = 1'b0;
+  bit part_stopped = 1'b0;
+  int part_errors = 0;
+  int part_start_cycle = 0;
+  int total_particles = 0;
+  int total_records = 0;
+  int total_beats = 0;
+  event never;
+
+  // A part that reaches the error limit is stopped and the run goes on with the next one, so that every
+  // part of a run reports its own first failures.
   task automatic fail(input string message);
     errors++;
+    part_errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors >= ERROR_LIMIT) begin
+    if (errors >= RUN_ERROR_LIMIT) begin
       $display("BENCH FAIL: %0d errors, %s", errors, test_name);
       $finish;
     end
+    if (part_errors >= ERROR_LIMIT && current_part != "" && !part_stopped) begin
+      $display("part %s stopped after %0d errors", current_part, part_errors);
+      part_stopped = 1'b1;
+    end
+  endtask
+
+  // for a part that cannot go on, such as after a timeout
+  task automatic stop_part();
+    if (current_part != "" && !part_stopped)
+      $display("part %s stopped", current_part);
+    part_stopped = 1'b1;
+    @(never);
   endtask
 
   function automatic int minimum(input int a, input int b);
@@ -242,6 +304,24 @@ module sge_tb;
 
   function automatic int maximum(input int a, input int b);
     return (a > b) ? a : b;
+  endfunction
+
+  function automatic void end_step();
+    step_energy_expected = energy_expected;
+    step_count_expected++;
+    energy_expected = '0;
+  endfunction
+
+  function automatic void clear_expected();
+    energy_expected = '0;
+    count_expected = '0;
+    step_energy_expected = '0;
+    step_count_expected = '0;
+  endfunction
+
+  function automatic void retire_marker();
+    markers_retired++;
+    end_step();
   endfunction
 
   // clock and configuration phase
@@ -257,6 +337,31 @@ module sge_tb;
       #(high_ns) clk = 1'b0;
     end
   end
+
+  // a low reset input clears the first register of its synchronizer at once
+  always @(negedge rst_n)
+    core_first_high = 1'b0;
+
+  always @(negedge cfg_rst_n)
+    cfg_first_high = 1'b0;
+
+  // handshake outputs change only at a rising edge of their own clock
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    if (cfg_phase == 1'b0)
+      cfg_rise_time = $realtime;
+  end
+
+  always @(part_in_ready or grid_in_ready or force_out_valid)
+    if (cycle >= 3 && $realtime != clk_rise_time)
+      fail($sformatf("core handshake output changed at %0.3f ns, %0.3f ns after the clk edge: part_in_ready %b grid_in_ready %b force_out_valid %b",
+                     $realtime, $realtime - clk_rise_time, part_in_ready, grid_in_ready, force_out_valid));
+
+  always @(s_axil_awready or s_axil_wready or s_axil_arready or s_axil_bvalid or s_axil_rvalid)
+    if (cycle >= 12 && $realtime != cfg_rise_time)
+      fail($sformatf("AXI4-Lite handshake output changed at %0.3f ns, %0.3f ns after the cfg_clk edge: awready %b wready %b arready %b bvalid %b rvalid %b",
+                     $realtime, $realtime - cfg_rise_time, s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid,
+                     s_axil_rvalid));
 
   // edge monitor
   always @(posedge clk) begin
@@ -274,33 +379,40 @@ module sge_tb;
     logic [127:0] wanted;
     logic [63:0] energy;
     bit order6;
+    bit marker_tag;
 
     cycle++;
-    if (cycle > watchdog_cycles) begin
-      $display("ERROR cycle %0d: watchdog expired", cycle);
-      $display("BENCH FAIL: watchdog, %s", test_name);
-      $finish;
+    if (cycle - part_start_cycle > watchdog_cycles) begin
+      if (current_part != "" && !part_stopped) begin
+        fail($sformatf("watchdog expired in part %s", current_part));
+        part_stopped = 1'b1;
+        part_start_cycle = cycle;
+      end else begin
+        $display("ERROR cycle %0d: watchdog expired", cycle);
+        $display("BENCH FAIL: watchdog, %s", test_name);
+        $finish;
+      end
     end
     previous_tile_edge = tile_edge;
     tile_edge = (cfg_phase == 1'b0);
 
-    // core reset window
-    if (rst_n !== 1'b1) begin
+    // The core reset register takes the first register at each edge, and a low rst_n clears the first
+    // register at once. The outputs seen at this edge belong to the register value of the edge before.
+    core_block = core_reset_register;
+    core_reset_register = !core_first_high;
+    core_first_high = (rst_n === 1'b1);
+    if (core_reset_register)
       core_release_edge = -1000;
-      core_hold = RELEASE_EDGES + 1;
-      core_block = 1'b1;
-    end else if (core_hold > 0) begin
-      if (core_hold == RELEASE_EDGES + 1)
-        core_release_edge = cycle;
-      core_block = 1'b1;
-      core_hold--;
-    end else begin
-      core_block = 1'b0;
-    end
+    else if (core_block)
+      core_release_edge = cycle - 1;
 
     part_fire = (part_in_valid === 1'b1) && (part_in_ready === 1'b1);
     grid_fire = (grid_in_valid === 1'b1) && (grid_in_ready === 1'b1);
     force_fire = (force_out_valid === 1'b1) && (force_out_ready === 1'b1);
+    if (core_reset_register && !core_block) begin
+      core_assert_edge = cycle;
+      core_assert_fires = {part_fire, grid_fire, force_fire};
+    end
 
     if (cycle >= 3) begin
       if ($isunknown({part_in_ready, grid_in_ready, force_out_valid}))
@@ -331,7 +443,7 @@ module sge_tb;
     end
 
     // held record
-    if (force_waiting && rst_n === 1'b1 && !core_block) begin
+    if (force_waiting && !core_block) begin
       if (force_out_valid !== 1'b1)
         fail("force_out_valid fell while force_out_ready was low");
       else if (force_out_data !== force_data_held)
@@ -339,6 +451,10 @@ module sge_tb;
     end
     force_waiting = (force_out_valid === 1'b1) && (force_out_ready !== 1'b1);
     force_data_held = force_out_data;
+
+    if (grid_in_ready === 1'b1 && !grid_ready_seen)
+      grid_ready_rise_edge = cycle;
+    grid_ready_seen = (grid_in_ready === 1'b1);
 
     if (part_in_valid === 1'b1 && part_in_ready !== 1'b1)
       part_ready_low_run++;
@@ -354,6 +470,10 @@ module sge_tb;
         entry.accept_edge = cycle;
         scoreboard.push_back(entry);
         particles_accepted++;
+        if (entry.flag || entry.empty) begin
+          step_ends_accepted++;
+          step_end_accept_edges.push_back(cycle);
+        end
       end
       part_taken = 1'b1;
     end
@@ -376,7 +496,18 @@ module sge_tb;
     end
     if (force_fire) begin
       record = force_out_data;
-      if (scoreboard.size() == 0) begin
+
+      // Every empty_step record ahead of a particle has left the particle queue before it. A record that
+      // carries the tag of one of them, and not that of the next particle, is taken to be its record.
+      marker_tag = 1'b0;
+      while (scoreboard.size() != 0 && scoreboard[0].empty && !marker_tag) begin
+        entry = scoreboard.pop_front();
+        marker_tag = (record[111:96] === case_particle[entry.index][111:96]);
+        retire_marker();
+      end
+      if (marker_tag && (scoreboard.size() == 0 || record[111:96] !== case_particle[scoreboard[0].index][111:96])) begin
+        fail($sformatf("force record from the empty_step record %0d (tag %h): %h", entry.index, record[111:96], record));
+      end else if (scoreboard.size() == 0) begin
         fail($sformatf("force record with no particle outstanding: %h", record));
       end else begin
         entry = scoreboard.pop_front();
@@ -405,6 +536,8 @@ module sge_tb;
                          record[95:64], wanted[95:64], record[111:96], wanted[111:96], record[114:112], wanted[114:112]));
         energy_expected += energy;
         count_expected++;
+        if (entry.flag)
+          end_step();
         records_received++;
         last_accept_edge = entry.accept_edge;
         last_offer_edge = head_offered ? head_offer_edge : cycle;
@@ -419,10 +552,12 @@ module sge_tb;
     end
 
     // core reset drops everything past the particle link
-    if (rst_n !== 1'b1) begin
+    if (core_reset_register) begin
       scoreboard.delete();
       energy_expected = '0;
       count_expected = '0;
+      step_energy_expected = '0;
+      step_count_expected = '0;
       head_offered = 1'b0;
       force_waiting = 1'b0;
     end
@@ -441,7 +576,7 @@ module sge_tb;
       if (!previous_tile_edge && axi_outputs !== axi_outputs_previous)
         fail($sformatf("AXI4-Lite outputs changed after a clk edge at which the configuration clock falls: %h -> %h",
                        axi_outputs_previous, axi_outputs));
-      if (cfg_rst_n !== 1'b1 && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0)
+      if (cfg_reset_register && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0)
         fail($sformatf("configuration reset: awready %b wready %b arready %b bvalid %b rvalid %b, all must be low",
                        s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
     end
@@ -449,18 +584,16 @@ module sge_tb;
 
     if (tile_edge) begin
       cfg_cycle++;
-      if (cfg_rst_n !== 1'b1) begin
+      last_cfg_edge = cycle;
+      cfg_block = cfg_reset_register;
+      cfg_reset_register = !cfg_first_high;
+      cfg_first_high = (cfg_rst_n === 1'b1);
+      if (cfg_reset_register)
         cfg_release_cycle = -1000;
-        cfg_hold = RELEASE_EDGES + 1;
-        cfg_block = 1'b1;
-      end else if (cfg_hold > 0) begin
-        if (cfg_hold == RELEASE_EDGES + 1)
-          cfg_release_cycle = cfg_cycle;
-        cfg_block = 1'b1;
-        cfg_hold--;
-      end else begin
-        cfg_block = 1'b0;
-      end
+      else if (cfg_block)
+        cfg_release_cycle = cfg_cycle - 1;
+      if (cfg_reset_register && !cfg_block)
+        cfg_assert_cycle = cfg_cycle;
 
       aw_fire = (s_axil_awvalid === 1'b1) && (s_axil_awready === 1'b1);
       w_fire = (s_axil_wvalid === 1'b1) && (s_axil_wready === 1'b1);
@@ -537,6 +670,10 @@ module sge_tb;
       b_seen_resp = s_axil_bresp;
       if (ar_fire)
         ar_edge = cycle;
+      if (aw_fire)
+        aw_edge = cycle;
+      if (w_fire)
+        w_edge = cycle;
       if (s_axil_bvalid === 1'b1 && !b_seen_valid)
         b_rise_edge = cycle;
       b_seen_valid = (s_axil_bvalid === 1'b1);
@@ -584,7 +721,10 @@ module sge_tb;
       grid_in_data = {$urandom, $urandom, $urandom, $urandom};
     grid_taken = 1'b0;
 
-    if (force_ready_pct >= 100)
+    if (force_ready_pulses > 0) begin
+      force_out_ready = 1'b1;
+      force_ready_pulses--;
+    end else if (force_ready_pct >= 100)
       force_out_ready = 1'b1;
     else
       force_out_ready = ($urandom_range(99) < force_ready_pct);
@@ -603,17 +743,24 @@ module sge_tb;
     #(action_ns);
   endtask
 
-  task automatic end_of_run();
+  task automatic end_part();
     tick(20);
-    finish_run();
+    if (scoreboard.size() != 0)
+      fail($sformatf("%0d force records missing at the end of part %s", scoreboard.size(), current_part));
+    $display("part %s: %0d particles accepted, %0d records checked, %0d grid beats, %0d cycles, %0d errors",
+             current_part, particles_accepted, records_received, grid_beats_accepted, cycle - part_start_cycle,
+             part_errors);
+    total_particles += particles_accepted;
+    total_records += records_received;
+    total_beats += grid_beats_accepted;
+    current_part = "";
+    part_start_cycle = cycle;
   endtask
 
   task automatic finish_run();
-    if (scoreboard.size() != 0)
-      fail($sformatf("%0d force records missing at the end of the run", scoreboard.size()));
     if (errors == 0) begin
       $display("run %s: %0d particles accepted, %0d records checked, %0d grid beats, %0d cycles",
-               test_name, particles_accepted, records_received, grid_beats_accepted, cycle);
+               test_name, total_particles, total_records, total_beats, cycle);
       $display("BENCH PASS");
     end else begin
       $display("BENCH FAIL: %0d errors, %s", errors, test_name);
@@ -633,7 +780,7 @@ module sge_tb;
     if ($isunknown(counts[0]) || $isunknown(counts[1]) || counts[0] == 0 || counts[1] == 0
         || counts[0] > MAX_PARTICLES || counts[1] > MAX_GRIDS) begin
       fail($sformatf("case %s: count.hex missing or out of range (%h %h)", name, counts[0], counts[1]));
-      finish_run();
+      stop_part();
     end
     case_name = name;
     case_particles = counts[0];
@@ -646,13 +793,22 @@ module sge_tb;
     for (int g = 0; g < case_grids; g++)
       $readmemh($sformatf("%sgrid_%0d.hex", folder, g), case_grid, g * BEATS, g * BEATS + BEATS - 1);
 
+    // a step ends with a flagged particle or with an empty_step record
     flags = 0;
     step_first[0] = 0;
+    for (int g = 0; g < MAX_GRIDS; g++) begin
+      case_step_energy4[g] = '0;
+      case_step_energy6[g] = '0;
+    end
     for (int i = 0; i < case_particles; i++) begin
       if ($isunknown({case_particle[i], case_expect4[i], case_expect6[i], case_energy4[i], case_energy6[i]}))
         fail($sformatf("case %s: particle %0d incomplete", name, i));
       case_step[i] = flags;
-      if (case_particle[i][112] === 1'b1) begin
+      if (flags < MAX_GRIDS) begin
+        case_step_energy4[flags] += case_energy4[i];
+        case_step_energy6[flags] += case_energy6[i];
+      end
+      if (case_particle[i][113:112] !== 2'b00) begin
         if (flags < MAX_GRIDS)
           step_last[flags] = i;
         flags++;
@@ -660,10 +816,10 @@ module sge_tb;
           step_first[flags] = i + 1;
       end
     end
-    case_steps = (case_particle[case_particles-1][112] === 1'b1) ? flags : flags + 1;
+    case_steps = (case_particle[case_particles-1][113:112] !== 2'b00) ? flags : flags + 1;
     if (case_steps > case_grids)
       fail($sformatf("case %s: %0d steps but %0d grids", name, case_steps, case_grids));
-    if (case_steps <= MAX_GRIDS && case_particle[case_particles-1][112] !== 1'b1)
+    if (case_steps <= MAX_GRIDS && case_particle[case_particles-1][113:112] === 2'b00)
       step_last[case_steps-1] = case_particles - 1;
     for (int b = 0; b < case_grids * BEATS; b++)
       if ($isunknown(case_grid[b])) begin
@@ -677,7 +833,8 @@ module sge_tb;
     logic [127:0] data;
     data = case_particle[p.index];
     data[112] = p.flag;
-    data[127:113] = p.ignored;
+    data[113] = p.empty;
+    data[127:114] = p.ignored;
     return data;
   endfunction
 
@@ -685,7 +842,19 @@ module sge_tb;
     particle_t p;
     p.index = i;
     p.flag = (flag == ANY) ? case_particle[i][112] : flag[0];
-    p.ignored = junk ? 15'($urandom) : case_particle[i][127:113];
+    p.empty = case_particle[i][113];
+    p.ignored = junk ? 14'($urandom) : case_particle[i][127:114];
+    p.accept_edge = 0;
+    part_source.push_back(p);
+  endtask
+
+  // the record of particle i sent as an empty_step record
+  task automatic send_marker(input int i);
+    particle_t p;
+    p.index = i;
+    p.flag = 1'b0;
+    p.empty = 1'b1;
+    p.ignored = '0;
     p.accept_edge = 0;
     part_source.push_back(p);
   endtask
@@ -700,17 +869,37 @@ module sge_tb;
       grid_source.push_back(case_grid[g * BEATS + b]);
   endtask
 
+  function automatic bit markers_only();
+    foreach (scoreboard[k])
+      if (!scoreboard[k].empty)
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
   // waits
+  // An empty_step record gives no force record. Once only such records are outstanding, STATUS tells when
+  // they have left the particle queue, and each has ended its step by then.
   task automatic wait_drained(input int limit = 200000);
     int waited;
+    logic [31:0] status;
     waited = 0;
     while (part_source.size() != 0 || part_in_valid || scoreboard.size() != 0) begin
-      tick();
-      waited++;
+      if (part_source.size() == 0 && !part_in_valid && markers_only()) begin
+        axi_read(ADDR_STATUS, status);
+        if (status[3] === 1'b1 && status[2] === 1'b0 && part_source.size() == 0 && !part_in_valid)
+          while (scoreboard.size() != 0 && scoreboard[0].empty) begin
+            void'(scoreboard.pop_front());
+            retire_marker();
+          end
+        waited += 8;
+      end else begin
+        tick();
+        waited++;
+      end
       if (waited > limit) begin
         fail($sformatf("timeout: %0d particles unsent, %0d records outstanding (state %s)",
                        part_source.size(), scoreboard.size(), test_name));
-        finish_run();
+        stop_part();
       end
     end
   endtask
@@ -723,7 +912,7 @@ module sge_tb;
       waited++;
       if (waited > limit) begin
         fail($sformatf("timeout waiting for %0d records, %0d received", count, records_received));
-        finish_run();
+        stop_part();
       end
     end
   endtask
@@ -736,7 +925,7 @@ module sge_tb;
       waited++;
       if (waited > limit) begin
         fail($sformatf("timeout waiting for %0d grid beats, %0d accepted", count, grid_beats_accepted));
-        finish_run();
+        stop_part();
       end
     end
   endtask
@@ -749,7 +938,7 @@ module sge_tb;
       waited++;
       if (waited > limit) begin
         fail($sformatf("timeout: %0d grid beats not accepted", grid_source.size()));
-        finish_run();
+        stop_part();
       end
     end
   endtask
@@ -763,9 +952,10 @@ module sge_tb;
   int request_ticket = 0;
   int request_done = 0;
 
-  // the response is raised at the edge that performs the write, and read data is sampled at the edge that
-  // takes the address
-  int write_edge = 0;
+  // Edge at which the last write response rose, and its delay from the edge that took the later of the
+  // address and the data. Read data is sampled at the edge that takes the address.
+  int response_edge = 0;
+  int response_delay = 0;
   int read_edge = 0;
 
   localparam int SERVICE_WRITE = 0;
@@ -779,11 +969,16 @@ module sge_tb;
 
   // test code hands every register access and check to this process, so that the master and the
   // checks are compiled once rather than at each call
+  bit master_seeded = 1'b0;
+
   initial begin
-    wait (started);
-    void'($urandom(seed + 1));
     forever begin
-      wait (request_ticket != request_done);
+      wait (started && (request_ticket != request_done || !master_seeded));
+      if (!master_seeded) begin
+        void'($urandom(seed + 1));
+        master_seeded = 1'b1;
+        continue;
+      end
       case (request_kind)
         SERVICE_WRITE: master_write();
         SERVICE_READ: master_read();
@@ -815,6 +1010,19 @@ module sge_tb;
     master_read();
     if (request_result !== count_expected)
       fail($sformatf("%s: particle count %0d, expected %0d", request_what, request_result, count_expected));
+    request_address = ADDR_STEP_COUNT;
+    master_read();
+    if (request_result !== step_count_expected)
+      fail($sformatf("%s: step count %0d, expected %0d", request_what, request_result, step_count_expected));
+    request_address = ADDR_STEP_ENERGY_LO;
+    master_read();
+    low = request_result;
+    request_address = ADDR_STEP_ENERGY_HI;
+    master_read();
+    high = request_result;
+    if ({high, low} !== step_energy_expected)
+      fail($sformatf("%s: step energy %h_%h, expected %h_%h", request_what, high, low,
+                     step_energy_expected[63:32], step_energy_expected[31:0]));
   endtask
 
   task automatic compare_status();
@@ -867,7 +1075,8 @@ module sge_tb;
       end
       if (b_fired) begin
         s_axil_bready = 1'b0;
-        write_edge = b_rise_edge - 2;
+        response_edge = b_rise_edge - 2;
+        response_delay = response_edge - maximum(aw_edge, w_edge);
         if (!address_done || !data_done)
           fail($sformatf("write response to 0x%02h before its address and data were taken", request_address));
         if (b_seen_resp !== 2'b00)
@@ -922,6 +1131,19 @@ module sge_tb;
     request_ticket++;
     wait (request_done == request_ticket);
   endtask
+
+  // a write handed to the master without waiting for its response
+  task automatic start_write(input logic [7:0] address, input logic [31:0] data);
+    request_address = address;
+    request_data = data;
+    request_strobe = 4'hF;
+    request_kind = SERVICE_WRITE;
+    request_ticket++;
+  endtask
+
+  function automatic bit request_pending();
+    return request_done != request_ticket;
+  endfunction
 
   task automatic axi_write(input logic [7:0] address, input logic [31:0] data, input logic [3:0] strobe = 4'hF);
     request_address = address;
@@ -1186,8 +1408,8 @@ module sge_tb;
     end
     queue_fill = particles_accepted - accepted_before;
     $display("particle queue took %0d records with the engine disabled", queue_fill);
-    if (queue_fill < 256)
-      fail($sformatf("particle queue took %0d records, at least 256 expected", queue_fill));
+    if (queue_fill != PARTICLE_QUEUE_RECORDS)
+      fail($sformatf("particle queue took %0d records with enable clear, expected %0d", queue_fill, PARTICLE_QUEUE_RECORDS));
     if (part_ready_low_run < 64)
       fail("part_in_ready did not stay low with the particle queue full");
     if (records_received != count_expected)
@@ -1211,8 +1433,9 @@ module sge_tb;
     end
     total_fill = particles_accepted - accepted_before;
     $display("particle link stopped after %0d records with force_out_ready low", total_fill);
-    if (total_fill < 512)
-      fail($sformatf("queues held %0d records, at least 512 expected", total_fill));
+    if (total_fill != PARTICLE_QUEUE_RECORDS + RESULT_QUEUE_RECORDS)
+      fail($sformatf("particle link stopped after %0d records with force_out_ready low, expected %0d", total_fill,
+                     PARTICLE_QUEUE_RECORDS + RESULT_QUEUE_RECORDS));
     if (records_received != records_before)
       fail("record taken while force_out_ready was low");
     if (force_out_valid !== 1'b1)
@@ -1470,7 +1693,14 @@ module sge_tb;
     if (latched == 0)
       fail("no nonzero energy high word to clear");
 
-    // reset with a write and a read each in mid-handshake
+    // a write and a read offered once the reset is asserted wait for the release
+    cfg_tick();
+    if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1 || s_axil_arready !== 1'b1)
+      fail($sformatf("slave not ready while idle: awready %b wready %b arready %b",
+                     s_axil_awready, s_axil_wready, s_axil_arready));
+    #(period_ns * 0.1);
+    cfg_rst_n = 1'b0;
+    records_at_reset = records_received;
     cfg_tick();
     s_axil_awvalid = 1'b1;
     s_axil_awaddr = 8'h40;
@@ -1481,12 +1711,6 @@ module sge_tb;
     s_axil_arvalid = 1'b1;
     s_axil_araddr = ADDR_ENERGY_HI;
     s_axil_rready = 1'b1;
-    if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1 || s_axil_arready !== 1'b1)
-      fail($sformatf("slave not ready while idle: awready %b wready %b arready %b",
-                     s_axil_awready, s_axil_wready, s_axil_arready));
-    #(period_ns * 0.1);
-    cfg_rst_n = 1'b0;
-    records_at_reset = records_received;
     repeat (40)
       cfg_tick();
     accesses = first_cycle_cfg_accesses;
@@ -1601,8 +1825,10 @@ module sge_tb;
     cfg_tick();
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
+    // a beat offered before the fall is still taken at the next edge
+    tick();
     grid_source.delete();
-    tick(10);
+    tick(9);
     cfg_tick();
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -1627,9 +1853,11 @@ module sge_tb;
     cfg_tick();
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    // the source is flushed with the tile, so the driver must see it empty before new particles
+    // the source is flushed with the tile once the reset has asserted, so the driver sees it empty before
+    // new particles
+    tick();
     part_source.delete();
-    tick(10);
+    tick(9);
     send_particles(0, 8);
     cfg_tick();
     rst_n = 1'b1;
@@ -1703,8 +1931,7 @@ module sge_tb;
     for (int round = 0; round < 4 && low != high; round++) begin
       wait_drained();
       issue_command(COMMAND_ENERGY_CLEAR);
-      energy_expected = '0;
-      count_expected = '0;
+      clear_expected();
       first = records_received;
       edges.delete();
       counts.delete();
@@ -1740,8 +1967,8 @@ module sge_tb;
     $display("records are offered %0d cycles after they enter the result queue", entry_delay);
   endtask
 
-  // The write of energy_clear is performed at the edge that raises bvalid, and it reaches the core two
-  // clk edges later. A record that enters the result queue at that edge or after is counted.
+  // energy_clear acts at the clk edge before the one at which bvalid rises. A record that enters the result
+  // queue at that edge is cleared with the sum, and one that enters at the bvalid edge or after is counted.
   task automatic run_clear_timing();
     int spacing;
     int first;
@@ -1764,7 +1991,7 @@ module sge_tb;
       wait_records(first + 2);
       tick(trial / 2);
       axi_write(ADDR_COMMAND, COMMAND_ENERGY_CLEAR);
-      threshold = write_edge + 2;
+      threshold = response_edge;
       wait_drained();
 
       energy = '0;
@@ -1778,10 +2005,11 @@ module sge_tb;
           count++;
         end
       end
+      clear_expected();
       energy_expected = energy;
       count_expected = count;
-      check_counters($sformatf("energy_clear written at edge %0d with %0d records entering from edge %0d on",
-                               write_edge, count, threshold));
+      check_counters($sformatf("energy_clear acting at edge %0d with %0d records entering from edge %0d on",
+                               response_edge - 1, count, threshold));
     end
     for (int k = 0; k < 5; k++)
       if (!reached[k])
@@ -1856,7 +2084,7 @@ module sge_tb;
         waited++;
         if (waited > 1000) begin
           fail("particle of the arrival sweep not accepted");
-          finish_run();
+          stop_part();
         end
       end
       tick(gap);
@@ -1884,11 +2112,15 @@ module sge_tb;
     expect_register(ADDR_ENERGY_HI, 32'h0, "ENERGY_HI default");
     expect_register(ADDR_PARTICLE_COUNT, 32'h0, "PARTICLE_COUNT default");
     expect_register(ADDR_STATUS, 32'h18, "STATUS default");
+    expect_register(ADDR_STEP_COUNT, 32'h0, "STEP_COUNT default");
+    expect_register(ADDR_STEP_ENERGY_LO, 32'h0, "STEP_ENERGY_LO default");
+    expect_register(ADDR_STEP_ENERGY_HI, 32'h0, "STEP_ENERGY_HI default");
 
     // address bits 1:0 ignored
     for (int b = 1; b < 4; b++) begin
       expect_register(ADDR_LANES | b[7:0], lanes, "LANES with address bits 1:0 set");
       expect_register(ADDR_STATUS | b[7:0], 32'h18, "STATUS with address bits 1:0 set");
+      expect_register(ADDR_STEP_COUNT | b[7:0], 32'h0, "STEP_COUNT with address bits 1:0 set");
     end
     axi_write(ADDR_CONTROL | 8'h3, 32'h2);
     expect_register(ADDR_CONTROL, 32'h2, "CONTROL written with address bits 1:0 set");
@@ -1896,9 +2128,9 @@ module sge_tb;
     expect_register(ADDR_CONTROL, 32'h0, "CONTROL cleared with address bits 1:0 set");
 
     // unused addresses read zero and ignore writes
-    for (int a = 8'h1C; a < 256; a += 4)
+    for (int a = FIRST_UNUSED; a < 256; a += 4)
       axi_write(a[7:0], 32'hFFFF_FFFF);
-    for (int a = 8'h1C; a < 256; a += 4)
+    for (int a = FIRST_UNUSED; a < 256; a += 4)
       expect_register(a[7:0], 32'h0, "unused address");
     expect_register(ADDR_CONTROL, 32'h0, "CONTROL after writes to unused addresses");
     expect_register(ADDR_STATUS, 32'h18, "STATUS after writes to unused addresses");
@@ -1922,6 +2154,9 @@ module sge_tb;
     axi_write(ADDR_ENERGY_LO, 32'hFFFF_FFFF);
     axi_write(ADDR_ENERGY_HI, 32'hFFFF_FFFF);
     axi_write(ADDR_PARTICLE_COUNT, 32'hFFFF_FFFF);
+    axi_write(ADDR_STEP_COUNT, 32'hFFFF_FFFF);
+    axi_write(ADDR_STEP_ENERGY_LO, 32'hFFFF_FFFF);
+    axi_write(ADDR_STEP_ENERGY_HI, 32'hFFFF_FFFF);
     expect_register(ADDR_STATUS, 32'h18, "STATUS after a write");
     check_counters("read-only counters after writes");
 
@@ -2095,11 +2330,11 @@ module sge_tb;
     wait_drained();
     if (energy_expected[63:32] === latched)
       fail("no particle of the energy case changes the high word of the sum");
-    for (int a = 8'h1C; a < 256; a += 4)
+    for (int a = FIRST_UNUSED; a < 256; a += 4)
       expect_register(a[7:0], 32'h0, "unused address with the registers set");
     expect_register(ADDR_ENERGY_HI, latched, "ENERGY_HI after reads of unused addresses");
     set_control(1'b0, 1'b0);
-    for (int a = 8'h1C; a < 256; a += 4)
+    for (int a = FIRST_UNUSED; a < 256; a += 4)
       axi_write(a[7:0], 32'hFFFF_FFFF);
     tick(8);
     expect_register(ADDR_CONTROL, 32'h0, "CONTROL after writes to unused addresses with a grid loaded");
@@ -2112,8 +2347,7 @@ module sge_tb;
     tick(8);
     check_counters("energy_clear with wstrb[0] clear");
     issue_command(COMMAND_ENERGY_CLEAR);
-    energy_expected = '0;
-    count_expected = '0;
+    clear_expected();
     check_counters("after energy_clear");
     expect_register(ADDR_COMMAND, 32'h0, "COMMAND reads zero");
     send_particles(0, minimum(case_particles, 4));
@@ -2189,8 +2423,7 @@ module sge_tb;
     check_counters("stream with enable toggled");
 
     issue_command(COMMAND_ENERGY_CLEAR);
-    energy_expected = '0;
-    count_expected = '0;
+    clear_expected();
     check_counters("after energy_clear");
     set_control(1'b1, 1'b1);
     force_ready_pct = 30;
@@ -2228,6 +2461,720 @@ module sge_tb;
     run_clear_timing();
   endtask
 
+  // Marks taken as a case starts: the step count, the records received and the step ends accepted.
+  int case_base_count = 0;
+  int case_first_record = 0;
+  int case_first_end = 0;
+
+  task automatic mark_case_start();
+    case_base_count = step_count_expected;
+    case_first_record = records_received;
+    case_first_end = step_ends_accepted;
+  endtask
+
+  // empty_steps: steps without particles closed by empty_step records, next-step particles queued early
+  task automatic run_empty_steps();
+    int base;
+    int first;
+    int offer;
+    int load_end;
+    int entry_edge;
+    int markers_before;
+
+    power_on_reset();
+    load_case("empty_steps");
+    set_control(1'b1, 1'b0);
+    base = grid_beats_accepted;
+    first = records_received;
+    markers_before = markers_retired;
+    for (int g = 0; g < case_grids; g++)
+      send_grid(g);
+    for (int i = 0; i < case_particles; i++)
+      send_particle(i);
+    wait_drained(case_particles * 256 + case_grids * 4096);
+    wait_grid_sent();
+    if (grid_beats_accepted - base != case_grids * BEATS)
+      fail($sformatf("%0d grid beats taken for %0d loads", grid_beats_accepted - base, case_grids));
+    if (markers_retired - markers_before != 3)
+      fail($sformatf("%0d empty_step records ended their steps, expected 3", markers_retired - markers_before));
+    for (int s = 0; s < case_steps; s++) begin
+      if (case_particle[step_first[s]][113] === 1'b1)
+        continue;
+      load_end = grid_beat_edges[base + (s + 1) * BEATS - 1];
+      offer = -1;
+      for (int r = first; r < records_received; r++)
+        if (record_steps[r] == s) begin
+          offer = record_offers[r];
+          break;
+        end
+      if (offer <= load_end)
+        fail($sformatf("first record of step %0d offered at edge %0d, grid %0d complete at edge %0d", s, offer, s, load_end));
+    end
+    check_counters("empty_steps case at order 4");
+    check_status(0, 0, 0, 1, 1, "after the empty_steps case");
+
+    // again at order 6 with gaps on every link
+    part_gap_pct = 40;
+    grid_gap_pct = 20;
+    force_ready_pct = 60;
+    run_case_pass(1'b1);
+    part_gap_pct = 0;
+    grid_gap_pct = 0;
+    force_ready_pct = 100;
+    check_status(0, 0, 0, 1, 1, "after the empty_steps case at order 6");
+
+    // An empty_step record right behind particles of a loaded grid may retire it only once their records are
+    // in the result queue. The entry edge is the offer edge less the measured delay, since the result queue is
+    // otherwise empty.
+    load_case("stream");
+    set_control(1'b1, 1'b0);
+    send_grid(0);
+    wait_grid_sent();
+    calibrate_entry_delay();
+    for (int trial = 0; trial < 2; trial++) begin
+      set_control(1'b1, trial[0]);
+      base = grid_beats_accepted;
+      send_particles(trial * 10, 6);
+      send_marker(trial * 10 + 6);
+      send_grid(0);
+      send_particles(trial * 10 + 7, 3);
+      wait_drained();
+      wait_grid_sent();
+      entry_edge = record_offers[records_received - 4] - entry_delay;
+      $display("order %0d: record ahead of the empty_step record entered at edge %0d, reload began at edge %0d",
+               trial ? 6 : 4, entry_edge, grid_beat_edges[base]);
+      if (grid_beat_edges[base] <= entry_edge)
+        fail($sformatf("grid reloaded from edge %0d, before the record ahead of the empty_step record entered the result queue at edge %0d",
+                       grid_beat_edges[base], entry_edge));
+      check_counters($sformatf("empty_step record behind particles at order %0d", trial ? 6 : 4));
+    end
+  endtask
+
+  // reset inputs that fall at points within the cycle, with transfers pending
+  task automatic run_reset_edges();
+    real core_offsets [0:5];
+    real cfg_offsets [0:5];
+    core_offsets = '{0.3, 0.55, 0.8, 0.97, 0.995, 0.05};
+    cfg_offsets = '{0.3, 0.9, 1.2, 1.5, 1.97, 1.995};
+
+    power_on_reset();
+    read_lanes();
+    load_case("steps");
+    set_control(1'b1, 1'b0);
+    send_grid(0);
+    wait_grid_sent();
+    for (int trial = 0; trial < 6; trial++)
+      core_reset_within_cycle(trial, core_offsets[trial]);
+    for (int trial = 0; trial < 6; trial++)
+      cfg_reset_within_cycle(trial, cfg_offsets[trial]);
+
+    // the core kept its grid through the configuration resets
+    set_control(1'b1, 1'b0);
+    check_status(2, BEATS, 0, 1, 1, "grid kept through the configuration resets");
+    send_particles(step_first[0], 8);
+    wait_drained();
+    check_counters("after the configuration resets");
+  endtask
+
+  // Records of one step wait in the result queue, the next grid is part loaded and particles queue behind
+  // it, and rst_n falls offset periods after an edge while all three links move.
+  task automatic core_reset_within_cycle(input int trial, input real offset);
+    int step;
+    int next;
+    int base;
+    int stop_beat;
+    int beats_seen;
+    int waited;
+    bit armed;
+    real fall_ns;
+    logic [31:0] status;
+
+    step = trial % case_grids;
+    next = (trial + 1) % case_grids;
+    stop_beat = 100 + (trial * 173) % 800;
+
+    force_ready_pct = 0;
+    for (int i = step_first[step]; i <= step_last[step]; i++)
+      send_particle(i, i == step_last[step]);
+    waited = 0;
+    while (!(grid_in_ready === 1'b1 && scoreboard.size() == step_last[step] - step_first[step] + 1
+             && part_source.size() == 0)) begin
+      tick();
+      waited++;
+      if (waited > 5000) begin
+        fail("flagged particle did not retire the grid");
+        break;
+      end
+    end
+    tick(60);
+
+    base = grid_beats_accepted;
+    grid_limit = base + stop_beat;
+    send_grid(next);
+    wait_beats(base + stop_beat);
+    for (int k = 0; k < 3; k++)
+      send_particles(step_first[next], step_last[next] - step_first[next]);
+    tick(2);
+    grid_limit = 32'h7fffffff;
+    force_ready_pct = 100;
+    tick(2);
+
+    armed = 1'b0;
+    for (int k = 0; k < 40 && !armed; k++) begin
+      if (part_in_valid === 1'b1 && part_in_ready === 1'b1 && grid_in_valid === 1'b1 && grid_in_ready === 1'b1
+          && force_out_valid === 1'b1 && force_out_ready === 1'b1) begin
+        armed = 1'b1;
+        if (offset >= 0.2)
+          #((offset - 0.2) * period_ns);
+        else
+          #((0.8 + offset) * period_ns);
+        fall_ns = $realtime - clk_rise_time;
+        rst_n = 1'b0;
+      end else begin
+        tick();
+      end
+    end
+    if (!armed) begin
+      fail($sformatf("trial %0d: transfers never pending on all three links", trial));
+      rst_n = 1'b0;
+    end
+
+    // the edge after the fall is the last one at which transfers complete
+    tick();
+    grid_limit = grid_beats_accepted + 1;
+    if (core_assert_edge != cycle)
+      fail($sformatf("trial %0d: bench saw the core reset assert at edge %0d, expected %0d", trial, core_assert_edge, cycle));
+    if (offset >= 0.2 && core_assert_fires !== 3'b111)
+      fail($sformatf("rst_n fell %0.3f ns after an edge with transfers pending, and at the next edge part_in %b grid_in %b force_out %b completed, expected all three",
+                     fall_ns, core_assert_fires[2], core_assert_fires[1], core_assert_fires[0]));
+    $display("trial %0d: rst_n fell %0.3f ns after edge %0d, transfers at edge %0d: part_in %b grid_in %b force_out %b, beat %0d",
+             trial, fall_ns, cycle - 1, cycle, core_assert_fires[2], core_assert_fires[1], core_assert_fires[0],
+             grid_beats_accepted - base);
+
+    tick(2 + trial % 3);
+    rst_n = 1'b1;
+    grid_first_edge_after_release = -1;
+    wait_out_of_reset();
+    tick(4);
+    if (grid_first_edge_after_release != core_release_edge + RELEASE_EDGES + 1)
+      fail($sformatf("trial %0d: next beat after the core reset at edge %0d, expected %0d", trial,
+                     grid_first_edge_after_release, core_release_edge + RELEASE_EDGES + 1));
+
+    // the load goes on from the beat after the last one taken
+    beats_seen = grid_beats_accepted - base;
+    axi_read(ADDR_STATUS, status);
+    if (status[1:0] !== 2'd1 || status[26:16] !== beats_seen[10:0])
+      fail($sformatf("trial %0d: STATUS %h after the core reset, expected loading with %0d beats", trial, status, beats_seen));
+    grid_limit = 32'h7fffffff;
+    wait_grid_sent();
+    if (grid_beats_accepted - base != BEATS)
+      fail($sformatf("trial %0d: load took %0d beats around the core reset", trial, grid_beats_accepted - base));
+    wait_drained();
+    check_status(2, BEATS, 0, 1, 1, $sformatf("trial %0d after the core reset", trial));
+    check_counters($sformatf("trial %0d: gather after a core reset in mid load", trial));
+  endtask
+
+  // cfg_rst_n falls offset periods after a cfg_clk edge with a write and a read offered to the idle slave
+  task automatic cfg_reset_within_cycle(input int trial, input real offset);
+    real fall_ns;
+    logic [31:0] data;
+
+    set_control(1'b1, trial[0]);
+    cfg_tick();
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = 8'h40;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = 32'hFFFF_FFFF;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b1;
+    s_axil_arvalid = 1'b1;
+    s_axil_araddr = ADDR_LANES;
+    s_axil_rready = 1'b1;
+    if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1 || s_axil_arready !== 1'b1)
+      fail($sformatf("slave not ready while idle: awready %b wready %b arready %b", s_axil_awready, s_axil_wready,
+                     s_axil_arready));
+    #((offset - 0.2) * period_ns);
+    fall_ns = $realtime - cfg_rise_time;
+    cfg_rst_n = 1'b0;
+
+    // requests offered before the fall are taken at the next configuration clock edge
+    cfg_tick();
+    if (cfg_assert_cycle != cfg_cycle)
+      fail($sformatf("trial %0d: bench saw the configuration reset assert at cfg edge %0d, expected %0d", trial,
+                     cfg_assert_cycle, cfg_cycle));
+    if (!(aw_fired && w_fired && ar_fired))
+      fail($sformatf("cfg_rst_n fell %0.3f ns after a cfg_clk edge with requests pending, and at the next edge aw %b w %b ar %b completed, expected all three",
+                     fall_ns, aw_fired, w_fired, ar_fired));
+    $display("trial %0d: cfg_rst_n fell %0.3f ns after a cfg_clk edge, requests at the next edge: aw %b w %b ar %b",
+             trial, fall_ns, aw_fired, w_fired, ar_fired);
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    repeat (2 + trial % 3)
+      cfg_tick();
+    cfg_rst_n = 1'b1;
+    wait_out_of_reset();
+    repeat (4)
+      cfg_tick();
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+    expect_register(ADDR_CONTROL, 32'h0, $sformatf("trial %0d: CONTROL after a configuration reset", trial));
+    expect_register(ADDR_LANES, lanes, $sformatf("trial %0d: LANES after a configuration reset", trial));
+  endtask
+
+  // step_energy: the step registers read while the next step is gathered, empty steps, and what clears them
+  task automatic run_step_energy();
+    logic [31:0] count;
+    logic [31:0] low;
+    logic [31:0] high;
+
+    power_on_reset();
+    read_lanes();
+    load_case("steps");
+    set_control(1'b1, 1'b0);
+
+    // the running sum within a step
+    mark_case_start();
+    send_grid(0);
+    send_particles(0, 20);
+    wait_drained();
+    wait_grid_sent();
+    check_counters("first half of step 0");
+    for (int g = 1; g < case_grids; g++)
+      send_grid(g);
+    send_particles(20, case_particles - 20);
+    poll_step_registers(1'b0);
+    check_counters("steps case at order 4");
+
+    // the count latches the energy of its step, which stays while the next step ends
+    mark_case_start();
+    set_control(1'b1, 1'b1);
+    for (int g = 0; g < case_grids; g++)
+      send_grid(g);
+    send_particles(0, case_particles);
+    wait_records(case_first_record + step_first[1] + 1);
+    axi_read(ADDR_STEP_COUNT, count);
+    if (count !== case_base_count + 1)
+      fail($sformatf("STEP_COUNT %0d while step 1 is gathered, expected %0d", count, case_base_count + 1));
+    wait_records(case_first_record + step_last[1] + 1);
+    tick(8);
+    axi_read(ADDR_STEP_ENERGY_LO, low);
+    axi_read(ADDR_STEP_ENERGY_HI, high);
+    if ({high, low} !== case_step_energy6[0])
+      fail($sformatf("step energy %h_%h after step 1 ended, expected step 0 as latched by STEP_COUNT, %h", high, low,
+                     case_step_energy6[0]));
+    wait_drained();
+    wait_grid_sent();
+    check_counters("steps case at order 6");
+
+    // empty steps read 0
+    load_case("empty_steps");
+    set_control(1'b1, 1'b0);
+    mark_case_start();
+    for (int g = 0; g < case_grids; g++)
+      send_grid(g);
+    for (int i = 0; i < case_particles; i++)
+      send_particle(i);
+    poll_step_registers(1'b0);
+    wait_grid_sent();
+    check_counters("empty_steps case");
+
+    // an empty_step record alone ends a step of zero energy
+    send_grid(0);
+    send_marker(step_first[1]);
+    wait_drained();
+    wait_grid_sent();
+    check_counters("an empty step alone");
+
+    // configuration reset clears the latched step energy but not the core's
+    send_grid(0);
+    send_particles(step_first[0], step_last[0] - step_first[0] + 1);
+    wait_drained();
+    wait_grid_sent();
+    axi_read(ADDR_STEP_COUNT, count);
+    expect_register(ADDR_STEP_ENERGY_LO, step_energy_expected[31:0], "STEP_ENERGY_LO before a configuration reset");
+    if (step_energy_expected == '0)
+      fail("step 0 has no energy to clear");
+    for (int a = FIRST_UNUSED; a < 256; a += 4)
+      expect_register(a[7:0], 32'h0, "unused address with the step registers set");
+    cfg_tick();
+    cfg_rst_n = 1'b0;
+    repeat (4)
+      cfg_tick();
+    cfg_rst_n = 1'b1;
+    wait_out_of_reset();
+    expect_register(ADDR_STEP_ENERGY_LO, 32'h0, "STEP_ENERGY_LO after a configuration reset");
+    expect_register(ADDR_STEP_ENERGY_HI, 32'h0, "STEP_ENERGY_HI after a configuration reset");
+    check_counters("step registers after a configuration reset");
+
+    // energy_clear and the core reset clear the step count and energy
+    set_control(1'b1, 1'b0);
+    issue_command(COMMAND_ENERGY_CLEAR);
+    clear_expected();
+    check_counters("step registers after energy_clear");
+    send_grid(0);
+    send_particles(step_first[0], step_last[0] - step_first[0] + 1);
+    wait_drained();
+    wait_grid_sent();
+    check_counters("one step after energy_clear");
+    cfg_tick();
+    rst_n = 1'b0;
+    tick(4);
+    rst_n = 1'b1;
+    wait_out_of_reset();
+    tick(4);
+    check_counters("step registers after a core reset");
+  endtask
+
+  // Reads STEP_COUNT and the latched step energy until the case drains. Each count must lie between the steps
+  // whose end the bench has seen and the steps whose last record was accepted, and its energy must be the
+  // sum of the step it names.
+  task automatic poll_step_registers(input bit order6);
+    logic [31:0] count;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [63:0] wanted;
+    int base;
+    int sampled;
+    int lower;
+    int upper;
+    int step;
+    int reads [0:MAX_GRIDS-1];
+    int total;
+
+    base = case_base_count;
+    reads = '{default: 0};
+    total = 0;
+    while (part_source.size() != 0 || part_in_valid || !markers_only()) begin
+      axi_read(ADDR_STEP_COUNT, count);
+      sampled = read_edge;
+      axi_read(ADDR_STEP_ENERGY_LO, low);
+      axi_read(ADDR_STEP_ENERGY_HI, high);
+      total++;
+
+      lower = 0;
+      for (int r = case_first_record; r < records_received; r++)
+        if (record_edges[r] <= sampled && record_flags[r])
+          lower = maximum(lower, record_steps[r] + 1);
+      upper = 0;
+      for (int k = case_first_end; k < step_ends_accepted; k++)
+        if (step_end_accept_edges[k] < sampled)
+          upper++;
+      if (int'(count) - base < lower || int'(count) - base > upper) begin
+        fail($sformatf("STEP_COUNT %0d at edge %0d, expected %0d to %0d", count, sampled, base + lower, base + upper));
+        continue;
+      end
+      step = int'(count) - base - 1;
+      if (step < 0)
+        continue;
+      wanted = order6 ? case_step_energy6[step] : case_step_energy4[step];
+      if ({high, low} !== wanted)
+        fail($sformatf("step energy %h_%h for STEP_COUNT %0d, expected the sum of step %0d, %h", high, low, count, step,
+                       wanted));
+
+      // reads taken while the step after the one named is gathered
+      for (int r = case_first_record; r < records_received; r++)
+        if (record_edges[r] <= sampled && record_steps[r] == step + 1) begin
+          reads[step]++;
+          break;
+        end
+    end
+    wait_drained();
+    for (int s = 0; s + 1 < case_steps; s++)
+      if (case_particle[step_first[s + 1]][113] !== 1'b1 && reads[s] == 0)
+        fail($sformatf("step energy of step %0d never read while step %0d was gathered", s, s + 1));
+    $display("%0d step register reads in case %s", total, case_name);
+  endtask
+
+  // result_full: force_out_ready low while particles keep arriving
+  task automatic run_result_full();
+    power_on_reset();
+    read_lanes();
+    load_case("stream");
+    send_grid(0);
+    wait_grid_sent();
+    fill_result_queue(1'b0, 0);
+    fill_result_queue(1'b1, 50);
+
+    // A sparse ready keeps the result queue at the edge of full while particles of both orders are in the
+    // pipeline at every phase. Each record is checked at the order it reports.
+    order_free = 1'b1;
+    force_ready_pct = 6;
+    send_particles(0, 600);
+    for (int k = 0; part_source.size() != 0; k++) begin
+      axi_write(ADDR_CONTROL, {30'b0, 1'(k % 2), 1'b1});
+      tick($urandom % 64);
+    end
+    force_ready_pct = 100;
+    wait_drained();
+    order_free = 1'b0;
+    set_control(1'b1, 1'b0);
+    check_counters("sparse force_out_ready at both orders");
+    check_status(2, BEATS, 0, 1, 1, "after the result queue drained");
+  endtask
+
+  task automatic fill_result_queue(input bit order6, input int gap_pct);
+    int accepted_before;
+    int records_before;
+    int held;
+    int next_index;
+    int waited;
+
+    set_control(1'b1, order6);
+    force_ready_pct = 0;
+    part_gap_pct = gap_pct;
+    accepted_before = particles_accepted;
+    records_before = records_received;
+    next_index = 0;
+    waited = 0;
+    while (part_ready_low_run < 600) begin
+      tick();
+      if (part_source.size() < 8) begin
+        send_particles(next_index, 8);
+        next_index += 8;
+      end
+      waited++;
+      if (waited > 120000 || particles_accepted - accepted_before > 1200) begin
+        fail("particle link never stopped with force_out_ready low");
+        break;
+      end
+    end
+    held = particles_accepted - accepted_before;
+    $display("order %0d: particle link stopped after %0d records with force_out_ready low", order6 ? 6 : 4, held);
+    if (held != PARTICLE_QUEUE_RECORDS + RESULT_QUEUE_RECORDS)
+      fail($sformatf("order %0d: particle link stopped after %0d records with force_out_ready low, expected %0d",
+                     order6 ? 6 : 4, held, PARTICLE_QUEUE_RECORDS + RESULT_QUEUE_RECORDS));
+    if (records_received != records_before)
+      fail("record taken while force_out_ready was low");
+    check_status(2, BEATS, ANY, 0, 0, "result queue full");
+
+    // each record taken makes room for exactly one more particle
+    for (int k = 1; k <= 4; k++) begin
+      force_ready_pulses = 1;
+      tick(2 * 216 / lanes + 120);
+      if (records_received != records_before + k)
+        fail($sformatf("%0d records taken after %0d single-cycle ready pulses", records_received - records_before, k));
+      if (particles_accepted - accepted_before != held + k)
+        fail($sformatf("order %0d: %0d particles accepted after %0d records were taken from a full result queue, expected %0d",
+                       order6 ? 6 : 4, particles_accepted - accepted_before - held, k, k));
+    end
+
+    part_gap_pct = 0;
+    force_ready_pct = 100;
+    wait_drained();
+    check_counters($sformatf("result queue drained at order %0d", order6 ? 6 : 4));
+  endtask
+
+  // command_reset: COMMAND response timing, and commands written while the core reset is asserted
+  task automatic run_command_reset();
+    int control_delay;
+    int action_edge;
+
+    power_on_reset();
+    load_case("steps");
+
+    // a COMMAND response comes one cfg_clk cycle after that of any other register
+    set_control(1'b1, 1'b0);
+    control_delay = response_delay;
+    axi_write(ADDR_COMMAND, COMMAND_ENERGY_CLEAR);
+    clear_expected();
+    if (response_delay != control_delay + 2)
+      fail($sformatf("COMMAND answered %0d cycles after its request, CONTROL after %0d, expected %0d", response_delay,
+                     control_delay, control_delay + 2));
+    axi_write(ADDR_CONTROL, 32'h1);
+    if (response_delay != control_delay)
+      fail($sformatf("CONTROL answered %0d cycles after its request, earlier %0d", response_delay, control_delay));
+
+    // grid_retire on an idle loaded grid acts at the edge before its response
+    send_grid(0);
+    wait_grid_sent();
+    tick(8);
+    if (grid_in_ready !== 1'b0)
+      fail("grid_in_ready high with a grid loaded");
+    axi_write(ADDR_COMMAND, COMMAND_GRID_RETIRE);
+    tick(8);
+    action_edge = response_edge - 1;
+    if (grid_ready_rise_edge <= action_edge || grid_ready_rise_edge > action_edge + 5)
+      fail($sformatf("grid_in_ready rose at edge %0d after grid_retire acting at edge %0d, expected within four cycles after it",
+                     grid_ready_rise_edge, action_edge));
+    check_status(0, 0, 0, 1, 1, "after grid_retire");
+
+    // grid_retire during a core reset, with a grid loaded and step 0 left open
+    send_grid(0);
+    send_particles(step_first[0], step_last[0] - step_first[0]);
+    wait_drained();
+    wait_grid_sent();
+    check_status(2, BEATS, 0, 1, 1, "step 0 without its flagged particle");
+    command_in_core_reset(COMMAND_GRID_RETIRE, "grid_retire", 0);
+    if (grid_in_ready !== 1'b1)
+      fail("grid_in_ready low after grid_retire written during a core reset");
+    check_status(0, 0, 0, 1, 1, "grid_retire written during a core reset");
+    send_grid(1);
+    send_particles(step_first[1], step_last[1] - step_first[1] + 1);
+    wait_drained();
+    wait_grid_sent();
+    check_counters("step 1 after grid_retire written during a core reset");
+
+    // grid_clear during a core reset abandons a partial load
+    for (int b = 0; b < 300; b++)
+      grid_source.push_back({$urandom, $urandom, $urandom, $urandom});
+    wait_grid_sent();
+    tick(4);
+    check_status(1, 300, 0, 1, 1, "partial load");
+    command_in_core_reset(COMMAND_GRID_CLEAR, "grid_clear", 1);
+    check_status(0, 0, 0, 1, 1, "grid_clear written during a core reset");
+    send_grid(2);
+    send_particles(step_first[2], step_last[2] - step_first[2] + 1);
+    wait_drained();
+    wait_grid_sent();
+    check_counters("step 2 after grid_clear written during a core reset");
+
+    // energy_clear during a core reset is answered after it and clears nothing later
+    send_grid(0);
+    send_particles(step_first[0], 10);
+    wait_drained();
+    wait_grid_sent();
+    command_in_core_reset(COMMAND_ENERGY_CLEAR, "energy_clear", 0);
+    check_counters("energy_clear written during a core reset");
+    send_particles(step_first[0] + 10, 10);
+    wait_drained();
+    tick(100);
+    check_counters("gather after energy_clear written during a core reset");
+
+    // a retire that the core has taken while a particle is gathered is kept through a core reset
+    set_control(1'b1, 1'b1);
+    send_particles(step_first[0], 30);
+    wait_records(records_received + 3);
+    start_write(ADDR_COMMAND, COMMAND_GRID_RETIRE);
+    while (s_axil_bvalid !== 1'b1)
+      tick();
+    rst_n = 1'b0;
+    tick(4);
+    rst_n = 1'b1;
+    wait (request_done == request_ticket);
+    wait_out_of_reset();
+    tick(8);
+    check_status(0, 0, 0, 1, 1, "grid_retire taken before a core reset");
+  endtask
+
+  // The core reset is asserted, COMMAND is written, and the core reset released about 20 cfg_clk cycles later,
+  // with rst_n first sampled high at a cfg_clk edge if phase is 0 and between two if it is 1. The command
+  // acts at the end of the first cycle out of reset. Its response may rise at that edge if it is a cfg_clk
+  // edge, and no later than the next cfg_clk edge after it.
+  task automatic command_in_core_reset(input logic [31:0] command, input string what, input int phase);
+    int release_edge;
+    int action_edge;
+    int latest;
+
+    rst_n = 1'b0;
+    tick(4);
+    start_write(ADDR_COMMAND, command);
+    tick(40);
+    if (!request_pending())
+      fail($sformatf("%s written during a core reset was answered before the release", what));
+    while ((cycle + 1 - last_cfg_edge) % 2 != phase)
+      tick();
+    rst_n = 1'b1;
+    wait (request_done == request_ticket);
+    wait_out_of_reset();
+    release_edge = core_release_edge + RELEASE_EDGES;
+    action_edge = release_edge + 1;
+    latest = action_edge + ((action_edge + 1 - last_cfg_edge) % 2 == 0 ? 1 : 2);
+    $display("%s written during a core reset: released at edge %0d, acts at edge %0d, answered at edge %0d", what,
+             release_edge, action_edge, response_edge);
+    if (response_edge <= release_edge)
+      fail($sformatf("%s written during a core reset answered at edge %0d, the reset released at edge %0d", what,
+                     response_edge, release_edge));
+    else if (response_edge < action_edge || response_edge > latest)
+      fail($sformatf("%s written during a core reset answered at edge %0d, expected %0d to %0d (reset released at edge %0d)",
+                     what, response_edge, action_edge, latest, release_edge));
+    tick(8);
+  endtask
+
+  // Both resets asserted between two parts, with the bench put back to its power-up state. The next part
+  // holds them for its own 16 cycles and releases them.
+  task automatic restart();
+    wait (request_done == request_ticket);
+    s_axil_awvalid = 1'b0;
+    s_axil_awaddr = '0;
+    s_axil_wvalid = 1'b0;
+    s_axil_wdata = '0;
+    s_axil_wstrb = '0;
+    s_axil_bready = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_araddr = '0;
+    s_axil_rready = 1'b0;
+    cfg_tick();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+
+    // a transfer offered before the fall still completes at the next edge
+    tick();
+    part_source.delete();
+    grid_source.delete();
+
+    // sources and sink
+    part_gap_pct = 0;
+    grid_gap_pct = 0;
+    grid_limit = 32'h7fffffff;
+    force_ready_pct = 100;
+    force_ready_pulses = 0;
+    drivers_seeded = 1'b0;
+    master_seeded = 1'b0;
+
+    // scoreboard
+    scoreboard.delete();
+    clear_expected();
+    step_ends_accepted = 0;
+    step_end_accept_edges.delete();
+    markers_retired = 0;
+    records_received = 0;
+    particles_accepted = 0;
+    grid_beats_accepted = 0;
+    head_offered = 1'b0;
+    head_offer_edge = 0;
+    last_accept_edge = 0;
+    last_offer_edge = 0;
+    record_edges.delete();
+    record_offers.delete();
+    record_steps.delete();
+    record_flags.delete();
+    record_source_busy.delete();
+    record_energies.delete();
+    grid_beat_edges.delete();
+
+    // order
+    expected_order6 = 1'b0;
+    order_switch_allowed = 1'b0;
+    order_free = 1'b0;
+    order_changes = 0;
+    order_switched = 1'b0;
+    order_switch_record = -1;
+
+    // reset and link marks
+    part_first_edge_after_release = -1;
+    grid_first_edge_after_release = -1;
+    first_cycle_core_accesses = 0;
+    first_cycle_cfg_accesses = 0;
+    part_ready_low_run = 0;
+    grid_ready_seen = 1'b0;
+    grid_ready_rise_edge = -1;
+    response_edge = 0;
+    response_delay = 0;
+    read_edge = 0;
+
+    // case and measurements
+    case_name = "";
+    case_particles = 0;
+    case_grids = 0;
+    case_steps = 0;
+    lanes = 0;
+    entry_delay = 0;
+    case_base_count = 0;
+    case_first_record = 0;
+    case_first_end = 0;
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
@@ -2241,104 +3188,148 @@ module sge_tb;
     $display("run %s, seed %0d", test_name, seed);
 
     known_test = test_name inside {"workload", "backpressure", "steps", "core_reset", "cfg_reset", "both_reset",
-                                   "order_change", "edges", "extreme", "registers", "mixed"};
+                                   "order_change", "edges", "extreme", "registers", "mixed", "empty_steps",
+                                   "reset_edges", "step_energy", "result_full", "command_reset"};
     if (!known_test) begin
       fail({"unknown test ", test_name});
       finish_run();
     end
+
+    // Runs that hold more than one part. Each part also runs alone under its own name.
+    case (test_name)
+      "backpressure": run_parts = '{"backpressure", "result_full"};
+      "steps": run_parts = '{"steps", "empty_steps", "step_energy"};
+      "core_reset": run_parts = '{"core_reset", "reset_edges", "command_reset"};
+      default: run_parts = '{test_name};
+    endcase
     started = 1'b1;
   end
 
-  // one process a run keeps each compiled coroutine small
+  // parts in turn, with both resets between them
   initial begin
     wait (started);
-    if (test_name == "workload") begin
-      run_workload();
-      end_of_run();
+    foreach (run_parts[k]) begin
+      part_errors = 0;
+      if (k > 0)
+        restart();
+      part_over = 1'b0;
+      part_stopped = 1'b0;
+      part_start_cycle = cycle;
+      current_part = run_parts[k];
+      part_serial++;
+      wait (part_over || part_stopped);
+      if (!part_over)
+        part_process.kill();
+      end_part();
     end
+    finish_run();
+  end
+
+  // a wait on the string itself doubled the run time in Verilator
+  task automatic take_turn(input string name);
+    while (current_part != name)
+      @(part_serial);
+    part_process = process::self();
+  endtask
+
+  // one process a part keeps each compiled coroutine small
+  initial begin
+    take_turn("workload");
+    run_workload();
+    part_over = 1'b1;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "backpressure") begin
-      run_backpressure();
-      end_of_run();
-    end
+    take_turn("backpressure");
+    run_backpressure();
+    part_over = 1'b1;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "steps") begin
-      run_steps();
-      end_of_run();
-    end
+    take_turn("steps");
+    run_steps();
+    part_over = 1'b1;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "core_reset") begin
-      run_core_reset();
-      end_of_run();
-    end
+    take_turn("core_reset");
+    run_core_reset();
+    part_over = 1'b1;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "cfg_reset") begin
-      run_cfg_reset();
-      end_of_run();
-    end
+    take_turn("cfg_reset");
+    run_cfg_reset();
+    part_over = 1'b1;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "both_reset") begin
-      run_both_reset();
-      end_of_run();
-    end
+    take_turn("both_reset");
+    run_both_reset();
+    part_over = 1'b1;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "order_change") begin
-      run_order_change();
-      end_of_run();
-    end
+    take_turn("order_change");
+    run_order_change();
+    part_over = 1'b1;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "edges") begin
-      power_on_reset();
-      run_case_both_orders("edges");
-      end_of_run();
-    end
+    take_turn("edges");
+    power_on_reset();
+    run_case_both_orders("edges");
+    part_over = 1'b1;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "extreme") begin
-      power_on_reset();
-      run_case_both_orders("extreme");
-      run_case_both_orders("random");
-      end_of_run();
-    end
+    take_turn("extreme");
+    power_on_reset();
+    run_case_both_orders("extreme");
+    run_case_both_orders("random");
+    part_over = 1'b1;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "registers") begin
-      run_registers();
-      end_of_run();
-    end
+    take_turn("registers");
+    run_registers();
+    part_over = 1'b1;
   end
 
   initial begin
-    wait (started);
-    if (test_name == "mixed") begin
-      run_mixed();
-      end_of_run();
-    end
+    take_turn("mixed");
+    run_mixed();
+    part_over = 1'b1;
+  end
+
+  initial begin
+    take_turn("empty_steps");
+    run_empty_steps();
+    part_over = 1'b1;
+  end
+
+  initial begin
+    take_turn("reset_edges");
+    run_reset_edges();
+    part_over = 1'b1;
+  end
+
+  initial begin
+    take_turn("step_energy");
+    run_step_energy();
+    part_over = 1'b1;
+  end
+
+  initial begin
+    take_turn("result_full");
+    run_result_full();
+    part_over = 1'b1;
+  end
+
+  initial begin
+    take_turn("command_reset");
+    run_command_reset();
+    part_over = 1'b1;
   end
 
 endmodule
