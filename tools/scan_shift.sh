@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Usage: tools/scan_shift.sh [--rejects] [NETLIST]
-# NETLIST is build/flow/place/3_place.v by default, with the layout log beside it. NETSIM_OUT is
+# NETLIST is build/flow/place/3_place.v by default, with the layout log beside it; SCAN_RECORD
+# names the log of the stage that stitched the chains where it lies elsewhere. NETSIM_OUT is
 # the build folder, build/netsim/scan by default.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -11,7 +12,7 @@ if [ "${1:-}" = "--rejects" ]; then
   shift
 fi
 netlist=${1:-build/flow/place/3_place.v}
-record=$(dirname "$netlist")/place.log
+record=${SCAN_RECORD:-$(dirname "$netlist")/place.log}
 out=${NETSIM_OUT:-build/netsim/scan}
 kit_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 threads=${THREADS:-4}
