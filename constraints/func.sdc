@@ -75,8 +75,8 @@ set_output_delay {*}$clk_reference -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_reference -min 0 [get_ports {scan_out[*]}]
 
 # resets
-# both resets assert asynchronously and are released through two-flop synchronizers,
-# so their paths are only bounded to one clk period, from any clock latency
+# each reset input clears only the first register of its two-flop synchronizer, at once,
+# so the paths from the ports are only bounded to one clk period, from any clock latency
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # the synchronizers absorb the release, so no hold or removal check applies at the port
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

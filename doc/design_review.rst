@@ -5,7 +5,7 @@ The plan was reviewed before any design work against the requirements by
 reviewers who had no part in it. Each finding below was shown with a failing
 case. The table gives the fix that is now part of the plan, or the reason for
 none, and the test or run that covers it. Test names are the testbench's runs
-(``+test=NAME``), described in ``tb/README.rst``.
+and their parts (``+test=NAME``), described in ``tb/README.rst``.
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,67 @@ none, and the test or run that covers it. Test names are the testbench's runs
      - One 48x24 multiplier shared by the four sums.
      - cell count by unit of the first synthesis; latency figures of
        ``workload``
+
+Second review
+-------------
+
+A second reading of the plan against the requirements, after the RTL was
+written, found the five cases below. Each held for the plan as it then
+stood. R16 was already met by the design, and the interface document now
+states the rule.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R13
+     - A step in which the tile holds no particle sends no flagged record,
+       so its grid is never retired. The next step's particles are gathered
+       against it and every later force is one step old, with no error.
+     - serious
+     - Particle record bit 113 ``empty_step`` marks a record with no
+       particle, which the tile sends for every empty step. It leaves the
+       queue in order once the records ahead of it are written, retires the
+       grid, gives no force record and ends the step's energy.
+     - ``steps`` (part ``empty_steps``)
+   * - R14
+     - A reset that asserted at once reached the ready gates and the
+       synchronous resets at any point in the cycle, so the grid source
+       could count beat 500 as taken while the beat counter did not, and
+       every later point of the load moved by one.
+     - serious
+     - The second synchronizer register is a plain register that drives
+       the gates and the synchronous resets, so each reset asserts and
+       releases at a clock edge and its fanout is timed as ordinary paths.
+     - ``core_reset`` (part ``reset_edges``)
+   * - R15
+     - The energy sum had no point at which it restarted, so a host reading
+       after a step ended got that step's energy plus part of the next one.
+     - serious
+     - The end of each step copies the sum to the step energy, advances
+       ``STEP_COUNT`` and restarts the sum. A read of ``STEP_COUNT``
+       latches the step energy for ``STEP_ENERGY_LO`` and ``STEP_ENERGY_HI``.
+     - ``steps`` (part ``step_energy``)
+   * - R16
+     - With ``force_out_ready`` held low, the particles already in the
+       pipeline when the result queue fills had no rule, and their records
+       could be overwritten or dropped.
+     - serious
+     - None to the design, which already reserves a result entry as each
+       particle leaves the particle queue. The interface document now
+       states that rule.
+     - ``backpressure`` (part ``result_full``)
+   * - R17
+     - A retire command written during a core reset was answered by the
+       register file and then cleared by the core reset, so the old grid
+       stayed in use.
+     - serious
+     - A command is held in the configuration domain until the core, out of
+       reset, takes it, and the ``COMMAND`` write is answered only then. A
+       retire command that the core has taken survives a core reset alone.
+     - ``core_reset`` (part ``command_reset``)

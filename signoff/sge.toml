@@ -50,7 +50,7 @@ reason = "scan flops are swapped in after the floorplan and stitched into eight 
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "both resets assert asynchronously and are released through the two-register synchronizers in clock_reset"
+reason = "each reset input clears the first register of its two-register synchronizer in clock_reset, and the second, a plain register, asserts and releases the domain reset at clock edges"
 
 [[crossing]]
 scheme = "other"
@@ -65,8 +65,8 @@ reason = "every AXI4-Lite response is OKAY, as the interface document's register
 
 [[allow]]
 what = "unread_input"
-names = ["part_in_data[113]", "part_in_data[114]", "part_in_data[115]", "part_in_data[116]", "part_in_data[117]", "part_in_data[118]", "part_in_data[119]", "part_in_data[120]", "part_in_data[121]", "part_in_data[122]", "part_in_data[123]", "part_in_data[124]", "part_in_data[125]", "part_in_data[126]", "part_in_data[127]"]
-reason = "particle record bits 127:113 are zero and ignored by the block, as the interface document's particle record states"
+names = ["part_in_data[114]", "part_in_data[115]", "part_in_data[116]", "part_in_data[117]", "part_in_data[118]", "part_in_data[119]", "part_in_data[120]", "part_in_data[121]", "part_in_data[122]", "part_in_data[123]", "part_in_data[124]", "part_in_data[125]", "part_in_data[126]", "part_in_data[127]"]
+reason = "particle record bits 127:114 are zero and ignored by the block, as the interface document's particle record states"
 
 [[allow]]
 what = "unread_input"
