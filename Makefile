@@ -19,7 +19,7 @@ TOOLS := tools/tools.mk tools/hooks/layout.tcl
 
 .PHONY: ci synth synth-units floorplan place cts clock-report test-clock-report global-route clock-report-grt \
 	detail-route gds views check-views test-check-views signoff \
-	netsim-scan netsim-scan-rejects netsim-xcheck netsim-xcheck-rejects \
+	netsim-scan netsim-scan-rejects netsim-xcheck netsim-xcheck-rejects netsim-scan-final netsim-xcheck-final check-final \
 	early equivalence picture check-floorplan test-check-floorplan ci-flow clean-flow FORCE
 
 # a stage runs again only when the sha256 of its inputs changes, because its stamp is
@@ -185,7 +185,7 @@ test-check-views: $(VIEWS)/check.txt
 signoff: $(FINAL).gds
 	status=0; \
 	signoff run signoff/sge.toml -j 8 --out build/signoff/full || status=1; \
-	$(MAKE) -k clock-report-grt netsim-scan netsim-xcheck check-views || status=1; \
+	$(MAKE) -k clock-report-grt netsim-scan-final netsim-xcheck-final check-final check-views || status=1; \
 	exit $$status
 
 # netlist simulations of the placed design: a flush of every scan chain, and outputs known after reset
@@ -200,6 +200,16 @@ netsim-xcheck: $(BUILD)/place/3_place.def
 
 netsim-xcheck-rejects: $(BUILD)/place/3_place.def
 	tools/xcheck.sh --rejects $(BUILD)/place/3_place.v
+
+# the same simulations and the floorplan, scan and threshold checks on the routed netlist
+netsim-scan-final: $(FINAL).def
+	NETSIM_OUT=build/netsim/scan-final SCAN_RECORD=$(BUILD)/place/place.log tools/scan_shift.sh $(FINAL).v
+
+netsim-xcheck-final: $(FINAL).def
+	NETSIM_OUT=build/netsim/xcheck-final tools/xcheck.sh netlist $(FINAL).v
+
+check-final: $(FINAL).def
+	python3 flow/check_floorplan.py $(BUILD)/floorplan/2_floorplan.def $< flow/settings.tcl
 
 # checks on the placed design
 equivalence: $(BUILD)/place/3_place.def

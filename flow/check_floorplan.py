@@ -257,8 +257,10 @@ def main(floorplan_def, placed_def, settings_path):
     check(len(stitched) == len(scan_flops), "%d of %d scan flops on the chains" % (len(stitched), len(scan_flops)))
 
     # threshold flavors of the placed cells
+    # fill and decap cells of a routed layout carry no logic
     logic = [master for master, _ in design.components.values()
-             if master not in macros_masters and not master.startswith(tap_cell)]
+             if master not in macros_masters and not master.startswith(tap_cell)
+             and not master.startswith(("FILLER", "DECAP"))]
     slvt = sum(1 for master in logic if master.endswith("_SL"))
     check(logic and 100.0 * slvt / len(logic) <= SLVT_LIMIT,
           "slvt cells %d of %d placed (%.1f%%, at most %.0f%%)"
