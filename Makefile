@@ -14,7 +14,8 @@ ifeq ($(RTL),)
 RTL := $(sort $(wildcard rtl/*.sv))
 endif
 FUNC_SDC := constraints/func.sdc constraints/drivers.sdc
-FLOW_TCL := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl
+SHIFT_SDC := constraints/shift.sdc constraints/drivers.sdc
+FLOW_TCL := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/corners.tcl
 TOOLS := tools/tools.mk tools/hooks/layout.tcl
 
 .PHONY: ci synth synth-units floorplan place cts clock-report test-clock-report global-route clock-report-grt \
@@ -73,10 +74,10 @@ place: $(BUILD)/place/3_place.def
 
 # clock tree and post-tree repair
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/3_place.def FORCE
-	$(call stamp,$(BUILD)/place/3_place.odb $(FUNC_SDC) $(FLOW_TCL) flow/cts.tcl tools/hooks/cts.tcl $(TOOLS),threads $(THREADS))
+	$(call stamp,$(BUILD)/place/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_TCL) flow/cts.tcl tools/hooks/cts.tcl $(TOOLS),threads $(THREADS))
 
 $(BUILD)/cts/4_cts.def: $(BUILD)/cts/inputs.sha256
-	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/place/3_place.odb FLOW_SDC="$(FUNC_SDC)" FLOW_STAGE_HOOK=tools/hooks/cts.tcl \
+	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/place/3_place.odb FLOW_SDC="$(FUNC_SDC)" FLOW_SHIFT_SDC="$(SHIFT_SDC)" FLOW_STAGE_HOOK=tools/hooks/cts.tcl \
 	$(call layout,flow/cts.tcl,$(@D)/cts.log)
 	$(call check_layout_log,$(@D)/cts.log)
 
@@ -100,10 +101,10 @@ test-clock-report: $(BUILD)/cts/4_cts.def
 
 # global route
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/4_cts.def FORCE
-	$(call stamp,$(BUILD)/cts/4_cts.odb $(FUNC_SDC) $(FLOW_TCL) flow/route.tcl tools/hooks/cts.tcl $(TOOLS),threads $(THREADS))
+	$(call stamp,$(BUILD)/cts/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_TCL) flow/route.tcl tools/hooks/cts.tcl $(TOOLS),threads $(THREADS))
 
 $(BUILD)/route/5_1_grt.def: $(BUILD)/route/inputs.sha256
-	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/cts/4_cts.odb FLOW_SDC="$(FUNC_SDC)" FLOW_STAGE_HOOK=tools/hooks/cts.tcl \
+	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/cts/4_cts.odb FLOW_SDC="$(FUNC_SDC)" FLOW_SHIFT_SDC="$(SHIFT_SDC)" FLOW_STAGE_HOOK=tools/hooks/cts.tcl \
 	$(call layout,flow/route.tcl,$(@D)/route.log)
 	$(call check_layout_log,$(@D)/route.log)
 
@@ -120,10 +121,10 @@ clock-report-grt: $(BUILD)/route/clock_SS.txt $(BUILD)/route/clock_TT.txt $(BUIL
 ROUTE_THREADS := 8
 
 $(BUILD)/route/final.sha256: $(BUILD)/route/5_1_grt.def FORCE
-	$(call stamp,$(BUILD)/route/5_1_grt.odb $(FUNC_SDC) $(FLOW_TCL) flow/detail_route.tcl tools/hooks/route.tcl $(TOOLS),threads $(ROUTE_THREADS))
+	$(call stamp,$(BUILD)/route/5_1_grt.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_TCL) flow/detail_route.tcl tools/hooks/route.tcl $(TOOLS),threads $(ROUTE_THREADS))
 
 $(BUILD)/route/6_final.def: $(BUILD)/route/final.sha256
-	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/route/5_1_grt.odb FLOW_SDC="$(FUNC_SDC)" FLOW_STAGE_HOOK=tools/hooks/route.tcl \
+	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/route/5_1_grt.odb FLOW_SDC="$(FUNC_SDC)" FLOW_SHIFT_SDC="$(SHIFT_SDC)" FLOW_STAGE_HOOK=tools/hooks/route.tcl \
 	THREADS=$(ROUTE_THREADS) $(call layout,flow/detail_route.tcl,$(@D)/detail_route.log)
 	$(call check_layout_log,$(@D)/detail_route.log)
 

@@ -352,12 +352,25 @@ blockage, so that every row gets taps.
 Power grid
 ----------
 
-Rails on M1 and M2 follow the rows. Vertical straps on M9 (1.2 um wide at a
-10.8 um pitch) are joined to the rails by stacked vias, and horizontal M8
-straps run over the SRAMs, joined to their M4 supply pins and to M9. No
-supply strap is drawn on M3 to M7, which carry signals. M8 straps are kept
-to the macros, because over the rows they would block the stacked vias from
-the rails to M9, and no strap on M3 to M7 may take their place. The block's
-supply pins are its M9 straps, where the tile's grid lands. The static drop
-stays within 3% of the supply on each rail, with each 256x64 macro at 1.5 mW
-and each 256x128 macro at 2.5 mW, 17 mW for the ten.
+Rails on M1 and M2 follow the rows. Vertical straps on M9, 1.2 um wide at a
+10.8 um pitch, are the block's supply pins, where the tile's grid lands.
+Horizontal M8 straps, 0.14 um wide, lie in every gap between two rails with
+the nets alternating, so each net has an M8 strap every 0.54 um and no rail
+lies under a strap of the other net. Every rail therefore keeps its stacked
+vias to each M9 strap that crosses it, and the M8 straps join the M9 straps
+at every crossing, so a strap that no bump of the tile covers is still fed
+sideways. No supply strap is drawn on M3 to M7, which carry signals.
+
+The stacks from the rails to M9 keep M5 and M7 at their minimum width and
+take a cut pitch of 0.08 um, because M7 may be at most 0.64 um wide and the
+V6 cuts must stand 45 nm apart; V8 cuts take a pitch of 0.114 um. The M8
+straps run across the SRAMs, joined to their M4 supply pins, except where a
+strap would block the stacks from a pin, where it is cut back to the macro's
+sides. Within half a strap pitch of each SRAM's pin edge only one stack in
+four is kept, because the stacks there left the M6 tracks to the pins short
+at global route.
+
+The static drop stays within 3% of the supply on each rail, with each
+256x64 macro at 1.5 mW and each 256x128 macro at 2.5 mW, 17 mW for the ten.
+It is judged with the tile's supply bumps every 50 um on each rail, each
+feeding the M9 straps of its net that its 16 um pad covers.

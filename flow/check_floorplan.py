@@ -210,7 +210,8 @@ def main(floorplan_def, placed_def, settings_path):
     check(not wrong, "%d signal pins on their sides and layers%s"
           % (len(design.pins) - 2, "" if not wrong else ": " + ", ".join(wrong[:5])))
 
-    # scan chains, traced from each scan_in pin through buffers and inverters to its scan_out pin
+    # scan chains, traced from each scan_in pin through buffers and inverters to its scan_out pin,
+    # the last step through the gate on scan_en
     pin_net = {}
     for net, connections in design.nets.items():
         for instance, pin in connections:
@@ -233,7 +234,29 @@ def main(floorplan_def, placed_def, settings_path):
                     found.append(("flop", instance))
                 elif pin == "A" and design.components[instance][0].startswith(REPEATERS):
                     pending.append(pin_net.get((instance, "Y")))
+                elif pin == "A" and design.components[instance][0].startswith("AND2") \
+                        and from_scan_enable(pin_net.get((instance, "B"))):
+                    pending.append(pin_net.get((instance, "Y")))
         return found
+
+    # the gate that holds scan_out low in functional mode takes scan_en, through repeaters that
+    # do not invert it
+    def from_scan_enable(net):
+        inversions = 0
+        for _ in range(64):
+            if net is None:
+                return False
+            connections = design.nets.get(net, [])
+            if ("PIN", "scan_en") in connections:
+                return inversions % 2 == 0
+            drivers = [instance for instance, pin in connections
+                       if instance != "PIN" and pin == "Y" and design.components[instance][0].startswith(REPEATERS)]
+            if len(drivers) != 1:
+                return False
+            if "INV" in design.components[drivers[0]][0]:
+                inversions += 1
+            net = pin_net.get((drivers[0], "A"))
+        return False
 
     stitched = set()
     for k in range(SCAN_CHAINS):

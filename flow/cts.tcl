@@ -14,27 +14,7 @@ if {[info exists ::env(FLOW_STAGE_HOOK)]} {
     source $::env(FLOW_STAGE_HOOK)
 }
 
-# fast corner beside the slow one
-# the sram views are typical only, so both scenes share them
-set slow_libraries [lmap library [get_libs *] {get_name $library}]
-set lib_dir $platform_dir/lib/NLDM
-foreach vt $threshold_flavors {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
-}
-set fast_libraries {}
-foreach library [get_libs *] {
-    set name [get_name $library]
-    if {$name ni $slow_libraries} {
-        lappend fast_libraries $name
-    }
-}
-set mode [get_name [lindex [get_modes *] 0]]
-define_scene SS -mode $mode -liberty $slow_libraries
-define_scene FF -mode $mode -liberty [concat $fast_libraries $macro_masters]
+source $flow_dir/corners.tcl
 
 # clock wires on m5
 set clock_layer M5
@@ -228,9 +208,10 @@ set ::clock_tree_built 1
 read_constraints
 set_wire_rc -clock -layer $clock_layer
 set_propagated_clock [all_clocks]
+add_shift_mode
 estimate_parasitics -placement
 
-# setup at ss, hold at both corners
+# setup at ss, hold at both corners and in both modes
 repair_timing -setup
 lappend counts setup [count_cells]
 set hold_margin 5
@@ -249,7 +230,7 @@ set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 estimate_parasitics -placement
 set summary [open $reports/summary.txt w]
-foreach scene {SS FF} {
+foreach scene {SS FF SS_shift FF_shift} {
     puts $summary [format "%s setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $scene \
         [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
         [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]

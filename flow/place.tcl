@@ -8,6 +8,16 @@ global_placement -density $place_density -skip_io
 save_stage 3_1_rough
 
 stitch_scan_chains
+
+# port buffers
+# after the stitching, so that scan_in and the gated scan_out get theirs too; clk and the
+# ports held by case analysis are left out
+buffer_ports -inputs -outputs
+# scan_out is constant in functional mode, so buffer_ports passes it by, but it shifts in test mode
+foreach port [get_ports {scan_out[*]}] {
+    insert_buffer -buffer_cell $scan_out_buffer -net [get_nets -of_objects $port] \
+        -buffer_name scan_out_buffer -net_name scan_out_gated
+}
 global_connect
 save_stage 3_2_scan
 

@@ -14,26 +14,8 @@ if {[info exists ::env(FLOW_STAGE_HOOK)]} {
     source $::env(FLOW_STAGE_HOOK)
 }
 
-# fast corner beside the slow one
-set slow_libraries [lmap library [get_libs *] {get_name $library}]
-set lib_dir $platform_dir/lib/NLDM
-foreach vt $threshold_flavors {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
-}
-set fast_libraries {}
-foreach library [get_libs *] {
-    set name [get_name $library]
-    if {$name ni $slow_libraries} {
-        lappend fast_libraries $name
-    }
-}
-set mode [get_name [lindex [get_modes *] 0]]
-define_scene SS -mode $mode -liberty $slow_libraries
-define_scene FF -mode $mode -liberty [concat $fast_libraries $macro_masters]
+source $flow_dir/corners.tcl
+add_shift_mode
 set_propagated_clock [all_clocks]
 
 # routing reserve
@@ -65,6 +47,8 @@ proc slack_line {label} {
             [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
             [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
     }
+    append line [format " | FF_shift hold %.1f (%.1f)" \
+        [worst_slack -min -scene FF_shift] [total_negative_slack -min -scene FF_shift]]
     return $line
 }
 set slacks [list [slack_line "global route"]]
@@ -108,6 +92,7 @@ close $summary
 report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} > $reports/setup.txt
 report_checks -path_delay min -scenes FF -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ff.txt
 report_checks -path_delay min -scenes SS -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ss.txt
+report_checks -path_delay min -scenes FF_shift -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ff_shift.txt
 report_design_area > $reports/area.txt
 
 # routing usage by layer: global route wire over track length in square tiles, for the centre

@@ -57,6 +57,36 @@ proc swap_scan_flops {} {
     puts "scan: $swapped flops swapped, $kept kept off the chains"
 }
 
+# removes a cell and then each driver before it that is left with no load
+proc remove_driver_cone {inst} {
+    while {$inst ne ""} {
+        set inputs {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                lappend inputs [$iterm getNet]
+            }
+        }
+        odb::dbInst_destroy $inst
+        set inst ""
+        foreach net $inputs {
+            if {[llength [$net getBTerms]]} continue
+            set loads 0
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                } else {
+                    incr loads
+                }
+            }
+            if {$loads == 0} {
+                odb::dbNet_destroy $net
+                set inst $driver
+            }
+        }
+    }
+}
+
 proc inst_center {inst} {
     set box [$inst getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -83,13 +113,13 @@ proc stitch_scan_chains {} {
         set bterm [$block findBTerm "scan_out\[$k\]"]
         set pins [$bterm getBPins]
         set box [lindex [[lindex $pins 0] getBoxes] 0]
-        lappend outputs [list [$box xMin] $k]
+        lappend outputs [list [$box xMin] $k [$box yMin]]
     }
     set outputs [lsort -integer -index 0 $outputs]
 
-    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+    set gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
     for {set column 0} {$column < $chain_count} {incr column} {
-        set k [lindex $outputs $column 1]
+        lassign [lindex $outputs $column] pin_x k pin_y
         set first [expr {$column * $total / $chain_count}]
         set last [expr {($column + 1) * $total / $chain_count - 1}]
         set members [lrange $flops $first $last]
@@ -110,32 +140,22 @@ proc stitch_scan_chains {} {
             }
         }
 
-        # the scan_out port keeps its own buffer, now fed by the last flop of the chain
+        # scan_out is the last flop gated by scan_en, so that the port is low in functional mode,
+        # where the chains end on datapath flops that reset leaves unknown
         set out_net [port_net "scan_out\[$k\]"]
-        set driver ""
         foreach iterm [$out_net getITerms] {
             if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
+                remove_driver_cone [$iterm getInst]
             }
         }
-        if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-            set buffer $driver
-        } else {
-            if {$driver ne ""} {
-                odb::dbInst_destroy $driver
-            }
-            set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$k"]
-            [$buffer findITerm Y] connect $out_net
-        }
-        set tie_net [[$buffer findITerm A] getNet]
-        [$buffer findITerm A] connect $previous
-        if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1 && [llength [$tie_net getBTerms]] == 0} {
-            odb::dbInst_destroy [[lindex [$tie_net getITerms] 0] getInst]
-            odb::dbNet_destroy $tie_net
-        }
-        lassign [lindex $order end] x y
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+        set gate [odb::dbInst_create $block $gate_master "scan_out_gate_$k"]
+        [$gate findITerm A] connect $previous
+        [$gate findITerm B] connect [port_net scan_en]
+        [$gate findITerm Y] connect $out_net
+        set core [$block getCoreArea]
+        $gate setLocation [expr {min(max($pin_x, [$core xMin]), [$core xMax])}] \
+            [expr {min(max($pin_y, [$core yMin]), [$core yMax])}]
+        $gate setPlacementStatus PLACED
         puts "scan: chain $k has [llength $order] flops"
     }
 }

@@ -30,18 +30,20 @@ set clock_pin_span 20.0
 set pin_spacing 0.4
 
 # power grid
+# the m8 straps fill the gaps between the rails, and m9 keeps the straps where the tile's bumps land
 set rail_width 0.018
 set vertical_strap_width 1.2
 set vertical_strap_pitch 10.8
 set vertical_strap_spacing 4.2
 set vertical_strap_offset 2.0
-set horizontal_strap_width 0.4
-set horizontal_strap_pitch 4.32
-set horizontal_strap_spacing 1.76
-set horizontal_strap_offset 0.5
+set horizontal_strap_width 0.14
+set upper_spacing 0.04
+# cut pitches that keep v6 cuts 45 nm and v8 cuts 57 nm apart
+set stack_cut_pitch 0.08
+set upper_cut_pitch 0.114
 # only the strap columns within half a strap pitch of a macro's pin edge lose stacks, one in
-# four kept there, because thinning every column over the macros raised their static drop from
-# 126 to 194 mV, and the pin columns alone to 129 mV
+# four kept there, because those stacks left the m6 tracks to the pins short at global route
+# and thinning every column over the macros raised their static drop
 set sram_stack_step 4
 set sram_pin_reach 5.4
 
@@ -52,6 +54,7 @@ set clock_layers M4-M7
 # scan
 set scan_chain_count 8
 set scan_excluded {u_clock_reset.*}
+set scan_out_buffer BUFx2_ASAP7_75t_R
 set scan_flop_pattern {^DFFHQNx([123])_ASAP7_75t_(R|L|SL)$}
 
 # placement

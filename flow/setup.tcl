@@ -19,7 +19,7 @@ proc read_libraries {} {
 
 proc read_constraints {} {
     foreach sdc $::env(FLOW_SDC) {
-        read_sdc $sdc
+        read_sdc -mode func $sdc
     }
     source $::platform_dir/setRC.tcl
     set_dont_use $::dont_use_cells

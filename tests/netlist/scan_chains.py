@@ -4,7 +4,10 @@
     scan_chains.py NETLIST [--record LAYOUT_LOG] [--plusargs FILE] [--chains N]
 
 A chain may pass through buffers and inverters between its flops, and every
-scan flop inverts, because it has only QN. Every scan flop must be on one chain.
+scan flop inverts, because it has only QN. A chain may also pass through an
+AND gate whose other input is scan_en, through buffers and an even number of
+inverters, which holds its
+scan_out low in functional mode. Every scan flop must be on one chain.
 """
 
 import argparse
@@ -19,6 +22,7 @@ SCAN_FLOP = re.compile(r"^SDF[HL]x\w+_ASAP7_75t_(R|L|SL)$")
 FLOP = re.compile(r"^(SDF|DFF)\w+_ASAP7_75t_(R|L|SL)$")
 BUFFER = re.compile(r"^(BUFx\w+|HB\dx\w+)_ASAP7_75t_(R|L|SL)$")
 INVERTER = re.compile(r"^(INVx\w+|CKINVDCx\w+)_ASAP7_75t_(R|L|SL)$")
+AND_GATE = re.compile(r"^AND2x\w+_ASAP7_75t_(R|L|SL)$")
 
 
 class TraceError(Exception):
@@ -48,10 +52,28 @@ def next_stage(netlist, net, chain):
                 pending.append((single(netlist, name, "Y"), inversions, cells + 1))
             elif pin == "A" and INVERTER.match(master):
                 pending.append((single(netlist, name, "Y"), inversions + 1, cells + 1))
+            elif pin == "A" and AND_GATE.match(master) and from_scan_enable(netlist, single(netlist, name, "B")):
+                pending.append((single(netlist, name, "Y"), inversions, cells + 1))
     if len(found) != 1:
         targets = ", ".join(target for _, target, _, _ in found) or "nothing"
         raise TraceError(f"chain {chain}: net {net} leads to {targets}, not to one scan input or scan output")
     return found[0]
+
+
+def from_scan_enable(netlist, net):
+    """Whether a net carries scan_en, through buffers and an even number of inverters."""
+    inversions = 0
+    for _ in range(64):
+        if net == "scan_en":
+            return inversions % 2 == 0
+        drivers = [name for name, pin in netlist.loads.get(net, [])
+                   if pin == "Y" and (BUFFER.match(netlist.instances[name].master)
+                                      or INVERTER.match(netlist.instances[name].master))]
+        if len(drivers) != 1:
+            return False
+        inversions += 1 if INVERTER.match(netlist.instances[drivers[0]].master) else 0
+        net = single(netlist, drivers[0], "A")
+    return False
 
 
 def single(netlist, name, pin):

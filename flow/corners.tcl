@@ -1,0 +1,34 @@
+# fast corner beside the slow one
+# the sram views are typical only, so both scenes share them
+set slow_libraries [lmap library [get_libs *] {get_name $library}]
+set lib_dir $platform_dir/lib/NLDM
+foreach vt $threshold_flavors {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
+}
+set fast_libraries {}
+foreach library [get_libs *] {
+    set name [get_name $library]
+    if {$name ni $slow_libraries} {
+        lappend fast_libraries $name
+    }
+}
+define_scene SS -mode func -liberty $slow_libraries
+define_scene FF -mode func -liberty [concat $fast_libraries $macro_masters]
+
+# shift mode beside the functional one, for the repairs once the tree is built
+# the scan inputs are timed only while shifting, where test_mode puts every register on clk
+# through the test clock mux, so their hold is repaired with both modes in view
+proc add_shift_mode {} {
+    foreach sdc $::env(FLOW_SHIFT_SDC) {
+        read_sdc -mode shift $sdc
+    }
+    define_scene SS_shift -mode shift -liberty $::slow_libraries
+    define_scene FF_shift -mode shift -liberty [concat $::fast_libraries $::macro_masters]
+    set_mode shift
+    set_propagated_clock [all_clocks]
+    set_mode func
+}
