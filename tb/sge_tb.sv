@@ -39,6 +39,10 @@ module sge_tb;
   // after that edge is the first one out of reset
   localparam int RELEASE_EDGES = 1;
 
+  // cfg_clk rises with the tile's configuration clock from this clk edge on, and before it may rise at
+  // other edges or not at all
+  localparam int CFG_IN_PHASE_EDGE = 3;
+
   // a particle is carried by its case index, with the flags and the ignored bits as sent
   typedef struct packed {
     int index;
@@ -218,6 +222,17 @@ module sge_tb;
   bit cfg_first_high = 1'b0;
   bit cfg_reset_register = 1'b1;
   int cfg_assert_cycle = -1;
+
+  // Both synchronizer registers start at random values and the reset register has no clear, so a
+  // domain's outputs are judged only from the edge at which the modelled reset register is known to
+  // hold an asserted reset. The first register is known once clocked and the reset register one edge
+  // later.
+  bit core_first_known = 1'b0;
+  bit core_register_known = 1'b0;
+  bit core_armed = 1'b0;
+  bit cfg_first_known = 1'b0;
+  bit cfg_register_known = 1'b0;
+  bit cfg_armed = 1'b0;
   realtime clk_rise_time = -1.0;
   realtime cfg_rise_time = -1.0;
   int part_first_edge_after_release = -1;
@@ -353,7 +368,7 @@ module sge_tb;
   end
 
   always @(part_in_ready or grid_in_ready or force_out_valid)
-    if (cycle >= 3 && $realtime != clk_rise_time)
+    if (core_armed && $realtime != clk_rise_time)
       fail($sformatf("core handshake output changed at %0.3f ns, %0.3f ns after the clk edge: part_in_ready %b grid_in_ready %b force_out_valid %b",
                      $realtime, $realtime - clk_rise_time, part_in_ready, grid_in_ready, force_out_valid));
 
@@ -399,16 +414,20 @@ module sge_tb;
     // The core reset register takes the first register at each edge, and a low rst_n clears the first
     // register at once. The outputs seen at this edge belong to the register value of the edge before.
     core_block = core_reset_register;
+    if (core_register_known && core_block)
+      core_armed = 1'b1;
     core_reset_register = !core_first_high;
+    core_register_known = core_first_known;
     core_first_high = (rst_n === 1'b1);
+    core_first_known = 1'b1;
     if (core_reset_register)
       core_release_edge = -1000;
     else if (core_block)
       core_release_edge = cycle - 1;
 
-    part_fire = (part_in_valid === 1'b1) && (part_in_ready === 1'b1);
-    grid_fire = (grid_in_valid === 1'b1) && (grid_in_ready === 1'b1);
-    force_fire = (force_out_valid === 1'b1) && (force_out_ready === 1'b1);
+    part_fire = core_armed && (part_in_valid === 1'b1) && (part_in_ready === 1'b1);
+    grid_fire = core_armed && (grid_in_valid === 1'b1) && (grid_in_ready === 1'b1);
+    force_fire = core_armed && (force_out_valid === 1'b1) && (force_out_ready === 1'b1);
     if (core_reset_register && !core_block) begin
       core_assert_edge = cycle;
       core_assert_fires = {part_fire, grid_fire, force_fire};
@@ -420,7 +439,7 @@ module sge_tb;
                        part_in_ready, grid_in_ready, force_out_valid));
       if (force_out_valid === 1'b1 && $isunknown(force_out_data))
         fail($sformatf("force_out_data unknown while valid: %h", force_out_data));
-      if (core_block && (part_in_ready !== 1'b0 || grid_in_ready !== 1'b0 || force_out_valid !== 1'b0))
+      if (core_armed && core_block && (part_in_ready !== 1'b0 || grid_in_ready !== 1'b0 || force_out_valid !== 1'b0))
         fail($sformatf("core reset: part_in_ready %b grid_in_ready %b force_out_valid %b, all must be low",
                        part_in_ready, grid_in_ready, force_out_valid));
     end
@@ -449,7 +468,7 @@ module sge_tb;
       else if (force_out_data !== force_data_held)
         fail($sformatf("force_out_data changed while held: %h -> %h", force_data_held, force_out_data));
     end
-    force_waiting = (force_out_valid === 1'b1) && (force_out_ready !== 1'b1);
+    force_waiting = core_armed && (force_out_valid === 1'b1) && (force_out_ready !== 1'b1);
     force_data_held = force_out_data;
 
     if (grid_in_ready === 1'b1 && !grid_ready_seen)
@@ -490,7 +509,7 @@ module sge_tb;
     end
 
     // force record
-    if (force_out_valid === 1'b1 && !head_offered && !core_block) begin
+    if (core_armed && force_out_valid === 1'b1 && !head_offered && !core_block) begin
       head_offered = 1'b1;
       head_offer_edge = cycle;
     end
@@ -586,8 +605,13 @@ module sge_tb;
       cfg_cycle++;
       last_cfg_edge = cycle;
       cfg_block = cfg_reset_register;
+      if (cfg_register_known && cfg_block)
+        cfg_armed = 1'b1;
       cfg_reset_register = !cfg_first_high;
+      cfg_register_known = cfg_first_known;
       cfg_first_high = (cfg_rst_n === 1'b1);
+      if (cycle >= CFG_IN_PHASE_EDGE)
+        cfg_first_known = 1'b1;
       if (cfg_reset_register)
         cfg_release_cycle = -1000;
       else if (cfg_block)
@@ -595,13 +619,13 @@ module sge_tb;
       if (cfg_reset_register && !cfg_block)
         cfg_assert_cycle = cfg_cycle;
 
-      aw_fire = (s_axil_awvalid === 1'b1) && (s_axil_awready === 1'b1);
-      w_fire = (s_axil_wvalid === 1'b1) && (s_axil_wready === 1'b1);
-      ar_fire = (s_axil_arvalid === 1'b1) && (s_axil_arready === 1'b1);
-      b_fire = (s_axil_bvalid === 1'b1) && (s_axil_bready === 1'b1);
-      r_fire = (s_axil_rvalid === 1'b1) && (s_axil_rready === 1'b1);
+      aw_fire = cfg_armed && (s_axil_awvalid === 1'b1) && (s_axil_awready === 1'b1);
+      w_fire = cfg_armed && (s_axil_wvalid === 1'b1) && (s_axil_wready === 1'b1);
+      ar_fire = cfg_armed && (s_axil_arvalid === 1'b1) && (s_axil_arready === 1'b1);
+      b_fire = cfg_armed && (s_axil_bvalid === 1'b1) && (s_axil_bready === 1'b1);
+      r_fire = cfg_armed && (s_axil_rvalid === 1'b1) && (s_axil_rready === 1'b1);
 
-      if (cycle >= 12 && cfg_block
+      if (cfg_armed && cfg_block
           && {s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0)
         fail($sformatf("configuration reset: awready %b wready %b arready %b bvalid %b rvalid %b, all must be low",
                        s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid));
@@ -626,8 +650,8 @@ module sge_tb;
         fail("write response dropped or changed before bready");
       if (r_waiting && !cfg_block && (s_axil_rvalid !== 1'b1 || {s_axil_rdata, s_axil_rresp} !== r_held))
         fail("read response dropped or changed before rready");
-      b_waiting = (s_axil_bvalid === 1'b1) && (s_axil_bready !== 1'b1);
-      r_waiting = (s_axil_rvalid === 1'b1) && (s_axil_rready !== 1'b1);
+      b_waiting = cfg_armed && (s_axil_bvalid === 1'b1) && (s_axil_bready !== 1'b1);
+      r_waiting = cfg_armed && (s_axil_rvalid === 1'b1) && (s_axil_rready !== 1'b1);
       b_held = s_axil_bresp;
       r_held = {s_axil_rdata, s_axil_rresp};
 
@@ -641,9 +665,9 @@ module sge_tb;
         b_waiting = 1'b0;
         r_waiting = 1'b0;
       end
-      if (s_axil_bvalid === 1'b1 && b_count >= minimum(aw_count, w_count))
+      if (cfg_armed && s_axil_bvalid === 1'b1 && b_count >= minimum(aw_count, w_count))
         fail("bvalid with no write outstanding");
-      if (s_axil_rvalid === 1'b1 && r_count >= ar_count)
+      if (cfg_armed && s_axil_rvalid === 1'b1 && r_count >= ar_count)
         fail("rvalid with no read outstanding");
       if (b_fire)
         b_count++;
