@@ -352,8 +352,10 @@ blockage, so that every row gets taps.
 Power grid
 ----------
 
-Rails on M1 and M2 follow the rows. Vertical straps on M9, 1.2 um wide at a
-10.8 um pitch, are the block's supply pins, where the tile's grid lands.
+Rails on M1 and M2 follow the rows. Vertical straps on M9, 0.6 um wide at a
+5.4 um pitch on each net, are the block's supply pins, where the tile's grid
+lands. At twice that pitch a rail that ends beside a macro was fed from one
+side over up to 10 um, and a clock buffer there dropped 3.3% on VSS.
 Horizontal M8 straps, 0.14 um wide, lie in every gap between two rails with
 the nets alternating, so each net has an M8 strap every 0.54 um and no rail
 lies under a strap of the other net. Every rail therefore keeps its stacked
@@ -366,8 +368,8 @@ take a cut pitch of 0.08 um, because M7 may be at most 0.64 um wide and the
 V6 cuts must stand 45 nm apart; V8 cuts take a pitch of 0.114 um. The M8
 straps run across the SRAMs, joined to their M4 supply pins, except where a
 strap would block the stacks from a pin, where it is cut back to the macro's
-sides. Within half a strap pitch of each SRAM's pin edge only one stack in
-four is kept, because the stacks there left the M6 tracks to the pins short
+sides. Within 5.4 um of each SRAM's pin edge only one stack in four is
+kept, because the stacks there left the M6 tracks to the pins short
 at global route.
 
 The static drop stays within 3% of the supply on each rail, with each

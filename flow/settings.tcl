@@ -32,16 +32,18 @@ set pin_spacing 0.4
 # power grid
 # the m8 straps fill the gaps between the rails, and m9 keeps the straps where the tile's bumps land
 set rail_width 0.018
-set vertical_strap_width 1.2
-set vertical_strap_pitch 10.8
-set vertical_strap_spacing 4.2
+# the m9 straps stand 5.4 um apart on each net, because at 10.8 um a rail that ended beside a
+# macro was fed from one side over up to 10 um, and a clock buffer there dropped 3.3% on vss
+set vertical_strap_width 0.6
+set vertical_strap_pitch 5.4
+set vertical_strap_spacing 2.1
 set vertical_strap_offset 2.0
 set horizontal_strap_width 0.14
 set upper_spacing 0.04
 # cut pitches that keep v6 cuts 45 nm and v8 cuts 57 nm apart
 set stack_cut_pitch 0.08
 set upper_cut_pitch 0.114
-# only the strap columns within half a strap pitch of a macro's pin edge lose stacks, one in
+# only the strap columns within 5.4 um of a macro's pin edge lose stacks, one in
 # four kept there, because those stacks left the m6 tracks to the pins short at global route
 # and thinning every column over the macros raised their static drop
 set sram_stack_step 4

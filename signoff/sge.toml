@@ -21,23 +21,29 @@ def = "build/flow/route/6_final.def"
 gds = "build/flow/route/6_final.gds"
 
 # supply bumps
-# each rail has a bump every 50 um in both directions, the VSS columns 25 um either side of the
-# VDD ones, and each bump feeds every m9 strap of its own net that its 16 um pad covers
+# each rail has a bump every 50 um in both directions on a grid centred on the die, the VSS
+# columns 25 um either side of the VDD ones, and each bump feeds every m9 strap of its own net
+# that its 16 um pad covers; the lists are written by flow/bump_sources.py from the final DEF
 [power]
 sources.VDD = [
-    ["M9", 31.16, 33.0], ["M9", 41.96, 33.0], ["M9", 85.16, 33.0], ["M9", 128.36, 33.0],
-    ["M9", 139.16, 33.0], ["M9", 182.36, 33.0], ["M9", 31.16, 83.0], ["M9", 41.96, 83.0],
-    ["M9", 85.16, 83.0], ["M9", 128.36, 83.0], ["M9", 139.16, 83.0], ["M9", 182.36, 83.0],
-    ["M9", 31.16, 133.0], ["M9", 41.96, 133.0], ["M9", 85.16, 133.0], ["M9", 128.36, 133.0],
-    ["M9", 139.16, 133.0], ["M9", 182.36, 133.0],
+    ["M9", 28.46, 33.16], ["M9", 33.86, 33.16], ["M9", 39.26, 33.16], ["M9", 82.46, 33.16], ["M9", 87.86, 33.16],
+    ["M9", 131.06, 33.16], ["M9", 136.46, 33.16], ["M9", 141.86, 33.16], ["M9", 179.66, 33.16], ["M9", 185.06, 33.16],
+    ["M9", 190.46, 33.16], ["M9", 28.46, 83.16], ["M9", 33.86, 83.16], ["M9", 39.26, 83.16], ["M9", 82.46, 83.16],
+    ["M9", 87.86, 83.16], ["M9", 131.06, 83.16], ["M9", 136.46, 83.16], ["M9", 141.86, 83.16], ["M9", 179.66, 83.16],
+    ["M9", 185.06, 83.16], ["M9", 190.46, 83.16], ["M9", 28.46, 133.16], ["M9", 33.86, 133.16], ["M9", 39.26, 133.16],
+    ["M9", 82.46, 133.16], ["M9", 87.86, 133.16], ["M9", 131.06, 133.16], ["M9", 136.46, 133.16], ["M9", 141.86, 133.16],
+    ["M9", 179.66, 133.16], ["M9", 185.06, 133.16], ["M9", 190.46, 133.16],
 ]
 sources.VSS = [
-    ["M9", 4.16, 33.0], ["M9", 14.96, 33.0], ["M9", 58.16, 33.0], ["M9", 112.16, 33.0],
-    ["M9", 155.36, 33.0], ["M9", 166.16, 33.0], ["M9", 209.36, 33.0], ["M9", 4.16, 83.0],
-    ["M9", 14.96, 83.0], ["M9", 58.16, 83.0], ["M9", 112.16, 83.0], ["M9", 155.36, 83.0],
-    ["M9", 166.16, 83.0], ["M9", 209.36, 83.0], ["M9", 4.16, 133.0], ["M9", 14.96, 133.0],
-    ["M9", 58.16, 133.0], ["M9", 112.16, 133.0], ["M9", 155.36, 133.0], ["M9", 166.16, 133.0],
-    ["M9", 209.36, 133.0],
+    ["M9", 4.16, 33.16], ["M9", 9.56, 33.16], ["M9", 14.96, 33.16], ["M9", 52.76, 33.16], ["M9", 58.16, 33.16],
+    ["M9", 63.56, 33.16], ["M9", 106.76, 33.16], ["M9", 112.16, 33.16], ["M9", 117.56, 33.16], ["M9", 155.36, 33.16],
+    ["M9", 160.76, 33.16], ["M9", 166.16, 33.16], ["M9", 203.96, 33.16], ["M9", 209.36, 33.16], ["M9", 214.76, 33.16],
+    ["M9", 4.16, 83.16], ["M9", 9.56, 83.16], ["M9", 14.96, 83.16], ["M9", 52.76, 83.16], ["M9", 58.16, 83.16],
+    ["M9", 63.56, 83.16], ["M9", 106.76, 83.16], ["M9", 112.16, 83.16], ["M9", 117.56, 83.16], ["M9", 155.36, 83.16],
+    ["M9", 160.76, 83.16], ["M9", 166.16, 83.16], ["M9", 203.96, 83.16], ["M9", 209.36, 83.16], ["M9", 214.76, 83.16],
+    ["M9", 4.16, 133.16], ["M9", 9.56, 133.16], ["M9", 14.96, 133.16], ["M9", 52.76, 133.16], ["M9", 58.16, 133.16],
+    ["M9", 63.56, 133.16], ["M9", 106.76, 133.16], ["M9", 112.16, 133.16], ["M9", 117.56, 133.16], ["M9", 155.36, 133.16],
+    ["M9", 160.76, 133.16], ["M9", 166.16, 133.16], ["M9", 203.96, 133.16], ["M9", 209.36, 133.16], ["M9", 214.76, 133.16],
 ]
 
 [[inserted]]
