@@ -8,9 +8,10 @@ foreach macro {fakeram_256x128 fakeram_256x64} {
     read_lef $platform_dir/lef/$macro.lef
 }
 read_def $::env(PICTURE_DEF)
-# cells, macros and pins only: the supply straps would hide the placement
+# cells, macros, pins and signal wires: the supply straps would hide the rest
 set hidden {}
 foreach control {Nets/Power Nets/Ground Layers/M8 Layers/M9} {
     lappend hidden -display_option [list $control false]
 }
-save_image -resolution 0.2 {*}$hidden $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.2}]
+save_image -resolution $resolution {*}$hidden $::env(PICTURE_PNG)

@@ -108,3 +108,36 @@ its own cell area).
      - 58,301
      - 17,137
      - ``05_first_signoff.rst``
+   * - power grid, port buffers, scan gating (first layout's RTL)
+     - ``b9b36a7`` with the grid of ``f02a16f``
+     - sign-off (part)
+     - +11.1
+     - 0
+     - -7.3 (FF, shift)
+     - 0
+     - 0
+     - 58,441
+     -
+     - ``06_second_signoff.rst``
+   * - second review's RTL, full sign-off
+     - ``f02a16f``
+     - sign-off
+     - +4.6
+     - 0
+     - -0.15 (FF)
+     - 0
+     - 0
+     - 59,357
+     - 17,105
+     - ``06_second_signoff.rst``
+   * - M9 at 5.4 um, hold aim 7 ps, full sign-off
+     - ``e10070b``
+     - sign-off (PASS)
+     - +9.3
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 59,504
+     - 17,116
+     - ``06_second_signoff.rst``
