@@ -58,8 +58,9 @@ final run                      +9.3        +4.7        +4.7        59,504
 
 Figures in ps from sign-off. The final layout's global route ends with no
 overflow (18 gcell edges use part of the 25% reserve, all with free
-tracks), peak usage 56.4% on M6 and 48.6% on M4, and detailed routing
-with no violation.
+tracks), peak usage 56.4% on M6 and 48.6% on M4, and 48.6% (M4) and 41.6%
+(M6) in the centre of the core over the crossbar and the tree. Detailed
+routing leaves no violation.
 
 Testbench on the netlists
 -------------------------
