@@ -92,3 +92,9 @@ max = 50.0
 [[goal]]
 figure = "bench_latency_order6"
 max = 88.0
+
+# outline, fixed at RTL freeze: 4:3 core at 46% starting utilization
+# (core 216.054 x 162.000 um, die 220.374 x 166.320 um)
+[[goal]]
+figure = "die_area_um2"
+max = 36653.0
