@@ -335,8 +335,14 @@ cells and the ten macros over the core area.
        +--------------------------------------------------------+
             south: s_axil_*, cfg_phase, clk, resets, scan
 
-The core is sized from the first synthesis: 7,569 um2 of cells and 8,427 um2
-of macros at 46% give 34,770 um2, a core of 215.3 x 161.5 um. Particles flow
+The outline was frozen with the RTL, as the area that the tile reserves for
+the block. At freeze the synthesized cells covered 7,683.5 um2 and the macros
+8,426.9 um2, which at 46% give 35,023 um2. The core of that area at 4:3,
+rounded down to whole sites (0.054 um) and rows (0.27 um), is 216.054 x
+162.000 um. A 2.16 um margin on each side makes the die 220.374 x
+166.320 um, or 36,653 um2. The flow places this outline as set, and the
+floorplan check fails where the netlist's starting utilization leaves 46% by
+more than two points. Particles flow
 west to east and the grid north to south. The particle queue stands at the
 west edge in the south row with its pins facing the edge, and the input
 register sits in the channel between them. The result queue is its mirror

@@ -158,6 +158,18 @@ def main(floorplan_def, placed_def, settings_path):
           "core %.3f x %.3f um, aspect %.4f against 4:3 within %.0f%%"
           % (core_width, core_height, aspect, 100 * ASPECT_TOLERANCE))
 
+    # the frozen outline of the settings
+    frozen_core = (float(settings["core_width"]), float(settings["core_height"]))
+    margin = float(settings["core_margin"])
+    die_width = floorplan.die[2] - floorplan.die[0]
+    die_height = floorplan.die[3] - floorplan.die[1]
+    check(abs(core_width - frozen_core[0]) < 1e-3 and abs(core_height - frozen_core[1]) < 1e-3,
+          "core %.3f x %.3f um is the frozen %.3f x %.3f um"
+          % (core_width, core_height, frozen_core[0], frozen_core[1]))
+    check(abs(die_width - frozen_core[0] - 2 * margin) < 1e-3 and abs(die_height - frozen_core[1] - 2 * margin) < 1e-3,
+          "die %.3f x %.3f um is the frozen %.3f x %.3f um"
+          % (die_width, die_height, frozen_core[0] + 2 * margin, frozen_core[1] + 2 * margin))
+
     # macros, halos and orientations in the placed design
     design = Design(placed_def)
     halo = float(settings["macro_halo"])

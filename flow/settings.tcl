@@ -11,8 +11,10 @@ set macro_masters {fakeram_256x128 fakeram_256x64}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7_75t_*}
 
 # floorplan
-set core_utilization 0.46
-set core_aspect [expr {3.0 / 4.0}]
+# the outline was frozen with the rtl: the first placed netlist's cells and the macros at 46%
+# in a 4:3 core, which is the area the tile reserves for the block
+set core_width 216.054
+set core_height 162.000
 set core_margin 2.16
 set macro_grid 2.16
 set site_grid 0.432
@@ -49,9 +51,31 @@ set upper_cut_pitch 0.114
 set sram_stack_step 4
 set sram_pin_reach 5.4
 
+# clock tree
+# skew bound of the tree, in ps
+set clock_max_skew 40
+
 # routing
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# fillers
+# the decaps draw metal only on m1 inside their own outline, and no signal wire runs below m2,
+# so they can follow the route and take most gaps in few instances
+# each threshold flavor has its own, because a filler must match the implant of its neighbours
+set filler_cells {}
+foreach flavor {R L SL} {
+    foreach size {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend filler_cells ${size}_ASAP7_75t_$flavor
+    }
+}
+
+# eco
+# setup and hold slack that the repair on extracted wires aims for, in ps
+# hold aims 7 ps high because sign-off read hold at the sram inputs up to 4.4 ps below the
+# repair's own figure
+set eco_setup_margin 2
+set eco_hold_margin 7
 
 # scan
 set scan_chain_count 8
