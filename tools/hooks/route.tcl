@@ -1,9 +1,8 @@
-# laypnr's own repair on extracted wires after detailed routing
+# laypnr's own repair on extracted wires, for the eco stage
 # each round is routed and extracted again, and a round that leaves timing worse is undone
 # -all_gains keeps rounds going on a miss of a few ps, which the default ends after the first
-# hold repair pads only the ends that miss, as at the earlier stages, and aims 7 ps high because
-# sign-off read hold at the sram inputs up to 4.4 ps below the repair's own figure
-set ::routed_repair [list repair_routed_timing -rounds 3 -all_gains -setup_margin 2 -hold_margin 7 \
+# hold repair pads only the ends that miss, as at the earlier stages
+set ::routed_repair [list repair_routed_timing -rounds 3 -all_gains \
     -extract_args [list -ext_model_file $::platform_dir/rcx_patterns.rules] \
     -hold_args {-hold_missed_only}]
 
