@@ -19,9 +19,9 @@ FLOW_TCL := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/
 TOOLS := tools/tools.mk tools/hooks/layout.tcl
 
 .PHONY: ci synth synth-units floorplan place cts clock-report test-clock-report global-route clock-report-grt \
-	detail-route gds views check-views test-check-views signoff \
+	detail-route eco test-eco gds clock-report-final views port-arcs check-views test-check-views signoff \
 	netsim-scan netsim-scan-rejects netsim-xcheck netsim-xcheck-rejects netsim-scan-final netsim-xcheck-final check-final \
-	early equivalence picture check-floorplan test-check-floorplan ci-flow clean-flow FORCE
+	early equivalence picture picture-final pin-table check-floorplan test-check-floorplan ci-flow clean-flow FORCE
 
 # a stage runs again only when the sha256 of its inputs changes, because its stamp is
 # rewritten only then and make compares the stamp's date with the stage's outputs
@@ -117,33 +117,68 @@ $(BUILD)/route/clock_%.txt: $(BUILD)/route/5_1_grt.def flow/clock_report.tcl
 
 clock-report-grt: $(BUILD)/route/clock_SS.txt $(BUILD)/route/clock_TT.txt $(BUILD)/route/clock_FF.txt
 
-# detailed route, repair on extracted wires, fill and the final database
+# detailed route, antennas, fill and the routed database
 ROUTE_THREADS := 8
 
 $(BUILD)/route/final.sha256: $(BUILD)/route/5_1_grt.def FORCE
-	$(call stamp,$(BUILD)/route/5_1_grt.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_TCL) flow/detail_route.tcl tools/hooks/route.tcl $(TOOLS),threads $(ROUTE_THREADS))
+	$(call stamp,$(BUILD)/route/5_1_grt.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_TCL) flow/detail_route.tcl $(TOOLS),threads $(ROUTE_THREADS))
 
-$(BUILD)/route/6_final.def: $(BUILD)/route/final.sha256
-	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/route/5_1_grt.odb FLOW_SDC="$(FUNC_SDC)" FLOW_SHIFT_SDC="$(SHIFT_SDC)" FLOW_STAGE_HOOK=tools/hooks/route.tcl \
+$(BUILD)/route/5_3_fill.def: $(BUILD)/route/final.sha256
+	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/route/5_1_grt.odb FLOW_SDC="$(FUNC_SDC)" FLOW_SHIFT_SDC="$(SHIFT_SDC)" \
 	THREADS=$(ROUTE_THREADS) $(call layout,flow/detail_route.tcl,$(@D)/detail_route.log)
 	$(call check_layout_log,$(@D)/detail_route.log)
 
-detail-route: $(BUILD)/route/6_final.def
+detail-route: $(BUILD)/route/5_3_fill.def
+
+# eco on the routed database: repair on extracted wires in both modes at ss and ff, routing only
+# its changes, and the final database, netlist and layout stream
+ECO_DB := $(BUILD)/route/5_3_fill
+
+$(BUILD)/eco/inputs.sha256: $(ECO_DB).def FORCE
+	$(call stamp,$(ECO_DB).odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_TCL) flow/eco.tcl tools/hooks/route.tcl $(TOOLS),threads $(ROUTE_THREADS))
+
+$(BUILD)/eco/6_final.def: $(BUILD)/eco/inputs.sha256
+	FLOW_OUT=$(@D) FLOW_DB=$(ECO_DB).odb FLOW_SDC="$(FUNC_SDC)" FLOW_SHIFT_SDC="$(SHIFT_SDC)" FLOW_STAGE_HOOK=tools/hooks/route.tcl \
+	THREADS=$(ROUTE_THREADS) $(call layout,flow/eco.tcl,$(@D)/eco.log)
+	$(call check_layout_log,$(@D)/eco.log)
+	@cat $(@D)/reports/eco.txt
+
+eco: $(BUILD)/eco/6_final.def
+
+FINAL := $(BUILD)/eco/6_final
+
+# the eco must leave a layout with nothing to repair at zero margins as it came
+test-eco: $(FINAL).def
+	rm -rf $(BUILD)/eco-unchanged
+	mkdir -p $(BUILD)/eco-unchanged
+	ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 FLOW_OUT=$(BUILD)/eco-unchanged FLOW_DB=$(FINAL).odb FLOW_SDC="$(FUNC_SDC)" \
+	FLOW_SHIFT_SDC="$(SHIFT_SDC)" FLOW_STAGE_HOOK=tools/hooks/route.tcl THREADS=$(ROUTE_THREADS) \
+	$(call layout,flow/eco.tcl,$(BUILD)/eco-unchanged/eco.log)
+	grep -q "^nothing to repair" $(BUILD)/eco-unchanged/reports/eco.txt
+	cmp $(FINAL).def $(BUILD)/eco-unchanged/6_final.def
+	@echo "the eco leaves the final layout as it came, with nothing to repair at zero margins"
 
 # layout stream for the decks
-$(BUILD)/route/6_final.gds: $(BUILD)/route/6_final.def flow/stream.py
+$(FINAL).gds: $(FINAL).def flow/stream.py
 	python3 flow/stream.py $< $@ > $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; exit 1; }
 
-gds: $(BUILD)/route/6_final.gds
+gds: $(FINAL).gds
+
+# insertion, skew and offset on the final layout's extracted wires, one corner a session
+$(BUILD)/eco/clock_%.txt: $(FINAL).def flow/clock_report.tcl
+	CLOCK_CORNER=$* CLOCK_DB=$(FINAL).odb CLOCK_REPORT=$@.new CLOCK_PARASITICS=extracted \
+	FLOW_SDC="$(FUNC_SDC)" $(call layout,flow/clock_report.tcl,$(@D)/clock_$*.log)
+	mv $@.new $@
+
+clock-report-final: $(BUILD)/eco/clock_SS.txt $(BUILD)/eco/clock_TT.txt $(BUILD)/eco/clock_FF.txt
 
 # views for the tile owner, from the final database
-FINAL := $(BUILD)/route/6_final
 VIEWS := $(BUILD)/views
 # the timing models are written without the port drivers, because a model may count the clock driver into every arc
 VIEWS_SDC := constraints/func.sdc
 
 $(VIEWS)/inputs.sha256: $(FINAL).def FORCE
-	$(call stamp,$(FINAL).odb $(FUNC_SDC) flow/settings.tcl flow/views.tcl $(TOOLS),threads $(THREADS))
+	$(call stamp,$(FINAL).odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/views.tcl $(TOOLS),threads $(THREADS))
 
 # lef, netlist and sdc, on the slow corner's spef
 $(VIEWS)/sge.lef: $(VIEWS)/sge_ss.lib
@@ -157,9 +192,27 @@ $(VIEWS)/sge_%.lib: $(VIEWS)/inputs.sha256
 	$(call layout,flow/views.tcl,$(@D)/$*.log)
 	$(call check_layout_log,$(@D)/$*.log)
 
-views: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib $(FINAL).gds
+# the shift mode's constraints, on the slow corner's spef
+$(VIEWS)/sge_shift.sdc: $(VIEWS)/sge_ss.lib
+	VIEWS_STEP=shift FLOW_OUT=$(@D) FLOW_DB=$(FINAL).odb FLOW_SDC="$(SHIFT_SDC)" \
+	$(call layout,flow/views.tcl,$(@D)/shift.log)
+	$(call check_layout_log,$(@D)/shift.log)
 
-$(VIEWS)/check.txt: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib flow/check_views.py design.json $(RTL)
+views: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib $(VIEWS)/sge_shift.sdc $(FINAL).gds
+
+# port paths of the timing models against the routed block, one corner a session
+$(VIEWS)/arcs_%.txt: $(VIEWS)/sge_%.lib flow/port_arcs.tcl constraints/arcs.sdc
+	ARCS_VIEW=block ARCS_CORNER=$* FLOW_OUT=$(@D) FLOW_DB=$(FINAL).odb \
+	$(call layout,flow/port_arcs.tcl,$(@D)/arcs_$*_block.log)
+	$(call check_layout_log,$(@D)/arcs_$*_block.log)
+	ARCS_VIEW=model ARCS_CORNER=$* FLOW_OUT=$(@D) \
+	$(call layout,flow/port_arcs.tcl,$(@D)/arcs_$*_model.log)
+	$(call check_layout_log,$(@D)/arcs_$*_model.log)
+
+port-arcs: $(VIEWS)/arcs_ss.txt $(VIEWS)/arcs_ff.txt
+	@cat $^
+
+$(VIEWS)/check.txt: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib $(VIEWS)/sge_shift.sdc flow/check_views.py design.json $(RTL)
 	python3 flow/check_views.py $(VIEWS) $(FINAL).def > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
@@ -170,7 +223,7 @@ check-views: $(VIEWS)/check.txt
 test-check-views: $(VIEWS)/check.txt
 	rm -rf $(VIEWS)/rejects
 	mkdir -p $(VIEWS)/rejects/pin $(VIEWS)/rejects/corner
-	for view in sge.lef sge.v sge.sdc sge_ss.lib sge_ff.lib sge_ss.spef sge_ff.spef; do \
+	for view in sge.lef sge.v sge_func.sdc sge_shift.sdc sge_ss.lib sge_ff.lib sge_ss.spef sge_ff.spef; do \
 		ln -s ../../$$view $(VIEWS)/rejects/pin/$$view; ln -s ../../$$view $(VIEWS)/rejects/corner/$$view; done
 	rm $(VIEWS)/rejects/pin/sge.lef $(VIEWS)/rejects/corner/sge_ff.lib
 	sed '/^  PIN scan_out\[3\]$$/,/^  END scan_out\[3\]$$/d' $(VIEWS)/sge.lef > $(VIEWS)/rejects/pin/sge.lef
@@ -186,7 +239,7 @@ test-check-views: $(VIEWS)/check.txt
 signoff: $(FINAL).gds
 	status=0; \
 	signoff run signoff/sge.toml -j 8 --out build/signoff/full || status=1; \
-	$(MAKE) -k clock-report-grt netsim-scan-final netsim-xcheck-final check-final check-views || status=1; \
+	$(MAKE) -k clock-report-final netsim-scan-final netsim-xcheck-final check-final check-views || status=1; \
 	exit $$status
 
 # netlist simulations of the placed design: a flush of every scan chain, and outputs known after reset
@@ -222,6 +275,16 @@ early: $(BUILD)/place/3_place.def
 picture: $(BUILD)/place/3_place.def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/place/3_place.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
+
+# the integration notes' pin table, generated from the final layout
+pin-table: $(FINAL).def flow/pin_table.py
+	python3 flow/pin_table.py $(FINAL).def doc/pins.rst
+
+# a small picture of the routed macro for the readme
+$(FINAL).png: $(FINAL).def flow/picture.py
+	python3 flow/picture.py $< $@ > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
+
+picture-final: $(FINAL).png
 
 check-floorplan: $(BUILD)/place/3_place.def
 	python3 flow/check_floorplan.py $(BUILD)/floorplan/2_floorplan.def $< flow/settings.tcl

@@ -5,6 +5,8 @@ import os
 import re
 import sys
 
+# scan shifts at 100 MHz
+SHIFT_PERIOD = 10000.0
 CORNERS = ("ss", "ff")
 SUPPLY_LAYER = "M9"
 FAST_SHARE = 0.9
@@ -438,19 +440,23 @@ def main(views, final_def, design_path="design.json"):
           "and decaps (%d missing, %d extra)" % (len(logical), len(physical), len(logical - instances),
                                                  len(instances - logical)))
 
-    # constraints
-    sdc = read_text(os.path.join(views, "%s.sdc" % top))
-    period = design["clocks"][0]["period_ns"] * 1000.0
-    clock = re.search(r"create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)\s+\[get_ports\s+\{?(\w+)\}?\]", sdc)
-    check(clock and abs(float(clock.group(2)) - period) < 1e-3 and clock.group(3) == design["clocks"][0]["port"],
-          "sdc clock on port %s with period %.1f ps" % (design["clocks"][0]["port"], period))
-    named = set()
-    for group in re.findall(r"get_ports\s+\{([^}]*)\}", sdc):
-        named.update(group.split())
-    unknown = sorted(name for name in named if bit_name(name)[0] not in rtl_ports
-                     and name not in rtl_ports)
-    check(named and not unknown, "sdc names %d ports, all of them ports of %s, unknown %s"
-          % (len(named), top, unknown[:5]))
+    # constraints of both modes
+    for mode, period in (("func", design["clocks"][0]["period_ns"] * 1000.0), ("shift", SHIFT_PERIOD)):
+        sdc = read_text(os.path.join(views, "%s_%s.sdc" % (top, mode)))
+        clock = re.search(r"create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)\s+\[get_ports\s+\{?(\w+)\}?\]", sdc)
+        check(clock and abs(float(clock.group(2)) - period) < 1e-3 and clock.group(3) == design["clocks"][0]["port"],
+              "%s sdc clock on port %s with period %.1f ps" % (mode, design["clocks"][0]["port"], period))
+        held = set(re.findall(r"set_case_analysis\s+1\s+\[get_ports\s+\{?(\w+)\}?\]", sdc))
+        expected = {"test_mode", "scan_en"} if mode == "shift" else set()
+        check(expected <= held and (mode == "shift" or not held & {"test_mode", "scan_en"}),
+              "%s sdc holds %s at 1" % (mode, sorted(held) or "no port"))
+        named = set()
+        for group in re.findall(r"get_ports\s+\{([^}]*)\}", sdc):
+            named.update(group.split())
+        unknown = sorted(name for name in named if bit_name(name)[0] not in rtl_ports
+                         and name not in rtl_ports)
+        check(named and not unknown, "%s sdc names %d ports, all of them ports of %s, unknown %s"
+              % (mode, len(named), top, unknown[:5]))
 
     # parasitics
     for corner in CORNERS:

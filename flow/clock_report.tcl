@@ -34,7 +34,15 @@ foreach sdc $::env(FLOW_SDC) {
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-estimate_parasitics -$parasitics
+if {$parasitics eq "extracted"} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef [file rootname $report_file].spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+} else {
+    estimate_parasitics -$parasitics
+}
 
 # arrival of the rising edge at each clock pin, midway between early and late
 proc rising_arrivals {pin} {
@@ -69,6 +77,8 @@ foreach clock [all_clocks] {
 }
 
 # sinks by group: registers by clock, srams, and the registers that drive a clock
+# the divider register is clocked at the root on purpose, ahead of the cfg_clk tree that it
+# drives, so it stays out of the skew
 set groups [dict create clk {} cfg_clk {} sram {} divider {}]
 set unread {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -108,7 +118,7 @@ if {[llength $unread]} {
 
 set lines {}
 lappend lines "clock tree of sge at $corner, from $::env(CLOCK_DB)"
-lappend lines "rising-edge arrivals in ps, midway between early and late, on $parasitics estimates"
+lappend lines "rising-edge arrivals in ps, midway between early and late, on [expr {$parasitics eq {extracted} ? {extracted parasitics} : "$parasitics estimates"}]"
 lappend lines ""
 lappend lines [format "%-10s %6s %8s %8s %8s %8s" group pins mean min max limit]
 foreach group {clk cfg_clk sram divider} {
@@ -130,11 +140,11 @@ if {[llength [dict get $groups clk]] && [llength [dict get $groups cfg_clk]]} {
     set with_srams [concat $registers [dict get $groups sram]]
     set sram_skew [expr {[tcl::mathfunc::max {*}$with_srams] - [tcl::mathfunc::min {*}$with_srams]}]
     lappend lines ""
-    lappend lines [format "skew over the registers of both clocks    %8.1f (limit %.1f)" $skew [dict get $limits skew]]
-    lappend lines [format "skew with the sram clock pins             %8.1f" $sram_skew]
+    lappend lines [format "skew over the registers of both clocks    %8.1f" $skew]
+    lappend lines [format "skew with the sram clock pins             %8.1f (limit %.1f)" $sram_skew [dict get $limits skew]]
     lappend lines [format "offset of the means, cfg_clk less clk     %8.1f" $offset]
-    if {$skew > [dict get $limits skew]} {
-        lappend faults [format "skew %.1f ps over %.1f ps" $skew [dict get $limits skew]]
+    if {$sram_skew > [dict get $limits skew]} {
+        lappend faults [format "skew %.1f ps over %.1f ps" $sram_skew [dict get $limits skew]]
     }
 }
 

@@ -2,20 +2,6 @@ set flow_dir [file dirname [info script]]
 source $flow_dir/setup.tcl
 source $flow_dir/checks.tcl
 
-set block [ord::get_db_block]
-
-# skew bound of the tree, in ps
-set clock_max_skew 40
-
-# the router's own options for the tree and the repairs, if it has any
-set clock_tree_options {}
-set hold_repair_options {}
-if {[info exists ::env(FLOW_STAGE_HOOK)]} {
-    source $::env(FLOW_STAGE_HOOK)
-}
-
-source $flow_dir/corners.tcl
-
 # clock wires on m5
 set clock_layer M5
 set_wire_rc -clock -layer $clock_layer
@@ -48,15 +34,6 @@ proc output_net {inst} {
     return ""
 }
 
-proc count_cells {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::tap_cell} {
-            incr count
-        }
-    }
-    return $count
-}
 set counts [list placed [count_cells]]
 
 # sram clock pins off the tree

@@ -5,19 +5,6 @@ set ::clock_tree_built 1
 source $flow_dir/setup.tcl
 source $flow_dir/checks.tcl
 
-set block [ord::get_db_block]
-
-# the router's own options for the repairs, if it has any
-set route_setup_options {}
-set hold_repair_options {}
-if {[info exists ::env(FLOW_STAGE_HOOK)]} {
-    source $::env(FLOW_STAGE_HOOK)
-}
-
-source $flow_dir/corners.tcl
-add_shift_mode
-set_propagated_clock [all_clocks]
-
 # routing reserve
 # m2 and m3 keep no reserve, because a quarter of them held back left single gcells beside pin
 # clusters one or two tracks over, though no edge was short of real tracks
@@ -30,27 +17,6 @@ file delete {*}$congestion_reports
 global_route -congestion_report_file [lindex $congestion_reports 0]
 estimate_parasitics -global_routing
 
-proc count_cells {} {
-    set count 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {![[$inst getMaster] isBlock] && [[$inst getMaster] getName] ne $::tap_cell} {
-            incr count
-        }
-    }
-    return $count
-}
-
-proc slack_line {label} {
-    set line $label
-    foreach scene {SS FF} {
-        append line [format " | %s setup %.1f (%.1f) hold %.1f (%.1f)" $scene \
-            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
-            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
-    }
-    append line [format " | FF_shift hold %.1f (%.1f)" \
-        [worst_slack -min -scene FF_shift] [total_negative_slack -min -scene FF_shift]]
-    return $line
-}
 set slacks [list [slack_line "global route"]]
 
 # repair on global routes

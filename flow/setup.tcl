@@ -50,6 +50,50 @@ if {[info exists ::env(FLOW_HOOK)]} {
     source $::env(FLOW_HOOK)
 }
 
+# the router's own options for the tree and the repairs, from the stage's hook
+set clock_tree_options {}
+set hold_repair_options {}
+set route_setup_options {}
+set routed_repair {}
+set extract_options {}
+if {[info exists ::env(FLOW_STAGE_HOOK)]} {
+    source $::env(FLOW_STAGE_HOOK)
+}
+
+# fast corner and shift mode for the stages from the tree on
+if {[info exists ::env(FLOW_SHIFT_SDC)]} {
+    source [file join [file dirname [info script]] corners.tcl]
+    if {[info exists ::clock_tree_built]} {
+        add_shift_mode
+        set_propagated_clock [all_clocks]
+    }
+}
+set block [ord::get_db_block]
+
+proc count_cells {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {![$master isBlock] && [$master getName] ne $::tap_cell &&
+            [$master getType] ni {CORE_SPACER CORE_WELLTAP}} {
+            incr count
+        }
+    }
+    return $count
+}
+
+proc slack_line {label} {
+    set line $label
+    foreach scene {SS FF} {
+        append line [format " | %s setup %.1f (%.1f) hold %.1f (%.1f)" $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
+    append line [format " | FF_shift hold %.1f (%.1f)" \
+        [worst_slack -min -scene FF_shift] [total_negative_slack -min -scene FF_shift]]
+    return $line
+}
+
 proc save_stage {name} {
     set out $::env(FLOW_OUT)
     write_db $out/$name.odb

@@ -8,12 +8,12 @@ file mkdir $out
 # libraries of one corner
 # a timing model written with several corners loaded takes the slow clock period and operating
 # point into the fast view, so each corner has a session of its own
-if {$step eq "common"} {
+if {$step in {common shift}} {
     set corner $lib_corner
 } elseif {[string toupper $step] in {SS FF}} {
     set corner [string toupper $step]
 } else {
-    error "views: VIEWS_STEP is $step, not ss, ff or common"
+    error "views: VIEWS_STEP is $step, not ss, ff, common or shift"
 }
 set lib_dir $platform_dir/lib/NLDM
 foreach vt $threshold_flavors {
@@ -30,9 +30,9 @@ read_db $::env(FLOW_DB)
 
 # parasitics
 # the model is timed on the spef as written, so that the two views of a corner agree, and the
-# common step reads the slow corner's, so it runs after that corner
+# common and shift steps read the slow corner's, so they run after that corner
 set name sge_[string tolower $corner]
-if {$step ne "common"} {
+if {$step ni {common shift}} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out/$name.spef
 }
@@ -44,7 +44,7 @@ set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
     # the timing models are written from constraints without port drivers, because a writer
     # may count the clock port's driving cell into every arc of the model
-    if {$step ne "common"} {
+    if {$step ni {common shift}} {
         set channel [open $sdc]
         set text [read $channel]
         close $channel
@@ -78,7 +78,9 @@ if {$step eq "common"} {
     write_verilog -remove_cells $physical_cells $out/sge.v
 
     # constraints as read, with the budgets' reference register resolved
-    write_sdc $out/sge.sdc
+    write_sdc $out/sge_func.sdc
+} elseif {$step eq "shift"} {
+    write_sdc $out/sge_shift.sdc
 } else {
     write_timing_model -library_name $name $out/$name.lib
 }

@@ -17,8 +17,8 @@ name = "fakeram_256x64"
 
 [files]
 synth = "build/flow/synth/sge.v"
-def = "build/flow/route/6_final.def"
-gds = "build/flow/route/6_final.gds"
+def = "build/flow/eco/6_final.def"
+gds = "build/flow/eco/6_final.gds"
 
 # supply bumps
 # each rail has a bump every 50 um in both directions on a grid centred on the die, the VSS

@@ -1,0 +1,127 @@
+source [file join [file dirname [info script]] settings.tcl]
+
+set corner [string toupper $::env(ARCS_CORNER)]
+set view $::env(ARCS_VIEW)
+if {$corner ni {SS FF} || $view ni {block model}} {
+    error "port_arcs: ARCS_CORNER is $::env(ARCS_CORNER) and ARCS_VIEW is $view, not ss or ff and block or model"
+}
+set out $::env(FLOW_OUT)
+set name sge_[string tolower $corner]
+set prefix $out/arcs_[string tolower $corner]
+set root [file dirname [file dirname [file normalize [info script]]]]
+
+# libraries of one corner
+set lib_dir $platform_dir/lib/NLDM
+foreach vt $threshold_flavors {
+    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+
+# routed block on the corner's spef
+if {$view eq "block"} {
+    set_thread_count $threads
+    foreach macro $macro_masters {
+        read_liberty $lib_dir/$macro.lib
+    }
+    read_db $::env(FLOW_DB)
+    read_spef $out/$name.spef
+}
+
+# timing model in a wrapper with the ports of the rtl
+if {$view eq "model"} {
+    read_liberty $out/$name.lib
+    set channel [open $root/rtl/sge.sv]
+    set text [read $channel]
+    close $channel
+    set ports {}
+    set declarations {}
+    set connections {}
+    set pattern {^\s*(input|output)\s+logic\s*(\[\d+:\d+\])?\s*(\w+)}
+    foreach {match direction range port} [regexp -all -inline -line $pattern $text] {
+        lappend ports $port
+        lappend declarations "  $direction $range $port;"
+        lappend connections ".$port\($port\)"
+    }
+    set channel [open $out/sge_arcs.v w]
+    puts $channel "module sge_arcs ([join $ports {, }]);"
+    puts $channel [join $declarations \n]
+    puts $channel "  sge u_sge ([join $connections {, }]);"
+    puts $channel endmodule
+    close $channel
+    read_verilog $out/sge_arcs.v
+    link_design sge_arcs
+}
+
+# constraints
+read_sdc $root/constraints/arcs.sdc
+set_propagated_clock [all_clocks]
+set srams {}
+if {$view eq "block"} {
+    set srams [get_cells -filter "ref_name =~ fakeram_*" *]
+    set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_*]
+    set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_*]
+}
+
+# port paths
+set checks {}
+foreach port {part_in_valid part_in_data[0]} {
+    lappend checks $port setup -from max $port hold -from min
+}
+foreach port {force_out_valid force_out_data[0]} {
+    lappend checks $port "output max" -to max $port "output min" -to min
+}
+
+# worst slack of each, and whether any of its paths meets an sram
+set report ${prefix}_$view.rpt
+file delete $report
+set figures {}
+foreach {port check side delay} $checks {
+    # the slack is read at once, because a later search frees the path in plain OpenSTA
+    set path [lindex [find_timing_paths $side [get_ports $port] -path_delay $delay] 0]
+    set slack [get_property $path slack]
+    report_checks $side [get_ports $port] -path_delay $delay -format full_clock_expanded -digits 2 >> $report
+    set sram_paths 0
+    if {[llength $srams] && $side eq "-from"} {
+        set sram_paths [llength [find_timing_paths -from [get_ports $port] -to $srams -path_delay $delay -unconstrained]]
+    } elseif {[llength $srams]} {
+        set sram_paths [llength [find_timing_paths -from $srams -to [get_ports $port] -path_delay $delay -unconstrained]]
+    }
+    dict set figures "$port $check" [list $slack $sram_paths]
+}
+set channel [open ${prefix}_$view.txt w]
+puts $channel $figures
+close $channel
+
+# model against block
+if {$view eq "model"} {
+    set channel [open ${prefix}_block.txt]
+    set block [read $channel]
+    close $channel
+    set lines [list [format "%-3s %-18s %-11s %9s %9s %11s  %-12s %s" \
+        "" port check block model "model-block" "model errs" sram]]
+    dict for {key figure} $figures {
+        lassign $key port
+        set check [lrange $key 1 end]
+        lassign [dict get $block $key] block_slack sram_paths
+        set model_slack [lindex $figure 0]
+        set difference [expr {$model_slack - $block_slack}]
+        if {abs($difference) < 0.005} {
+            set difference 0.0
+            set errs none
+        } elseif {$difference > 0} {
+            set errs optimistic
+        } else {
+            set errs pessimistic
+        }
+        set sram [expr {$sram_paths ? "yes, estimate" : "no"}]
+        lappend lines [format "%-3s %-18s %-11s %9.2f %9.2f %11.2f  %-12s %s" \
+            $corner $port $check $block_slack $model_slack $difference $errs $sram]
+    }
+    set channel [open $prefix.txt w]
+    puts $channel [join $lines \n]
+    close $channel
+    puts [join $lines \n]
+}
