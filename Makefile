@@ -236,9 +236,10 @@ test-check-views: $(VIEWS)/check.txt
 	@echo "check_views.py fails on a lef without scan_out[3] and on an ff view with the ss timing, as it must"
 
 # the whole sign-off on the final layout, then the project's own checks; one run at a time
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
 signoff: $(FINAL).gds
 	status=0; \
-	signoff run signoff/sge.toml -j 8 --out build/signoff/full || status=1; \
+	signoff run signoff/sge.toml -j 8 --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k clock-report-final netsim-scan-final netsim-xcheck-final check-final check-views || status=1; \
 	exit $$status
 
