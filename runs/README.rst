@@ -141,3 +141,14 @@ its own cell area).
      - 59,504
      - 17,116
      - ``06_second_signoff.rst``
+   * - frozen outline, ECO stage, clean rebuild and full sign-off
+     - ``fbc0090``
+     - sign-off (PASS)
+     - +9.3
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 59,504
+     - 17,116
+     - ``07_clean_rebuild.rst``

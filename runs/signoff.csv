@@ -4,7 +4,7 @@ sge,bench_cycles_per_particle_order6,54
 sge,bench_lanes,4
 sge,bench_latency_order4,39
 sge,bench_latency_order6,83
-sge,cell_area_um2,8688.99
+sge,cell_area_um2,8688.97
 sge,core_area_um2,35000.7
 sge,die_area_um2,36652.6
 sge,excepted_endpoints,932
@@ -14,8 +14,8 @@ sge,lane_cycles_order4,64
 sge,lane_cycles_order6,216
 sge,max_delays_ns,10.8888
 sge,period_ns,0.8888
-sge,power_mw,77.7092
-sge,setup_slack_ns,0.009272
+sge,power_mw,77.7091
+sge,setup_slack_ns,0.009271
 sge,synth_cells,54128
 sge,timed_endpoints,29084
-sge,wire_length_um,384756
+sge,wire_length_um,384755
