@@ -1,0 +1,639 @@
+Salpinx-SGE integration
+=======================
+
+The gather engine ``sge`` is delivered to the tile as one flat ASAP7 hard
+macro, routed and streamed, with its abstract, timing models at SS and FF,
+netlist, parasitics and constraints. It holds ten SRAM macros and about
+59,500 cells, runs on ``clk`` at 1.125 GHz and makes its configuration clock
+``cfg_clk`` inside the block, in phase with the tile's divided clock
+through ``cfg_phase``. What is seen at its ports and registers is given in the
+interface document (``doc/interface.rst``), and the structure behind it in
+the specification (``doc/specification.rst``). Figures, positions and
+scan chains come from the layout that a clean checkout of commit
+``fbc0090`` builds, and from its full sign-off, which gave SIGNOFF PASS
+(``runs/07_clean_rebuild.rst``), unless the text names another run.
+
+Outline
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Value
+   * - outline (die)
+     - 220.374 x 166.320 um (36,653 um2), origin (0, 0) at the lower left
+       corner
+   * - core
+     - 216.054 x 162.000 um, from (2.160, 2.160) to (218.214, 164.160)
+   * - rows
+     - 600 rows of ``asap7sc7p5t`` sites (0.054 x 0.270 um), the lowest at
+       y = 2.160 um in orientation N
+   * - orientation
+     - R0 only
+   * - placement grid
+     - origin on a multiple of 1.728 um in x and of 8.640 um in y
+
+The outline is a whole number of sites (4,081) and rows (616), and the core
+stands 2.16 um inside it on all four sides. Each pin lies on a routing track of
+the kit counted from the block's origin, at a pitch of 0.048 um on M4 and M5
+and 0.064 um on M6 and M7. An origin on a multiple of 0.192 um in both
+directions therefore keeps the pins on the tile's tracks, provided that the
+tile's tracks have the kit's offsets from the tile's origin. Together with
+the site and the row this gives the placement grid of the table. A mirrored
+or rotated placement puts the pins off the kit's tracks, and the views
+describe R0 only.
+
+Keep-outs
+~~~~~~~~~
+
+The abstract is written by ``write_abstract_lef -bloat_occupied_layers``.
+Every layer on which the layout holds a shape is covered by one obstruction
+the size of the outline, and the pins are written over it. For this block
+that is each metal layer from M1 to M9 and the threshold implant layers, so
+the tile's placer and router keep out of the whole outline. They reach the
+signal pins only at their shapes on the edges, and the supply pins on M9
+from above. The block's cells, SRAMs and straps lie inside the core. The
+2.16 um ring between the core and the outline holds the pins and is also
+used by the router, for the wires to the pins and for some internal nets,
+so it belongs to the block. The block needs no halo beyond its outline, and
+the room that the tile leaves in front of an edge is set by the wires to the
+pins on that edge.
+
+Layers
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Layer
+     - Use in the block
+   * - M1
+     - cell pins and the supply rails along the rows, with no signal wire
+       (the router reaches the cell pins from M2)
+   * - M2, M3
+     - signal wires, and on M2 the second layer of rails
+   * - M4, M6
+     - signal and clock wires, pins on the west and east edges, SRAM pins
+       and SRAM supply pins on M4
+   * - M5, M7
+     - signal and clock wires, pins on the north and south edges
+   * - M8
+     - horizontal supply straps, 0.14 um wide, one in each gap between two
+       rails (a pitch of 0.27 um) with the nets alternating
+   * - M9
+     - vertical supply straps, 0.6 um wide, 5.4 um apart on each net, which
+       are the block's supply pins
+
+Signals are routed on M2 to M7 and clocks on M4 to M7, as set in
+``flow/settings.tcl``. The tile must route nothing on M1 to M7 inside the
+outline. On M8 the straps over the core leave only 0.13 um between them, so
+M8 over the core is left to the block. On M9 neighbouring straps are 2.1 um
+apart, and the tile's supply straps land on the block's straps of the same
+net (see Power). Outside the core the only M8 or M9 metal is the ends of the
+``VSS`` straps, which reach 0.04 um past it. Because the abstract blocks M8
+and M9 over the whole outline, a tile wire in a gap between M9 straps must
+be checked against the block's layout and not its abstract.
+
+Pins
+----
+
+The pins lie on the edges that the specification names for each interface.
+The bits of a bus are spread over two layers and stand in the order that
+pin placement chose for the wires inside, not in bit order, so the exact
+position of each bit is taken from the abstract or the DEF. In the table a
+position is the centre of a pin, measured along its edge from the block's
+origin (y on the west and east edges, x on the north and south edges), and
+"From" and "To" are the outermost pins of the row. The table is generated
+from the routed DEF by ``flow/pin_table.py`` and is written again whenever
+the layout changes. The supply pins ``VDD`` and ``VSS`` are described under
+Power.
+
+.. include:: pins.rst
+
+Budgets
+~~~~~~~
+
+Each input is registered beside its pin, and each output comes from a
+register beside its pin (the valid and ready outputs through their reset
+gate). The budgets below are the delays outside the block, taken from
+``constraints/func.sdc`` and ``constraints/shift.sdc``. Each counts from the
+mean arrival of its clock at the block's registers. The constraints name as
+reference the register clock pin whose arrival lies nearest that mean over
+all corners, so a budget follows the latency of that register. The minimum
+delay outside is 0 on all ports. The timing of the block assumes that the
+tile drives each input with ``BUFx4_ASAP7_75t_R`` and loads each output
+with 10 fF, with 27 ps of setup and 8 ps of hold uncertainty and derates of
+5% (10% on the SRAMs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 14 16 16
+
+   * - Interface
+     - Clock
+     - Period (ps)
+     - Outside (ps)
+     - Share of the period
+     - Inside (ps)
+   * - particle link
+     - ``clk``
+     - 888.8
+     - 400
+     - 45.0%
+     - 488.8
+   * - grid load
+     - ``clk``
+     - 888.8
+     - 480
+     - 54.0%
+     - 408.8
+   * - force link
+     - ``clk``
+     - 888.8
+     - 445
+     - 50.1%
+     - 443.8
+   * - configuration clock phase (input)
+     - ``clk``
+     - 888.8
+     - 710
+     - 79.9%
+     - 178.8
+   * - AXI4-Lite
+     - ``cfg_clk``
+     - 1,777.6
+     - 710
+     - 39.9%
+     - 1,067.6
+   * - test, functional mode
+     - ``clk``
+     - 888.8
+     - 355.5
+     - 40%
+     - 533.3
+   * - all ports, shift mode
+     - ``clk``
+     - 10,000
+     - 4,000
+     - 40%
+     - 6,000
+
+The time inside includes the uncertainty and the setup time of the port
+register. The same outside delay applies to the inputs and the outputs of an
+interface. ``rst_n`` and ``cfg_rst_n`` have no budget against a clock. Their
+paths to the first register of each synchronizer are bounded to one period
+(888.8 ps in the functional mode, 10 ns in shift mode) from any clock
+latency, with no hold or removal check, so the tile may drive them from
+either clock or from neither.
+
+Clocks
+------
+
+``clk`` enters on the south edge on M5, at x = 113.196 um in the routed DEF.
+One balanced tree drives the registers and SRAM clock pins of the block.
+The divider that makes ``cfg_clk`` takes its clock near the root of the
+tree, and the ``cfg_clk`` subtree lands its leaves within the skew window of
+the ``clk`` leaves, so the two clocks have nearly the same mean insertion.
+The tile balances its clock tree against the mean insertion of ``clk``, which
+is also the reference of the port budgets.
+
+The figures below come from the clock report on the final layout's
+extracted wires (``make clock-report-final``), one corner a session.
+Insertion is the mean arrival at the registers from the ``clk`` pin, with
+the largest arrival in brackets. Skew is taken over the registers of both
+clocks and the SRAM clock pins. The divider register, which is clocked at
+the root ahead of the ``cfg_clk`` tree that it drives, is left out.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 18 18 18
+
+   * - Figure (ps)
+     - Limit
+     - SS
+     - TT
+     - FF
+   * - insertion of ``clk``
+     - 350
+     - 226.8 (246.6)
+     - 167.1 (183.6)
+     - 134.6 (149.5)
+   * - insertion of ``cfg_clk``
+     - 420
+     - 229.8 (232.2)
+     - 167.9 (170.6)
+     - 134.4 (137.2)
+   * - SRAM clock pins
+     -
+     - 238.8 (254.4)
+     - 176.5 (189.8)
+     - 142.4 (154.9)
+   * - skew
+     - 80
+     - 35.5
+     - 30.4
+     - 28.3
+   * - offset of the means (``cfg_clk`` less ``clk``)
+     -
+     - +3.0
+     - +0.8
+     - -0.2
+
+The tile balances its tree against the mean insertion of ``clk``. The
+sign-off's own figures on the same layout agree (mean arrival 226.3 ps on
+``clk`` and 227.7 ps on ``cfg_clk`` at SS).
+
+Configuration clock
+~~~~~~~~~~~~~~~~~~~
+
+``cfg_clk`` is ``clk`` divided by two inside the block. The tile drives
+``cfg_phase`` with the level of its divided clock, from a register on
+``clk``, so that the level changes just after each rising edge of ``clk``.
+A port register samples ``cfg_phase`` and the divider loads from that
+register, so ``cfg_clk`` rises two ``clk`` edges after the edge at which the
+tile's divided clock rose, which is again a rising edge of the tile's
+divided clock. The AXI4-Lite master of the tile therefore runs on the same
+edges as the slave. ``cfg_phase`` has 710 ps outside the block, which leaves
+178.8 ps to the port register. The tile must keep ``cfg_phase`` toggling
+whenever ``clk`` runs, resets included. After ``cfg_phase`` starts toggling,
+``cfg_clk`` is in phase from its third rising ``clk`` edge on.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - Port
+     - Functional mode
+     - Shift mode
+   * - ``clk``
+     - 1.125 GHz
+     - 100 MHz
+   * - ``test_mode``
+     - low
+     - high, so that ``cfg_clk`` is ``clk`` and both reset ports bypass
+       their synchronizers
+   * - ``scan_en``
+     - low
+     - high while shifting, so that the scan flops take their scan inputs,
+       the clock gates are held open and the SRAM chip enables are held off
+   * - ``rst_n``, ``cfg_rst_n``
+     - as described under Resets
+     - held steady while shifting, with no release
+   * - ``scan_out[7:0]``
+     - low
+     - the last flop of each chain
+
+Resets
+------
+
+Each reset input goes through a two-register synchronizer whose second
+register is the domain's reset register, on ``clk`` for ``rst_n`` and on
+``cfg_clk`` for ``cfg_rst_n``. A low input clears the first register at
+once, and the reset register takes it at the next rising edge of the
+domain's clock, so a reset asserts and releases only at clock edges. The
+divider that makes ``cfg_clk`` is held by neither reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect
+   * - ``rst_n`` alone
+     - Empties the particle queue, the gather pipeline and the result queue,
+       and clears the energy sum, the particle count, the step energy and
+       the step count. The grid banks, the beat count and the grid state are
+       kept, so a load in progress goes on with its next beat and a loaded
+       grid stays in use, and so is a retire command that the core has
+       taken. A command written during the reset is taken after it. The
+       configuration registers are not affected.
+   * - ``cfg_rst_n`` alone
+     - Returns every register to its default, which clears ``enable``, so
+       no further particle leaves the particle queue. Particles that have
+       left it finish at the order that they latched. Clears the latched
+       energy high word, the latched step energy and any command that the
+       core has not yet taken. The core keeps running.
+   * - both together
+     - Both of the above, and the grid state returns to empty with a beat
+       count of zero, as at power-up. Both synchronized resets must be
+       asserted together for at least one ``clk`` cycle.
+
+While a domain is in reset its ports accept no transfer. ``part_in_ready``,
+``grid_in_ready`` and ``force_out_valid`` are low during the core reset, and
+``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``, ``s_axil_bvalid``
+and ``s_axil_rvalid`` are low during the configuration reset.
+
+Sequencing
+~~~~~~~~~~
+
+The rules below follow from the interface document's sections on clocks
+and resets.
+
+#. A reset acts only at clock edges, so ``clk`` must run while a reset
+   input is low. ``cfg_phase`` toggles whenever ``clk`` runs, resets
+   included.
+#. At power-up both reset inputs are held low together while ``clk`` runs,
+   long enough for both synchronized resets to be asserted together for at
+   least one ``clk`` cycle. The reset registers have no asynchronous clear,
+   so a domain's outputs are unknown until its reset register has taken the
+   low input. The testbench, with both inputs low from time zero, judges the
+   core outputs from the third rising ``clk`` edge and the AXI4-Lite outputs
+   from the seventh.
+#. If ``rst_n`` falls between ``clk`` edges ``k - 1`` and ``k``, the core
+   reset is asserted from edge ``k`` on, or from edge ``k + 1`` if it falls
+   within the setup window of edge ``k``. A transfer that completes at edge
+   ``k`` or before is taken, and none completes after it until the release.
+   A low pulse of any length asserts the reset for at least one cycle. A
+   record offered on ``force_out`` when the core reset asserts is lost.
+#. If ``rst_n`` is first sampled high at rising ``clk`` edge ``s``, the core
+   reset is released at edge ``s + 1``. The cycle after that edge is the
+   first cycle out of reset, in which the ports of the domain behave as in
+   normal operation, so the first transfer can complete at edge ``s + 2``.
+#. ``cfg_rst_n`` is asserted and released in the same way on ``cfg_clk``
+   edges. If it is first sampled high at rising ``cfg_clk`` edge ``s``, the
+   first AXI4-Lite transfer can complete at ``cfg_clk`` edge ``s + 2``.
+#. After a core reset alone the tile sends again the particles whose force
+   records it has not received, since no record of a particle accepted
+   before the reset is offered after it. A grid load goes on with the beat
+   after the last one taken, and the grid source must not start it again.
+#. After a configuration reset alone the tile writes ``CONTROL`` again, and
+   any command that it still needs, since ``enable``, ``order6`` and the
+   commands not yet taken are cleared.
+#. A ``COMMAND`` write during a core reset is answered only after the
+   release, once the core has taken the command.
+
+Power
+-----
+
+The supply pins are the M9 straps of ``VDD`` and ``VSS``, 40 on each net,
+which run vertically over the whole height of the core. The positions are
+those of the routed DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 9 12 14 30 25
+
+   * - Net
+     - Layer
+     - Width (um)
+     - Pitch on the net (um)
+     - Centres in x (um)
+     - Extent in y (um)
+   * - ``VSS``
+     - M9
+     - 0.6
+     - 5.4
+     - 4.16 + 5.4 k, for k = 0 to 39
+     - 2.120 to 164.200
+   * - ``VDD``
+     - M9
+     - 0.6
+     - 5.4
+     - 6.86 + 5.4 k, for k = 0 to 39
+     - 2.151 to 164.169
+
+Below them, M8 straps 0.14 um wide lie in each gap between two rails, the
+nets alternating, so each net has an M8 strap every 0.54 um (``VSS``
+centred at y = 2.295 + 0.54 k and ``VDD`` at y = 2.565 + 0.54 k). They join
+the M9 straps that they cross, and over the SRAMs they are cut back where
+they would block the stacks to the macros' supply pins. Rails on M1 and M2
+follow the rows and reach M9 by stacked vias. No supply strap is drawn on M3
+to M7.
+
+Static drop
+~~~~~~~~~~~
+
+The static drop was signed off with the tile's supply bumps modelled as
+sources on the M9 straps (``[power]`` in ``signoff/sge.toml``, written by
+``flow/bump_sources.py`` from the final DEF). Each rail has a bump every
+50 um in both directions on a grid centred on the die, with the ``VSS``
+columns 25 um either side of the ``VDD`` columns. Each bump has a 16 um pad
+that feeds every M9 strap of its net whose centre line it covers, at the
+height of the bump. On this layout the bump rows are at y = 33.16, 83.16 and
+133.16 um. The ``VDD`` bumps stand at x = 35.19, 85.19, 135.19 and
+185.19 um and feed 11 straps in each row, and the ``VSS`` bumps at
+x = 10.19, 60.19, 110.19, 160.19 and 210.19 um feed 15. The analysis takes
+the power of the testbench's workload at the typical corner (0.7 V). Each
+SRAM instance draws what its typical-only view gives on the workload plus
+the specification's macro power (1.5 mW for each 256x64 macro and 2.5 mW
+for each 256x128 macro, 17 mW for the ten), so each grid bank draws
+4.67 mW and each queue 5.66 mW in the analysis.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 22 42
+
+   * - Rail
+     - Drop
+     - Share of the 3% limit
+     - Left to the tile
+   * - ``VDD``
+     - 2.26% (15.8 mV)
+     - 75%
+     - 0.74% (5.2 mV)
+   * - ``VSS``
+     - 2.30% (16.1 mV)
+     - 77%
+     - 0.70% (4.9 mV)
+
+The drops of the tile and the block add, so the tile's drop from its
+bumps to the block's M9 straps must stay within the last column for the 3%
+limit to hold at the block's cells. A tile whose bumps do not land on the
+block's straps as in the model changes the block's drop, which must then be
+analysed again.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+The sign-off power analysis on the testbench's sustained workload reads
+77.7 mW at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Part
+     - Power
+     - Source
+   * - logic, clock tree included
+     - 29.1 mW
+     - cell Liberty at TT, activity of the workload
+   * - ten SRAMs
+     - 48.6 mW
+     - 31.6 mW from their typical-only views, plus the specification's
+       17 mW for the ten macros; an estimate
+   * - total
+     - 77.7 mW
+     -
+
+The SRAM part is an estimate, and so is the drop above, which takes the
+same instance powers.
+
+Test
+----
+
+Full scan uses eight chains of scan flops (SDFH), swapped in after the
+floorplan and stitched by location after global placement. Chain ``k`` runs
+from ``scan_in[k]`` through the flops of one column of the core, up its
+left half and down its right half, to an AND gate with ``scan_en`` that
+drives ``scan_out[k]``. The chains take the ``scan_out`` pins from west to
+east. The flops of the clock and reset unit (the reset synchronizers and
+the divider and the ``cfg_phase`` port register, 6 flops) stay off the
+chains.
+Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high and both
+resets held steady.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Chain
+     - Ports
+     - Column, from the west
+     - Scan flops
+   * - 2
+     - ``scan_in[2]``, ``scan_out[2]``
+     - 1
+     - 849
+   * - 5
+     - ``scan_in[5]``, ``scan_out[5]``
+     - 2
+     - 849
+   * - 6
+     - ``scan_in[6]``, ``scan_out[6]``
+     - 3
+     - 849
+   * - 1
+     - ``scan_in[1]``, ``scan_out[1]``
+     - 4
+     - 849
+   * - 3
+     - ``scan_in[3]``, ``scan_out[3]``
+     - 5
+     - 849
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - 6
+     - 849
+   * - 4
+     - ``scan_in[4]``, ``scan_out[4]``
+     - 7
+     - 849
+   * - 7
+     - ``scan_in[7]``, ``scan_out[7]``
+     - 8
+     - 850
+
+The chain lengths and their order are those of the placement log
+(``build/flow/place/place.log``), which counts 6,793 scan flops. A netlist
+simulation shifts through all chains of the routed netlist in test mode
+(``make netsim-scan-final``), and all eight chains passed on the final
+layout. No mode times a
+capture cycle in test mode (``test_mode`` high and ``scan_en`` low).
+
+Views
+-----
+
+``make views`` writes the views from the final database of the layout, and
+``make check-views`` holds them to the RTL ports and to one another
+(``flow/check_views.py``). The layout stream stands beside the final DEF,
+and the other views are written to ``build/flow/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 32 32
+
+   * - View
+     - File
+     - Made by, corner and mode
+     - Leaves out
+   * - layout
+     - ``build/flow/eco/6_final.gds``
+     - streamed by KLayout from the final DEF, with the kit's cell layouts
+       merged (``flow/stream.py``)
+     - the SRAMs' layout, which the kit does not have, so they stay empty
+       cells under their own names
+   * - abstract
+     - ``sge.lef``
+     - ``write_abstract_lef -bloat_occupied_layers``
+     - all geometry inside the outline but the pins, each occupied layer
+       being one obstruction
+   * - timing models
+     - ``sge_ss.lib``, ``sge_ff.lib``
+     - ``write_timing_model``, one corner a session, SS (0.63 V, 100 C) and
+       FF (0.77 V, 0 C), on that corner's parasitics, functional mode, from
+       ``constraints/func.sdc`` without the port drivers
+     - shift mode, TT, and the port drivers, which a model would count into
+       every arc
+   * - netlist
+     - ``sge.v``
+     - ``write_verilog`` of the final design
+     - taps, fillers, decaps and any other cell without a signal pin
+   * - parasitics
+     - ``sge_ss.spef``, ``sge_ff.spef``
+     - extracted from the final layout with the kit's rules, one corner a
+       session
+     - TT
+   * - constraints
+     - ``sge_func.sdc``, ``sge_shift.sdc``
+     - the constraints of each mode as read for the final layout, with the
+       reference register of the port budgets resolved, on the slow
+       corner's parasitics
+     - a capture cycle in test mode, which no mode times
+
+The SRAM arcs in the timing models rest on the SRAMs' typical-only views,
+so the models are estimates on those paths.
+
+The models were compared with the routed block on four ports
+(``make port-arcs``, ``runs/07_clean_rebuild.rst``). With the same
+constraints on both, they agree within 0.6 ps at SS and FF, optimistic by
+under 0.1 ps on input setup and pessimistic by up to 0.6 ps on clock to
+output. The models carry the 5% derates in their setup and hold checks but
+not in their clock-to-output arcs. The tile must therefore apply the cell
+derate to the model, without ``-cell_check``, or it reads the outputs 10 to
+21 ps optimistic.
+
+Known limits
+------------
+
+The layout of commit ``fbc0090`` is signed off (``README.rst``). The limits
+below remain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Limit
+     - Consequence
+   * - SRAM views typical only
+     - The SRAM timing is derated by 10% in place of 5%, and the power,
+       drop and SRAM timing figures that rest on these views are estimates.
+   * - mutant survivors
+     - Mutation runs caught 27 of 30 mutants, and 18 of 20 in control logic.
+       The five survivors are listed in ``tb/README.rst``. Four of them
+       change nothing at the ports for any input, and the fifth (bit 23 of
+       the step count) shows only after 2^23 steps, which take at least
+       2^33 cycles.
+   * - reset within the setup window
+     - A reset input that falls within the setup window of a clock edge
+       asserts the reset one edge later. RTL simulation has no setup window,
+       so this case is not simulated.
+   * - test mode in the testbench
+     - The testbench holds ``test_mode`` and ``scan_en`` low, so it does
+       not exercise the test clock mux or the synchronizer bypass. The scan
+       flush on the routed netlist shifts all eight chains in test mode. A
+       capture cycle in test mode is not timed.
+   * - timing models
+     - The models' ``min_clock_tree_path`` on ``clk`` reads 0.5 ps against
+       an insertion of over 200 ps at SS, and its cause was not looked
+       into. Only the particle and force links were compared against the
+       block, not the grid and AXI4-Lite ports.
+   * - lane count
+     - Sign-off runs the default of four lanes only. Two and eight lanes are
+       simulated by the lane-count test, not laid out.
