@@ -184,17 +184,17 @@ clock at the port, the functional budgets of the two links, 20 ps input
 slew, 10 fF load, the 5% derates). The slacks count from the clock port,
 so they are not the sign-off's figures.
 
-=====  ===================  ===========  ========  ========  ============
-Corner Port                 Check        Block     Model     Model errs
-=====  ===================  ===========  ========  ========  ============
-SS     ``part_in_valid``    setup        315.36    315.43    +0.07 ps
-SS     ``part_in_data[0]``  setup        477.52    477.55    +0.03 ps
-SS     ``force_out_valid``  output max   -29.92    -30.51    -0.59 ps
-SS     ``force_out_data[0]`` output max  5.78      5.50      -0.28 ps
-FF     ``part_in_valid``    hold         -106.44   -106.44   0
-FF     ``part_in_data[0]``  hold         -100.28   -100.28   0
-FF     ``force_out_valid``  output min   189.86    189.73    -0.13 ps
-=====  ===================  ===========  ========  ========  ============
+======  =====================  ==========  =======  =======  ==========
+Corner  Port                   Check       Block    Model    Model errs
+======  =====================  ==========  =======  =======  ==========
+SS      ``part_in_valid``      setup       315.36   315.43   +0.07 ps
+SS      ``part_in_data[0]``    setup       477.52   477.55   +0.03 ps
+SS      ``force_out_valid``    output max  -29.92   -30.51   -0.59 ps
+SS      ``force_out_data[0]``  output max  5.78     5.50     -0.28 ps
+FF      ``part_in_valid``      hold        -106.44  -106.44  0
+FF      ``part_in_data[0]``    hold        -100.28  -100.28  0
+FF      ``force_out_valid``    output min  189.86   189.73   -0.13 ps
+======  =====================  ==========  =======  =======  ==========
 
 Slack in ps. A positive difference means the model is optimistic for the
 tile. The models agree within 0.6 ps, optimistic by under 0.1 ps on input
