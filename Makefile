@@ -15,7 +15,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 endif
 FUNC_SDC := constraints/func.sdc constraints/drivers.sdc
 SHIFT_SDC := constraints/shift.sdc constraints/drivers.sdc
-FLOW_TCL := flow/settings.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/corners.tcl
+FLOW_TCL := flow/settings.tcl flow/libraries.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/corners.tcl
 TOOLS := tools/tools.mk tools/hooks/layout.tcl
 
 .PHONY: ci synth synth-units floorplan place cts clock-report test-clock-report global-route clock-report-grt \
@@ -84,7 +84,7 @@ $(BUILD)/cts/4_cts.def: $(BUILD)/cts/inputs.sha256
 cts: $(BUILD)/cts/4_cts.def
 
 # insertion, skew and the offset of the two clocks' means, one corner a session
-$(BUILD)/cts/clock_%.txt: $(BUILD)/cts/4_cts.def flow/clock_report.tcl
+$(BUILD)/cts/clock_%.txt: $(BUILD)/cts/4_cts.def flow/clock_report.tcl flow/libraries.tcl
 	CLOCK_CORNER=$* CLOCK_DB=$(BUILD)/cts/4_cts.odb CLOCK_REPORT=$@.new FLOW_SDC="$(FUNC_SDC)" \
 	$(call layout,flow/clock_report.tcl,$(@D)/clock_$*.log)
 	mv $@.new $@
@@ -110,7 +110,7 @@ $(BUILD)/route/5_1_grt.def: $(BUILD)/route/inputs.sha256
 
 global-route: $(BUILD)/route/5_1_grt.def
 
-$(BUILD)/route/clock_%.txt: $(BUILD)/route/5_1_grt.def flow/clock_report.tcl
+$(BUILD)/route/clock_%.txt: $(BUILD)/route/5_1_grt.def flow/clock_report.tcl flow/libraries.tcl
 	CLOCK_CORNER=$* CLOCK_DB=$(BUILD)/route/5_1_grt.odb CLOCK_REPORT=$@.new CLOCK_PARASITICS=global_routing \
 	FLOW_SDC="$(FUNC_SDC)" $(call layout,flow/clock_report.tcl,$(@D)/clock_$*.log)
 	mv $@.new $@
@@ -165,7 +165,7 @@ $(FINAL).gds: $(FINAL).def flow/stream.py
 gds: $(FINAL).gds
 
 # insertion, skew and offset on the final layout's extracted wires, one corner a session
-$(BUILD)/eco/clock_%.txt: $(FINAL).def flow/clock_report.tcl
+$(BUILD)/eco/clock_%.txt: $(FINAL).def flow/clock_report.tcl flow/libraries.tcl
 	CLOCK_CORNER=$* CLOCK_DB=$(FINAL).odb CLOCK_REPORT=$@.new CLOCK_PARASITICS=extracted \
 	FLOW_SDC="$(FUNC_SDC)" $(call layout,flow/clock_report.tcl,$(@D)/clock_$*.log)
 	mv $@.new $@
@@ -178,7 +178,7 @@ VIEWS := $(BUILD)/views
 VIEWS_SDC := constraints/func.sdc
 
 $(VIEWS)/inputs.sha256: $(FINAL).def FORCE
-	$(call stamp,$(FINAL).odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/views.tcl $(TOOLS),threads $(THREADS))
+	$(call stamp,$(FINAL).odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/libraries.tcl flow/views.tcl $(TOOLS),threads $(THREADS))
 
 # lef, netlist and sdc, on the slow corner's spef
 $(VIEWS)/sge.lef: $(VIEWS)/sge_ss.lib
@@ -201,7 +201,7 @@ $(VIEWS)/sge_shift.sdc: $(VIEWS)/sge_ss.lib
 views: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib $(VIEWS)/sge_shift.sdc $(FINAL).gds
 
 # port paths of the timing models against the routed block, one corner a session
-$(VIEWS)/arcs_%.txt: $(VIEWS)/sge_%.lib flow/port_arcs.tcl constraints/arcs.sdc
+$(VIEWS)/arcs_%.txt: $(VIEWS)/sge_%.lib flow/port_arcs.tcl flow/libraries.tcl constraints/arcs.sdc
 	ARCS_VIEW=block ARCS_CORNER=$* FLOW_OUT=$(@D) FLOW_DB=$(FINAL).odb \
 	$(call layout,flow/port_arcs.tcl,$(@D)/arcs_$*_block.log)
 	$(call check_layout_log,$(@D)/arcs_$*_block.log)

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
 set_thread_count $threads
 
 set corner $::env(CLOCK_CORNER)
@@ -14,17 +15,8 @@ foreach {name variable} {clk CLOCK_LIMIT_CLK cfg_clk CLOCK_LIMIT_CFG_CLK skew CL
 }
 
 # one corner a session, because a divided clock mixes the latencies of several
-set lib_dir $platform_dir/lib/NLDM
-foreach vt $threshold_flavors {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
-foreach macro $macro_masters {
-    read_liberty $lib_dir/$macro.lib
-}
+read_cell_libraries $corner
+read_macro_libraries
 read_db $::env(CLOCK_DB)
 
 set ::clock_tree_built 1

@@ -1,14 +1,7 @@
 # fast corner beside the slow one
 # the sram views are typical only, so both scenes share them
 set slow_libraries [lmap library [get_libs *] {get_name $library}]
-set lib_dir $platform_dir/lib/NLDM
-foreach vt $threshold_flavors {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_FF_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_FF_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_FF_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_FF_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_FF_nldm_220123.lib
-}
+read_cell_libraries FF
 set fast_libraries {}
 foreach library [get_libs *] {
     set name [get_name $library]

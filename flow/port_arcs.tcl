@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] libraries.tcl]
 
 set corner [string toupper $::env(ARCS_CORNER)]
 set view $::env(ARCS_VIEW)
@@ -11,21 +12,12 @@ set prefix $out/arcs_[string tolower $corner]
 set root [file dirname [file dirname [file normalize [info script]]]]
 
 # libraries of one corner
-set lib_dir $platform_dir/lib/NLDM
-foreach vt $threshold_flavors {
-    read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
-    read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
-}
+read_cell_libraries $corner
 
 # routed block on the corner's spef
 if {$view eq "block"} {
     set_thread_count $threads
-    foreach macro $macro_masters {
-        read_liberty $lib_dir/$macro.lib
-    }
+    read_macro_libraries
     read_db $::env(FLOW_DB)
     read_spef $out/$name.spef
 }

@@ -2,19 +2,11 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set_thread_count $threads
 
+source [file join [file dirname [info script]] libraries.tcl]
+
 proc read_libraries {} {
-    global platform_dir lib_corner threshold_flavors macro_masters
-    set lib_dir $platform_dir/lib/NLDM
-    foreach vt $threshold_flavors {
-        read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_${lib_corner}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_${lib_corner}_nldm_220122.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_${lib_corner}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${lib_corner}_nldm_211120.lib.gz
-        read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_${lib_corner}_nldm_220123.lib
-    }
-    foreach macro $macro_masters {
-        read_liberty $lib_dir/$macro.lib
-    }
+    read_cell_libraries $::lib_corner
+    read_macro_libraries
 }
 
 proc read_constraints {} {
