@@ -213,3 +213,24 @@ Not checked
   insertion of over 200 ps at SS. No check above reads it, and its cause was
   not looked into.
 - The next moves for setup margin above were not tried.
+
+Release run from a new clone
+----------------------------
+
+Commit ``32d9dd0`` (the same flow, with one procedure that reads a corner's
+libraries for every script) was cloned into a new folder and taken through
+the README's commands with an empty home folder and a plain ``build``
+folder:
+
+=====================================  ==========  ==========================
+Command                                Seconds     Result
+=====================================  ==========  ==========================
+``.ci/run`` (``make ci``)              718         10 passed, 0 failed
+``make signoff``                       2,321       SIGNOFF PASS, 29 checks
+``make views``                         4           nothing left to build
+=====================================  ==========  ==========================
+
+The sign-off's ``record`` check, which had nothing to compare in the first
+run, passed all 22 figures against ``runs/signoff.csv``. The final DEF is
+byte for byte that of the clean rebuild of ``fbc0090``, and every own check
+passed. Nothing in the README had to change to get there.
