@@ -12,7 +12,7 @@ top_layer = "M7"                  # signals on M1 to M7; the supplies use M8 and
 [power]
 macro_mw = { fakeram_256x64 = 1.5, fakeram_256x128 = 2.5 }
 
-# clocks: core 1.125 GHz, configuration clock divided by two, scan shift at 100 MHz
+# clocks: core 1.125 GHz, configuration clock divided by two, scan shift and capture at 100 MHz
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
@@ -27,7 +27,7 @@ uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
 name = "*"
-modes = ["shift"]
+modes = ["shift", "capture"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
 
@@ -58,13 +58,13 @@ output_ns = [0.0, 0.710]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]    # test access, south edge
-modes = ["func", "shift"]
+modes = ["func", "shift", "capture"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
-name = ["*"]                      # every other port while shifting
-modes = ["shift"]
+name = ["*"]                      # every other port in the test modes
+modes = ["shift", "capture"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
