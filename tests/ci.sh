@@ -27,7 +27,7 @@ check() {
 signoff_partial() {
   local out=$1
   shift
-  signoff run signoff/sge.toml "$@" --out "$out" -j "$threads" || return 1
+  signoff run signoff/sge_eco.toml "$@" --out "$out" -j "$threads" || return 1
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PARTIAL")' "$out/report.json"
 }
 
