@@ -15,11 +15,13 @@ RTL := $(sort $(wildcard rtl/*.sv))
 endif
 FUNC_SDC := constraints/func.sdc constraints/drivers.sdc
 SHIFT_SDC := constraints/shift.sdc constraints/drivers.sdc
+CAPTURE_SDC := constraints/capture.sdc constraints/drivers.sdc
 FLOW_TCL := flow/settings.tcl flow/libraries.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/corners.tcl
 TOOLS := tools/tools.mk tools/hooks/layout.tcl
 
 .PHONY: ci synth synth-units floorplan place cts clock-report test-clock-report global-route clock-report-grt \
 	detail-route eco test-eco gds clock-report-final views port-arcs check-views test-check-views signoff \
+	capture-eco test-capture-eco capture-paths signoff-1.0 test-clock-tree-paths \
 	netsim-scan netsim-scan-rejects netsim-xcheck netsim-xcheck-rejects netsim-scan-final netsim-xcheck-final check-final \
 	early equivalence picture picture-final pin-table check-floorplan test-check-floorplan ci-flow clean-flow FORCE
 
@@ -158,51 +160,103 @@ test-eco: $(FINAL).def
 	cmp $(FINAL).def $(BUILD)/eco-unchanged/6_final.def
 	@echo "the eco leaves the final layout as it came, with nothing to repair at zero margins"
 
-# layout stream for the decks
-$(FINAL).gds: $(FINAL).def flow/stream.py
+# release 1.1: the capture eco on the release 1.0 layout, in all three modes at ss and ff,
+# adding cells without moving any and routing only its changes
+CAPTURE := $(BUILD)/capture
+
+$(CAPTURE)/inputs.sha256: $(FINAL).def FORCE
+	$(call stamp,$(FINAL).odb $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(FLOW_TCL) flow/capture_eco.tcl tools/hooks/eco.tcl $(TOOLS),threads $(ROUTE_THREADS))
+
+$(CAPTURE)/7_final.def: $(CAPTURE)/inputs.sha256
+	FLOW_OUT=$(@D) FLOW_DB=$(FINAL).odb FLOW_SDC="$(FUNC_SDC)" FLOW_SHIFT_SDC="$(SHIFT_SDC)" \
+	FLOW_CAPTURE_SDC="$(CAPTURE_SDC)" FLOW_STAGE_HOOK=tools/hooks/eco.tcl THREADS=$(ROUTE_THREADS) \
+	$(call layout,flow/capture_eco.tcl,$(@D)/capture_eco.log)
+	$(call check_layout_log,$(@D)/capture_eco.log)
+	@cat $(@D)/reports/capture_eco.txt
+
+capture-eco: $(CAPTURE)/7_final.def
+
+# the delivered layout, which the views, the sign-off and the own checks read
+DELIVERED := $(CAPTURE)/7_final
+
+# the capture eco must leave a layout with nothing to repair at zero margins as it came
+test-capture-eco: $(DELIVERED).def
+	rm -rf $(BUILD)/capture-unchanged
+	mkdir -p $(BUILD)/capture-unchanged
+	ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 FLOW_OUT=$(BUILD)/capture-unchanged FLOW_DB=$(DELIVERED).odb \
+	FLOW_SDC="$(FUNC_SDC)" FLOW_SHIFT_SDC="$(SHIFT_SDC)" FLOW_CAPTURE_SDC="$(CAPTURE_SDC)" \
+	FLOW_STAGE_HOOK=tools/hooks/eco.tcl THREADS=$(ROUTE_THREADS) \
+	$(call layout,flow/capture_eco.tcl,$(BUILD)/capture-unchanged/capture_eco.log)
+	grep -q "^nothing to repair" $(BUILD)/capture-unchanged/reports/capture_eco.txt
+	cmp $(DELIVERED).def $(BUILD)/capture-unchanged/7_final.def
+	@echo "the capture eco leaves the delivered layout as it came, with nothing to repair at zero margins"
+
+# worst capture-mode paths by domain and from the reset ports, one corner a session
+# CAPTURE_FROM=$(FINAL) times the release 1.0 layout
+CAPTURE_FROM ?= $(DELIVERED)
+capture-paths: $(CAPTURE_FROM).def flow/capture_paths.tcl flow/libraries.tcl $(CAPTURE_SDC)
+	for corner in SS FF; do \
+		PATHS_CORNER=$$corner PATHS_REPORT=$(dir $<)capture_paths_$$corner.txt FLOW_DB=$(CAPTURE_FROM).odb \
+		FLOW_SDC="$(CAPTURE_SDC)" $(call layout,flow/capture_paths.tcl,$(dir $<)capture_paths_$$corner.log); \
+	done
+
+# layout streams for the decks
+$(FINAL).gds $(DELIVERED).gds: %.gds: %.def flow/stream.py
 	python3 flow/stream.py $< $@ > $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; exit 1; }
 
-gds: $(FINAL).gds
+gds: $(DELIVERED).gds
 
-# insertion, skew and offset on the final layout's extracted wires, one corner a session
+# insertion, skew and offset on a final layout's extracted wires, one corner a session
+clock_report_final = CLOCK_CORNER=$(1) CLOCK_DB=$(2).odb CLOCK_REPORT=$@.new CLOCK_PARASITICS=extracted \
+	FLOW_SDC="$(FUNC_SDC)" $(call layout,flow/clock_report.tcl,$(@D)/clock_$(1).log) && mv $@.new $@
+
 $(BUILD)/eco/clock_%.txt: $(FINAL).def flow/clock_report.tcl flow/libraries.tcl
-	CLOCK_CORNER=$* CLOCK_DB=$(FINAL).odb CLOCK_REPORT=$@.new CLOCK_PARASITICS=extracted \
-	FLOW_SDC="$(FUNC_SDC)" $(call layout,flow/clock_report.tcl,$(@D)/clock_$*.log)
-	mv $@.new $@
+	$(call clock_report_final,$*,$(FINAL))
 
-clock-report-final: $(BUILD)/eco/clock_SS.txt $(BUILD)/eco/clock_TT.txt $(BUILD)/eco/clock_FF.txt
+$(CAPTURE)/clock_%.txt: $(DELIVERED).def flow/clock_report.tcl flow/libraries.tcl
+	$(call clock_report_final,$*,$(DELIVERED))
 
-# views for the tile owner, from the final database
+# LAYOUT=$(FINAL) checks the release 1.0 layout
+LAYOUT ?= $(DELIVERED)
+clock-report-final: $(addprefix $(dir $(LAYOUT))clock_,SS.txt TT.txt FF.txt)
+
+# views for the tile owner, from the delivered database
 VIEWS := $(BUILD)/views
 # the timing models are written without the port drivers, because a model may count the clock driver into every arc
 VIEWS_SDC := constraints/func.sdc
 
-$(VIEWS)/inputs.sha256: $(FINAL).def FORCE
-	$(call stamp,$(FINAL).odb $(FUNC_SDC) $(SHIFT_SDC) flow/settings.tcl flow/libraries.tcl flow/views.tcl $(TOOLS),threads $(THREADS))
+$(VIEWS)/inputs.sha256: $(DELIVERED).def FORCE
+	$(call stamp,$(DELIVERED).odb $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) flow/settings.tcl flow/libraries.tcl flow/views.tcl flow/clock_tree_paths.py $(TOOLS),threads $(THREADS))
 
 # lef, netlist and sdc, on the slow corner's spef
 $(VIEWS)/sge.lef: $(VIEWS)/sge_ss.lib
-	VIEWS_STEP=common FLOW_OUT=$(@D) FLOW_DB=$(FINAL).odb FLOW_SDC="$(FUNC_SDC)" \
+	VIEWS_STEP=common FLOW_OUT=$(@D) FLOW_DB=$(DELIVERED).odb FLOW_SDC="$(FUNC_SDC)" \
 	$(call layout,flow/views.tcl,$(@D)/common.log)
 	$(call check_layout_log,$(@D)/common.log)
 
 # one corner a session, with its spef beside its liberty
 $(VIEWS)/sge_%.lib: $(VIEWS)/inputs.sha256
-	VIEWS_STEP=$* FLOW_OUT=$(@D) FLOW_DB=$(FINAL).odb FLOW_SDC="$(VIEWS_SDC)" \
+	VIEWS_STEP=$* FLOW_OUT=$(@D) FLOW_DB=$(DELIVERED).odb FLOW_SDC="$(VIEWS_SDC)" \
 	$(call layout,flow/views.tcl,$(@D)/$*.log)
 	$(call check_layout_log,$(@D)/$*.log)
 
 # the shift mode's constraints, on the slow corner's spef
 $(VIEWS)/sge_shift.sdc: $(VIEWS)/sge_ss.lib
-	VIEWS_STEP=shift FLOW_OUT=$(@D) FLOW_DB=$(FINAL).odb FLOW_SDC="$(SHIFT_SDC)" \
+	VIEWS_STEP=shift FLOW_OUT=$(@D) FLOW_DB=$(DELIVERED).odb FLOW_SDC="$(SHIFT_SDC)" \
 	$(call layout,flow/views.tcl,$(@D)/shift.log)
 	$(call check_layout_log,$(@D)/shift.log)
 
-views: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib $(VIEWS)/sge_shift.sdc $(FINAL).gds
+# the capture mode's constraints, on the slow corner's spef
+$(VIEWS)/sge_capture.sdc: $(VIEWS)/sge_ss.lib
+	VIEWS_STEP=capture FLOW_OUT=$(@D) FLOW_DB=$(DELIVERED).odb FLOW_SDC="$(CAPTURE_SDC)" \
+	$(call layout,flow/views.tcl,$(@D)/capture.log)
+	$(call check_layout_log,$(@D)/capture.log)
+
+views: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib $(VIEWS)/sge_shift.sdc $(VIEWS)/sge_capture.sdc $(DELIVERED).gds
 
 # port paths of the timing models against the routed block, one corner a session
 $(VIEWS)/arcs_%.txt: $(VIEWS)/sge_%.lib flow/port_arcs.tcl flow/libraries.tcl constraints/arcs.sdc
-	ARCS_VIEW=block ARCS_CORNER=$* FLOW_OUT=$(@D) FLOW_DB=$(FINAL).odb \
+	ARCS_VIEW=block ARCS_CORNER=$* FLOW_OUT=$(@D) FLOW_DB=$(DELIVERED).odb \
 	$(call layout,flow/port_arcs.tcl,$(@D)/arcs_$*_block.log)
 	$(call check_layout_log,$(@D)/arcs_$*_block.log)
 	ARCS_VIEW=model ARCS_CORNER=$* FLOW_OUT=$(@D) \
@@ -212,35 +266,57 @@ $(VIEWS)/arcs_%.txt: $(VIEWS)/sge_%.lib flow/port_arcs.tcl flow/libraries.tcl co
 port-arcs: $(VIEWS)/arcs_ss.txt $(VIEWS)/arcs_ff.txt
 	@cat $^
 
-$(VIEWS)/check.txt: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib $(VIEWS)/sge_shift.sdc flow/check_views.py design.json $(RTL)
-	python3 flow/check_views.py $(VIEWS) $(FINAL).def > $@.new || { cat $@.new; exit 1; }
+$(VIEWS)/check.txt: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib $(VIEWS)/sge_shift.sdc $(VIEWS)/sge_capture.sdc \
+		flow/check_views.py design.json $(RTL)
+	python3 flow/check_views.py $(VIEWS) $(DELIVERED).def > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
 check-views: $(VIEWS)/check.txt
 	@cat $<
 
-# the check must fail on a lef without the pin scan_out[3], and on a fast view that holds the slow timing
+# the check must fail on a lef without the pin scan_out[3], on a fast view that holds the slow timing,
+# and on capture constraints that hold scan_en high
 test-check-views: $(VIEWS)/check.txt
 	rm -rf $(VIEWS)/rejects
-	mkdir -p $(VIEWS)/rejects/pin $(VIEWS)/rejects/corner
-	for view in sge.lef sge.v sge_func.sdc sge_shift.sdc sge_ss.lib sge_ff.lib sge_ss.spef sge_ff.spef; do \
-		ln -s ../../$$view $(VIEWS)/rejects/pin/$$view; ln -s ../../$$view $(VIEWS)/rejects/corner/$$view; done
-	rm $(VIEWS)/rejects/pin/sge.lef $(VIEWS)/rejects/corner/sge_ff.lib
+	mkdir -p $(VIEWS)/rejects/pin $(VIEWS)/rejects/corner $(VIEWS)/rejects/capture
+	for view in sge.lef sge.v sge_func.sdc sge_shift.sdc sge_capture.sdc sge_ss.lib sge_ff.lib sge_ss.spef sge_ff.spef; do \
+		for reject in pin corner capture; do ln -s ../../$$view $(VIEWS)/rejects/$$reject/$$view; done; done
+	rm $(VIEWS)/rejects/pin/sge.lef $(VIEWS)/rejects/corner/sge_ff.lib $(VIEWS)/rejects/capture/sge_capture.sdc
+	cp $(VIEWS)/sge_shift.sdc $(VIEWS)/rejects/capture/sge_capture.sdc
 	sed '/^  PIN scan_out\[3\]$$/,/^  END scan_out\[3\]$$/d' $(VIEWS)/sge.lef > $(VIEWS)/rejects/pin/sge.lef
 	sed 's/^library (sge_ss)/library (sge_ff)/' $(VIEWS)/sge_ss.lib > $(VIEWS)/rejects/corner/sge_ff.lib
-	! python3 flow/check_views.py $(VIEWS)/rejects/pin $(FINAL).def > $(VIEWS)/rejects/pin.txt
+	! python3 flow/check_views.py $(VIEWS)/rejects/pin $(DELIVERED).def > $(VIEWS)/rejects/pin.txt
 	grep -q "^FAIL: lef pins have the direction and width of the ports, scan_out is output \[7:0\] without bits \[3\]" $(VIEWS)/rejects/pin.txt
-	! python3 flow/check_views.py $(VIEWS)/rejects/corner $(FINAL).def > $(VIEWS)/rejects/corner.txt
+	! python3 flow/check_views.py $(VIEWS)/rejects/corner $(DELIVERED).def > $(VIEWS)/rejects/corner.txt
 	grep -q "^FAIL: ff clock to output is at most" $(VIEWS)/rejects/corner.txt
 	grep -q "^FAIL: ff minimum period of clk" $(VIEWS)/rejects/corner.txt
-	@echo "check_views.py fails on a lef without scan_out[3] and on an ff view with the ss timing, as it must"
+	! python3 flow/check_views.py $(VIEWS)/rejects/capture $(DELIVERED).def > $(VIEWS)/rejects/capture.txt
+	grep -q "^FAIL: capture sdc holds scan_en at 1" $(VIEWS)/rejects/capture.txt
+	@echo "check_views.py fails on a lef without scan_out[3], on an ff view with the ss timing and on capture constraints with scan_en high, as it must"
+
+# the clock tree paths must not be written over a model whose tables the measure does not reproduce
+test-clock-tree-paths: $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib
+	rm -rf $(VIEWS)/rejects/tree
+	mkdir -p $(VIEWS)/rejects/tree
+	! python3 flow/clock_tree_paths.py $(VIEWS)/sge_ss_written.lib $(VIEWS)/sge_ff_tree.txt \
+		$(VIEWS)/rejects/tree/sge_ss.lib > $(VIEWS)/rejects/tree.txt
+	grep -q "^FAIL: written min_clock_tree_path rise of clk equals the measure" $(VIEWS)/rejects/tree.txt
+	test ! -e $(VIEWS)/rejects/tree/sge_ss.lib
+	@echo "clock_tree_paths.py refuses the ss model with the ff measure, as it must"
 
 # the whole sign-off on the final layout, then the project's own checks; one run at a time
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-signoff: $(FINAL).gds
+signoff: $(DELIVERED).gds
 	status=0; \
-	signoff run signoff/sge.toml -j 8 --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	signoff run signoff/sge_eco.toml -j 8 --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k clock-report-final netsim-scan-final netsim-xcheck-final check-final check-views || status=1; \
+	exit $$status
+
+# release 1.0's sign-off and own checks on its own layout
+signoff-1.0: $(FINAL).gds
+	status=0; \
+	signoff run signoff/sge.toml -j 8 --out build/signoff/release-1.0 || status=1; \
+	$(MAKE) -k LAYOUT=$(FINAL) clock-report-final netsim-scan-final netsim-xcheck-final check-final || status=1; \
 	exit $$status
 
 # netlist simulations of the placed design: a flush of every scan chain, and outputs known after reset
@@ -257,13 +333,13 @@ netsim-xcheck-rejects: $(BUILD)/place/3_place.def
 	tools/xcheck.sh --rejects $(BUILD)/place/3_place.v
 
 # the same simulations and the floorplan, scan and threshold checks on the routed netlist
-netsim-scan-final: $(FINAL).def
-	NETSIM_OUT=build/netsim/scan-final SCAN_RECORD=$(BUILD)/place/place.log tools/scan_shift.sh $(FINAL).v
+netsim-scan-final: $(LAYOUT).def
+	NETSIM_OUT=build/netsim/scan-final SCAN_RECORD=$(BUILD)/place/place.log tools/scan_shift.sh $(LAYOUT).v
 
-netsim-xcheck-final: $(FINAL).def
-	NETSIM_OUT=build/netsim/xcheck-final tools/xcheck.sh netlist $(FINAL).v
+netsim-xcheck-final: $(LAYOUT).def
+	NETSIM_OUT=build/netsim/xcheck-final tools/xcheck.sh netlist $(LAYOUT).v
 
-check-final: $(FINAL).def
+check-final: $(LAYOUT).def
 	python3 flow/check_floorplan.py $(BUILD)/floorplan/2_floorplan.def $< flow/settings.tcl
 
 # checks on the placed design
@@ -271,21 +347,21 @@ equivalence: $(BUILD)/place/3_place.def
 	$(call equivalence,$(BUILD)/place/3_place.v,$(BUILD)/synth/stages,$(BUILD)/equivalence,$(RTL))
 
 early: $(BUILD)/place/3_place.def
-	signoff run signoff/sge.toml --early $< --out $(EARLY_OUT) -j $(THREADS)
+	signoff run signoff/sge_eco.toml --early $< --out $(EARLY_OUT) -j $(THREADS)
 
 picture: $(BUILD)/place/3_place.def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/place/3_place.png QT_QPA_PLATFORM=offscreen \
 		openroad -exit flow/picture.tcl > $(BUILD)/place/picture.log 2>&1
 
 # the integration notes' pin table, generated from the final layout
-pin-table: $(FINAL).def flow/pin_table.py
-	python3 flow/pin_table.py $(FINAL).def doc/pins.rst
+pin-table: $(DELIVERED).def flow/pin_table.py
+	python3 flow/pin_table.py $(DELIVERED).def doc/pins.rst
 
 # a small picture of the routed macro for the readme
-$(FINAL).png: $(FINAL).def flow/picture.py
+$(DELIVERED).png: $(DELIVERED).def flow/picture.py
 	python3 flow/picture.py $< $@ > $(@D)/picture.log 2>&1 || { tail -5 $(@D)/picture.log; exit 1; }
 
-picture-final: $(FINAL).png
+picture-final: $(DELIVERED).png
 
 check-floorplan: $(BUILD)/place/3_place.def
 	python3 flow/check_floorplan.py $(BUILD)/floorplan/2_floorplan.def $< flow/settings.tcl
