@@ -5,8 +5,11 @@ import os
 import re
 import sys
 
-# scan shifts at 100 MHz
-SHIFT_PERIOD = 10000.0
+# scan shifts and captures at 100 MHz
+TEST_PERIOD = 10000.0
+# the test ports as each mode holds them
+TEST_PORTS = {"func": {"test_mode": 0, "scan_en": 0}, "shift": {"test_mode": 1, "scan_en": 1},
+              "capture": {"test_mode": 1, "scan_en": 0}}
 CORNERS = ("ss", "ff")
 SUPPLY_LAYER = "M9"
 FAST_SHARE = 0.9
@@ -440,16 +443,20 @@ def main(views, final_def, design_path="design.json"):
           "and decaps (%d missing, %d extra)" % (len(logical), len(physical), len(logical - instances),
                                                  len(instances - logical)))
 
-    # constraints of both modes
-    for mode, period in (("func", design["clocks"][0]["period_ns"] * 1000.0), ("shift", SHIFT_PERIOD)):
+    # constraints of the three modes
+    for mode, period in (("func", design["clocks"][0]["period_ns"] * 1000.0), ("shift", TEST_PERIOD),
+                         ("capture", TEST_PERIOD)):
         sdc = read_text(os.path.join(views, "%s_%s.sdc" % (top, mode)))
         clock = re.search(r"create_clock\s+-name\s+(\S+)\s+-period\s+([\d.]+)\s+\[get_ports\s+\{?(\w+)\}?\]", sdc)
         check(clock and abs(float(clock.group(2)) - period) < 1e-3 and clock.group(3) == design["clocks"][0]["port"],
               "%s sdc clock on port %s with period %.1f ps" % (mode, design["clocks"][0]["port"], period))
-        held = set(re.findall(r"set_case_analysis\s+1\s+\[get_ports\s+\{?(\w+)\}?\]", sdc))
-        expected = {"test_mode", "scan_en"} if mode == "shift" else set()
-        check(expected <= held and (mode == "shift" or not held & {"test_mode", "scan_en"}),
-              "%s sdc holds %s at 1" % (mode, sorted(held) or "no port"))
+        held = {name: int(value) for value, name in
+                re.findall(r"set_case_analysis\s+([01])\s+\[get_ports\s+\{?(\w+)\}?\]", sdc)}
+        expected = TEST_PORTS[mode]
+        check(all(held.get(name) == value for name, value in expected.items()),
+              "%s sdc holds %s, as the mode needs %s" % (
+                  mode, ", ".join("%s at %s" % (name, held.get(name, "no value")) for name in sorted(expected)),
+                  ", ".join("%s at %d" % item for item in sorted(expected.items()))))
         named = set()
         for group in re.findall(r"get_ports\s+\{([^}]*)\}", sdc):
             named.update(group.split())

@@ -9,12 +9,12 @@ file mkdir $out
 # libraries of one corner
 # a timing model written with several corners loaded takes the slow clock period and operating
 # point into the fast view, so each corner has a session of its own
-if {$step in {common shift}} {
+if {$step in {common shift capture}} {
     set corner $lib_corner
 } elseif {[string toupper $step] in {SS FF}} {
     set corner [string toupper $step]
 } else {
-    error "views: VIEWS_STEP is $step, not ss, ff, common or shift"
+    error "views: VIEWS_STEP is $step, not ss, ff, common, shift or capture"
 }
 read_cell_libraries $corner
 read_macro_libraries
@@ -22,9 +22,9 @@ read_db $::env(FLOW_DB)
 
 # parasitics
 # the model is timed on the spef as written, so that the two views of a corner agree, and the
-# common and shift steps read the slow corner's, so they run after that corner
+# common, shift and capture steps read the slow corner's, so they run after that corner
 set name sge_[string tolower $corner]
-if {$step ni {common shift}} {
+if {$step ni {common shift capture}} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $out/$name.spef
 }
@@ -36,7 +36,7 @@ set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
     # the timing models are written from constraints without port drivers, because a writer
     # may count the clock port's driving cell into every arc of the model
-    if {$step ni {common shift}} {
+    if {$step ni {common shift capture}} {
         set channel [open $sdc]
         set text [read $channel]
         close $channel
@@ -71,8 +71,98 @@ if {$step eq "common"} {
 
     # constraints as read, with the budgets' reference register resolved
     write_sdc $out/sge_func.sdc
-} elseif {$step eq "shift"} {
-    write_sdc $out/sge_shift.sdc
+} elseif {$step in {shift capture}} {
+    write_sdc $out/sge_$step.sdc
 } else {
-    write_timing_model -library_name $name $out/$name.lib
+    write_timing_model -library_name $name $out/${name}_written.lib
+
+    # clock tree paths
+    # the writer counts the divider register among the sinks of clk, and the tree clocks it at the
+    # root on purpose, on the port net at 0.5 ps. A constraint that takes it off clk also cuts the
+    # source path of cfg_clk, so the insertion at the registers and sram clock pins is measured
+    # here and written over the model's tables.
+    set channel [open $out/${name}_written.lib]
+    set text [read $channel]
+    close $channel
+    if {![regexp {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\)} $text -> template]} {
+        error "views: $out/${name}_written.lib has no max_clock_tree_path table on clk"
+    }
+    set pattern [format {lu_table_template\(%s\)\s*\{[^\}]*index_1\("([^"]*)"\)} $template]
+    if {![regexp $pattern $text -> index]} {
+        error "views: $out/${name}_written.lib has no index of $template"
+    }
+
+    # registers that drive a generated clock, through buffers and inverters
+    set register_names [lmap register [all_registers -cells] {get_full_name $register}]
+    set dividers {}
+    foreach clock [all_clocks] {
+        if {![get_property $clock is_generated]} continue
+        foreach source [get_property $clock sources] {
+            set inst [get_property $source instance]
+            for {set depth 0} {$depth < 4 && $inst ne ""} {incr depth} {
+                if {[get_full_name $inst] in $register_names} {
+                    lappend dividers [get_full_name $inst]
+                    break
+                }
+                set inputs [get_pins -of_objects $inst -filter "direction == input"]
+                if {[llength $inputs] != 1} break
+                set driver [get_pins -quiet -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]
+                set inst [expr {[llength $driver] == 1 ? [get_property $driver instance] : ""}]
+            }
+        }
+    }
+    if {![llength $dividers]} {
+        error "views: no register found behind a generated clock, so the divider would stay a sink of clk"
+    }
+
+    # earliest and latest arrival of each clock edge at every sink, with and without the dividers,
+    # at each input slew of the written table and without derates, as the writer takes them
+    unset_timing_derate
+    set sinks [all_registers -clock_pins]
+    set figures {}
+    foreach slew [split $index ,] {
+        set_input_transition $slew [get_ports clk]
+        set found {}
+        foreach pin $sinks {
+            set groups {all balanced}
+            if {[get_full_name [get_property $pin instance]] in $dividers} {
+                set groups {all}
+            }
+            with_output_to_variable report {report_arrival -digits 5 $pin}
+            foreach line [split $report \n] {
+                if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+                    set edge rise
+                    set time 0.0
+                } elseif {[regexp {^\((\S+) v\) r \S+ f ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+                    set edge fall
+                    set time [expr {[get_property [get_clocks $clock] period] / 2.0}]
+                } else {
+                    continue
+                }
+                foreach group $groups {
+                    dict lappend found "$group min $edge" [expr {$early - $time}]
+                    dict lappend found "$group max $edge" [expr {$late - $time}]
+                }
+            }
+        }
+        foreach group {all balanced} {
+            foreach side {min max} {
+                foreach edge {rise fall} {
+                    set key "$group $side $edge"
+                    if {![dict exists $found $key]} {
+                        error "views: no $edge arrival of a clock at the $group sinks"
+                    }
+                    dict lappend figures $key [format %.5f [tcl::mathfunc::$side {*}[dict get $found $key]]]
+                }
+            }
+        }
+    }
+    set channel [open $out/${name}_tree.txt w]
+    puts $channel "index [split $index ,]"
+    dict for {key values} $figures {
+        puts $channel "$key $values"
+    }
+    close $channel
+    puts [exec python3 [file join [file dirname [info script]] clock_tree_paths.py] \
+        $out/${name}_written.lib $out/${name}_tree.txt $out/$name.lib]
 }
