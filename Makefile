@@ -86,7 +86,7 @@ $(BUILD)/cts/4_cts.def: $(BUILD)/cts/inputs.sha256
 cts: $(BUILD)/cts/4_cts.def
 
 # insertion, skew and the offset of the two clocks' means, one corner a session
-$(BUILD)/cts/clock_%.txt: $(BUILD)/cts/4_cts.def flow/clock_report.tcl flow/libraries.tcl
+$(BUILD)/cts/clock_%.txt: $(BUILD)/cts/4_cts.def flow/clock_report.tcl flow/clock_sources.tcl flow/libraries.tcl
 	CLOCK_CORNER=$* CLOCK_DB=$(BUILD)/cts/4_cts.odb CLOCK_REPORT=$@.new FLOW_SDC="$(FUNC_SDC)" \
 	$(call layout,flow/clock_report.tcl,$(@D)/clock_$*.log)
 	mv $@.new $@
@@ -112,7 +112,7 @@ $(BUILD)/route/5_1_grt.def: $(BUILD)/route/inputs.sha256
 
 global-route: $(BUILD)/route/5_1_grt.def
 
-$(BUILD)/route/clock_%.txt: $(BUILD)/route/5_1_grt.def flow/clock_report.tcl flow/libraries.tcl
+$(BUILD)/route/clock_%.txt: $(BUILD)/route/5_1_grt.def flow/clock_report.tcl flow/clock_sources.tcl flow/libraries.tcl
 	CLOCK_CORNER=$* CLOCK_DB=$(BUILD)/route/5_1_grt.odb CLOCK_REPORT=$@.new CLOCK_PARASITICS=global_routing \
 	FLOW_SDC="$(FUNC_SDC)" $(call layout,flow/clock_report.tcl,$(@D)/clock_$*.log)
 	mv $@.new $@
@@ -210,10 +210,10 @@ gds: $(DELIVERED).gds
 clock_report_final = CLOCK_CORNER=$(1) CLOCK_DB=$(2).odb CLOCK_REPORT=$@.new CLOCK_PARASITICS=extracted \
 	FLOW_SDC="$(FUNC_SDC)" $(call layout,flow/clock_report.tcl,$(@D)/clock_$(1).log) && mv $@.new $@
 
-$(BUILD)/eco/clock_%.txt: $(FINAL).def flow/clock_report.tcl flow/libraries.tcl
+$(BUILD)/eco/clock_%.txt: $(FINAL).def flow/clock_report.tcl flow/clock_sources.tcl flow/libraries.tcl
 	$(call clock_report_final,$*,$(FINAL))
 
-$(CAPTURE)/clock_%.txt: $(DELIVERED).def flow/clock_report.tcl flow/libraries.tcl
+$(CAPTURE)/clock_%.txt: $(DELIVERED).def flow/clock_report.tcl flow/clock_sources.tcl flow/libraries.tcl
 	$(call clock_report_final,$*,$(DELIVERED))
 
 # LAYOUT=$(FINAL) checks the release 1.0 layout
@@ -226,7 +226,7 @@ VIEWS := $(BUILD)/views
 VIEWS_SDC := constraints/func.sdc
 
 $(VIEWS)/inputs.sha256: $(DELIVERED).def FORCE
-	$(call stamp,$(DELIVERED).odb $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) flow/settings.tcl flow/libraries.tcl flow/views.tcl flow/clock_tree_paths.py $(TOOLS),threads $(THREADS))
+	$(call stamp,$(DELIVERED).odb $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) flow/settings.tcl flow/libraries.tcl flow/views.tcl flow/clock_sources.tcl flow/clock_tree_paths.py $(TOOLS),threads $(THREADS))
 
 # lef, netlist and sdc, on the slow corner's spef
 $(VIEWS)/sge.lef: $(VIEWS)/sge_ss.lib

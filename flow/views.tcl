@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] libraries.tcl]
+source [file join [file dirname [info script]] clock_sources.tcl]
 set_thread_count $threads
 
 set step $::env(VIEWS_STEP)
@@ -92,25 +93,7 @@ if {$step eq "common"} {
         error "views: $out/${name}_written.lib has no index of $template"
     }
 
-    # registers that drive a generated clock, through buffers and inverters
-    set register_names [lmap register [all_registers -cells] {get_full_name $register}]
-    set dividers {}
-    foreach clock [all_clocks] {
-        if {![get_property $clock is_generated]} continue
-        foreach source [get_property $clock sources] {
-            set inst [get_property $source instance]
-            for {set depth 0} {$depth < 4 && $inst ne ""} {incr depth} {
-                if {[get_full_name $inst] in $register_names} {
-                    lappend dividers [get_full_name $inst]
-                    break
-                }
-                set inputs [get_pins -of_objects $inst -filter "direction == input"]
-                if {[llength $inputs] != 1} break
-                set driver [get_pins -quiet -of_objects [get_nets -of_objects $inputs] -filter "direction == output"]
-                set inst [expr {[llength $driver] == 1 ? [get_property $driver instance] : ""}]
-            }
-        }
-    }
+    set dividers [clock_source_registers]
     if {![llength $dividers]} {
         error "views: no register found behind a generated clock, so the divider would stay a sink of clk"
     }
