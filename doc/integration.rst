@@ -119,7 +119,8 @@ Budgets
 Each input is registered beside its pin, and each output comes from a
 register beside its pin (the valid and ready outputs through their reset
 gate). The budgets below are the delays outside the block, taken from
-``constraints/func.sdc`` and ``constraints/shift.sdc``. Each counts from the
+``constraints/func.sdc``, ``constraints/shift.sdc`` and
+``constraints/capture.sdc``. Each counts from the
 mean arrival of its clock at the block's registers. The constraints name as
 reference the register clock pin whose arrival lies nearest that mean over
 all corners, so a budget follows the latency of that register. The minimum
@@ -174,7 +175,7 @@ with 10 fF, with 27 ps of setup and 8 ps of hold uncertainty and derates of
      - 355.5
      - 40%
      - 533.3
-   * - all ports, shift mode
+   * - all ports, shift and capture modes
      - ``clk``
      - 10,000
      - 4,000
@@ -183,11 +184,14 @@ with 10 fF, with 27 ps of setup and 8 ps of hold uncertainty and derates of
 
 The time inside includes the uncertainty and the setup time of the port
 register. The same outside delay applies to the inputs and the outputs of an
-interface. ``rst_n`` and ``cfg_rst_n`` have no budget against a clock. Their
-paths to the first register of each synchronizer are bounded to one period
-(888.8 ps in the functional mode, 10 ns in shift mode) from any clock
-latency, with no hold or removal check, so the tile may drive them from
-either clock or from neither.
+interface. In the functional and shift modes ``rst_n`` and ``cfg_rst_n``
+have no budget against a clock. Their paths to the first register of each
+synchronizer are bounded to one period (888.8 ps in the functional mode,
+10 ns in shift mode) from any clock latency, with no hold or removal check,
+so the tile may drive them from either clock or from neither. In capture
+mode the bypass carries them straight to the registers, so they take the
+test modes' budget of 4 ns like every other port and are timed with setup,
+hold, recovery and removal against ``clk``.
 
 Clocks
 ------
@@ -266,28 +270,35 @@ Modes
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 39 39
+   :widths: 19 27 27 27
 
    * - Port
      - Functional mode
      - Shift mode
+     - Capture mode
    * - ``clk``
      - 1.125 GHz
+     - 100 MHz
      - 100 MHz
    * - ``test_mode``
      - low
      - high, so that ``cfg_clk`` is ``clk`` and both reset ports bypass
        their synchronizers
+     - high, as in shift mode
    * - ``scan_en``
      - low
      - high while shifting, so that the scan flops take their scan inputs,
        the clock gates are held open and the SRAM chip enables are held off
+     - low, so that every register takes its functional input and each
+       clock gate follows its enable
    * - ``rst_n``, ``cfg_rst_n``
      - as described under Resets
      - held steady while shifting, with no release
+     - a pattern may set them, within the 4 ns budget against ``clk``
    * - ``scan_out[7:0]``
      - low
      - the last flop of each chain
+     - low
 
 Resets
 ------
@@ -534,13 +545,18 @@ The chain lengths and their order are those of the placement log
 (``build/flow/place/place.log``), which counts 6,793 scan flops. A netlist
 simulation shifts through all chains of the routed netlist in test mode
 (``make netsim-scan-final``), and all eight chains passed on the final
-layout. No mode times a
-capture cycle in test mode (``test_mode`` high and ``scan_en`` low).
+layout. The capture cycle (``test_mode`` high and ``scan_en`` low) is timed
+as a mode of its own at 100 MHz, with every port on the test modes' budget.
+In that mode the reset ports reach the registers through the bypass, and
+the first register of each synchronizer has a removal check against
+``clk``. Four hold buffers on those two paths were added to the release 1.0
+layout by the capture ECO (``runs/08_capture_eco.rst``).
 
 Views
 -----
 
-``make views`` writes the views from the final database of the layout, and
+``make views`` writes the views from the delivered database, which the
+capture ECO wrote (``build/flow/capture/7_final``), and
 ``make check-views`` holds them to the RTL ports and to one another
 (``flow/check_views.py``). The layout stream stands beside the final DEF,
 and the other views are written to ``build/flow/views``.
@@ -554,7 +570,7 @@ and the other views are written to ``build/flow/views``.
      - Made by, corner and mode
      - Leaves out
    * - layout
-     - ``build/flow/eco/6_final.gds``
+     - ``build/flow/capture/7_final.gds``
      - streamed by KLayout from the final DEF, with the kit's cell layouts
        merged (``flow/stream.py``)
      - the SRAMs' layout, which the kit does not have, so they stay empty
@@ -568,9 +584,10 @@ and the other views are written to ``build/flow/views``.
      - ``sge_ss.lib``, ``sge_ff.lib``
      - ``write_timing_model``, one corner a session, SS (0.63 V, 100 C) and
        FF (0.77 V, 0 C), on that corner's parasitics, functional mode, from
-       ``constraints/func.sdc`` without the port drivers
-     - shift mode, TT, and the port drivers, which a model would count into
-       every arc
+       ``constraints/func.sdc`` without the port drivers; the clock tree path
+       tables of ``clk`` then rewritten as described below
+     - the test modes, TT, and the port drivers, which a model would count
+       into every arc
    * - netlist
      - ``sge.v``
      - ``write_verilog`` of the final design
@@ -581,23 +598,73 @@ and the other views are written to ``build/flow/views``.
        session
      - TT
    * - constraints
-     - ``sge_func.sdc``, ``sge_shift.sdc``
+     - ``sge_func.sdc``, ``sge_shift.sdc``, ``sge_capture.sdc``
      - the constraints of each mode as read for the final layout, with the
        reference register of the port budgets resolved, on the slow
        corner's parasitics
-     - a capture cycle in test mode, which no mode times
+     -
 
 The SRAM arcs in the timing models rest on the SRAMs' typical-only views,
 so the models are estimates on those paths.
 
-The models were compared with the routed block on four ports
-(``make port-arcs``, ``runs/07_clean_rebuild.rst``). With the same
-constraints on both, they agree within 0.6 ps at SS and FF, optimistic by
-under 0.1 ps on input setup and pessimistic by up to 0.6 ps on clock to
-output. The models carry the 5% derates in their setup and hold checks but
-not in their clock-to-output arcs. The tile must therefore apply the cell
-derate to the model, without ``-cell_check``, or it reads the outputs 10 to
-21 ps optimistic.
+Clock tree paths
+~~~~~~~~~~~~~~~~
+
+The models give the arrival of ``clk`` at the block's sinks in their
+``min_clock_tree_path`` and ``max_clock_tree_path`` tables, by input slew
+and edge. The timing model writer counts every clock pin on ``clk`` and on
+the clocks made from it, and so took the divider register, which is clocked
+on the port net ahead of the root buffer, as the earliest sink (0.5 ps).
+A constraint that takes that register off ``clk`` also cuts the source path
+of ``cfg_clk``, and the writer ignores a source latency on ``cfg_clk``. The
+views step therefore measures the arrivals at every clock pin in the
+writer's own session, without derates, at each slew of the writer's table.
+``flow/clock_tree_paths.py`` checks that the figures over every pin equal
+the writer's tables within 0.01 ps, and only then writes the figures over
+the registers and SRAM clock pins, without the divider register, into the
+two tables. It refuses a model whose tables the figures do not reproduce
+(``make test-clock-tree-paths``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure at 0 ps slew, rising edge (ps)
+     - SS
+     - FF
+   * - ``min_clock_tree_path``, as written
+     - 0.5
+     - 0.6
+   * - ``min_clock_tree_path``, registers and SRAMs
+     - 186.1
+     - 113.3
+   * - ``max_clock_tree_path`` (an SRAM clock pin)
+     - 234.3
+     - 147.9
+
+The tile balances its tree to the mean insertion of ``clk`` at the
+registers, given under Clocks (226.8 ps at SS from the ``clk`` pin with the
+tile's driver). The two tables bound it from below and above. They are
+measured without the port driver, so they read lower than the clock report
+by the driver's delay.
+
+Models against the block
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make port-arcs`` times every interface on the routed block and on the
+model in a wrapper, with the same constraints on both
+(``constraints/arcs.sdc``): the particle, grid and force links, ``cfg_phase``
+and AXI4-Lite, with a valid, a ready and data bits in each direction. Both
+are timed from the ``clk`` port, and the AXI4-Lite budgets count against
+``clk``, because the model has no pin for ``cfg_clk``. The block's timer
+pairs the nearest edges of ``clk`` and ``cfg_clk``, so those paths get one
+``clk`` period in both views. The largest optimistic error of the models is
+0.31 ps at SS and 0.35 ps at FF, on the setup of ``grid_in_valid``. On
+clock to output the models are pessimistic by up to 0.6 ps. The models carry
+the 5% derates in their setup and hold checks but not in their
+clock-to-output arcs. The tile must therefore apply the cell derate to the
+model, without ``-cell_check``, or it reads the outputs 10 to 21 ps
+optimistic.
 
 Known limits
 ------------
@@ -628,12 +695,10 @@ below remain.
      - The testbench holds ``test_mode`` and ``scan_en`` low, so it does
        not exercise the test clock mux or the synchronizer bypass. The scan
        flush on the routed netlist shifts all eight chains in test mode. A
-       capture cycle in test mode is not timed.
+       capture cycle is timed, not simulated.
    * - timing models
-     - The models' ``min_clock_tree_path`` on ``clk`` reads 0.5 ps against
-       an insertion of over 200 ps at SS, and its cause was not looked
-       into. Only the particle and force links were compared against the
-       block, not the grid and AXI4-Lite ports.
+     - The clock tree path tables of ``clk`` are rewritten after the writer,
+       as described under Clock tree paths.
    * - lane count
      - Sign-off runs the default of four lanes only. Two and eight lanes are
        simulated by the lane-count test, not laid out.

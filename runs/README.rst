@@ -152,3 +152,25 @@ its own cell area).
      - 59,504
      - 17,116
      - ``07_clean_rebuild.rst``
+   * - release 1.0 in capture mode, before the ECO (slack checks only)
+     - ``c100828``
+     - sign-off, timing
+     - +9.3
+     - 0
+     - -26.5 (SS, capture removal)
+     - 0
+     -
+     - 59,504
+     - 17,116
+     - ``08_capture_eco.rst``
+   * - capture ECO on release 1.0, full sign-off in three modes
+     - ``5901211``
+     - sign-off (PASS)
+     - +9.3
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 59,508
+     - 17,116
+     - ``08_capture_eco.rst``

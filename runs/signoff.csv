@@ -19,3 +19,23 @@ sge,setup_slack_ns,0.009271
 sge,synth_cells,54128
 sge,timed_endpoints,29084
 sge,wire_length_um,384755
+sge_eco,bench_cycles_per_particle_order4,16
+sge_eco,bench_cycles_per_particle_order6,54
+sge_eco,bench_lanes,4
+sge_eco,bench_latency_order4,39
+sge_eco,bench_latency_order6,83
+sge_eco,cell_area_um2,8689.32
+sge_eco,core_area_um2,35000.7
+sge_eco,die_area_um2,36652.6
+sge_eco,excepted_endpoints,932
+sge_eco,exceptions,10
+sge_eco,hold_slack_ns,0.004677
+sge_eco,lane_cycles_order4,64
+sge_eco,lane_cycles_order6,216
+sge_eco,max_delays_ns,10.8888
+sge_eco,period_ns,0.8888
+sge_eco,power_mw,77.7091
+sge_eco,setup_slack_ns,0.009271
+sge_eco,synth_cells,54128
+sge_eco,timed_endpoints,43626
+sge_eco,wire_length_um,384758

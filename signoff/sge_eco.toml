@@ -31,3 +31,16 @@ reason = "test_mode takes the reset ports around their synchronizers, and the te
 start = "build/flow/eco/6_final.def"
 keep = ["logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the capture eco may only add and resize cells and route those changes"
+
+# the eco's own targets: a few hold cells on the reset ports' paths, nothing moved or removed
+[[goal]]
+figure = "cells_added"
+max = 50
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
