@@ -47,7 +47,8 @@ Targets
    * - threshold voltage
      - SLVT at most 25% of the cells
    * - modes
-     - functional, and scan shift at 100 MHz, with full scan and clock gating
+     - functional, and scan shift and capture at 100 MHz, with full scan and
+       clock gating
 
 Data flow
 ---------
@@ -250,7 +251,9 @@ like the grid state.
 Scan and modes
 --------------
 
-Modes are ``func`` and ``shift`` (100 MHz). Full scan uses eight chains of
+Modes are ``func``, ``shift`` and ``capture`` (both at 100 MHz, with
+``test_mode`` high, and ``scan_en`` high while shifting and low for the
+capture cycle). Full scan uses eight chains of
 scan flops (SDFH), swapped in after the floorplan and stitched by location
 after global placement, ending near their ``scan_out`` pins. The reset
 synchronizers and the divider stay off the chains. Constraints are arranged
@@ -306,7 +309,9 @@ Ports and budgets
      - 40% of the period
 
 Outside delays count from the mean clock arrival at the registers, with a
-minimum of 0. While shifting, every port has 4 ns outside the block. The tile
+minimum of 0. In the test modes every port has 4 ns outside the block, the
+reset ports included in capture mode, where the bypass carries them to the
+registers. The tile
 drives each input with ``BUFx4_ASAP7_75t_R`` and loads each output with
 10 fF. Every valid and ready output comes from a register next to its pin,
 followed by its reset gate.
