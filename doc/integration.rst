@@ -8,10 +8,14 @@ netlist, parasitics and constraints. It holds ten SRAM macros and about
 ``cfg_clk`` inside the block, in phase with the tile's divided clock
 through ``cfg_phase``. What is seen at its ports and registers is given in the
 interface document (``doc/interface.rst``), and the structure behind it in
-the specification (``doc/specification.rst``). Figures, positions and
-scan chains come from the layout that a clean checkout of commit
-``fbc0090`` builds, and from its full sign-off, which gave SIGNOFF PASS
-(``runs/07_clean_rebuild.rst``), unless the text names another run.
+the specification (``doc/specification.rst``). The delivered layout is
+release 1.0's with four hold buffers added by the capture ECO, which moved
+no cell. Figures, positions and scan chains come from that layout as a
+clean checkout of the release 1.1 commit ``6b78ab7`` builds it, and from
+its full sign-off, which gave SIGNOFF PASS (``runs/08_capture_eco.rst``),
+unless the text names another run. Figures of the clock, the pins, the
+supply grid and the drop are equal to release 1.0's
+(``runs/07_clean_rebuild.rst``).
 
 Outline
 -------
@@ -669,8 +673,8 @@ optimistic.
 Known limits
 ------------
 
-The layout of commit ``fbc0090`` is signed off (``README.rst``). The limits
-below remain.
+The delivered layout of release 1.1 is signed off in all three modes
+(``README.rst``). The limits below remain.
 
 .. list-table::
    :header-rows: 1

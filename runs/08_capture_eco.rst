@@ -158,6 +158,58 @@ against 384,755 um. Every own check passed on the delivered layout: the
 clock report at SS, TT and FF, the scan flush of all eight chains, the
 four-state check, the floorplan, scan and SLVT check, and the views check.
 
+Clean run of the release commit
+-------------------------------
+
+Commit ``6b78ab7`` was cloned into a new folder with a plain, empty
+``build`` folder and taken through the README's commands with an empty home
+folder: ``.ci/run``, then ``make signoff`` and ``make views``.
+
+=====================================  ==========  ===================================
+Command                                Seconds     Result
+=====================================  ==========  ===================================
+``.ci/run`` (``make ci``)              944         10 passed, 0 failed
+``make signoff``                       3,555       SIGNOFF PASS, 30 checks
+``make views``                         5           nothing left to build
+=====================================  ==========  ===================================
+
+::
+
+    SIGNOFF PASS sge_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The test command built synthesis, floorplan and placement, so ``make
+signoff`` took the flow on from the clock tree. Stage wall times, from the
+files' dates (the first three ran beside the test command's function
+checks):
+
+=========================  ==========
+Stage                      Seconds
+=========================  ==========
+synthesis                  19
+floorplan                  115
+placement                  30
+clock tree                 113
+global route               71
+detailed route             41
+release 1.0 ECO            62
+capture ECO                39
+layout stream              103
+sign-off                   2,947
+own checks and views       about 160
+=========================  ==========
+
+The rebuilt release 1.0 final DEF has the SHA-256 checksum that a clean
+checkout of ``3e5edba`` gave::
+
+    51e0ae506313450f0d2dfd8ff06c69c9db50c41a80d6d8ac5bea95b309c8f3f6  build/flow/eco/6_final.def
+    30d92305a417f1eb3898b06f18e0c0f418eda3f90c76c45027cda376929c082a  build/flow/capture/7_final.def
+
+The delivered DEF is the same file as in the working build above. The
+``record`` check found all 22 figures of ``runs/signoff.csv``, the three
+goals of the ECO passed with the five of the specification, and every
+figure equals those of the working build's run, so the tables above hold
+for the release commit. Every own check passed again.
+
 Timing models
 -------------
 

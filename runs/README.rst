@@ -174,3 +174,14 @@ its own cell area).
      - 59,508
      - 17,116
      - ``08_capture_eco.rst``
+   * - release 1.1, new clone, test command and full sign-off
+     - ``6b78ab7``
+     - sign-off (PASS)
+     - +9.3
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 59,508
+     - 17,116
+     - ``08_capture_eco.rst``
