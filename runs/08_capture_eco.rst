@@ -210,6 +210,27 @@ goals of the ECO passed with the five of the specification, and every
 figure equals those of the working build's run, so the tables above hold
 for the release commit. Every own check passed again.
 
+Release 1.0's configuration under the new limits
+-------------------------------------------------
+
+``make signoff-1.0`` ran ``signoff/sge.toml`` on the release 1.0 layout in
+the working build, followed by its own checks on that layout (2,668 s)::
+
+    FAIL  sdc          19 of 20 items passed, 1605 s
+            fail unmatched: 1 tighter limits bind nothing (optional = true where only some variants have it): [[timing.port]] capture matches no mode
+    SIGNOFF FAIL sge (not signed off): 28 passed; failed: sdc; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The locked test-port budget (``scan_*``, ``test_mode``) lists the modes
+func, shift and capture and is not optional. A configuration without the
+capture mode, as release 1.0's is, leaves that part of the entry matching
+nothing, which the ``sdc`` check fails. This contradicts the expectation
+that release 1.0's configuration passes under the new limits, so the item
+stands in ``signoff/pending`` for ``sge`` alone, with its cause, and the
+verdict of that configuration is SIGNOFF OPEN. Every other check passed,
+the ``record`` check among them, and so did the clock report at three
+corners, the scan flush, the four-state check and the floorplan, scan and
+SLVT check on the release 1.0 layout.
+
 Timing models
 -------------
 
