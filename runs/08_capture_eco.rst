@@ -225,8 +225,10 @@ func, shift and capture and is not optional. A configuration without the
 capture mode, as release 1.0's is, leaves that part of the entry matching
 nothing, which the ``sdc`` check fails. This contradicts the expectation
 that release 1.0's configuration passes under the new limits, so the item
-stands in ``signoff/pending`` for ``sge`` alone, with its cause, and the
-verdict of that configuration is SIGNOFF OPEN. Every other check passed,
+stands in ``signoff/pending`` for ``sge`` alone, with its cause. A run of
+the ``sdc`` check alone then reported it open (``OPEN sdc 19 of 20 items
+passed``), so a whole run of that configuration gives SIGNOFF OPEN, not
+PASS; it was not run again in whole. Every other check passed,
 the ``record`` check among them, and so did the clock report at three
 corners, the scan flush, the four-state check and the floorplan, scan and
 SLVT check on the release 1.0 layout.
