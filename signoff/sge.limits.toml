@@ -58,13 +58,28 @@ output_ns = [0.0, 0.710]
 
 [[timing.port]]
 name = ["scan_*", "test_mode"]    # test access, south edge
-modes = ["func", "shift", "capture"]
+modes = ["func", "shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
 [[timing.port]]
-name = ["*"]                      # every other port in the test modes
-modes = ["shift", "capture"]
+name = ["*"]                      # every other port in scan shift
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# scan capture, from release 1.1: the same budgets; optional, since release 1.0 has no capture mode
+[[timing.port]]
+name = ["scan_*", "test_mode"]
+modes = ["capture"]
+optional = true
+input_pct = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["capture"]
+optional = true
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 
