@@ -171,3 +171,167 @@ states the rule.
        reset, takes it, and the ``COMMAND`` write is answered only then. A
        retire command that the core has taken survives a core reset alone.
      - ``core_reset`` (part ``command_reset``)
+
+Release 1.2 review
+------------------
+
+Release 1.2 adds the sticky flag ``force_saturated`` as bit 5 of
+``STATUS``. The change was read against its request, together with the
+Registers, Resets and Saturation flag sections of the interface document
+and the force unit's entry in the unit table of the specification. The RTL,
+the testbench and the model were not consulted.
+
+Every case was worked by hand, edge by edge, as a host or a testbench writer
+would work it. Edges are counted on ``clk``, and a ``cfg_clk`` edge falls on
+every second one. The core reset register sets at edge ``k``, and an
+``energy_clear`` is written at the ``cfg_clk`` edge ``W``. Every fix in
+the table has since been made in the interface document (sections Force
+record, Resets, Registers and Saturation flag). R24 was settled by its first
+choice: the document states that the flag covers a run and is cleared with
+``energy_clear`` before the run starts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R18
+     - At edge ``k`` a saturated record enters the result queue, an
+       ``energy_clear`` taken in the cycle before ``k`` acts, and the core
+       reset register sets. The first rule of the set and clear table gives
+       0 after ``k``, and the second gives 1 for one cycle.
+     - minor
+     - State that ``energy_clear`` wins over a set at every edge, so the
+       rule for a set at the edge at which the core reset register sets
+       applies only when no ``energy_clear`` acts there.
+     - Time an ``energy_clear`` write and the fall of ``rst_n`` so that
+       both act at the edge at which a saturated record enters, with
+       ``k + 1`` on a ``cfg_clk`` edge, and check that a read accepted at
+       ``k + 1`` returns 0.
+   * - R19
+     - A saturated record is due from the force unit at ``k + 1``. The
+       pipeline still holds it in the cycle after ``k``, so the stated
+       reason that no record enters during the core reset (the pipeline is
+       empty) does not hold at ``k + 1``, and the text leaves open whether
+       it enters there.
+     - editorial
+     - Replace the third rule by one that says the flag is 0 after every
+       edge from ``k + 1`` to the release edge, whatever the force unit
+       writes, because the core reset clears it at each of them.
+     - Assert the core reset so that a saturated record is due at
+       ``k + 1``, and check that every read accepted from ``k + 2`` until
+       the first saturated record after the release returns 0.
+   * - R20
+     - ``energy_clear`` written at ``W`` acts at ``W + 1``, which is never
+       a ``cfg_clk`` edge, so the rule for a read accepted at the edge at
+       which ``energy_clear`` acts can only apply after a core reset, when
+       the flag is already 0. With the flag set at ``W`` and the clear
+       written at ``W``, the next read returns 0, although the text says
+       that the read after the set returns 1.
+     - editorial
+     - Give the reachable rule instead. A read accepted at ``W`` or before
+       returns the flag as it was before the clear, and a read accepted at
+       ``W + 2`` returns 0. A later read after a set returns 1 unless
+       ``energy_clear`` or the core reset has cleared the flag in between.
+     - With the flag set, write ``energy_clear`` at ``W`` and accept reads
+       at ``W`` and ``W + 2``. Repeat with the set at ``W``.
+   * - R21
+     - After saturated traffic a configuration reset alone is applied. The
+       reset table says that it returns every register to its default,
+       which includes ``STATUS``, ``PARTICLE_COUNT``, the energy sum and the
+       step registers, while the flag is said to keep its value. The
+       count, the energy and the step count then have two readings, and a
+       host can see the flag set with a count of 0.
+     - minor
+     - Say that the configuration reset returns ``CONTROL`` to its default,
+       and that the energy sum, the particle count, the step energy, the
+       step count and ``force_saturated`` are held in the core and keep
+       their values.
+     - Apply a configuration reset alone after saturated traffic and
+       compare ``PARTICLE_COUNT``, ``STEP_COUNT``, ``ENERGY_LO`` and
+       ``STATUS`` in the first read out of reset with the model.
+   * - R22
+     - The configuration reset is released at a ``cfg_clk`` edge ``r``,
+       and the first read is accepted at ``r + 2``. A particle that left
+       the queue before the reset can enter saturated at ``r + 1``, after
+       the release. The first-read table names only sets during the reset,
+       while the read returns 1. The table also counts the first cycle in
+       ``clk`` for one reset and in ``cfg_clk`` for the other without
+       saying so.
+     - editorial
+     - Make the row read "the flag as it stands before the read's edge,
+       including a set by a record that entered during the reset or after
+       its release", and name the clock of the first cycle in each row.
+     - Time the configuration reset's release so that a saturated record
+       enters at the ``clk`` edge before the first read's edge, and check
+       that the read returns 1.
+   * - R23
+     - The host reads ``STATUS`` at one edge (flag 0) and
+       ``PARTICLE_COUNT`` at a later one (count ``N``). A saturated record
+       that enters between the two reads is in ``N`` while the flag read 0,
+       so the pair does not tell whether any counted record saturated. In
+       the other order a flag of 0 covers all ``N`` records.
+     - minor
+     - Give the read order next to that of the energy words. To learn
+       whether any counted record saturated, ``PARTICLE_COUNT`` is read
+       first and ``STATUS`` second, and a flag of 0 then covers every
+       record in the count.
+     - Let a saturated record enter between the two reads in each order
+       and check both values against the model.
+   * - R24
+     - A host that checks each step reads the flag after step ``n`` ends
+       and writes ``energy_clear`` to rearm it. The clear also drops the
+       energy of step ``n + 1`` records already added and restarts
+       ``STEP_COUNT``, which undoes the step energy scheme of R15, and
+       saturated records of step ``n`` still in the pipeline set the
+       rearmed flag. The flag cannot be tied to a step.
+     - minor
+     - Either state that the flag covers a run and is cleared with
+       ``energy_clear`` before the run starts, or add in a further change a
+       copy of the flag that each step end takes with the step energy and
+       that is read with it.
+     - Run steps with saturation in one step only, read the flag after
+       every step end, and check the documented behaviour.
+   * - R25
+     - A rounded force of exactly ``2^31 - 1`` or ``-2^31`` equals the
+       limit, but ``sat32`` does not change it. The force record says only
+       that the bit is set if a force "was saturated", so neither bit 114
+       nor the flag is defined for these values. The flag's description
+       also blames the grid's scaling alone, where a large charge has the
+       same effect.
+     - editorial
+     - Define ``saturated`` as set when ``sat32`` changes any of the three
+       rounded forces, that is when ``rne(-(A * q), 30)`` lies outside
+       ``-2^31 .. 2^31 - 1``, and speak of the scaling of the grid or the
+       charges.
+     - Gather particles whose rounded forces are ``2^31 - 1``, ``2^31``,
+       ``-2^31`` and ``-2^31 - 1``, and check bit 114 and ``STATUS``
+       bit 5.
+   * - R26
+     - A host used to write-1-to-clear status bits writes 0x20 to
+       ``STATUS``. Only unused addresses are said to ignore writes, so the
+       effect of a write to a read-only register and its response are not
+       given.
+     - editorial
+     - State that a write to a read-only register changes nothing and is
+       answered OKAY, and that only ``energy_clear`` and the core reset
+       clear ``force_saturated``.
+     - With the flag set, write 0xFFFFFFFF to ``STATUS`` and check an OKAY
+       response and bit 5 still set.
+
+Cases worked without a finding: a saturated record and ``energy_clear`` at
+one edge (flag 0, with the record's energy and count), a set at ``k`` with
+no clear (1 for one cycle, as for any transfer at ``k``), a saturated record
+held in the result queue or offered on ``force_out`` when the core reset
+asserts (the record is lost and the flag clears at ``k + 1``), an
+``energy_clear`` written during a core reset (it acts at ``s + 2`` and the
+flag is already 0), both resets together released in either order, the
+first read after a core reset alone, a read at the ``cfg_clk`` edge at which
+the flag sets and a set between two ``cfg_clk`` edges, backpressure on
+``force_out`` (the flag sets on entry with the count and energy, whatever
+``force_out_ready`` does), ``empty_step`` records (no force record, no set),
+and ``grid_retire`` and ``grid_clear`` (no effect on the flag).

@@ -119,18 +119,20 @@ by ``cfg_rst_n`` on ``cfg_clk`` edges.
      - Effect
    * - core reset alone
      - Empties the particle queue, the gather pipeline and the result queue,
-       and clears the energy sum, the particle count, the step energy and the
-       step count. Keeps the grid banks, the grid beat count and the grid
+       and clears the energy sum, the particle count, the step energy, the
+       step count and ``force_saturated``. Keeps the grid banks, the grid beat count and the grid
        state, so that a load in progress continues with its next beat and a
        loaded grid stays in use, and keeps a retire command that the core has
        taken. A command written during the reset is taken after it. The
        configuration registers are not affected.
    * - configuration reset alone
-     - Returns every register to its default, which clears ``enable``, so no
+     - Returns ``CONTROL`` to its default, which clears ``enable``, so no
        further particle leaves the particle queue. Particles that have left
        it finish with the order that they latched. Clears the latched energy
        high word, the latched step energy and any command that the core has
-       not yet taken. The core keeps running.
+       not yet taken. The core keeps running. The energy sum, the particle
+       count, the step energy, the step count and ``force_saturated`` are
+       held in the core and keep their values, and the flag still sets.
    * - both together
      - Both of the above, and the grid state returns to empty with a beat
        count of zero, as at power-up. Both synchronized resets must be
@@ -216,7 +218,8 @@ Force record
      - set if the particle was gathered at order 6, clear for order 4
    * - ``[114]``
      - ``saturated``
-     - set if any of the three forces was saturated
+     - set if ``sat32`` changed any of the three forces, that is if a
+       rounded force lay outside ``-2^31 .. 2^31 - 1``
    * - ``[127:115]``
      -
      - zero
@@ -435,8 +438,9 @@ address while no read response is pending and answers with ``rresp`` OKAY in
 a later cycle. A new write or read is accepted only after the previous
 response on that channel has been taken. Writes change a register only where
 ``wstrb[0]`` is set, since every writable field lies in byte 0. Unused
-addresses read as zero and ignore writes, and bits that the table below does
-not name read as zero. Address bits ``[1:0]`` are ignored.
+addresses read as zero and ignore writes, a write to a read-only register
+changes nothing and is answered OKAY, and bits that the table below does not
+name read as zero. Address bits ``[1:0]`` are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -471,8 +475,9 @@ not name read as zero. Address bits ``[1:0]`` are ignored.
      - ``STATUS``
      - R
      - bits 1:0 grid state (0 empty, 1 loading, 2 loaded), bit 2 gather busy,
-       bit 3 particle queue empty, bit 4 result queue empty, bits 26:16 beats
-       received in the current load (0 to 1,024)
+       bit 3 particle queue empty, bit 4 result queue empty, bit 5
+       ``force_saturated`` (sticky, see below), bits 26:16 beats received in
+       the current load (0 to 1,024)
    * - 0x18
      - ``LANES``
      - R
@@ -514,3 +519,67 @@ command acts, so a command written during a core reset is never lost, and its
 response waits for the release. The write response of any other register is
 given at the edge that performs the write. Status and energy values are
 sampled at the ``cfg_clk`` edge that accepts the read address.
+
+Saturation flag
+---------------
+
+``force_saturated`` (``STATUS`` bit 5) tells the host in one read whether any
+force record since the last core reset or ``energy_clear`` was saturated,
+which means that the scaling of the grid or of the charges did not fit. It
+sets at the ``clk`` edge at which a force record whose ``saturated`` bit is 1
+enters the result queue, whichever of x, y and z saturated, and stays set
+through later records. A record enters the result queue at the edge at which
+the force unit writes it, with its energy and count. With the queue empty it
+is offered on ``force_out`` from that edge, otherwise later, and
+``force_out_ready`` has no effect on the flag.
+
+The flag is cleared by ``energy_clear`` and by the core reset, and by nothing
+else. A write to ``STATUS`` leaves it as it is. A reset of the configuration
+domain alone leaves it as it is, and a saturated record that enters during
+that reset still sets it. Since only ``energy_clear`` clears it, and that
+also restarts the step registers, the flag covers a run rather than a step:
+the host clears it with ``energy_clear`` before the run starts. Where a set
+and a clear meet at one ``clk`` edge, ``energy_clear`` and the core reset
+win:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - At one ``clk`` edge
+     - Flag after the edge
+   * - a saturated record enters and ``energy_clear`` acts
+     - 0, as the clear also removes that record's energy and count
+   * - a saturated record enters and the core reset register sets (edge
+       ``k``), with no ``energy_clear``
+     - 1, since that record is taken by logic not yet in reset
+   * - any edge from ``k + 1`` to the release edge
+     - 0, whatever the force unit writes, since the core reset clears it
+
+A read returns the flag as it stood before the ``cfg_clk`` edge that accepts
+the read address. A read accepted at the edge at which the flag sets returns
+0, and a later read returns 1 unless ``energy_clear`` or the core reset has
+cleared the flag in between. An ``energy_clear`` written at ``cfg_clk`` edge
+``W`` acts at the next ``clk`` edge, which is not a ``cfg_clk`` edge, so a
+read accepted at ``W`` or before returns the flag as it was before the clear
+and a read accepted at the next ``cfg_clk`` edge returns 0. To learn whether
+any counted record saturated, the host reads ``PARTICLE_COUNT`` first and
+``STATUS`` second, and a flag of 0 then covers every record in the count.
+
+In the first cycle out of each reset, counted on the released domain's
+clock, a read returns:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Reset just released
+     - ``force_saturated`` in that read
+   * - core reset alone (``clk`` cycles)
+     - 0, since no record can enter before the read's edge
+   * - configuration reset alone (``cfg_clk`` cycles)
+     - the flag as it stands before the read's edge, including a set by a
+       record that entered during the reset or after its release
+   * - both together
+     - 0
+

@@ -93,7 +93,8 @@ edge. The grid arrives from the north and is written into eight banks.
      - y-z weight products, four 48x18 products, four 48-bit accumulators
    * - ``force_finish``
      - one 48x24 multiplier shared by the four sums, rounding, saturation,
-       energy sum, particle count, step energy and step count
+       energy sum, particle count, step energy, step count and the sticky
+       saturation flag (from release 1.2)
    * - ``result_queue``
      - 256x128 SRAM queue, output register
    * - ``axil_regs``
