@@ -13,6 +13,12 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 ifeq ($(RTL),)
 RTL := $(sort $(wildcard rtl/*.sv))
 endif
+# release 1.2 changes the rtl by a functional eco on the release 1.1 layout, and the base layouts
+# are built from release 1.0's rtl, which the eco's patch gives back when applied in reverse
+ECO_PATCH := eco/force_saturated.patch
+BASE_SRC := build/base
+BASE_RTL := $(addprefix $(BASE_SRC)/,$(RTL))
+
 FUNC_SDC := constraints/func.sdc constraints/drivers.sdc
 SHIFT_SDC := constraints/shift.sdc constraints/drivers.sdc
 CAPTURE_SDC := constraints/capture.sdc constraints/drivers.sdc
@@ -21,7 +27,8 @@ TOOLS := tools/tools.mk tools/hooks/layout.tcl
 
 .PHONY: ci synth synth-units floorplan place cts clock-report test-clock-report global-route clock-report-grt \
 	detail-route eco test-eco gds clock-report-final views port-arcs check-views test-check-views signoff \
-	capture-eco test-capture-eco capture-paths signoff-1.0 test-clock-tree-paths \
+	capture-eco test-capture-eco capture-paths test-clock-tree-paths base-rtl resynth eco-cones test-eco-cones \
+	function-eco check-base \
 	netsim-scan netsim-scan-rejects netsim-xcheck netsim-xcheck-rejects netsim-scan-final netsim-xcheck-final check-final \
 	early equivalence picture picture-final pin-table check-floorplan test-check-floorplan ci-flow clean-flow FORCE
 
@@ -33,13 +40,26 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# synthesis
-$(BUILD)/synth/inputs.sha256: FORCE
-	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl $(TOOLS),threads $(THREADS))
+# release 1.0's rtl
+$(BASE_SRC)/inputs.sha256: FORCE
+	$(call stamp,$(RTL) $(ECO_PATCH),patch -R -p1)
+
+$(BASE_SRC)/rtl.done: $(BASE_SRC)/inputs.sha256
+	rm -rf $(BASE_SRC)/rtl
+	mkdir -p $(BASE_SRC)/rtl
+	cp $(RTL) $(BASE_SRC)/rtl/
+	patch -s -R -p1 -d $(BASE_SRC) < $(ECO_PATCH)
+	touch $@
+
+base-rtl: $(BASE_SRC)/rtl.done
+
+# synthesis of release 1.0's rtl, from which the base layouts are built
+$(BUILD)/synth/inputs.sha256: $(BASE_SRC)/rtl.done FORCE
+	$(call stamp,$(BASE_RTL) $(FUNC_SDC) tools/synth.tcl $(TOOLS),threads $(THREADS))
 
 $(BUILD)/synth/sge.v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/stages
-	$(call synthesize,$(BUILD)/synth,$(subst $() ,$(comma),$(FUNC_SDC)),$(RTL))
+	$(call synthesize,$(BUILD)/synth,$(subst $() ,$(comma),$(FUNC_SDC)),$(BASE_RTL))
 
 synth: $(BUILD)/synth/sge.v
 
@@ -176,24 +196,81 @@ $(CAPTURE)/7_final.def: $(CAPTURE)/inputs.sha256
 
 capture-eco: $(CAPTURE)/7_final.def
 
-# the delivered layout, which the views, the sign-off and the own checks read
-DELIVERED := $(CAPTURE)/7_final
+CAPTURED := $(CAPTURE)/7_final
 
 # the capture eco must leave a layout with nothing to repair at zero margins as it came
-test-capture-eco: $(DELIVERED).def
+test-capture-eco: $(CAPTURED).def
 	rm -rf $(BUILD)/capture-unchanged
 	mkdir -p $(BUILD)/capture-unchanged
-	ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 FLOW_OUT=$(BUILD)/capture-unchanged FLOW_DB=$(DELIVERED).odb \
+	ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 FLOW_OUT=$(BUILD)/capture-unchanged FLOW_DB=$(CAPTURED).odb \
 	FLOW_SDC="$(FUNC_SDC)" FLOW_SHIFT_SDC="$(SHIFT_SDC)" FLOW_CAPTURE_SDC="$(CAPTURE_SDC)" \
 	FLOW_STAGE_HOOK=tools/hooks/eco.tcl THREADS=$(ROUTE_THREADS) \
 	$(call layout,flow/capture_eco.tcl,$(BUILD)/capture-unchanged/capture_eco.log)
 	grep -q "^nothing to repair" $(BUILD)/capture-unchanged/reports/capture_eco.txt
-	cmp $(DELIVERED).def $(BUILD)/capture-unchanged/7_final.def
-	@echo "the capture eco leaves the delivered layout as it came, with nothing to repair at zero margins"
+	cmp $(CAPTURED).def $(BUILD)/capture-unchanged/7_final.def
+	@echo "the capture eco leaves the release 1.1 layout as it came, with nothing to repair at zero margins"
+
+# release 1.2: synthesis of the delivered rtl with the released script, the cones of the
+# registers that it changes, and the functional eco that copies them into the release 1.1 layout
+RESYNTH := $(BUILD)/resynth
+FUNCTION := $(BUILD)/function
+
+$(RESYNTH)/inputs.sha256: FORCE
+	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl $(TOOLS),threads $(THREADS))
+
+$(RESYNTH)/sge.v: $(RESYNTH)/inputs.sha256
+	rm -rf $(RESYNTH)/stages
+	$(call synthesize,$(RESYNTH),$(subst $() ,$(comma),$(FUNC_SDC)),$(RTL))
+
+resynth: $(RESYNTH)/sge.v
+
+LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# the patch is rewritten only when its content changes
+$(FUNCTION)/patch.tcl: $(BUILD)/synth/sge.v $(RESYNTH)/sge.v flow/eco_cones.py tests/netlist/netlist.py
+	mkdir -p $(@D)
+	python3 flow/eco_cones.py $(BUILD)/synth/sge.v $(RESYNTH)/sge.v $(LIBERTY_DIR) $@.new \
+		--report $(@D)/cones.txt > $(@D)/cones.log 2>&1 || { tail -20 $(@D)/cones.log; exit 1; }
+	if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
+
+eco-cones: $(FUNCTION)/patch.tcl
+	@cat $(FUNCTION)/cones.txt
+
+# the cone search must find no change between a netlist and itself, and must refuse an output
+# port whose logic changed
+test-eco-cones: $(BUILD)/synth/sge.v
+	mkdir -p $(FUNCTION)/rejects
+	! python3 flow/eco_cones.py $(BUILD)/synth/sge.v $(BUILD)/synth/sge.v $(LIBERTY_DIR) \
+		$(FUNCTION)/rejects/same.tcl > $(FUNCTION)/rejects/same.txt
+	grep -q "^FAIL: no register changes" $(FUNCTION)/rejects/same.txt
+	python3 tests/netlist/break_copies.py port-logic $(BUILD)/synth/sge.v $(FUNCTION)/rejects/port.v
+	! python3 flow/eco_cones.py $(BUILD)/synth/sge.v $(FUNCTION)/rejects/port.v $(LIBERTY_DIR) \
+		$(FUNCTION)/rejects/port.tcl > $(FUNCTION)/rejects/port.txt
+	grep -q "^FAIL: output .* changes" $(FUNCTION)/rejects/port.txt
+	@echo "eco_cones.py finds nothing to patch between a netlist and itself, and refuses a changed output, as it must"
+
+$(FUNCTION)/inputs.sha256: $(CAPTURED).def $(FUNCTION)/patch.tcl FORCE
+	$(call stamp,$(CAPTURED).odb $(FUNCTION)/patch.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(FLOW_TCL) flow/function_eco.tcl tools/hooks/eco.tcl $(TOOLS),threads $(ROUTE_THREADS))
+
+$(FUNCTION)/8_final.def: $(FUNCTION)/inputs.sha256
+	FLOW_OUT=$(@D) FLOW_DB=$(CAPTURED).odb ECO_PATCH=$(FUNCTION)/patch.tcl FLOW_SDC="$(FUNC_SDC)" \
+	FLOW_SHIFT_SDC="$(SHIFT_SDC)" FLOW_CAPTURE_SDC="$(CAPTURE_SDC)" FLOW_STAGE_HOOK=tools/hooks/eco.tcl \
+	THREADS=$(ROUTE_THREADS) $(call layout,flow/function_eco.tcl,$(@D)/function_eco.log)
+	$(call check_layout_log,$(@D)/function_eco.log)
+	@cat $(@D)/reports/function_eco.txt
+
+function-eco: $(FUNCTION)/8_final.def
+
+# the delivered layout, which the views, the sign-off and the own checks read
+DELIVERED := $(FUNCTION)/8_final
+
+# the base layouts keep the checksums of their releases
+check-base: $(FINAL).def $(CAPTURED).def eco/base.sha256
+	sha256sum -c eco/base.sha256
 
 # worst capture-mode paths by domain and from the reset ports, one corner a session
 # CAPTURE_FROM=$(FINAL) times the release 1.0 layout
-CAPTURE_FROM ?= $(DELIVERED)
+CAPTURE_FROM ?= $(CAPTURED)
 capture-paths: $(CAPTURE_FROM).def flow/capture_paths.tcl flow/libraries.tcl $(CAPTURE_SDC)
 	for corner in SS FF; do \
 		PATHS_CORNER=$$corner PATHS_REPORT=$(dir $<)capture_paths_$$corner.txt FLOW_DB=$(CAPTURE_FROM).odb \
@@ -201,7 +278,7 @@ capture-paths: $(CAPTURE_FROM).def flow/capture_paths.tcl flow/libraries.tcl $(C
 	done
 
 # layout streams for the decks
-$(FINAL).gds $(DELIVERED).gds: %.gds: %.def flow/stream.py
+$(FINAL).gds $(CAPTURED).gds $(DELIVERED).gds: %.gds: %.def flow/stream.py
 	python3 flow/stream.py $< $@ > $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; exit 1; }
 
 gds: $(DELIVERED).gds
@@ -213,10 +290,13 @@ clock_report_final = CLOCK_CORNER=$(1) CLOCK_DB=$(2).odb CLOCK_REPORT=$@.new CLO
 $(BUILD)/eco/clock_%.txt: $(FINAL).def flow/clock_report.tcl flow/clock_sources.tcl flow/libraries.tcl
 	$(call clock_report_final,$*,$(FINAL))
 
-$(CAPTURE)/clock_%.txt: $(DELIVERED).def flow/clock_report.tcl flow/clock_sources.tcl flow/libraries.tcl
+$(CAPTURE)/clock_%.txt: $(CAPTURED).def flow/clock_report.tcl flow/clock_sources.tcl flow/libraries.tcl
+	$(call clock_report_final,$*,$(CAPTURED))
+
+$(FUNCTION)/clock_%.txt: $(DELIVERED).def flow/clock_report.tcl flow/clock_sources.tcl flow/libraries.tcl
 	$(call clock_report_final,$*,$(DELIVERED))
 
-# LAYOUT=$(FINAL) checks the release 1.0 layout
+# LAYOUT=$(FINAL) or $(CAPTURED) checks an earlier release's layout
 LAYOUT ?= $(DELIVERED)
 clock-report-final: $(addprefix $(dir $(LAYOUT))clock_,SS.txt TT.txt FF.txt)
 
@@ -306,17 +386,12 @@ test-clock-tree-paths: $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib
 
 # the whole sign-off on the final layout, then the project's own checks; one run at a time
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
+# releases 1.0 and 1.1 sign off from their release commits; here their layouts are only rebuilt
+# and compared with their checksums
 signoff: $(DELIVERED).gds
 	status=0; \
-	signoff run signoff/sge_eco.toml -j 8 --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k clock-report-final netsim-scan-final netsim-xcheck-final check-final check-views || status=1; \
-	exit $$status
-
-# release 1.0's sign-off and own checks on its own layout
-signoff-1.0: $(FINAL).gds
-	status=0; \
-	signoff run signoff/sge.toml -j 8 --out build/signoff/release-1.0 || status=1; \
-	$(MAKE) -k LAYOUT=$(FINAL) clock-report-final netsim-scan-final netsim-xcheck-final check-final || status=1; \
+	signoff run signoff/sge_feco.toml -j 8 --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k check-base clock-report-final netsim-scan-final netsim-xcheck-final check-final check-views || status=1; \
 	exit $$status
 
 # netlist simulations of the placed design: a flush of every scan chain, and outputs known after reset
@@ -333,8 +408,11 @@ netsim-xcheck-rejects: $(BUILD)/place/3_place.def
 	tools/xcheck.sh --rejects $(BUILD)/place/3_place.v
 
 # the same simulations and the floorplan, scan and threshold checks on the routed netlist
+# the chains' lengths, as the stage that last stitched them logged them
+SCAN_RECORD := $(if $(filter $(DELIVERED),$(LAYOUT)),$(FUNCTION)/reports/function_eco.txt,$(BUILD)/place/place.log)
+
 netsim-scan-final: $(LAYOUT).def
-	NETSIM_OUT=build/netsim/scan-final SCAN_RECORD=$(BUILD)/place/place.log tools/scan_shift.sh $(LAYOUT).v
+	NETSIM_OUT=build/netsim/scan-final SCAN_RECORD=$(SCAN_RECORD) tools/scan_shift.sh $(LAYOUT).v
 
 netsim-xcheck-final: $(LAYOUT).def
 	NETSIM_OUT=build/netsim/xcheck-final tools/xcheck.sh netlist $(LAYOUT).v
@@ -344,10 +422,10 @@ check-final: $(LAYOUT).def
 
 # checks on the placed design
 equivalence: $(BUILD)/place/3_place.def
-	$(call equivalence,$(BUILD)/place/3_place.v,$(BUILD)/synth/stages,$(BUILD)/equivalence,$(RTL))
+	$(call equivalence,$(BUILD)/place/3_place.v,$(BUILD)/synth/stages,$(BUILD)/equivalence,$(BASE_RTL))
 
 early: $(BUILD)/place/3_place.def
-	signoff run signoff/sge_eco.toml --early $< --out $(EARLY_OUT) -j $(THREADS)
+	signoff run signoff/sge_feco.toml --early $< --out $(EARLY_OUT) -j $(THREADS)
 
 picture: $(BUILD)/place/3_place.def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/place/3_place.png QT_QPA_PLATFORM=offscreen \
@@ -374,6 +452,7 @@ test-check-floorplan: $(BUILD)/floorplan/2_scan.odb
 	@echo "check_floorplan.py fails on tests/cases/floorplan/bank_moved.def.gz, as it must"
 
 ci-flow: place
+	$(MAKE) resynth
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan

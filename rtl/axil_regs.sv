@@ -37,6 +37,7 @@ module axil_regs #(
   input  logic        gather_busy,
   input  logic        pq_empty,
   input  logic        rq_empty,
+  input  logic        force_saturated,
   input  logic [10:0] beat_count,
   input  logic [31:0] step_count,
   input  logic [63:0] step_energy
@@ -209,7 +210,7 @@ module axil_regs #(
       WORD_ENERGY_LO: read_value = energy_sum[31:0];
       WORD_ENERGY_HI: read_value = energy_high_latched;
       WORD_PARTICLE_COUNT: read_value = particle_count;
-      WORD_STATUS: read_value = {5'd0, beat_count, 11'd0, rq_empty, pq_empty, gather_busy, grid_state};
+      WORD_STATUS: read_value = {5'd0, beat_count, 10'd0, force_saturated, rq_empty, pq_empty, gather_busy, grid_state};
       WORD_LANES: read_value = 32'(LANES);
       WORD_STEP_COUNT: read_value = step_count;
       WORD_STEP_ENERGY_LO: read_value = step_energy_latched[31:0];

@@ -17,7 +17,8 @@ module force_finish (
   output logic [63:0]        energy_sum,
   output logic [31:0]        particle_count,
   output logic [63:0]        step_energy,
-  output logic [31:0]        step_count
+  output logic [31:0]        step_count,
+  output logic               saturation_seen
 );
 
   // stage of each sum: operand in cycles 0 to 3, multiply in 1 to 4, add in 2 to 5, round in 3 to 6
@@ -138,7 +139,8 @@ module force_finish (
   // An empty step comes only with the pipeline empty, so never with a record.
   empty_step_alone : assert property (@(posedge clk) disable iff (rst !== 1'b0) !(empty_step && out_valid));
 
-  // energy sum and count advance with the record; a clear in the same cycle wins
+  // energy sum and count advance with the record; a clear in the same cycle wins,
+  // and so it does for the sticky flag of a saturated record
   assign energy_total = energy_sum + (out_valid ? 64'(energy_value) : 64'd0);
   assign step_end = (out_valid & held_end_of_step) | empty_step;
 
@@ -148,9 +150,13 @@ module force_finish (
       particle_count <= 32'd0;
       step_energy <= 64'd0;
       step_count <= 32'd0;
+      saturation_seen <= 1'b0;
     end else begin
       if (out_valid) begin
         particle_count <= particle_count + 32'd1;
+      end
+      if (out_valid && saturated) begin
+        saturation_seen <= 1'b1;
       end
       if (step_end) begin
         energy_sum <= 64'd0;

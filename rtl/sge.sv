@@ -147,6 +147,7 @@ module sge #(
   logic [31:0]            particle_count;
   logic [63:0]            step_energy;
   logic [31:0]            step_count;
+  logic                   force_saturated;
   logic                   result_valid;
   logic                   rq_empty;
 
@@ -389,7 +390,8 @@ module sge #(
     .energy_sum     (energy_sum),
     .particle_count (particle_count),
     .step_energy    (step_energy),
-    .step_count     (step_count)
+    .step_count     (step_count),
+    .saturation_seen (force_saturated)
   );
 
   result_queue u_result_queue (
@@ -440,6 +442,7 @@ module sge #(
     .gather_busy      (gather_busy),
     .pq_empty         (pq_empty),
     .rq_empty         (rq_empty),
+    .force_saturated  (force_saturated),
     .beat_count       (beat_count),
     .step_count       (step_count),
     .step_energy      (step_energy)
