@@ -227,9 +227,9 @@ resynth: $(RESYNTH)/sge.v
 LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # the patch is rewritten only when its content changes
-$(FUNCTION)/patch.tcl: $(BUILD)/synth/sge.v $(RESYNTH)/sge.v flow/eco_cones.py tests/netlist/netlist.py
+$(FUNCTION)/patch.tcl: $(BUILD)/synth/sge.v $(RESYNTH)/sge.v $(CAPTURED).def flow/eco_cones.py tests/netlist/netlist.py
 	mkdir -p $(@D)
-	python3 flow/eco_cones.py $(BUILD)/synth/sge.v $(RESYNTH)/sge.v $(LIBERTY_DIR) $@.new \
+	python3 flow/eco_cones.py $(BUILD)/synth/sge.v $(RESYNTH)/sge.v $(LIBERTY_DIR) $@.new --layout $(CAPTURED).v \
 		--report $(@D)/cones.txt > $(@D)/cones.log 2>&1 || { tail -20 $(@D)/cones.log; exit 1; }
 	if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Finds the registers that a resynthesized netlist changes, and writes their fan-in cones.
 
-    eco_cones.py OLD_NETLIST NEW_NETLIST LIBERTY_DIR PATCH_TCL [--report FILE] [--width BITS]
+    eco_cones.py OLD_NETLIST NEW_NETLIST LIBERTY_DIR PATCH_TCL [--layout NETLIST] [--report FILE]
 
 Both netlists come from the same synthesis script. Their gate names differ, but register,
 macro and port names match. Every net gets a random signature over the outputs of the
@@ -9,7 +9,9 @@ registers, latches, clock gates and macros and over the input ports, which take 
 values in both netlists by name. A register, clock gate or macro input, or an output port,
 whose signature differs is changed. So is every register of the new netlist alone. The cones
 of the changed inputs, copied from the new netlist down to those outputs and ports, go to
-PATCH_TCL as calls of the layout eco's procedures.
+PATCH_TCL as calls of the layout eco's procedures. With --layout, the netlist of the layout
+that the patch goes into, a net of a cone whose signature a net of the layout has is taken
+from there, and its logic is not copied.
 """
 
 import argparse
@@ -226,15 +228,16 @@ class Signatures:
             net = instance.pins[cell.inputs[0]][0]
         return net
 
-    def cone(self, net):
-        """The combinational instances behind a net, from its leaves up."""
+    def cone(self, net, stops=None):
+        """The combinational instances behind a net, from its leaves up, stopping at the nets of stops."""
+        stops = stops or {}
         seen = set()
         order = []
         stack = [(net, False)]
         while stack:
             current, expanded = stack.pop()
             current = self.through(current)
-            if self.is_leaf_driver(current):
+            if self.is_leaf_driver(current) or current in stops:
                 continue
             name, _ = self.driver[current]
             if expanded:
@@ -294,6 +297,7 @@ def main(arguments):
     parser.add_argument("liberty_dir")
     parser.add_argument("patch")
     parser.add_argument("--report")
+    parser.add_argument("--layout")
     parser.add_argument("--width", type=int, default=2048)
     options = parser.parse_args(arguments)
 
@@ -335,14 +339,43 @@ def main(arguments):
             if pin in cell.clocks:
                 continue
             roots.append((name, pin, instance.pins[pin][0]))
-    cone_cells = []
+    # a net of a cone whose signature a net of the layout has already exists there, and the cone
+    # stops at it instead of copying its logic again
+    layout = Netlist(options.layout) if options.layout else None
+    layout_signatures = Signatures(layout, cells, options.width) if layout else None
+    old_nets = {}
+    for name, instance in (layout.instances.items() if layout else ()):
+        cell = cells[instance.master]
+        if cell.sequential:
+            continue
+        is_buffer = len(cell.inputs) == 1 and all((function or "").strip("() ") == cell.inputs[0]
+                                                  for function in cell.outputs.values())
+        for pin in cell.outputs:
+            for net in instance.pins.get(pin, []):
+                value = layout_signatures.value(net)
+                if value in (0, layout_signatures.mask):
+                    continue
+                old_nets.setdefault(value, []).append((is_buffer, net))
+    stops = {}
     for _, _, net in roots:
         for cell_name in new_signatures.cone(net):
+            for pin in cells[new.instances[cell_name].master].outputs:
+                for output in new.instances[cell_name].pins.get(pin, []):
+                    value = new_signatures.value(output)
+                    if value in old_nets:
+                        stops[output] = [net for _, net in sorted(old_nets[value])]
+    for _, _, net in roots:
+        stops.pop(new_signatures.through(net), None)
+    cone_cells = []
+    for _, _, net in roots:
+        for cell_name in new_signatures.cone(net, stops):
             if cell_name not in cone_cells:
                 cone_cells.append(cell_name)
 
     def reference(net):
         net = new_signatures.through(net)
+        if net in stops:
+            return f"existing {tcl_word(' '.join(tcl_word(name) for name in stops[net]))}"
         if not new_signatures.is_leaf_driver(net):
             return f"net {tcl_word(net)}"
         key = new_signatures.leaf_key(net)
@@ -376,8 +409,16 @@ def main(arguments):
         patch.append(f"eco_add_cell {tcl_word(name)} {instance.master} {tcl_word(' '.join(connections))}")
     for name, pin, net in roots:
         patch.append(f"eco_connect {tcl_word(name)} {pin} {tcl_word(reference(net))}")
-        lines.append(f"changed input {name}/{pin}: cone of "
-                     f"{len(new_signatures.cone(net))} cells")
+        lines.append(f"changed input {name}/{pin}: cone of {len(new_signatures.cone(net))} cells, "
+                     f"{len(new_signatures.cone(net, stops))} of them new")
+    used = sorted({stops[net][0] for net in stops if net in
+                   {new_signatures.through(pin_net) for name in cone_cells
+                    for pin_net in [n for nets in new.instances[name].pins.values() for n in nets]} |
+                   {new_signatures.through(net) for _, _, net in roots}})
+    lines.append(f"signals of the layout that the cones reuse: {len(used)}")
+    for net in used:
+        copies = next(len(names) for names in stops.values() if names[0] == net)
+        lines.append(f"  {net}, from {'/'.join(layout_signatures.driver[net])}, {copies} nets in all")
     lines.append(f"cone cells to copy: {len(cone_cells)}")
     masters = {}
     for name in cone_cells:

@@ -119,6 +119,7 @@ global_route -start_incremental
 # prefix, and their nets are made on first use
 set prefix feco_
 set eco_nets {}
+array set equal_nets {}
 set new_cells {}
 set new_registers {}
 set disconnected {}
@@ -172,6 +173,18 @@ proc reference_net {reference} {
         }
         port {
             return [port_source $name]
+        }
+        existing {
+            set nets {}
+            foreach net_name $name {
+                set net [$::block findNet [layout_name $net_name]]
+                if {$net eq "NULL"} {
+                    error "function eco: the layout has no net $net_name"
+                }
+                lappend nets $net
+            }
+            set ::equal_nets([lindex $nets 0]) $nets
+            return [lindex $nets 0]
         }
         default {
             error "function eco: a cone reaches a $kind, which this patch cannot connect"
@@ -308,6 +321,59 @@ foreach inst $new_cells {
         [expr {min(max($y, [$core yMin]), [$core yMax] - 300)}]
     $inst setPlacementStatus PLACED
 }
+
+# each input of a new cell from the nearest copy of its signal that buffers of the start give
+proc buffered_copies {net} {
+    set copies [list $net]
+    for {set index 0} {$index < [llength $copies] && $index < 2000} {incr index} {
+        foreach iterm [load_iterms [lindex $copies $index]] {
+            set inst [$iterm getInst]
+            if {[is_buffer [$inst getMaster]] && [lsearch -exact $::new_cells $inst] < 0} {
+                set output [[$inst findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend copies $output
+                }
+            }
+        }
+    }
+    return $copies
+}
+
+set moved_inputs 0
+foreach inst $new_cells {
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        set net [$iterm getNet]
+        if {[$net getSigType] in {POWER GROUND CLOCK} || [[$iterm getMTerm] getName] in {CLK SE SI}} continue
+        set driver [driver_iterm $net]
+        if {$driver eq "" || [lsearch -exact $new_cells [$driver getInst]] >= 0} continue
+        set place [dict get $places $inst]
+        set best $net
+        set best_reach [distance $place [center [$driver getInst]]]
+        set sources [list $net]
+        if {[info exists ::equal_nets($net)]} {
+            set sources $::equal_nets($net)
+        }
+        set copies {}
+        foreach source $sources {
+            lappend copies {*}[buffered_copies $source]
+        }
+        foreach copy $copies {
+            set reach [distance $place [center [[driver_iterm $copy] getInst]]]
+            if {$reach < $best_reach} {
+                set best $copy
+                set best_reach $reach
+            }
+        }
+        if {$best ne $net} {
+            $iterm disconnect
+            $iterm connect $best
+            incr moved_inputs
+            note "[$inst getName]/[[$iterm getMTerm] getName] from [$best getName] in place of [$net getName]"
+        }
+    }
+}
+note "inputs taken from a nearer buffered copy: $moved_inputs"
 
 # the clock: the nearest leaf net of the clk tree, whose buffers lead back to the clk port alone
 proc clock_root {net} {

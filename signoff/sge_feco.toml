@@ -31,20 +31,20 @@ reason = "test_mode takes the reset ports around their synchronizers, and the te
 [frozen]
 start = "build/flow/capture/7_final.def"
 keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["u_force_finish.saturation_seen$_SDFFE_PP0P_", "_090262_", "_073371_", "_073517_"]
+except = ["u_force_finish.saturation_seen$_SDFFE_PP0P_", "_090262_", "_073517_"]
 reason = "the eco adds the flag's register, which is a new sink on a leaf net of the clk tree, and the cells of its cone and of the read data bit's cone; it removes only the read data bit's old cone, which the eco's log names"
 
-# the synthesized change needs 36 cone cells and one register; the bound leaves 23 for the
-# repair of their paths
+# the synthesized change needs one register and five cone cells, since the rest of both cones
+# is already in the layout; the bound leaves ten for the repair of their paths
 [[goal]]
 figure = "cells_added"
-max = 60
+max = 16
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# the sweep removes the three cells of the read data bit's old cone that nothing else reads
+# the sweep removes the two cells of the read data bit's old cone that nothing else reads
 [[goal]]
 figure = "cells_removed"
-max = 3
+max = 2
