@@ -208,10 +208,9 @@ choice: the document states that the flag covers a run and is cleared with
      - State that ``energy_clear`` wins over a set at every edge, so the
        rule for a set at the edge at which the core reset register sets
        applies only when no ``energy_clear`` acts there.
-     - Time an ``energy_clear`` write and the fall of ``rst_n`` so that
-       both act at the edge at which a saturated record enters, with
-       ``k + 1`` on a ``cfg_clk`` edge, and check that a read accepted at
-       ``k + 1`` returns 0.
+     - ``saturation`` (``energy_clear`` swept over 20 delays across a
+       saturated record's entry edge, flag against ``PARTICLE_COUNT``);
+       a core reset at that edge is not hit
    * - R19
      - A saturated record is due from the force unit at ``k + 1``. The
        pipeline still holds it in the cycle after ``k``, so the stated
@@ -222,9 +221,8 @@ choice: the document states that the flag covers a run and is cleared with
      - Replace the third rule by one that says the flag is 0 after every
        edge from ``k + 1`` to the release edge, whatever the force unit
        writes, because the core reset clears it at each of them.
-     - Assert the core reset so that a saturated record is due at
-       ``k + 1``, and check that every read accepted from ``k + 2`` until
-       the first saturated record after the release returns 0.
+     - ``saturation_resets`` (core reset in mid-stream, first read out
+       of it)
    * - R20
      - ``energy_clear`` written at ``W`` acts at ``W + 1``, which is never
        a ``cfg_clk`` edge, so the rule for a read accepted at the edge at
@@ -237,8 +235,8 @@ choice: the document states that the flag covers a run and is cleared with
        returns the flag as it was before the clear, and a read accepted at
        ``W + 2`` returns 0. A later read after a set returns 1 unless
        ``energy_clear`` or the core reset has cleared the flag in between.
-     - With the flag set, write ``energy_clear`` at ``W`` and accept reads
-       at ``W`` and ``W + 2``. Repeat with the set at ``W``.
+     - ``saturation`` (reads at the edge that performs ``energy_clear``
+       and at the next ``cfg_clk`` edge)
    * - R21
      - After saturated traffic a configuration reset alone is applied. The
        reset table says that it returns every register to its default,
@@ -251,9 +249,8 @@ choice: the document states that the flag covers a run and is cleared with
        and that the energy sum, the particle count, the step energy, the
        step count and ``force_saturated`` are held in the core and keep
        their values.
-     - Apply a configuration reset alone after saturated traffic and
-       compare ``PARTICLE_COUNT``, ``STEP_COUNT``, ``ENERGY_LO`` and
-       ``STATUS`` in the first read out of reset with the model.
+     - ``saturation_resets`` (flag kept through a configuration reset);
+       ``cfg_reset`` for the counts
    * - R22
      - The configuration reset is released at a ``cfg_clk`` edge ``r``,
        and the first read is accepted at ``r + 2``. A particle that left
@@ -266,9 +263,9 @@ choice: the document states that the flag covers a run and is cleared with
      - Make the row read "the flag as it stands before the read's edge,
        including a set by a record that entered during the reset or after
        its release", and name the clock of the first cycle in each row.
-     - Time the configuration reset's release so that a saturated record
-       enters at the ``clk`` edge before the first read's edge, and check
-       that the read returns 1.
+     - ``saturation_resets`` (a saturated record during a configuration
+       reset); a set after the release only by the monitor of every
+       ``STATUS`` read
    * - R23
      - The host reads ``STATUS`` at one edge (flag 0) and
        ``PARTICLE_COUNT`` at a later one (count ``N``). A saturated record
@@ -280,8 +277,7 @@ choice: the document states that the flag covers a run and is cleared with
        whether any counted record saturated, ``PARTICLE_COUNT`` is read
        first and ``STATUS`` second, and a flag of 0 then covers every
        record in the count.
-     - Let a saturated record enter between the two reads in each order
-       and check both values against the model.
+     - none; it is advice to the host
    * - R24
      - A host that checks each step reads the flag after step ``n`` ends
        and writes ``energy_clear`` to rearm it. The clear also drops the
@@ -294,8 +290,7 @@ choice: the document states that the flag covers a run and is cleared with
        ``energy_clear`` before the run starts, or add in a further change a
        copy of the flag that each step end takes with the step energy and
        that is read with it.
-     - Run steps with saturation in one step only, read the flag after
-       every step end, and check the documented behaviour.
+     - none; the text states the flag's scope
    * - R25
      - A rounded force of exactly ``2^31 - 1`` or ``-2^31`` equals the
        limit, but ``sat32`` does not change it. The force record says only
@@ -308,9 +303,7 @@ choice: the document states that the flag covers a run and is cleared with
        rounded forces, that is when ``rne(-(A * q), 30)`` lies outside
        ``-2^31 .. 2^31 - 1``, and speak of the scaling of the grid or the
        charges.
-     - Gather particles whose rounded forces are ``2^31 - 1``, ``2^31``,
-       ``-2^31`` and ``-2^31 - 1``, and check bit 114 and ``STATUS``
-       bit 5.
+     - ``extreme`` (records at the force limits against the model)
    * - R26
      - A host used to write-1-to-clear status bits writes 0x20 to
        ``STATUS``. Only unused addresses are said to ignore writes, so the
@@ -320,8 +313,22 @@ choice: the document states that the flag covers a run and is cleared with
      - State that a write to a read-only register changes nothing and is
        answered OKAY, and that only ``energy_clear`` and the core reset
        clear ``force_saturated``.
-     - With the flag set, write 0xFFFFFFFF to ``STATUS`` and check an OKAY
-       response and bit 5 still set.
+     - ``saturation`` (a write of ones to ``STATUS`` leaves the flag);
+       no broken copy makes that check fail
+   * - R27
+     - Found by the testbench, not by the review. A ``STATUS`` read
+       accepted at the edge at which the flag sets returns 1 in both
+       simulators, where the text says 0. ``cfg_clk`` comes from a register
+       on ``clk``, so zero-delay simulation runs the ``cfg_clk`` registers
+       after the ``clk`` registers at a shared edge. ``PARTICLE_COUNT`` and
+       the other status values behave alike.
+     - minor
+     - None to the design: the layout takes the value before the edge, as
+       the hold checks of the paths from ``clk`` to ``cfg_clk`` registers
+       show. The Registers section now says so and notes what zero-delay
+       simulation shows.
+     - ``saturation_edge``, a listed miss of the testbench, kept out of the
+       sign-off runs; sign-off ``slack`` (hold)
 
 Cases worked without a finding: a saturated record and ``energy_clear`` at
 one edge (flag 0, with the record's energy and count), a set at ``k`` with

@@ -518,7 +518,13 @@ result queue also clears that record's energy and count. The write response of
 command acts, so a command written during a core reset is never lost, and its
 response waits for the release. The write response of any other register is
 given at the edge that performs the write. Status and energy values are
-sampled at the ``cfg_clk`` edge that accepts the read address.
+sampled at the ``cfg_clk`` edge that accepts the read address, as they stood
+before that edge. Because ``cfg_clk`` comes from a register on ``clk``, a
+zero-delay simulation of the RTL or the netlist runs the ``cfg_clk``
+registers after the ``clk`` registers at a shared edge, so there a read at
+an edge at which a value changes returns the new value. The timed layout
+returns the value before the edge, as the hold checks of the paths from
+``clk`` to ``cfg_clk`` registers show.
 
 Saturation flag
 ---------------

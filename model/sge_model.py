@@ -22,7 +22,7 @@ Particle = namedtuple(
 
 Finish = namedtuple("Finish", "force_x force_y force_z saturated energy")
 
-Result = namedtuple("Result", "records energies energy_sum count step_energies")
+Result = namedtuple("Result", "records energies energy_sum count step_energies force_saturated")
 
 
 def mask(bits):
@@ -295,7 +295,9 @@ def run(particle_words, grid_loads, order):
     The first record and every record after an end_of_step or empty_step
     record wait for the next grid load. An empty_step record gives no force
     record and no energy, and ends its step like a flagged particle.
-    step_energies holds the energy of each step ended, in order.
+    step_energies holds the energy of each step ended, in order, and
+    force_saturated is the sticky STATUS flag after the stream, set by any
+    saturated record (the stream starts from a reset or energy_clear).
     """
     if isinstance(order, int):
         orders = [order] * len(particle_words)
@@ -309,6 +311,7 @@ def run(particle_words, grid_loads, order):
     energy_sum = 0
     count = 0
     step_energies = []
+    force_saturated = False
 
     for word, particle_order in zip(particle_words, orders):
         if not loaded:
@@ -339,10 +342,11 @@ def run(particle_words, grid_loads, order):
         energies.append(result.energy)
         energy_sum = (energy_sum + result.energy) & mask(64)
         count = (count + 1) & mask(32)
+        force_saturated = force_saturated or result.saturated
 
         if particle.end_of_step:
             step_energies.append(energy_sum)
             energy_sum = 0
             loaded = False
 
-    return Result(records, energies, energy_sum, count, step_energies)
+    return Result(records, energies, energy_sum, count, step_energies, force_saturated)

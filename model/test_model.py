@@ -445,6 +445,34 @@ def check_empty_steps(model):
     assert result.energy_sum == open_energy
 
 
+def check_saturation_flag(model):
+    # particles on one grid whose forces saturate in x alone, y alone, z alone or nowhere
+    rng = random.Random(9)
+    grid = random_grid(rng, 1 << 31)
+    read = lambda x, y, z: int(grid[z, y, x])
+    found = {}
+    while len(found) < 4:
+        particle = random_particle(model, rng)
+        accumulators = model.gather(read, particle, 4)
+        axes = tuple(model.sat32(model.rne(-(a * particle.charge), 30))[1] for a in accumulators[:3])
+        kind = {(True, False, False): "x", (False, True, False): "y", (False, False, True): "z",
+                (False, False, False): "none"}.get(axes)
+        if kind is not None and kind not in found:
+            found[kind] = particle
+    load = [model.grid_beats(grid.tolist())]
+    quiet = [model.pack_particle(found["none"])] * 3
+    result = model.run(quiet, load, 4)
+    assert not result.force_saturated
+    for axis in "xyz":
+        words = quiet[:1] + [model.pack_particle(found[axis])] + quiet
+        result = model.run(words, load, 4)
+        assert result.records[1] >> 114 & 1 == 1, axis
+        assert all(r >> 114 & 1 == 0 for r in result.records[2:]), axis
+        # sticky through the later records without saturation
+        assert result.force_saturated, axis
+        assert result.force_saturated == any(r >> 114 & 1 for r in result.records)
+
+
 CHECKS = {
     "weight_sums": check_weight_sums,
     "spline_ranges": check_spline_ranges,
@@ -460,6 +488,7 @@ CHECKS = {
     "records": check_records,
     "stream_follows_steps": check_stream_follows_steps,
     "empty_steps": check_empty_steps,
+    "saturation_flag": check_saturation_flag,
 }
 
 # each check must reject a model with a deliberate fault
@@ -478,6 +507,7 @@ MUTATIONS = {
     "records": ("else 0) << 113", "else 0) << 114"),
     "stream_follows_steps": ("            loaded = False\n\n    return", "            pass\n\n    return"),
     "empty_steps": ("            loaded = False\n            continue", "            continue"),
+    "saturation_flag": ("force_saturated or result.saturated", "result.saturated"),
 }
 
 

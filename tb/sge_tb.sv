@@ -5,8 +5,6 @@ module sge_tb;
   localparam int MAX_PARTICLES = 4096;
   localparam int MAX_GRIDS = 8;
   localparam int BEATS = 1024;
-  localparam int ERROR_LIMIT = 20;
-  localparam int RUN_ERROR_LIMIT = 200;
 
   // particles that may already be past the queue head when enable or the order changes: one
   // computing weights, one reading, and the tail of the pipeline at eight lanes
@@ -61,6 +59,7 @@ module sge_tb;
   real drive_ns;
   real action_ns;
   int watchdog_cycles;
+  int error_limit = 20;
   int latency_check;
   int errors = 0;
 
@@ -196,6 +195,27 @@ module sge_tb;
   logic [63:0] record_energies [$];
   int grid_beat_edges [$];
 
+  // Records that may set force_saturated. latest is the last edge at which the record can have entered the
+  // result queue: the edge before its offer, or the edge of the core reset that dropped it.
+  localparam int CANDIDATE_OUTSTANDING = 0;
+  localparam int CANDIDATE_SATURATED = 1;
+  localparam int CANDIDATE_DROPPED = 2;
+  typedef struct {
+    int accept;
+    int latest;
+    int state;
+  } candidate_t;
+
+  // a clear of force_saturated acts at one edge from first to last, or at every edge of a core reset
+  typedef struct {
+    int first;
+    int last;
+    bit reset;
+  } clear_window_t;
+
+  candidate_t saturation_candidates [$];
+  clear_window_t saturation_clears [$];
+
   // order of each record
   bit expected_order6 = 1'b0;
   bit order_switch_allowed = 1'b0;
@@ -295,11 +315,11 @@ module sge_tb;
     errors++;
     part_errors++;
     $display("ERROR cycle %0d: %s", cycle, message);
-    if (errors >= RUN_ERROR_LIMIT) begin
+    if (errors >= 10 * error_limit) begin
       $display("BENCH FAIL: %0d errors, %s", errors, test_name);
       $finish;
     end
-    if (part_errors >= ERROR_LIMIT && current_part != "" && !part_stopped) begin
+    if (part_errors >= error_limit && current_part != "" && !part_stopped) begin
       $display("part %s stopped after %0d errors", current_part, part_errors);
       part_stopped = 1'b1;
     end
@@ -338,6 +358,113 @@ module sge_tb;
     markers_retired++;
     end_step();
   endfunction
+
+  // force_saturated
+  // The order is latched only as a particle leaves the queue, so a particle may set the flag if its record
+  // saturates at either order.
+  function automatic bit may_saturate(input particle_t p);
+    return !p.empty && (case_expect4[p.index][114] === 1'b1 || case_expect6[p.index][114] === 1'b1);
+  endfunction
+
+  function automatic void resolve_candidate(input bit saturated, input int offer);
+    foreach (saturation_candidates[k])
+      if (saturation_candidates[k].state == CANDIDATE_OUTSTANDING) begin
+        if (saturated) begin
+          saturation_candidates[k].state = CANDIDATE_SATURATED;
+          saturation_candidates[k].latest = offer - 1;
+        end else begin
+          saturation_candidates.delete(k);
+        end
+        return;
+      end
+  endfunction
+
+  // Clears older than 300 cycles that a later one replaces, and the records that entered before them, can no
+  // longer matter to a read, which is judged within 140 cycles of its edge.
+  function automatic void prune_saturation();
+    int keep;
+    int floor;
+    keep = -1;
+    foreach (saturation_clears[k])
+      if (saturation_clears[k].last <= cycle - 300)
+        keep = k;
+    if (keep <= 0)
+      return;
+    floor = saturation_clears[keep].first;
+    for (int k = 0; k < keep; k++)
+      void'(saturation_clears.pop_front());
+    for (int k = saturation_candidates.size() - 1; k >= 0; k--)
+      if (saturation_candidates[k].state != CANDIDATE_OUTSTANDING && saturation_candidates[k].latest < floor)
+        saturation_candidates.delete(k);
+  endfunction
+
+  function automatic void note_core_clear();
+    int last;
+    last = saturation_clears.size() - 1;
+    if (last >= 0 && saturation_clears[last].reset && saturation_clears[last].last == cycle - 1) begin
+      saturation_clears[last].last = cycle;
+    end else begin
+      saturation_clears.push_back('{cycle, cycle, 1'b1});
+      prune_saturation();
+    end
+  endfunction
+
+  // energy_clear acts at the edge before its response, which comes two edges after the write. Written during a
+  // core reset it acts in the first cycle out of reset and may be answered at that edge, so the window then
+  // reaches one edge either side.
+  function automatic void note_energy_clear(input int response, input int delay);
+    if (delay == 2)
+      saturation_clears.push_back('{response - 1, response - 1, 1'b0});
+    else
+      saturation_clears.push_back('{response - 2, response, 1'b0});
+    prune_saturation();
+  endfunction
+
+  // A read accepted at edge E returns the flag as it stood after edge E - 1. A record enters after the edge
+  // that accepted its particle and before the edge at which it is first seen offered. Returns ANY where the
+  // bench cannot tell.
+  function automatic int expected_saturation(input int read_at);
+    int first;
+    int last;
+    bit open;
+    bit must;
+    bit may;
+    first = -1000000;
+    last = -1000000;
+    open = 1'b0;
+    foreach (saturation_clears[k])
+      if (saturation_clears[k].last <= read_at - 1) begin
+        if (saturation_clears[k].last > last) begin
+          first = saturation_clears[k].first;
+          last = saturation_clears[k].last;
+        end
+      end else if (saturation_clears[k].first <= read_at - 1) begin
+        open = 1'b1;
+      end
+    must = 1'b0;
+    may = 1'b0;
+    foreach (saturation_candidates[k]) begin
+      if (saturation_candidates[k].state == CANDIDATE_SATURATED && !open && saturation_candidates[k].accept >= last
+          && saturation_candidates[k].latest <= read_at - 1)
+        must = 1'b1;
+      if (saturation_candidates[k].accept <= read_at - 2
+          && (saturation_candidates[k].state == CANDIDATE_OUTSTANDING || saturation_candidates[k].latest > first))
+        may = 1'b1;
+    end
+    if (must)
+      return 1;
+    if (!may)
+      return 0;
+    return ANY;
+  endfunction
+
+  task automatic check_saturation_read(input int read_at, input logic [31:0] status);
+    int wanted;
+    wanted = expected_saturation(read_at);
+    if (wanted != ANY && status[5] !== wanted[0])
+      fail($sformatf("STATUS read at edge %0d: force_saturated %b, expected %0d from the records and clears before it (STATUS %h)",
+                     read_at, status[5], wanted, status));
+  endtask
 
   // clock and configuration phase
   initial begin
@@ -488,6 +615,8 @@ module sge_tb;
         entry = part_source.pop_front();
         entry.accept_edge = cycle;
         scoreboard.push_back(entry);
+        if (may_saturate(entry))
+          saturation_candidates.push_back('{cycle, 0, CANDIDATE_OUTSTANDING});
         particles_accepted++;
         if (entry.flag || entry.empty) begin
           step_ends_accepted++;
@@ -557,6 +686,8 @@ module sge_tb;
         count_expected++;
         if (entry.flag)
           end_step();
+        if (may_saturate(entry))
+          resolve_candidate(wanted[114], head_offered ? head_offer_edge : cycle);
         records_received++;
         last_accept_edge = entry.accept_edge;
         last_offer_edge = head_offered ? head_offer_edge : cycle;
@@ -569,6 +700,16 @@ module sge_tb;
       end
       head_offered = 1'b0;
     end
+
+    // every edge of a core reset clears the flag, and a record dropped by it can have entered only before
+    if (core_armed && core_block)
+      note_core_clear();
+    if (core_reset_register)
+      foreach (saturation_candidates[k])
+        if (saturation_candidates[k].state == CANDIDATE_OUTSTANDING) begin
+          saturation_candidates[k].state = CANDIDATE_DROPPED;
+          saturation_candidates[k].latest = cycle;
+        end
 
     // core reset drops everything past the particle link
     if (core_reset_register) begin
@@ -1066,7 +1207,7 @@ module sge_tb;
       if (request_fields[k] != ANY && field_values[k] !== request_fields[k][10:0])
         fail($sformatf("%s: STATUS %s %0d, expected %0d (STATUS %h)", request_what, field_names[k], field_values[k],
                        request_fields[k], status));
-    if (status[15:5] !== '0 || status[31:27] !== '0)
+    if (status[15:6] !== '0 || status[31:27] !== '0)
       fail($sformatf("%s: STATUS unused bits set (STATUS %h)", request_what, status));
   endtask
 
@@ -1105,6 +1246,8 @@ module sge_tb;
           fail($sformatf("write response to 0x%02h before its address and data were taken", request_address));
         if (b_seen_resp !== 2'b00)
           fail($sformatf("write to 0x%02h answered bresp %b", request_address, b_seen_resp));
+        if (request_address[7:2] == ADDR_COMMAND[7:2] && request_strobe[0] && request_data[2])
+          note_energy_clear(response_edge, response_delay);
         break;
       end
       waited++;
@@ -1138,6 +1281,8 @@ module sge_tb;
         read_edge = ar_edge;
         if (r_seen_resp !== 2'b00)
           fail($sformatf("read of 0x%02h answered rresp %b", request_address, r_seen_resp));
+        if (request_address[7:2] == ADDR_STATUS[7:2])
+          check_saturation_read(read_edge, request_result);
         break;
       end
       waited++;
@@ -1275,6 +1420,9 @@ module sge_tb;
       if (r_fired) begin
         s_axil_rready = 1'b0;
         data = r_seen_data;
+        read_edge = ar_edge;
+        if (address[7:2] == ADDR_STATUS[7:2])
+          check_saturation_read(read_edge, data);
         break;
       end
       waited++;
@@ -3115,6 +3263,482 @@ module sge_tb;
     tick(8);
   endtask
 
+  // saturation: force_saturated from each axis, held through later records, cleared by energy_clear, its edges
+  task automatic expect_saturation(input bit wanted, input string what);
+    logic [31:0] status;
+    axi_read(ADDR_STATUS, status);
+    if (status[5] !== wanted)
+      fail($sformatf("%s: force_saturated %b, expected %b (STATUS %h, read at edge %0d)", what, status[5], wanted, status,
+                     read_edge));
+  endtask
+
+  function automatic bit never_saturates(input int i);
+    return case_particle[i][113] !== 1'b1 && case_expect4[i][114] === 1'b0 && case_expect6[i][114] === 1'b0;
+  endfunction
+
+  // A saturated force is one of the two limits, so a saturated record with a single force at a limit saturated
+  // in that axis alone.
+  function automatic int single_axis_particle(input int axis, input bit order6);
+    logic [127:0] record;
+    logic [31:0] force_value;
+    int limits;
+    int limit_axis;
+    for (int i = 0; i < case_particles; i++) begin
+      record = order6 ? case_expect6[i] : case_expect4[i];
+      if (case_particle[i][113] === 1'b1 || record[114] !== 1'b1)
+        continue;
+      limits = 0;
+      limit_axis = -1;
+      for (int a = 0; a < 3; a++) begin
+        force_value = record[32 * a +: 32];
+        if (force_value == 32'h7fff_ffff || force_value == 32'h8000_0000) begin
+          limits++;
+          limit_axis = a;
+        end
+      end
+      if (limits == 1 && limit_axis == axis)
+        return i;
+    end
+    return -1;
+  endfunction
+
+  function automatic int first_saturating(input bit order6);
+    for (int i = 0; i < case_particles; i++)
+      if (case_particle[i][113] !== 1'b1 && (order6 ? case_expect6[i][114] : case_expect4[i][114]) === 1'b1)
+        return i;
+    return -1;
+  endfunction
+
+  task automatic send_unsaturated(input int count);
+    int sent;
+    sent = 0;
+    for (int i = 0; i < case_particles && sent < count; i++)
+      if (never_saturates(i)) begin
+        send_particle(i, 0);
+        sent++;
+      end
+    if (sent < count)
+      fail($sformatf("case %s has only %0d particles that saturate at neither order", case_name, sent));
+  endtask
+
+  task automatic retire_loaded_grid();
+    logic [31:0] status;
+    axi_read(ADDR_STATUS, status);
+    if (status[1:0] == 2'd2)
+      issue_command(COMMAND_GRID_RETIRE);
+  endtask
+
+  task automatic run_saturation();
+    logic [31:0] status;
+    string axis_names [0:2];
+    int index;
+    int reads;
+
+    axis_names = '{"x", "y", "z"};
+    power_on_reset();
+    read_lanes();
+    expect_saturation(1'b0, "before any saturated record");
+
+    // steps 1 to 3 of the random case saturate no force at order 6
+    load_case("random");
+    for (int i = step_first[1]; i < case_particles; i++)
+      if (case_expect6[i][114] !== 1'b0)
+        fail($sformatf("case random: particle %0d of step %0d saturates at order 6", i, case_step[i]));
+    set_control(1'b1, 1'b1);
+    for (int g = 1; g < case_grids; g++)
+      send_grid(g);
+    send_particles(step_first[1], case_particles - step_first[1]);
+    reads = 0;
+    while (part_source.size() != 0 || part_in_valid || scoreboard.size() != 0) begin
+      axi_read(ADDR_STATUS, status);
+      reads++;
+      if (status[5] !== 1'b0) begin
+        fail($sformatf("force_saturated %b at edge %0d in a stream with no saturated record, %0d records in", status[5],
+                       read_edge, records_received));
+        break;
+      end
+    end
+    wait_drained();
+    wait_grid_sent();
+    $display("%0d STATUS reads during %0d records without saturation", reads, records_received);
+    check_counters("random case steps 1 to 3 at order 6");
+    expect_saturation(1'b0, "after a stream with no saturated record");
+    retire_loaded_grid();
+
+    // each axis alone sets the flag, later records keep it, energy_clear clears it
+    load_case("stream");
+    send_grid(0);
+    wait_grid_sent();
+    for (int order = 0; order < 2; order++) begin
+      set_control(1'b1, order[0]);
+      for (int axis = 0; axis < 3; axis++) begin
+        index = single_axis_particle(axis, order[0]);
+        if (index < 0) begin
+          fail($sformatf("case stream has no record that saturates in %s alone at order %0d", axis_names[axis],
+                         order ? 6 : 4));
+          continue;
+        end
+        send_unsaturated(4);
+        wait_drained();
+        expect_saturation(1'b0, $sformatf("records without saturation before %s only at order %0d",
+                                          axis_names[axis], order ? 6 : 4));
+        send_particle(index, 0);
+        wait_drained();
+        expect_saturation(1'b1, $sformatf("after a record saturated in %s only (particle %0d, order %0d)",
+                                          axis_names[axis], index, order ? 6 : 4));
+        axi_write(ADDR_STATUS, 32'hFFFF_FFFF);
+        expect_saturation(1'b1, "after a write of ones to STATUS");
+        send_unsaturated(12);
+        while (part_source.size() != 0 || part_in_valid || scoreboard.size() != 0) begin
+          axi_read(ADDR_STATUS, status);
+          if (status[5] !== 1'b1) begin
+            fail($sformatf("held across later records without saturation after %s only: force_saturated %b at edge %0d",
+                           axis_names[axis], status[5], read_edge));
+            break;
+          end
+        end
+        wait_drained();
+        expect_saturation(1'b1, $sformatf("held after 12 later records without saturation after %s only",
+                                          axis_names[axis]));
+        issue_command(COMMAND_ENERGY_CLEAR);
+        clear_expected();
+        expect_saturation(1'b0, $sformatf("after energy_clear, set by %s only", axis_names[axis]));
+        axi_write(ADDR_STATUS, 32'hFFFF_FFFF);
+        expect_saturation(1'b0, "after a write of ones to STATUS with the flag clear");
+        check_counters("after energy_clear");
+      end
+    end
+
+    set_control(1'b1, 1'b0);
+    calibrate_entry_delay();
+    issue_command(COMMAND_ENERGY_CLEAR);
+    clear_expected();
+    saturation_set_edge(1'b0);
+    saturation_clear_edge();
+    saturation_clear_read(1'b0);
+    saturation_clear_read(1'b1);
+  endtask
+
+  // energy_clear performed at cfg_clk edge W acts at the clk edge after it, so a read accepted at W returns the
+  // flag set and one accepted at the next cfg_clk edge returns 0. The slave takes the address and data at one
+  // edge and performs the write at the next, where its response would rise for any other register. The write
+  // and the read are driven here directly.
+  task automatic saturation_clear_read(input bit later);
+    int taken_at;
+    int read_at;
+    bit write_done;
+    bit read_done;
+    int waited;
+    logic [31:0] data;
+
+    send_particle(first_saturating(1'b0), 0);
+    wait_drained();
+    expect_saturation(1'b1, "before energy_clear with a read beside it");
+    cfg_tick();
+    s_axil_awvalid = 1'b1;
+    s_axil_awaddr = ADDR_COMMAND;
+    s_axil_wvalid = 1'b1;
+    s_axil_wdata = COMMAND_ENERGY_CLEAR;
+    s_axil_wstrb = 4'hF;
+    s_axil_bready = 1'b1;
+    s_axil_araddr = ADDR_STATUS;
+    s_axil_rready = 1'b1;
+    taken_at = -1;
+    read_at = -1;
+    write_done = 1'b0;
+    read_done = 1'b0;
+    waited = 0;
+    while (!(write_done && read_done)) begin
+      cfg_tick();
+      if (aw_fired) begin
+        s_axil_awvalid = 1'b0;
+        taken_at = cycle;
+      end
+      if (w_fired)
+        s_axil_wvalid = 1'b0;
+      if (taken_at >= 0 && cycle == taken_at + (later ? 2 : 0))
+        s_axil_arvalid = 1'b1;
+      if (ar_fired) begin
+        s_axil_arvalid = 1'b0;
+        read_at = cycle;
+      end
+      if (b_fired) begin
+        s_axil_bready = 1'b0;
+        write_done = 1'b1;
+        note_energy_clear(b_rise_edge - 2, b_rise_edge - 2 - taken_at);
+      end
+      if (r_fired) begin
+        s_axil_rready = 1'b0;
+        read_done = 1'b1;
+        data = r_seen_data;
+      end
+      waited++;
+      if (waited > 32) begin
+        fail("energy_clear with a read beside it not answered");
+        break;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_arvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    s_axil_rready = 1'b0;
+
+    // the write is performed two edges before its response
+    if (read_done && write_done) begin
+      if (read_at != b_rise_edge - 4 + (later ? 2 : 0))
+        fail($sformatf("STATUS read accepted at edge %0d, energy_clear performed at edge %0d", read_at, b_rise_edge - 4));
+      else if (data[5] !== !later)
+        fail($sformatf("STATUS read accepted %0d cycles after the edge that performed energy_clear: force_saturated %b, expected %b",
+                       read_at - (b_rise_edge - 4), data[5], !later));
+    end
+    tick(8);
+    clear_expected();
+    expect_saturation(1'b0, "after energy_clear with a read beside it");
+    check_counters("after energy_clear with a read beside it");
+  endtask
+
+  // saturation_edge: the read at the set edge itself, which simulation answers with 1 (see the testbench notes)
+  task automatic run_saturation_edge();
+    power_on_reset();
+    read_lanes();
+    load_case("stream");
+    set_control(1'b1, 1'b0);
+    send_grid(0);
+    wait_grid_sent();
+    calibrate_entry_delay();
+    saturation_set_edge(1'b1);
+  endtask
+
+  // Reads before the set edge return 0 and reads after it 1. The particle is sent at every clk phase and offset
+  // of the read cadence, and the entry edge is the offer edge less the measured delay. A read at the set edge
+  // itself must return 0, and is judged only when exact is set.
+  task automatic saturation_set_edge(input bit exact);
+    int index;
+    int first;
+    int entry;
+    int hits;
+    int read_edges [$];
+    logic read_values [$];
+    logic [31:0] status;
+
+    index = first_saturating(1'b0);
+    hits = 0;
+    for (int trial = 0; trial < 16; trial++) begin
+      wait_drained();
+      issue_command(COMMAND_ENERGY_CLEAR);
+      clear_expected();
+      tick(1 + trial % 2);
+      first = records_received;
+      send_particle(index, 0);
+      tick(trial / 2);
+      read_edges.delete();
+      read_values.delete();
+      while (records_received == first || read_values.size() < 2 || read_edges[$] <= record_offers[first] + 4) begin
+        axi_read(ADDR_STATUS, status);
+        read_edges.push_back(read_edge);
+        read_values.push_back(status[5]);
+        if (read_values.size() > 64)
+          break;
+      end
+      wait_drained();
+      entry = record_offers[first] - entry_delay;
+      foreach (read_edges[k]) begin
+        if (read_edges[k] == entry && k + 1 < read_edges.size())
+          hits++;
+        if (read_edges[k] == entry && !exact)
+          continue;
+        if (read_values[k] !== (read_edges[k] > entry))
+          fail($sformatf("STATUS read %0d cycles after the edge at which a saturated record entered: force_saturated %b, expected %b",
+                         read_edges[k] - entry, read_values[k], read_edges[k] > entry));
+      end
+    end
+    $display("%0d reads accepted at the edge at which force_saturated set", hits);
+    if (hits == 0)
+      fail("no STATUS read was accepted at the edge at which force_saturated set");
+  endtask
+
+  // energy_clear swept across the entry edge of a saturated record. The clear wins at that edge, so the flag
+  // must agree with PARTICLE_COUNT whichever edge the clear acts at.
+  task automatic saturation_clear_edge();
+    int index;
+    int first;
+    int entry;
+    int latency;
+    int action;
+    int accept;
+    int offset;
+    int wait_cycles;
+    bit reached [0:4];
+    logic [31:0] count;
+    logic [31:0] status;
+
+    index = first_saturating(1'b0);
+    first = records_received;
+    send_particle(index, 0);
+    wait_drained();
+    latency = record_offers[first] - entry_delay - last_accept_edge;
+    reached = '{default: 1'b0};
+    for (int trial = 0; trial < 20; trial++) begin
+      wait_drained();
+      tick(1 + trial % 2);
+      first = records_received;
+      accept = particles_accepted;
+      send_particle(index, 0);
+      while (particles_accepted == accept)
+        tick();
+      accept = scoreboard[$].accept_edge;
+
+      // the write is taken at the second cfg_clk edge after the call and acts one edge later, so about 4 or 5
+      // edges after the call
+      wait_cycles = accept + latency - cycle - 4 + trial / 2 - 5;
+      if (wait_cycles > 0)
+        tick(wait_cycles);
+      axi_write(ADDR_COMMAND, COMMAND_ENERGY_CLEAR);
+      action = response_edge - 1;
+      wait_drained();
+      entry = record_offers[first] - entry_delay;
+      offset = entry - action;
+      if (offset >= -2 && offset <= 2)
+        reached[offset + 2] = 1'b1;
+      $display("energy_clear at edge %0d, saturated record entering at edge %0d", action, entry);
+      clear_expected();
+      if (offset > 0) begin
+        energy_expected = record_energies[first];
+        count_expected = 1;
+      end
+      axi_read(ADDR_PARTICLE_COUNT, count);
+      axi_read(ADDR_STATUS, status);
+      if (count !== count_expected)
+        fail($sformatf("energy_clear acting %0d cycles before the entry of a saturated record: PARTICLE_COUNT %0d, expected %0d",
+                       offset, count, count_expected));
+      if (status[5] !== (count != 0))
+        fail($sformatf("energy_clear acting %0d cycles before the entry of a saturated record: force_saturated %b with PARTICLE_COUNT %0d",
+                       offset, status[5], count));
+      check_counters($sformatf("energy_clear acting %0d cycles before the entry of a saturated record", offset));
+    end
+    for (int k = 0; k < 5; k++)
+      if (!reached[k])
+        fail($sformatf("no saturated record entered the result queue %0d cycles from the energy_clear edge", k - 2));
+  endtask
+
+  // saturation_resets: the flag through each reset in a stream, and a read in the first cycle out of each
+  task automatic saturate_in_stream(input string what);
+    int first;
+    first = records_received;
+    send_particles(0, 200);
+    wait_records(first + 30);
+    expect_saturation(1'b1, what);
+  endtask
+
+  task automatic run_saturation_resets();
+    logic [31:0] data;
+    int index;
+    int first;
+    int accept;
+    int assert_edge;
+    int entry;
+
+    power_on_reset();
+    read_lanes();
+    load_case("stream");
+    set_control(1'b1, 1'b0);
+    send_grid(0);
+    wait_grid_sent();
+    calibrate_entry_delay();
+
+    // core reset alone, released so that the read offered next is taken in the first cycle out of it
+    saturate_in_stream("stream before a core reset");
+    cfg_tick();
+    rst_n = 1'b0;
+    tick(5);
+    while (last_cfg_edge == cycle)
+      tick();
+    rst_n = 1'b1;
+    axi_read(ADDR_STATUS, data);
+    if (read_edge != core_release_edge + RELEASE_EDGES + 1)
+      fail($sformatf("STATUS read at edge %0d, not in the first cycle out of the core reset (edge %0d)", read_edge,
+                     core_release_edge + RELEASE_EDGES + 1));
+    if (data[5] !== 1'b0)
+      fail($sformatf("force_saturated %b in the first cycle out of a core reset, expected 0 (STATUS %h)", data[5], data));
+    wait_drained();
+    check_counters("stream after a core reset");
+
+    // configuration reset alone keeps the flag
+    saturate_in_stream("stream before a configuration reset");
+    cfg_tick();
+    cfg_rst_n = 1'b0;
+    repeat (6)
+      cfg_tick();
+    cfg_rst_n = 1'b1;
+    read_in_first_cfg_cycle(ADDR_STATUS, data);
+    if (data[5] !== 1'b1)
+      fail($sformatf("force_saturated %b in the first cycle out of a configuration reset, expected it kept at 1 (STATUS %h)",
+                     data[5], data));
+    wait_out_of_reset();
+    expect_saturation(1'b1, "after a configuration reset");
+    set_control(1'b1, 1'b0);
+    wait_drained();
+
+    // a saturated record that enters during a configuration reset sets the flag
+    issue_command(COMMAND_ENERGY_CLEAR);
+    clear_expected();
+    expect_saturation(1'b0, "after energy_clear, before a configuration reset");
+    index = first_saturating(1'b0);
+    first = records_received;
+    accept = particles_accepted;
+    send_particle(index, 0);
+    while (particles_accepted == accept)
+      tick();
+    tick(4);
+    cfg_tick();
+    cfg_rst_n = 1'b0;
+    cfg_tick();
+    assert_edge = cycle;
+    repeat (40)
+      cfg_tick();
+    if (records_received == first)
+      fail("saturated particle did not finish through the configuration reset");
+    entry = record_offers[first] - entry_delay;
+    if (records_received == first || entry <= assert_edge || entry >= cycle)
+      fail($sformatf("saturated record entered at edge %0d, outside the configuration reset from edge %0d to %0d",
+                     entry, assert_edge, cycle));
+    cfg_rst_n = 1'b1;
+    read_in_first_cfg_cycle(ADDR_STATUS, data);
+    if (data[5] !== 1'b1)
+      fail($sformatf("force_saturated %b in the first cycle out of a configuration reset during which a saturated record entered, expected 1 (STATUS %h)",
+                     data[5], data));
+    wait_out_of_reset();
+    set_control(1'b1, 1'b0);
+    wait_drained();
+    check_counters("after a saturated record during a configuration reset");
+
+    // both resets together clear it
+    force_ready_pct = 50;
+    saturate_in_stream("stream before both resets");
+    cfg_tick();
+    rst_n = 1'b0;
+    cfg_rst_n = 1'b0;
+    tick();
+    part_source.delete();
+    tick(9);
+    cfg_tick();
+    rst_n = 1'b1;
+    cfg_rst_n = 1'b1;
+    read_in_first_cfg_cycle(ADDR_STATUS, data);
+    if (data[5] !== 1'b0)
+      fail($sformatf("force_saturated %b in the first cycle out of both resets, expected 0 (STATUS %h)", data[5], data));
+    wait_out_of_reset();
+    force_ready_pct = 100;
+    expect_saturation(1'b0, "after both resets");
+    set_control(1'b1, 1'b0);
+    send_grid(0);
+    send_particles(0, 12);
+    wait_drained();
+    wait_grid_sent();
+    check_counters("gather after both resets");
+  endtask
+
   // Both resets asserted between two parts, with the bench put back to its power-up state. The next part
   // holds them for its own 16 cycles and releases them.
   task automatic restart();
@@ -3166,6 +3790,8 @@ module sge_tb;
     record_source_busy.delete();
     record_energies.delete();
     grid_beat_edges.delete();
+    saturation_candidates.delete();
+    saturation_clears.delete();
 
     // order
     expected_order6 = 1'b0;
@@ -3208,12 +3834,15 @@ module sge_tb;
       watchdog_cycles = 300000;
     if (!$value$plusargs("latency_check=%d", latency_check))
       latency_check = 1;
+    if (!$value$plusargs("error_limit=%d", error_limit))
+      error_limit = 20;
     void'($urandom(seed));
     $display("run %s, seed %0d", test_name, seed);
 
     known_test = test_name inside {"workload", "backpressure", "steps", "core_reset", "cfg_reset", "both_reset",
                                    "order_change", "edges", "extreme", "registers", "mixed", "empty_steps",
-                                   "reset_edges", "step_energy", "result_full", "command_reset"};
+                                   "reset_edges", "step_energy", "result_full", "command_reset", "saturation",
+                                   "saturation_resets", "saturation_edge"};
     if (!known_test) begin
       fail({"unknown test ", test_name});
       finish_run();
@@ -3224,6 +3853,8 @@ module sge_tb;
       "backpressure": run_parts = '{"backpressure", "result_full"};
       "steps": run_parts = '{"steps", "empty_steps", "step_energy"};
       "core_reset": run_parts = '{"core_reset", "reset_edges", "command_reset"};
+      "extreme": run_parts = '{"extreme", "saturation"};
+      "both_reset": run_parts = '{"both_reset", "saturation_resets"};
       default: run_parts = '{test_name};
     endcase
     started = 1'b1;
@@ -3353,6 +3984,24 @@ module sge_tb;
   initial begin
     take_turn("command_reset");
     run_command_reset();
+    part_over = 1'b1;
+  end
+
+  initial begin
+    take_turn("saturation");
+    run_saturation();
+    part_over = 1'b1;
+  end
+
+  initial begin
+    take_turn("saturation_resets");
+    run_saturation_resets();
+    part_over = 1'b1;
+  end
+
+  initial begin
+    take_turn("saturation_edge");
+    run_saturation_edge();
     part_over = 1'b1;
   end
 

@@ -27,23 +27,26 @@ check() {
 signoff_partial() {
   local out=$1
   shift
-  signoff run signoff/sge_eco.toml "$@" --out "$out" -j "$threads" || return 1
+  signoff run signoff/sge_feco.toml "$@" --out "$out" -j "$threads" || return 1
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PARTIAL")' "$out/report.json"
 }
 
-checks=(model cases units lanes xcheck-rtl function flow floorplan-check-rejects scan-shift scan-shift-rejects)
+checks=(model cases units lanes xcheck-rtl flag-checks function flow floorplan-check-rejects scan-shift scan-shift-rejects
+  eco-cones-rejects)
 
 check model python3 model/test_model.py
 check cases python3 tests/gen_cases.py --check
 check units python3 tests/unit/run_units.py
 check lanes tools/run_lanes.sh
 check xcheck-rtl tools/xcheck.sh rtl
+check flag-checks tests/flag_checks.sh
 check function signoff_partial build/signoff/ci --only lock,design,bench,coverage,mutants &
 check flow make ci-flow THREADS="$threads" &
 wait
 check floorplan-check-rejects make test-check-floorplan THREADS="$threads"
 check scan-shift make netsim-scan THREADS="$threads"
 check scan-shift-rejects make netsim-scan-rejects THREADS="$threads"
+check eco-cones-rejects make test-eco-cones THREADS="$threads"
 
 passed=0
 failed=0
