@@ -9,13 +9,45 @@ netlist, parasitics and constraints. It holds ten SRAM macros and about
 through ``cfg_phase``. What is seen at its ports and registers is given in the
 interface document (``doc/interface.rst``), and the structure behind it in
 the specification (``doc/specification.rst``). The delivered layout is
-release 1.0's with four hold buffers added by the capture ECO, which moved
-no cell. Figures, positions and scan chains come from that layout as a
-clean checkout of the release 1.1 commit ``6b78ab7`` builds it, and from
-its full sign-off, which gave SIGNOFF PASS (``runs/08_capture_eco.rst``),
-unless the text names another run. Figures of the clock, the pins, the
-supply grid and the drop are equal to release 1.0's
-(``runs/07_clean_rebuild.rst``).
+release 1.2's: release 1.0's with four hold buffers added by the capture ECO
+of release 1.1 and the sticky saturation flag added by a functional ECO,
+neither of which moved a cell. Figures, positions and scan chains come from
+that layout as a clean checkout of the release 1.2 commit builds it, and
+from its full sign-off (``runs/09_function_eco.rst``), unless the text names
+another run.
+
+Release 1.2
+-----------
+
+Release 1.2 adds one read-only field to the register map: ``STATUS`` bit 5,
+``force_saturated``, which tells the host in one read whether any force
+record since the last core reset or ``energy_clear`` was saturated. The
+interface document gives its rules (section Saturation flag). Every other
+register and field reads as before, and bit 5 read as zero in earlier
+releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Address
+     - Register
+     - Change in release 1.2
+   * - 0x14
+     - ``STATUS``
+     - bit 5 ``force_saturated``, sticky; set when a record with its
+       ``saturated`` bit enters the result queue, cleared by
+       ``energy_clear`` and by the core reset, kept through a configuration
+       reset alone
+
+Ports, pins, port budgets, clocks, modes and the outline are unchanged. The
+functional ECO added one register and the cells of two cones to the release
+1.1 layout and moved none, so the abstract and the pin table equal release
+1.1's (``make views``, ``make pin-table``). The figures that moved are small.
+The new register is a sink of one ``clk`` leaf, and the mean insertion of
+``clk`` at SS reads 226.9 ps against 226.8 ps, with the skew over the
+registers at 27.7 ps against 27.6 ps. The other figures that moved are in
+the run record and the README.
 
 Outline
 -------
@@ -226,13 +258,13 @@ the root ahead of the ``cfg_clk`` tree that it drives, is left out.
      - FF
    * - insertion of ``clk``
      - 350
-     - 226.8 (246.6)
+     - 226.9 (246.6)
      - 167.1 (183.6)
      - 134.6 (149.5)
    * - insertion of ``cfg_clk``
      - 420
-     - 229.8 (232.2)
-     - 167.9 (170.6)
+     - 229.9 (232.3)
+     - 168.0 (170.7)
      - 134.4 (137.2)
    * - SRAM clock pins
      -
@@ -247,7 +279,7 @@ the root ahead of the ``cfg_clk`` tree that it drives, is left out.
    * - offset of the means (``cfg_clk`` less ``clk``)
      -
      - +3.0
-     - +0.8
+     - +0.9
      - -0.2
 
 The tile balances its tree against the mean insertion of ``clk``. The
@@ -425,7 +457,7 @@ Static drop
 ~~~~~~~~~~~
 
 The static drop was signed off with the tile's supply bumps modelled as
-sources on the M9 straps (``[power]`` in ``signoff/sge.toml``, written by
+sources on the M9 straps (``[power]`` in ``signoff/sge_common.toml``, written by
 ``flow/bump_sources.py`` from the final DEF). Each rail has a bump every
 50 um in both directions on a grid centred on the die, with the ``VSS``
 columns 25 um either side of the ``VDD`` columns. Each bump has a 16 um pad
@@ -560,7 +592,7 @@ Views
 -----
 
 ``make views`` writes the views from the delivered database, which the
-capture ECO wrote (``build/flow/capture/7_final``), and
+functional ECO of release 1.2 wrote (``build/flow/function/8_final``), and
 ``make check-views`` holds them to the RTL ports and to one another
 (``flow/check_views.py``). The layout stream stands beside the final DEF,
 and the other views are written to ``build/flow/views``.
@@ -574,7 +606,7 @@ and the other views are written to ``build/flow/views``.
      - Made by, corner and mode
      - Leaves out
    * - layout
-     - ``build/flow/capture/7_final.gds``
+     - ``build/flow/function/8_final.gds``
      - streamed by KLayout from the final DEF, with the kit's cell layouts
        merged (``flow/stream.py``)
      - the SRAMs' layout, which the kit does not have, so they stay empty
@@ -673,7 +705,7 @@ optimistic.
 Known limits
 ------------
 
-The delivered layout of release 1.1 is signed off in all three modes
+The delivered layout of release 1.2 is signed off in all three modes
 (``README.rst``). The limits below remain.
 
 .. list-table::

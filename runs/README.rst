@@ -185,3 +185,15 @@ its own cell area).
      - 59,508
      - 17,116
      - ``08_capture_eco.rst``
+   * - functional ECO on release 1.1 (release 1.2), full sign-off in three
+       modes, with ``--record``
+     - ``5f041e2``
+     - sign-off (PASS)
+     - +10.2
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 59,513
+     - 17,117
+     - ``09_function_eco.rst``

@@ -10,7 +10,7 @@ log=build/ci
 rm -rf "$log"
 mkdir -p "$log"
 
-# each check writes its log and a status file; the two long ones run side by side
+# each check writes its log and a status file; the three long ones run side by side
 check() {
   local name=$1
   shift
@@ -39,9 +39,9 @@ check cases python3 tests/gen_cases.py --check
 check units python3 tests/unit/run_units.py
 check lanes tools/run_lanes.sh
 check xcheck-rtl tools/xcheck.sh rtl
-check flag-checks tests/flag_checks.sh
 check function signoff_partial build/signoff/ci --only lock,design,bench,coverage,mutants &
 check flow make ci-flow THREADS="$threads" &
+check flag-checks tests/flag_checks.sh &
 wait
 check floorplan-check-rejects make test-check-floorplan THREADS="$threads"
 check scan-shift make netsim-scan THREADS="$threads"
