@@ -12,9 +12,9 @@ the specification (``doc/specification.rst``). The delivered layout is
 release 1.2's: release 1.0's with four hold buffers added by the capture ECO
 of release 1.1 and the sticky saturation flag added by a functional ECO,
 neither of which moved a cell. Figures, positions and scan chains come from
-that layout as a clean checkout of the release 1.2 commit builds it, and
-from its full sign-off (``runs/09_function_eco.rst``), unless the text names
-another run.
+that layout as a clean checkout of the release 1.2 commit ``7cef327``
+builds it, and from its full sign-off (``runs/09_function_eco.rst``), unless
+the text names another run.
 
 Release 1.2
 -----------

@@ -217,6 +217,59 @@ passed 20 of 21 items of ``sdc``. The one failure said that nothing failed
 under the pending row ``sge:sdc:unmatched`` any more, so the row was
 removed and ``signoff/pending`` is empty.
 
+Clean rebuild
+-------------
+
+The release commit ``7cef327`` was cloned anew and taken through the
+README's commands with an empty home folder and an empty build folder.
+``.ci/run`` gave ``12 passed, 0 failed`` in 1,119 s. ``make signoff`` then
+built releases 1.0 and 1.1, ran the functional ECO and signed off the
+delivered layout in 3,347 s, all own checks included::
+
+    SIGNOFF PASS sge_feco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ``record`` check found all 22 figures of ``runs/signoff.csv`` again,
+every own check passed (base checksums, clock report at SS, TT and FF, scan
+flush of the eight chains, four-state check, floorplan, scan and threshold
+checks, views), and ``make views`` then found nothing left to build (5 s).
+
+Stage wall times of that run, from the times at which each stage wrote its
+output (eight threads for routing and the ECOs, four for the rest):
+
+=============================================  ========
+Stage                                          Time
+=============================================  ========
+release 1.0's RTL and synthesis                18 s
+floorplan, power grid, scan swap               2 min 7 s
+placement and scan stitching                   54 s
+clock tree and repair                          1 min 54 s
+global route                                   1 min 6 s
+detailed route and fill                        39 s
+release 1.0 ECO                                51 s
+capture ECO (release 1.1)                      42 s
+synthesis of the delivered RTL                 22 s
+cone search                                    54 s
+functional ECO (release 1.2)                   47 s
+layout stream                                  1 min 36 s
+sign-off (eight threads)                       41 min 38 s
+own checks                                     2 min
+=============================================  ========
+
+Checksums (SHA-256) of the DEFs of that run:
+
+=======================================  ====================================================================
+Layout                                   SHA-256
+=======================================  ====================================================================
+release 1.0, ``eco/6_final.def``         ``51e0ae506313450f0d2dfd8ff06c69c9db50c41a80d6d8ac5bea95b309c8f3f6``
+release 1.1, ``capture/7_final.def``     ``30d92305a417f1eb3898b06f18e0c0f418eda3f90c76c45027cda376929c082a``
+release 1.2, ``function/8_final.def``    ``e4ef748e01e8279e75e15384d9c0ad308a52f4b61c5e55411d7afb53ee1b9e5e``
+=======================================  ====================================================================
+
+The two base layouts have their releases' checksums, and the release 1.2
+DEF is the same file as the working build's. The clock reports equal the
+working build's at all three corners, and the sign-off's figures equal
+those recorded. The GDS streams were not compared byte for byte.
+
 Not checked
 -----------
 
@@ -228,10 +281,3 @@ Not checked
   with ``--record``.
 - No mutant was drawn in the flag's logic; the fault copies of
   ``tests/flag_checks.sh`` stand in for that.
-
-Clean rebuild
--------------
-
-A new clone of the release commit goes through the README's commands with
-an empty home folder and an empty build folder after this record is
-committed, and its verdict, stage times and checksums are added here.

@@ -197,3 +197,14 @@ its own cell area).
      - 59,513
      - 17,117
      - ``09_function_eco.rst``
+   * - release 1.2, new clone, test command and full sign-off
+     - ``7cef327``
+     - sign-off (PASS)
+     - +10.2
+     - 0
+     - +4.6 (FF)
+     - 0
+     - 0
+     - 59,513
+     - 17,117
+     - ``09_function_eco.rst``
