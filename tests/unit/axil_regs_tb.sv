@@ -100,7 +100,8 @@ module axil_regs_tb;
     .rq_empty         (rq_empty),
     .beat_count       (beat_count),
     .step_count       (step_count),
-    .step_energy      (step_energy)
+    .step_energy      (step_energy),
+    .force_saturated  (1'b0)
   );
 
   always #1 cfg_clk = ~cfg_clk;
