@@ -13,23 +13,20 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 ifeq ($(RTL),)
 RTL := $(sort $(wildcard rtl/*.sv))
 endif
-# release 1.2 changes the rtl by a functional eco on the release 1.1 layout, and the base layouts
-# are built from release 1.0's rtl, which the eco's patch gives back when applied in reverse
-ECO_PATCH := eco/force_saturated.patch
-BASE_SRC := build/base
-BASE_RTL := $(addprefix $(BASE_SRC)/,$(RTL))
-
 FUNC_SDC := constraints/func.sdc constraints/drivers.sdc
 SHIFT_SDC := constraints/shift.sdc constraints/drivers.sdc
 CAPTURE_SDC := constraints/capture.sdc constraints/drivers.sdc
+# the stages from the tree on repair in all three modes
+MODE_SDC := $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC)
+MODE_ENV := FLOW_SDC="$(FUNC_SDC)" FLOW_SHIFT_SDC="$(SHIFT_SDC)" FLOW_CAPTURE_SDC="$(CAPTURE_SDC)"
 FLOW_TCL := flow/settings.tcl flow/libraries.tcl flow/setup.tcl flow/checks.tcl flow/scan.tcl flow/corners.tcl
 TOOLS := tools/tools.mk tools/hooks/layout.tcl
 
 .PHONY: ci synth synth-units floorplan place cts clock-report test-clock-report global-route clock-report-grt \
 	detail-route eco test-eco gds clock-report-final views port-arcs check-views test-check-views signoff \
-	capture-eco test-capture-eco capture-paths test-clock-tree-paths base-rtl resynth eco-cones test-eco-cones \
-	function-eco check-base \
+	capture-paths macro-paths test-clock-tree-paths \
 	netsim-scan netsim-scan-rejects netsim-xcheck netsim-xcheck-rejects netsim-scan-final netsim-xcheck-final check-final \
+	macro-clocks macro-clocks-rejects macro-clocks-final \
 	early equivalence picture picture-final pin-table check-floorplan test-check-floorplan ci-flow clean-flow FORCE
 
 # a stage runs again only when the sha256 of its inputs changes, because its stamp is
@@ -40,26 +37,13 @@ define stamp
 @if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# release 1.0's rtl
-$(BASE_SRC)/inputs.sha256: FORCE
-	$(call stamp,$(RTL) $(ECO_PATCH),patch -R -p1)
-
-$(BASE_SRC)/rtl.done: $(BASE_SRC)/inputs.sha256
-	rm -rf $(BASE_SRC)/rtl
-	mkdir -p $(BASE_SRC)/rtl
-	cp $(RTL) $(BASE_SRC)/rtl/
-	patch -s -R -p1 -d $(BASE_SRC) < $(ECO_PATCH)
-	touch $@
-
-base-rtl: $(BASE_SRC)/rtl.done
-
-# synthesis of release 1.0's rtl, from which the base layouts are built
-$(BUILD)/synth/inputs.sha256: $(BASE_SRC)/rtl.done FORCE
-	$(call stamp,$(BASE_RTL) $(FUNC_SDC) tools/synth.tcl $(TOOLS),threads $(THREADS))
+# synthesis
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl $(TOOLS),threads $(THREADS))
 
 $(BUILD)/synth/sge.v: $(BUILD)/synth/inputs.sha256
 	rm -rf $(BUILD)/synth/stages
-	$(call synthesize,$(BUILD)/synth,$(subst $() ,$(comma),$(FUNC_SDC)),$(BASE_RTL))
+	$(call synthesize,$(BUILD)/synth,$(subst $() ,$(comma),$(FUNC_SDC)),$(RTL))
 
 synth: $(BUILD)/synth/sge.v
 
@@ -96,10 +80,10 @@ place: $(BUILD)/place/3_place.def
 
 # clock tree and post-tree repair
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/3_place.def FORCE
-	$(call stamp,$(BUILD)/place/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_TCL) flow/cts.tcl tools/hooks/cts.tcl $(TOOLS),threads $(THREADS))
+	$(call stamp,$(BUILD)/place/3_place.odb $(MODE_SDC) $(FLOW_TCL) flow/cts.tcl tools/hooks/cts.tcl $(TOOLS),threads $(THREADS))
 
 $(BUILD)/cts/4_cts.def: $(BUILD)/cts/inputs.sha256
-	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/place/3_place.odb FLOW_SDC="$(FUNC_SDC)" FLOW_SHIFT_SDC="$(SHIFT_SDC)" FLOW_STAGE_HOOK=tools/hooks/cts.tcl \
+	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/place/3_place.odb $(MODE_ENV) FLOW_STAGE_HOOK=tools/hooks/cts.tcl \
 	$(call layout,flow/cts.tcl,$(@D)/cts.log)
 	$(call check_layout_log,$(@D)/cts.log)
 
@@ -123,10 +107,10 @@ test-clock-report: $(BUILD)/cts/4_cts.def
 
 # global route
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/4_cts.def FORCE
-	$(call stamp,$(BUILD)/cts/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_TCL) flow/route.tcl tools/hooks/cts.tcl $(TOOLS),threads $(THREADS))
+	$(call stamp,$(BUILD)/cts/4_cts.odb $(MODE_SDC) $(FLOW_TCL) flow/route.tcl tools/hooks/cts.tcl $(TOOLS),threads $(THREADS))
 
 $(BUILD)/route/5_1_grt.def: $(BUILD)/route/inputs.sha256
-	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/cts/4_cts.odb FLOW_SDC="$(FUNC_SDC)" FLOW_SHIFT_SDC="$(SHIFT_SDC)" FLOW_STAGE_HOOK=tools/hooks/cts.tcl \
+	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/cts/4_cts.odb $(MODE_ENV) FLOW_STAGE_HOOK=tools/hooks/cts.tcl \
 	$(call layout,flow/route.tcl,$(@D)/route.log)
 	$(call check_layout_log,$(@D)/route.log)
 
@@ -143,10 +127,10 @@ clock-report-grt: $(BUILD)/route/clock_SS.txt $(BUILD)/route/clock_TT.txt $(BUIL
 ROUTE_THREADS := 8
 
 $(BUILD)/route/final.sha256: $(BUILD)/route/5_1_grt.def FORCE
-	$(call stamp,$(BUILD)/route/5_1_grt.odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_TCL) flow/detail_route.tcl $(TOOLS),threads $(ROUTE_THREADS))
+	$(call stamp,$(BUILD)/route/5_1_grt.odb $(MODE_SDC) $(FLOW_TCL) flow/detail_route.tcl $(TOOLS),threads $(ROUTE_THREADS))
 
 $(BUILD)/route/5_3_fill.def: $(BUILD)/route/final.sha256
-	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/route/5_1_grt.odb FLOW_SDC="$(FUNC_SDC)" FLOW_SHIFT_SDC="$(SHIFT_SDC)" \
+	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/route/5_1_grt.odb $(MODE_ENV) \
 	THREADS=$(ROUTE_THREADS) $(call layout,flow/detail_route.tcl,$(@D)/detail_route.log)
 	$(call check_layout_log,$(@D)/detail_route.log)
 
@@ -157,10 +141,10 @@ detail-route: $(BUILD)/route/5_3_fill.def
 ECO_DB := $(BUILD)/route/5_3_fill
 
 $(BUILD)/eco/inputs.sha256: $(ECO_DB).def FORCE
-	$(call stamp,$(ECO_DB).odb $(FUNC_SDC) $(SHIFT_SDC) $(FLOW_TCL) flow/eco.tcl tools/hooks/route.tcl $(TOOLS),threads $(ROUTE_THREADS))
+	$(call stamp,$(ECO_DB).odb $(MODE_SDC) $(FLOW_TCL) flow/eco.tcl tools/hooks/route.tcl $(TOOLS),threads $(ROUTE_THREADS))
 
 $(BUILD)/eco/6_final.def: $(BUILD)/eco/inputs.sha256
-	FLOW_OUT=$(@D) FLOW_DB=$(ECO_DB).odb FLOW_SDC="$(FUNC_SDC)" FLOW_SHIFT_SDC="$(SHIFT_SDC)" FLOW_STAGE_HOOK=tools/hooks/route.tcl \
+	FLOW_OUT=$(@D) FLOW_DB=$(ECO_DB).odb $(MODE_ENV) FLOW_STAGE_HOOK=tools/hooks/route.tcl \
 	THREADS=$(ROUTE_THREADS) $(call layout,flow/eco.tcl,$(@D)/eco.log)
 	$(call check_layout_log,$(@D)/eco.log)
 	@cat $(@D)/reports/eco.txt
@@ -173,115 +157,34 @@ FINAL := $(BUILD)/eco/6_final
 test-eco: $(FINAL).def
 	rm -rf $(BUILD)/eco-unchanged
 	mkdir -p $(BUILD)/eco-unchanged
-	ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 FLOW_OUT=$(BUILD)/eco-unchanged FLOW_DB=$(FINAL).odb FLOW_SDC="$(FUNC_SDC)" \
-	FLOW_SHIFT_SDC="$(SHIFT_SDC)" FLOW_STAGE_HOOK=tools/hooks/route.tcl THREADS=$(ROUTE_THREADS) \
+	ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 FLOW_OUT=$(BUILD)/eco-unchanged FLOW_DB=$(FINAL).odb $(MODE_ENV) \
+	FLOW_STAGE_HOOK=tools/hooks/route.tcl THREADS=$(ROUTE_THREADS) \
 	$(call layout,flow/eco.tcl,$(BUILD)/eco-unchanged/eco.log)
 	grep -q "^nothing to repair" $(BUILD)/eco-unchanged/reports/eco.txt
 	cmp $(FINAL).def $(BUILD)/eco-unchanged/6_final.def
 	@echo "the eco leaves the final layout as it came, with nothing to repair at zero margins"
 
-# release 1.1: the capture eco on the release 1.0 layout, in all three modes at ss and ff,
-# adding cells without moving any and routing only its changes
-CAPTURE := $(BUILD)/capture
-
-$(CAPTURE)/inputs.sha256: $(FINAL).def FORCE
-	$(call stamp,$(FINAL).odb $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(FLOW_TCL) flow/capture_eco.tcl tools/hooks/eco.tcl $(TOOLS),threads $(ROUTE_THREADS))
-
-$(CAPTURE)/7_final.def: $(CAPTURE)/inputs.sha256
-	FLOW_OUT=$(@D) FLOW_DB=$(FINAL).odb FLOW_SDC="$(FUNC_SDC)" FLOW_SHIFT_SDC="$(SHIFT_SDC)" \
-	FLOW_CAPTURE_SDC="$(CAPTURE_SDC)" FLOW_STAGE_HOOK=tools/hooks/eco.tcl THREADS=$(ROUTE_THREADS) \
-	$(call layout,flow/capture_eco.tcl,$(@D)/capture_eco.log)
-	$(call check_layout_log,$(@D)/capture_eco.log)
-	@cat $(@D)/reports/capture_eco.txt
-
-capture-eco: $(CAPTURE)/7_final.def
-
-CAPTURED := $(CAPTURE)/7_final
-
-# the capture eco must leave a layout with nothing to repair at zero margins as it came
-test-capture-eco: $(CAPTURED).def
-	rm -rf $(BUILD)/capture-unchanged
-	mkdir -p $(BUILD)/capture-unchanged
-	ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 FLOW_OUT=$(BUILD)/capture-unchanged FLOW_DB=$(CAPTURED).odb \
-	FLOW_SDC="$(FUNC_SDC)" FLOW_SHIFT_SDC="$(SHIFT_SDC)" FLOW_CAPTURE_SDC="$(CAPTURE_SDC)" \
-	FLOW_STAGE_HOOK=tools/hooks/eco.tcl THREADS=$(ROUTE_THREADS) \
-	$(call layout,flow/capture_eco.tcl,$(BUILD)/capture-unchanged/capture_eco.log)
-	grep -q "^nothing to repair" $(BUILD)/capture-unchanged/reports/capture_eco.txt
-	cmp $(CAPTURED).def $(BUILD)/capture-unchanged/7_final.def
-	@echo "the capture eco leaves the release 1.1 layout as it came, with nothing to repair at zero margins"
-
-# release 1.2: synthesis of the delivered rtl with the released script, the cones of the
-# registers that it changes, and the functional eco that copies them into the release 1.1 layout
-RESYNTH := $(BUILD)/resynth
-FUNCTION := $(BUILD)/function
-
-$(RESYNTH)/inputs.sha256: FORCE
-	$(call stamp,$(RTL) $(FUNC_SDC) tools/synth.tcl $(TOOLS),threads $(THREADS))
-
-$(RESYNTH)/sge.v: $(RESYNTH)/inputs.sha256
-	rm -rf $(RESYNTH)/stages
-	$(call synthesize,$(RESYNTH),$(subst $() ,$(comma),$(FUNC_SDC)),$(RTL))
-
-resynth: $(RESYNTH)/sge.v
-
-LIBERTY_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
-
-# the patch is rewritten only when its content changes
-$(FUNCTION)/patch.tcl: $(BUILD)/synth/sge.v $(RESYNTH)/sge.v $(CAPTURED).def flow/eco_cones.py tests/netlist/netlist.py
-	mkdir -p $(@D)
-	python3 flow/eco_cones.py $(BUILD)/synth/sge.v $(RESYNTH)/sge.v $(LIBERTY_DIR) $@.new --layout $(CAPTURED).v \
-		--report $(@D)/cones.txt > $(@D)/cones.log 2>&1 || { tail -20 $(@D)/cones.log; exit 1; }
-	if cmp -s $@.new $@; then rm $@.new; touch $@; else mv $@.new $@; fi
-
-eco-cones: $(FUNCTION)/patch.tcl
-	@cat $(FUNCTION)/cones.txt
-
-# the cone search must find no change between a netlist and itself, and must refuse an output
-# port whose logic changed
-test-eco-cones: $(BUILD)/synth/sge.v
-	mkdir -p $(FUNCTION)/rejects
-	! python3 flow/eco_cones.py $(BUILD)/synth/sge.v $(BUILD)/synth/sge.v $(LIBERTY_DIR) \
-		$(FUNCTION)/rejects/same.tcl > $(FUNCTION)/rejects/same.txt
-	grep -q "^FAIL: no register changes" $(FUNCTION)/rejects/same.txt
-	python3 tests/netlist/break_copies.py port-logic $(BUILD)/synth/sge.v $(FUNCTION)/rejects/port.v
-	! python3 flow/eco_cones.py $(BUILD)/synth/sge.v $(FUNCTION)/rejects/port.v $(LIBERTY_DIR) \
-		$(FUNCTION)/rejects/port.tcl > $(FUNCTION)/rejects/port.txt
-	grep -q "^FAIL: output .* changes" $(FUNCTION)/rejects/port.txt
-	@echo "eco_cones.py finds nothing to patch between a netlist and itself, and refuses a changed output, as it must"
-
-$(FUNCTION)/inputs.sha256: $(CAPTURED).def $(FUNCTION)/patch.tcl FORCE
-	$(call stamp,$(CAPTURED).odb $(FUNCTION)/patch.tcl $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) $(FLOW_TCL) flow/function_eco.tcl tools/hooks/eco.tcl $(TOOLS),threads $(ROUTE_THREADS))
-
-$(FUNCTION)/8_final.def: $(FUNCTION)/inputs.sha256
-	FLOW_OUT=$(@D) FLOW_DB=$(CAPTURED).odb ECO_PATCH=$(FUNCTION)/patch.tcl FLOW_SDC="$(FUNC_SDC)" \
-	FLOW_SHIFT_SDC="$(SHIFT_SDC)" FLOW_CAPTURE_SDC="$(CAPTURE_SDC)" FLOW_STAGE_HOOK=tools/hooks/eco.tcl \
-	THREADS=$(ROUTE_THREADS) $(call layout,flow/function_eco.tcl,$(@D)/function_eco.log)
-	$(call check_layout_log,$(@D)/function_eco.log)
-	@cat $(@D)/reports/function_eco.txt
-
-function-eco: $(FUNCTION)/8_final.def
-
-# the delivered layout, which the views, the sign-off and the own checks read
-DELIVERED := $(FUNCTION)/8_final
-
-# the base layouts keep the checksums of their releases
-check-base: $(FINAL).def $(CAPTURED).def eco/base.sha256
-	sha256sum -c eco/base.sha256
-
 # worst capture-mode paths by domain and from the reset ports, one corner a session
-# CAPTURE_FROM=$(FINAL) times the release 1.0 layout
-CAPTURE_FROM ?= $(CAPTURED)
-capture-paths: $(CAPTURE_FROM).def flow/capture_paths.tcl flow/libraries.tcl $(CAPTURE_SDC)
+capture-paths: $(FINAL).def flow/capture_paths.tcl flow/libraries.tcl $(CAPTURE_SDC)
 	for corner in SS FF; do \
-		PATHS_CORNER=$$corner PATHS_REPORT=$(dir $<)capture_paths_$$corner.txt FLOW_DB=$(CAPTURE_FROM).odb \
+		PATHS_CORNER=$$corner PATHS_REPORT=$(dir $<)capture_paths_$$corner.txt FLOW_DB=$(FINAL).odb \
 		FLOW_SDC="$(CAPTURE_SDC)" $(call layout,flow/capture_paths.tcl,$(dir $<)capture_paths_$$corner.log); \
 	done
 
+# macro enable, read data and clock gate enable paths, one corner a session
+# MACRO_PATHS_FROM names another layout, such as an earlier release's
+MACRO_PATHS_FROM ?= $(FINAL)
+macro-paths: $(MACRO_PATHS_FROM).def flow/macro_paths.tcl flow/libraries.tcl $(FUNC_SDC)
+	for corner in SS FF; do \
+		PATHS_CORNER=$$corner PATHS_REPORT=$(dir $<)macro_paths_$$corner.txt FLOW_DB=$(MACRO_PATHS_FROM).odb \
+		FLOW_SDC="$(FUNC_SDC)" $(call layout,flow/macro_paths.tcl,$(dir $<)macro_paths_$$corner.log); \
+	done
+
 # layout streams for the decks
-$(FINAL).gds $(CAPTURED).gds $(DELIVERED).gds: %.gds: %.def flow/stream.py
+$(FINAL).gds: %.gds: %.def flow/stream.py
 	python3 flow/stream.py $< $@ > $(@D)/stream.log 2>&1 || { tail -5 $(@D)/stream.log; exit 1; }
 
-gds: $(DELIVERED).gds
+gds: $(FINAL).gds
 
 # insertion, skew and offset on a final layout's extracted wires, one corner a session
 clock_report_final = CLOCK_CORNER=$(1) CLOCK_DB=$(2).odb CLOCK_REPORT=$@.new CLOCK_PARASITICS=extracted \
@@ -290,15 +193,10 @@ clock_report_final = CLOCK_CORNER=$(1) CLOCK_DB=$(2).odb CLOCK_REPORT=$@.new CLO
 $(BUILD)/eco/clock_%.txt: $(FINAL).def flow/clock_report.tcl flow/clock_sources.tcl flow/libraries.tcl
 	$(call clock_report_final,$*,$(FINAL))
 
-$(CAPTURE)/clock_%.txt: $(CAPTURED).def flow/clock_report.tcl flow/clock_sources.tcl flow/libraries.tcl
-	$(call clock_report_final,$*,$(CAPTURED))
+clock-report-final: $(BUILD)/eco/clock_SS.txt $(BUILD)/eco/clock_TT.txt $(BUILD)/eco/clock_FF.txt
 
-$(FUNCTION)/clock_%.txt: $(DELIVERED).def flow/clock_report.tcl flow/clock_sources.tcl flow/libraries.tcl
-	$(call clock_report_final,$*,$(DELIVERED))
-
-# LAYOUT=$(FINAL) or $(CAPTURED) checks an earlier release's layout
-LAYOUT ?= $(DELIVERED)
-clock-report-final: $(addprefix $(dir $(LAYOUT))clock_,SS.txt TT.txt FF.txt)
+# the delivered layout, which the views, the sign-off and the own checks read
+DELIVERED := $(FINAL)
 
 # views for the tile owner, from the delivered database
 VIEWS := $(BUILD)/views
@@ -386,12 +284,11 @@ test-clock-tree-paths: $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib
 
 # the whole sign-off on the final layout, then the project's own checks; one run at a time
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv
-# releases 1.0 and 1.1 sign off from their release commits; here their layouts are only rebuilt
-# and compared with their checksums
+# releases 1.0 to 1.2 sign off from their release commits
 signoff: $(DELIVERED).gds
 	status=0; \
-	signoff run signoff/sge_feco.toml -j 8 --out build/signoff/full $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k check-base clock-report-final netsim-scan-final netsim-xcheck-final check-final check-views || status=1; \
+	signoff run signoff/sge.toml -j 8 --out build/signoff/sge $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k clock-report-final netsim-scan-final netsim-xcheck-final macro-clocks-final check-final check-views || status=1; \
 	exit $$status
 
 # netlist simulations of the placed design: a flush of every scan chain, and outputs known after reset
@@ -407,25 +304,33 @@ netsim-xcheck: $(BUILD)/place/3_place.def
 netsim-xcheck-rejects: $(BUILD)/place/3_place.def
 	tools/xcheck.sh --rejects $(BUILD)/place/3_place.v
 
+# clock edges at the sram macros against their enables, in the workload and backpressure runs
+macro-clocks:
+	tools/macro_clocks.sh rtl
+
+macro-clocks-rejects:
+	tools/macro_clocks.sh --rejects
+
+macro-clocks-final: $(DELIVERED).def
+	MACRO_CLOCKS_OUT=build/macro_clocks/final tools/macro_clocks.sh netlist $(DELIVERED).v
+
 # the same simulations and the floorplan, scan and threshold checks on the routed netlist
-# the chains' lengths, as the stage that last stitched them logged them
-SCAN_RECORD := $(if $(filter $(DELIVERED),$(LAYOUT)),$(FUNCTION)/reports/function_eco.txt,$(BUILD)/place/place.log)
+# the chains' lengths, as the placement stage stitched and logged them
+netsim-scan-final: $(DELIVERED).def
+	NETSIM_OUT=build/netsim/scan-final SCAN_RECORD=$(BUILD)/place/place.log tools/scan_shift.sh $(DELIVERED).v
 
-netsim-scan-final: $(LAYOUT).def
-	NETSIM_OUT=build/netsim/scan-final SCAN_RECORD=$(SCAN_RECORD) tools/scan_shift.sh $(LAYOUT).v
+netsim-xcheck-final: $(DELIVERED).def
+	NETSIM_OUT=build/netsim/xcheck-final tools/xcheck.sh netlist $(DELIVERED).v
 
-netsim-xcheck-final: $(LAYOUT).def
-	NETSIM_OUT=build/netsim/xcheck-final tools/xcheck.sh netlist $(LAYOUT).v
-
-check-final: $(LAYOUT).def
+check-final: $(DELIVERED).def
 	python3 flow/check_floorplan.py $(BUILD)/floorplan/2_floorplan.def $< flow/settings.tcl
 
 # checks on the placed design
 equivalence: $(BUILD)/place/3_place.def
-	$(call equivalence,$(BUILD)/place/3_place.v,$(BUILD)/synth/stages,$(BUILD)/equivalence,$(BASE_RTL))
+	$(call equivalence,$(BUILD)/place/3_place.v,$(BUILD)/synth/stages,$(BUILD)/equivalence,$(RTL))
 
 early: $(BUILD)/place/3_place.def
-	signoff run signoff/sge_feco.toml --early $< --out $(EARLY_OUT) -j $(THREADS)
+	signoff run signoff/sge.toml --early $< --out $(EARLY_OUT) -j $(THREADS)
 
 picture: $(BUILD)/place/3_place.def
 	PICTURE_DEF=$< PICTURE_PNG=$(BUILD)/place/3_place.png QT_QPA_PLATFORM=offscreen \
@@ -452,7 +357,6 @@ test-check-floorplan: $(BUILD)/floorplan/2_scan.odb
 	@echo "check_floorplan.py fails on tests/cases/floorplan/bank_moved.def.gz, as it must"
 
 ci-flow: place
-	$(MAKE) resynth
 	$(MAKE) equivalence
 	$(MAKE) early
 	$(MAKE) check-floorplan

@@ -11,6 +11,7 @@ foreach library [get_libs *] {
 }
 define_scene SS -mode func -liberty $slow_libraries
 define_scene FF -mode func -liberty [concat $fast_libraries $macro_masters]
+set flow_scenes {SS FF}
 
 # shift mode beside the functional one, for the repairs once the tree is built
 # the scan inputs are timed only while shifting, where test_mode puts every register on clk
@@ -24,4 +25,19 @@ proc add_shift_mode {} {
     set_mode shift
     set_propagated_clock [all_clocks]
     set_mode func
+    lappend ::flow_scenes SS_shift FF_shift
+}
+
+# capture mode, so that the repairs see the reset ports timed as data through the
+# synchronizer bypass, where they meet the first registers' removal check
+proc add_capture_mode {} {
+    foreach sdc $::env(FLOW_CAPTURE_SDC) {
+        read_sdc -mode capture $sdc
+    }
+    define_scene SS_capture -mode capture -liberty $::slow_libraries
+    define_scene FF_capture -mode capture -liberty [concat $::fast_libraries $::macro_masters]
+    set_mode capture
+    set_propagated_clock [all_clocks]
+    set_mode func
+    lappend ::flow_scenes SS_capture FF_capture
 }

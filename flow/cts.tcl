@@ -36,20 +36,25 @@ proc output_net {inst} {
 
 set counts [list placed [count_cells]]
 
-# sram clock pins off the tree
+# sram clock gates off the tree
+# each macro is clocked through its own gate, which the tree builder would treat as a register
+# and so balance the macro pin a gate delay late; the gate joins the tree after it is built
 set clock_port_net [[$block findBTerm clk] getNet]
-set sram_pins {}
+set sram_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        if {[$pin getNet] ne $clock_port_net} {
-            error "cts: [$inst getName] is not clocked from the clk port"
-        }
-        $pin disconnect
-        lappend sram_pins $pin
+    if {![[$inst getMaster] isBlock]} continue
+    set gate [driver_of [[$inst findITerm clk] getNet]]
+    if {$gate eq "" || ![string match ICG* [[$gate getMaster] getName]]} {
+        error "cts: [$inst getName] is not clocked through a clock gate"
     }
+    set pin [$gate findITerm CLK]
+    if {[$pin getNet] ne $clock_port_net} {
+        error "cts: [$gate getName] is not clocked from the clk port"
+    }
+    $pin disconnect
+    lappend sram_gates [list $gate [$inst findITerm clk]]
 }
-puts "cts: [llength $sram_pins] sram clock pins taken off clk"
+puts "cts: [llength $sram_gates] sram clock gates taken off clk"
 
 # divider chain in slvt
 # the cfg_clk leaves sit behind the divider's clock-to-output, an inverter, the clock buffer and
@@ -81,11 +86,11 @@ if {[$pin getNet] ne $clock_port_net} {
     puts "cts: divider moved onto the clk port net"
 }
 
-# srams on the register tree
-# each sram gets a leaf buffer of its own, fed from the parent of the nearest ungated register
-# leaf, so that it shares all but the last stage with its neighbours
-# an sram clock pin loads 25 fF, as much as fifty flops, so the buffer is a strong one
-set sram_clock_buffer BUFx16f_ASAP7_75t_L
+# sram gates on the register tree
+# each gate is fed from the parent of the nearest ungated register leaf, so that it shares all
+# but the last stage with its neighbours, and stands beside its macro's clock pin
+# an sram clock pin loads 25 fF, as much as fifty flops, so the gate is a strong one
+set sram_gate_cell ICGx5_ASAP7_75t_L
 
 proc on_plain_tree {net root} {
     set inverted 0
@@ -122,7 +127,8 @@ foreach inst [$block getInsts] {
 }
 
 set dbu [$block getDbUnitsPerMicron]
-foreach pin $sram_pins {
+foreach pair $sram_gates {
+    lassign $pair gate pin
     set box [$pin getBBox]
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -136,15 +142,21 @@ foreach pin $sram_pins {
             set nearest_distance $distance
         }
     }
-    set sram [[$pin getInst] getName]
-    $pin connect [input_net $nearest]
-    insert_buffer -buffer_cell $sram_clock_buffer -load_pins [get_pins $sram/clk] \
-        -location [list [expr {double($pin_x) / $dbu}] [expr {double($pin_y) / $dbu}]] \
-        -buffer_name sram_clock_buffer -net_name sram_clock
-    puts [format "cts: %s hung beside %s, %.1f um away" $sram [$nearest getName] \
+    [$gate findITerm CLK] connect [input_net $nearest]
+    replace_cell [get_cells [$gate getName]] $sram_gate_cell
+    $gate setLocation $pin_x $pin_y
+    $gate setPlacementStatus PLACED
+    puts [format "cts: %s hung beside %s, %.1f um away" [$gate getName] [$nearest getName] \
         [expr {double($nearest_distance) / $dbu}]]
 }
 detailed_placement
+foreach pair $sram_gates {
+    lassign $pair gate pin
+    lassign [$gate getLocation] x y
+    set box [$pin getBBox]
+    puts [format "cts: %s placed %.1f um from its macro's clock pin" [$gate getName] \
+        [expr {double(abs($x - [$box xMin]) + abs($y - [$box yMin])) / $dbu}]]
+}
 lappend counts tree [count_cells]
 
 # root nets at double width and spacing
@@ -186,9 +198,12 @@ read_constraints
 set_wire_rc -clock -layer $clock_layer
 set_propagated_clock [all_clocks]
 add_shift_mode
+if {[info exists ::env(FLOW_CAPTURE_SDC)]} {
+    add_capture_mode
+}
 estimate_parasitics -placement
 
-# setup at ss, hold at both corners and in both modes
+# setup at ss, hold at both corners and in every mode
 repair_timing -setup
 lappend counts setup [count_cells]
 set hold_margin 5
@@ -207,7 +222,7 @@ set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 estimate_parasitics -placement
 set summary [open $reports/summary.txt w]
-foreach scene {SS FF SS_shift FF_shift} {
+foreach scene $flow_scenes {
     puts $summary [format "%s setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $scene \
         [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
         [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]

@@ -25,14 +25,14 @@ proc limit_violations {} {
 set extract_rules [list -ext_model_file $platform_dir/rcx_patterns.rules]
 extract_parasitics {*}$extract_rules {*}$extract_options
 note "input $::env(FLOW_DB)"
-note "aims: setup $setup_margin ps, hold $hold_margin ps in both modes at SS and FF"
+note "aims: setup $setup_margin ps, hold $hold_margin ps in every mode at SS and FF"
 note [slack_line "before"]
 set cells_before [count_cells]
 lassign [limit_violations] slews capacitances fanouts
 note "before: cells $cells_before, slew $slews, capacitance $capacitances, fanout $fanouts violations"
 
 set misses {}
-foreach scene {SS FF SS_shift FF_shift} {
+foreach scene $flow_scenes {
     set setup [worst_slack -max -scene $scene]
     set hold [worst_slack -min -scene $scene]
     if {$setup < $setup_margin} {
@@ -90,4 +90,5 @@ report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap f
 report_checks -path_delay min -scenes FF -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ff.txt
 report_checks -path_delay min -scenes SS -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ss.txt
 report_checks -path_delay min -scenes FF_shift -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ff_shift.txt
+report_checks -path_delay min -scenes FF_capture -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ff_capture.txt
 report_design_area > $reports/area.txt

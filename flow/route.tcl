@@ -59,6 +59,7 @@ report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap f
 report_checks -path_delay min -scenes FF -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ff.txt
 report_checks -path_delay min -scenes SS -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ss.txt
 report_checks -path_delay min -scenes FF_shift -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ff_shift.txt
+report_checks -path_delay min -scenes FF_capture -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ff_capture.txt
 report_design_area > $reports/area.txt
 
 # routing usage by layer: global route wire over track length in square tiles, for the centre

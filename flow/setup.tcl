@@ -57,6 +57,9 @@ if {[info exists ::env(FLOW_SHIFT_SDC)]} {
     source [file join [file dirname [info script]] corners.tcl]
     if {[info exists ::clock_tree_built]} {
         add_shift_mode
+        if {[info exists ::env(FLOW_CAPTURE_SDC)]} {
+            add_capture_mode
+        }
         set_propagated_clock [all_clocks]
     }
 }
@@ -81,8 +84,11 @@ proc slack_line {label} {
             [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
             [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
     }
-    append line [format " | FF_shift hold %.1f (%.1f)" \
-        [worst_slack -min -scene FF_shift] [total_negative_slack -min -scene FF_shift]]
+    foreach scene {FF_shift SS_capture FF_capture} {
+        if {![info exists ::flow_scenes] || $scene ni $::flow_scenes} continue
+        append line [format " | %s hold %.1f (%.1f)" $scene \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    }
     return $line
 }
 

@@ -27,18 +27,20 @@ check() {
 signoff_partial() {
   local out=$1
   shift
-  signoff run signoff/sge_feco.toml "$@" --out "$out" -j "$threads" || return 1
+  signoff run signoff/sge.toml "$@" --out "$out" -j "$threads" || return 1
   python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["verdict"] != "PARTIAL")' "$out/report.json"
 }
 
-checks=(model cases units lanes xcheck-rtl flag-checks function flow floorplan-check-rejects scan-shift scan-shift-rejects
-  eco-cones-rejects)
+checks=(model cases units lanes xcheck-rtl macro-clocks macro-clocks-rejects flag-checks function flow floorplan-check-rejects
+  scan-shift scan-shift-rejects)
 
 check model python3 model/test_model.py
 check cases python3 tests/gen_cases.py --check
 check units python3 tests/unit/run_units.py
 check lanes tools/run_lanes.sh
 check xcheck-rtl tools/xcheck.sh rtl
+check macro-clocks make macro-clocks
+check macro-clocks-rejects make macro-clocks-rejects
 check function signoff_partial build/signoff/ci --only lock,design,bench,coverage,mutants &
 check flow make ci-flow THREADS="$threads" &
 check flag-checks tests/flag_checks.sh &
@@ -46,7 +48,6 @@ wait
 check floorplan-check-rejects make test-check-floorplan THREADS="$threads"
 check scan-shift make netsim-scan THREADS="$threads"
 check scan-shift-rejects make netsim-scan-rejects THREADS="$threads"
-check eco-cones-rejects make test-eco-cones THREADS="$threads"
 
 passed=0
 failed=0

@@ -5,9 +5,6 @@ or x check must fail.
     break_copies.py swap|scan-enable NETLIST OUT [--chain K]
     break_copies.py ready NETLIST OUT
     break_copies.py ready-rtl AXIL_REGS_SV OUT
-    break_copies.py port-logic NETLIST OUT
-
-The port-logic copy is for the eco's cone search, which must refuse it.
 """
 
 import argparse
@@ -55,7 +52,7 @@ def chain_flops(netlist, chain):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("kind", choices=["swap", "scan-enable", "ready", "ready-rtl", "port-logic"])
+    parser.add_argument("kind", choices=["swap", "scan-enable", "ready", "ready-rtl"])
     parser.add_argument("source")
     parser.add_argument("out")
     parser.add_argument("--chain", type=int, default=5)
@@ -86,15 +83,6 @@ def main():
         middle = flops[len(flops) // 2]
         text = reconnect(netlist, [(middle, "SE", "1'b0")])
         print(f"{options.out}: chain {options.chain}, scan enable of flop {len(flops) // 2} ({middle}) tied low")
-    # the gate that drives force_out_valid takes one input twice
-    elif options.kind == "port-logic":
-        drivers = [name for name, instance in netlist.instances.items()
-                   if instance.pins.get("Y") == ["force_out_valid"]]
-        if len(drivers) != 1 or not {"A", "B"} <= set(netlist.instances[drivers[0]].pins):
-            raise SystemExit(f"break_copies: {len(drivers)} two-input gates drive force_out_valid")
-        gate = drivers[0]
-        text = reconnect(netlist, [(gate, "A", net_of(netlist, gate, "B"))])
-        print(f"{options.out}: input A of {gate}, which drives force_out_valid, joined to its input B")
     # the arready register fed from its own output, out of reach of the reset
     else:
         matches = [name for name in netlist.instances if READY_REGISTER.match(name)]
