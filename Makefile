@@ -58,7 +58,7 @@ synth-units: $(BUILD)/synth/inputs.sha256
 
 # floorplan, power grid and scan flops
 $(BUILD)/floorplan/inputs.sha256: $(BUILD)/synth/sge.v FORCE
-	$(call stamp,$< $(FUNC_SDC) $(FLOW_TCL) flow/floorplan.tcl flow/power.tcl $(TOOLS),threads $(THREADS))
+	$(call stamp,$< $(FUNC_SDC) $(FLOW_TCL) flow/floorplan.tcl flow/power.tcl flow/release_1.2_pins.def $(TOOLS),threads $(THREADS))
 
 $(BUILD)/floorplan/2_scan.odb: $(BUILD)/floorplan/inputs.sha256
 	FLOW_OUT=$(@D) FLOW_NETLIST=$(BUILD)/synth/sge.v FLOW_SDC="$(FUNC_SDC)" \

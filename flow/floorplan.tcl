@@ -115,24 +115,42 @@ check_macros
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
     -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
 
-# pins by side
-proc port_names {patterns} {
-    set names {}
-    foreach port [get_ports $patterns] {
-        lappend names [get_full_name $port]
-    }
-    return $names
+# pins where release 1.2 has them
+# the tile is laid out around the released pins, so each pin is placed from the released
+# DEF's pin section and no pin placer runs
+set channel [open $flow_dir/$frozen_pins]
+set pin_text [read $channel]
+close $channel
+if {![regexp {\nPINS \d+ ;(.*)\nEND PINS} $pin_text -> pin_text]} {
+    error "floorplan: $frozen_pins has no pin section"
 }
-set middle [expr {$die_width / 2}]
-set clock_region [format "bottom:%.3f-%.3f" [expr {$middle - $clock_pin_span / 2}] \
-    [expr {$middle + $clock_pin_span / 2}]]
-set_io_pin_constraint -pin_names [port_names {part_in_*}] -region left:*
-set_io_pin_constraint -pin_names [port_names {grid_in_*}] -region top:*
-set_io_pin_constraint -pin_names [port_names {force_out_*}] -region right:*
-set_io_pin_constraint -pin_names [port_names {clk rst_n cfg_rst_n}] -region $clock_region
-set_io_pin_constraint -pin_names [port_names {s_axil_* cfg_phase test_mode scan_*}] -region bottom:*
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
-    -corner_avoidance [expr {2 * $core_margin}] -min_distance $pin_spacing
+set placed 0
+foreach entry [lrange [split [string map [list "\n    - " \x01] $pin_text] \x01] 1 end] {
+    set name [lindex $entry 0]
+    if {[string match "*+ SPECIAL*" $entry]} continue
+    if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)} $entry -> layer x0 y0 x1 y1] ||
+        ![regexp {\+ PLACED \( (-?\d+) (-?\d+) \) N ;} $entry -> x y]} {
+        error "floorplan: pin $name of $frozen_pins has no single layer rectangle placed in N"
+    }
+    # the pin's own rectangle, since the pin placer would round a half-nanometre centre
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+        error "floorplan: pin $name of $frozen_pins is not a port of the netlist"
+    }
+    foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[[ord::get_db] getTech] findLayer $layer] \
+        [expr {$x + $x0}] [expr {$y + $y0}] [expr {$x + $x1}] [expr {$y + $y1}]
+    $bpin setPlacementStatus PLACED
+    incr placed
+}
+set ports [llength [lsearch -all -inline -not [lmap port [get_ports *] {get_full_name $port}] {V[DS][DS]}]]
+if {$placed != $ports} {
+    error "floorplan: $frozen_pins places $placed pins, the netlist has $ports signal ports"
+}
+puts "floorplan: $placed pins placed as in $frozen_pins"
 
 # power grid
 source $flow_dir/power.tcl

@@ -26,10 +26,8 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # pins
-set pin_layers_horizontal {M4 M6}
-set pin_layers_vertical {M5 M7}
-set clock_pin_span 20.0
-set pin_spacing 0.4
+# the signal pins of release 1.2, kept by every later layout
+set frozen_pins release_1.2_pins.def
 
 # power grid
 # the m8 straps fill the gaps between the rails, and m9 keeps the straps where the tile's bumps land

@@ -29,6 +29,6 @@ reason = "test_mode takes the reset ports around their synchronizers, and the te
 # the new layout keeps the pins, their order and the outline of release 1.2; the start holds
 # only those, cut from release 1.2's delivered DEF by flow/frozen_start.py
 [frozen]
-start = "signoff/release_1.2_pins.def"
+start = "flow/release_1.2_pins.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "release 1.3 is a new layout of the block for the tile's reserved place, with the pins and outline of release 1.2"
