@@ -165,7 +165,7 @@ test-eco: $(FINAL).def
 	@echo "the eco leaves the final layout as it came, with nothing to repair at zero margins"
 
 # worst capture-mode paths by domain and from the reset ports, one corner a session
-capture-paths: $(FINAL).def flow/capture_paths.tcl flow/libraries.tcl $(CAPTURE_SDC)
+capture-paths: $(FINAL).def flow/capture_paths.tcl flow/extracted.tcl flow/libraries.tcl $(CAPTURE_SDC)
 	for corner in SS FF; do \
 		PATHS_CORNER=$$corner PATHS_REPORT=$(dir $<)capture_paths_$$corner.txt FLOW_DB=$(FINAL).odb \
 		FLOW_SDC="$(CAPTURE_SDC)" $(call layout,flow/capture_paths.tcl,$(dir $<)capture_paths_$$corner.log); \
@@ -174,7 +174,7 @@ capture-paths: $(FINAL).def flow/capture_paths.tcl flow/libraries.tcl $(CAPTURE_
 # macro enable, read data and clock gate enable paths, one corner a session
 # MACRO_PATHS_FROM names another layout, such as an earlier release's
 MACRO_PATHS_FROM ?= $(FINAL)
-macro-paths: $(MACRO_PATHS_FROM).def flow/macro_paths.tcl flow/libraries.tcl $(FUNC_SDC)
+macro-paths: $(MACRO_PATHS_FROM).def flow/macro_paths.tcl flow/extracted.tcl flow/libraries.tcl $(FUNC_SDC)
 	for corner in SS FF; do \
 		PATHS_CORNER=$$corner PATHS_REPORT=$(dir $<)macro_paths_$$corner.txt FLOW_DB=$(MACRO_PATHS_FROM).odb \
 		FLOW_SDC="$(FUNC_SDC)" $(call layout,flow/macro_paths.tcl,$(dir $<)macro_paths_$$corner.log); \

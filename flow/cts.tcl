@@ -72,6 +72,22 @@ foreach {name cell} [list \
     replace_cell [get_cells $name] $cell
 }
 
+# divider beside the clk pin
+# the divider is clocked from the port net, ahead of the tree, so it stands at the pin: placed
+# where the netlist pulls it, the port's wire ran 96 um to it and its clock pin missed the 60 ps
+# slew limit at TT; the rest of the chain stays by the cfg_clk sinks, because with it at the pin
+# the cfg_clk leaves came 34 ps after the clk leaves
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set core_y [[$block getCoreArea] yMin]
+set divider [$block findInst $divider_register]
+$divider setLocation $pin_x $core_y
+$divider setPlacementStatus PLACED
+detailed_placement
+lassign [$divider getLocation] x y
+puts [format "cts: divider placed %.1f um from the clk pin" \
+    [expr {double(abs($x - $pin_x) + abs($y - $core_y)) / [$block getDbUnitsPerMicron]}]]
+
 # tree
 set clock_buffers {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
     BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}

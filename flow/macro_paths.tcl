@@ -1,25 +1,4 @@
-source [file join [file dirname [info script]] settings.tcl]
-source [file join [file dirname [info script]] libraries.tcl]
-set_thread_count $threads
-
-set corner [string toupper $::env(PATHS_CORNER)]
-set report_file $::env(PATHS_REPORT)
-
-# one corner a session, on the layout's extracted wires
-read_cell_libraries $corner
-read_macro_libraries
-read_db $::env(FLOW_DB)
-set ::clock_tree_built 1
-foreach sdc $::env(FLOW_SDC) {
-    read_sdc $sdc
-}
-source $platform_dir/setRC.tcl
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file rootname $report_file].spef
-write_spef $spef
-read_spef $spef
-file delete $spef
+source [file join [file dirname [info script]] extracted.tcl]
 
 proc slack_of {paths} {
     if {![llength $paths]} {
@@ -38,7 +17,7 @@ proc path_line {label paths} {
 }
 
 set lines [list "macro paths of sge at $corner, from $::env(FLOW_DB), slack in ps on extracted wires" ""]
-lappend lines [format "%-44s %8s %8s %8s %8s" macro "ce setup" "ce hold" "read" "enable"]
+lappend lines [format "%-44s %8s %8s %8s %8s %8s" macro "ce setup" "ce hold" "read" "enable" "en hold"]
 
 # each macro: setup and hold of ce_in, its read data out, and the enable of its clock gate
 set worst_read {}
@@ -49,15 +28,18 @@ foreach macro [lsort [lmap cell [get_cells -filter "ref_name =~ fakeram_*" *] {g
     set read [find_timing_paths -from [get_pins $macro/clk] -path_delay max]
     set gate_pins [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $macro/clk]] -filter "direction == output"]
     set enable "-"
+    set enable_hold "-"
     set enable_paths {}
     if {[llength $gate_pins] == 1} {
         set gate [get_property $gate_pins instance]
         if {[string match ICG* [get_property $gate ref_name]]} {
             set enable_paths [find_timing_paths -to [get_pins [get_full_name $gate]/ENA] -path_delay max]
             set enable [slack_of $enable_paths]
+            set enable_hold [slack_of [find_timing_paths -to [get_pins [get_full_name $gate]/ENA] -path_delay min]]
         }
     }
-    lappend lines [format "%-44s %8s %8s %8s %8s" $macro [slack_of $setup] [slack_of $hold] [slack_of $read] $enable]
+    lappend lines [format "%-44s %8s %8s %8s %8s %8s" $macro [slack_of $setup] [slack_of $hold] [slack_of $read] \
+        $enable $enable_hold]
     lappend worst_read [list [slack_of $read] $macro $read $enable_paths]
 }
 
