@@ -32,3 +32,9 @@ reason = "test_mode takes the reset ports around their synchronizers, and the te
 start = "flow/release_1.2_pins.def"
 keep = ["pins", "pin_order", "outline"]
 reason = "release 1.3 is a new layout of the block for the tile's reserved place, with the pins and outline of release 1.2"
+
+# the estimate from the macro clock counts of the workload run and release 1.2's power, 59.01 mW,
+# rounded up to the next 0.5 mW (flow/power_estimate.py); the release's limit is 65.0 mW
+[[goal]]
+figure = "power_mw"
+max = 59.5
