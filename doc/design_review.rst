@@ -342,3 +342,83 @@ the flag sets and a set between two ``cfg_clk`` edges, backpressure on
 ``force_out`` (the flag sets on entry with the count and energy, whatever
 ``force_out_ready`` does), ``empty_step`` records (no force record, no set),
 and ``grid_retire`` and ``grid_clear`` (no effect on the flag).
+
+Release 1.3 review
+------------------
+
+Release 1.3 clocks each of the ten SRAM macros through a clock gate whose
+enable is the macro's enable, to recover the clock power that the SRAM
+views charge on every edge. The plan's release 1.3 section was read against
+the requirements and the whole plan in the review of the release 1.3 plan,
+which found the four cases below. The table gives the fix that the plan now
+takes and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R28
+     - A draft of the plan added about 595 spare cells (1% of 59,500) with
+       open outputs, and spare flops on no scan chain. Every cell must serve
+       the function, and full scan leaves only the reset synchronizers and
+       the divider off the chains.
+     - serious
+     - No spare cells. Later changes go through the scripted ECO stages of
+       the flow.
+     - the floorplan, scan and threshold check on the release 1.3 layout
+       (``make check-final``, every flop on a chain but the reset
+       synchronizers and the divider) in ``make signoff``
+   * - R29
+     - The enable of the gate in ``sram_256x64`` is stuck at 1. Every bank
+       is clocked in every cycle, ``ce_in`` still qualifies each access,
+       every result matches the model and the testbench passes, while the
+       block stays near 77.7 mW. The testbench gives the power estimate no
+       count of macro edges. A result queue gate that opens whenever a
+       record is held does not show in a count of ``ce_in`` cycles either,
+       and under a long stall it takes up to (1 - 2/16) x 3.026 = 2.65 mW
+       more than that count predicts.
+     - serious
+     - The estimate takes each macro's gated clock edges and ``ce_in``
+       cycles, counted over the workload window with the testbench
+       unchanged. The project's macro clock check compares the two counts
+       and was seen to fail on a gate enable tied high. The assertion
+       ``no_spare_edge`` also fails the testbench on such an enable, and the
+       sign-off's power goal bounds the layout.
+     - the macro clock check (``tools/macro_clocks.sh``) on the RTL in CI
+       and on the final netlist in ``make signoff``; ``enabled_edge`` and
+       ``no_spare_edge``; sign-off goal ``power_mw``
+   * - R30
+     - The plan did not say which RTL the new layout is built from. A reader
+       could take the release 1.2 flag to exist only as the ECO patch of the
+       release 1.2 layout, and a layout built anew would then drop
+       ``STATUS`` bit 5.
+     - minor
+     - ``rtl/`` is the RTL of release 1.2, with the flag, plus the gates.
+       The reverse patch and the rebuild of the base layout leave
+       ``make signoff``.
+     - the testbench's saturation checks on the RTL (sign-off ``bench``)
+       and on the release 1.3 netlist (``gatesim``); ``equiv`` proving the
+       release 1.3 netlist against ``rtl/``
+   * - R31
+     - The plan's power breakdown was worded two ways, and one of them
+       called the whole 48.6 mW of the SRAMs the views. Of it 31.6 mW comes
+       from the views and 17.0 mW is the specification's fixed macro power,
+       which no gate saves.
+     - minor
+     - The breakdown reads 29.1 + 31.6 + 17.0 = 77.7 mW (logic, views and
+       fixed macro power), and only the 31.6 mW counts as recoverable.
+     - the power breakdown by class and by macro, before and after, in the
+       run record of release 1.3 (``flow/power_breakdown.py``)
+
+Cases worked without a finding: the views' 3.026 mW for each macro clocked
+in every cycle and 31.6 mW for the ten, the 65.0 mW target, the duty of the
+banks on the workload, the timing of the gate's latch and the absence of
+glitches on the gated clock, the result queue's wider enable as a superset
+of ``ce_in``, enable setup at SS and hold at FF, shift and capture with the
+test enable tied low, each reset alone, the tree's insertion with the macro
+pins behind their gates, and the unchanged latency.

@@ -16,6 +16,58 @@ that layout as a clean checkout of the release 1.2 commit ``7cef327``
 builds it, and from its full sign-off (``runs/09_function_eco.rst``), unless
 the text names another run.
 
+Release 1.3
+-----------
+
+Release 1.3 is a new layout of the block, in which each SRAM macro is
+clocked through a clock gate opened only in the cycles in which the macro
+is enabled (specification, SRAM clock gates). Ports, pins, pin order, port
+budgets, clocks, modes, resets and the register map are those of release
+1.2. The abstract is the same file as release 1.2's and so is the pin table
+(``make views``, ``make pin-table``). What the tile sees change is the power,
+the drop, the clock insertion and the timing models, which are written from
+the new layout. Figures come from the sign-off of release 1.3 and the own
+checks on its layout (``runs/10_sram_clock_gates.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure, TT on the workload unless stated
+     - Release 1.2
+     - Release 1.3
+   * - power
+     - 77.7 mW
+     - 59.1 mW
+   * - logic (clock network, registers, combinational), leakage included
+     - 29.1 mW
+     - 29.0 mW
+   * - SRAM views, leakage included
+     - 31.6 mW
+     - 13.1 mW
+   * - the specification's fixed macro power
+     - 17.0 mW
+     - 17.0 mW
+   * - static drop, ``VDD`` and ``VSS``
+     - 2.26% and 2.30%
+     - 1.65% and 1.61%
+   * - mean insertion of ``clk`` at SS, TT and FF
+     - 226.9, 167.1 and 134.6 ps
+     - 252.2, 189.5 and 154.5 ps
+   * - largest optimistic error of the timing models
+     - 0.31 ps (SS), 0.35 ps (FF)
+     - 1.42 ps (SS), 1.45 ps (FF)
+
+Each grid bank's view now draws 1.58 mW on the workload (3.17 mW before),
+the particle queue's 0.30 mW and the result queue's 0.13 mW, its leakage
+alone, because the workload never enables that memory (the testbench holds
+``force_out_ready`` high, so every record passes the memory by). A tile
+that stalls ``force_out`` clocks the result queue's memory on each read and
+write, up to 3.0 mW more. The mean insertion of ``clk`` grew by 25 ps at SS,
+within its 350 ps limit. Port budgets count from that mean, so they are
+unchanged, but a tile that balances its tree against the block's insertion
+must take the new figures (Clocks).
+
 Release 1.2
 -----------
 
@@ -234,9 +286,10 @@ Clocks
 
 ``clk`` enters on the south edge on M5, at x = 113.196 um in the routed DEF.
 One balanced tree drives the registers and SRAM clock pins of the block.
-The divider that makes ``cfg_clk`` takes its clock near the root of the
-tree, and the ``cfg_clk`` subtree lands its leaves within the skew window of
-the ``clk`` leaves, so the two clocks have nearly the same mean insertion.
+The divider that makes ``cfg_clk`` takes its clock from the port net, ahead
+of the tree, and stands beside the ``clk`` pin. The ``cfg_clk`` subtree lands
+its leaves within the skew window of the ``clk`` leaves, so the two clocks
+have nearly the same mean insertion.
 The tile balances its clock tree against the mean insertion of ``clk``, which
 is also the reference of the port budgets.
 
@@ -258,33 +311,36 @@ the root ahead of the ``cfg_clk`` tree that it drives, is left out.
      - FF
    * - insertion of ``clk``
      - 350
-     - 226.9 (246.6)
-     - 167.1 (183.6)
-     - 134.6 (149.5)
+     - 252.2 (278.2)
+     - 189.5 (204.1)
+     - 154.5 (161.9)
    * - insertion of ``cfg_clk``
      - 420
-     - 229.9 (232.3)
-     - 168.0 (170.7)
-     - 134.4 (137.2)
-   * - SRAM clock pins
+     - 248.5 (254.0)
+     - 184.1 (188.7)
+     - 149.3 (153.5)
+   * - SRAM clock pins, behind their gates
      -
-     - 238.8 (254.4)
-     - 176.5 (189.8)
-     - 142.4 (154.9)
+     - 282.0 (296.8)
+     - 208.7 (217.2)
+     - 167.3 (172.3)
    * - skew
      - 80
-     - 35.5
-     - 30.4
-     - 28.3
+     - 53.2
+     - 38.2
+     - 28.9
    * - offset of the means (``cfg_clk`` less ``clk``)
      -
-     - +3.0
-     - +0.9
-     - -0.2
+     - -3.7
+     - -5.3
+     - -5.2
 
-The tile balances its tree against the mean insertion of ``clk``. The
-sign-off's own figures on the same layout agree (mean arrival 226.3 ps on
-``clk`` and 227.7 ps on ``cfg_clk`` at SS).
+The tile balances its tree against the mean insertion of ``clk``. Each SRAM
+macro is clocked through its own clock gate, which stands beside the macro's
+clock pin and is fed where the neighbouring register leaves are, so the
+macro pins are clocked about 30 ps after the registers at SS. The figures are
+those of release 1.3, whose tree is new: release 1.2 had 226.9, 167.1 and
+134.6 ps of mean ``clk`` insertion and 35.5, 30.4 and 28.3 ps of skew.
 
 Configuration clock
 ~~~~~~~~~~~~~~~~~~~
@@ -470,7 +526,9 @@ the power of the testbench's workload at the typical corner (0.7 V). Each
 SRAM instance draws what its typical-only view gives on the workload plus
 the specification's macro power (1.5 mW for each 256x64 macro and 2.5 mW
 for each 256x128 macro, 17 mW for the ten), so each grid bank draws
-4.67 mW and each queue 5.66 mW in the analysis.
+3.08 mW, the particle queue 2.80 mW and the result queue 2.63 mW in the
+analysis of release 1.3 (4.67 mW and 5.66 mW each in release 1.2, before
+the macro clocks were gated).
 
 .. list-table::
    :header-rows: 1
@@ -481,13 +539,13 @@ for each 256x128 macro, 17 mW for the ten), so each grid bank draws
      - Share of the 3% limit
      - Left to the tile
    * - ``VDD``
-     - 2.26% (15.8 mV)
-     - 75%
-     - 0.74% (5.2 mV)
+     - 1.65% (11.5 mV)
+     - 55%
+     - 1.35% (9.5 mV)
    * - ``VSS``
-     - 2.30% (16.1 mV)
-     - 77%
-     - 0.70% (4.9 mV)
+     - 1.61% (11.3 mV)
+     - 54%
+     - 1.39% (9.7 mV)
 
 The drops of the tile and the block add, so the tile's drop from its
 bumps to the block's M9 straps must stay within the last column for the 3%
@@ -499,7 +557,7 @@ Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off power analysis on the testbench's sustained workload reads
-77.7 mW at TT.
+59.1 mW at TT (77.7 mW in release 1.2, before the SRAM clocks were gated).
 
 .. list-table::
    :header-rows: 1
@@ -509,14 +567,14 @@ The sign-off power analysis on the testbench's sustained workload reads
      - Power
      - Source
    * - logic, clock tree included
-     - 29.1 mW
+     - 29.0 mW
      - cell Liberty at TT, activity of the workload
    * - ten SRAMs
-     - 48.6 mW
-     - 31.6 mW from their typical-only views, plus the specification's
+     - 30.1 mW
+     - 13.1 mW from their typical-only views, plus the specification's
        17 mW for the ten macros; an estimate
    * - total
-     - 77.7 mW
+     - 59.1 mW
      -
 
 The SRAM part is an estimate, and so is the drop above, which takes the
@@ -669,17 +727,17 @@ two tables. It refuses a model whose tables the figures do not reproduce
      - SS
      - FF
    * - ``min_clock_tree_path``, as written
+     - 0.4
      - 0.5
-     - 0.6
    * - ``min_clock_tree_path``, registers and SRAMs
-     - 186.1
-     - 113.3
+     - 223.7
+     - 135.2
    * - ``max_clock_tree_path`` (an SRAM clock pin)
-     - 234.3
-     - 147.9
+     - 287.9
+     - 168.9
 
 The tile balances its tree to the mean insertion of ``clk`` at the
-registers, given under Clocks (226.8 ps at SS from the ``clk`` pin with the
+registers, given under Clocks (252.2 ps at SS from the ``clk`` pin with the
 tile's driver). The two tables bound it from below and above. They are
 measured without the port driver, so they read lower than the clock report
 by the driver's delay.
@@ -695,8 +753,9 @@ are timed from the ``clk`` port, and the AXI4-Lite budgets count against
 ``clk``, because the model has no pin for ``cfg_clk``. The block's timer
 pairs the nearest edges of ``clk`` and ``cfg_clk``, so those paths get one
 ``clk`` period in both views. The largest optimistic error of the models is
-0.31 ps at SS and 0.35 ps at FF, on the setup of ``grid_in_valid``. On
-clock to output the models are pessimistic by up to 0.6 ps. The models carry
+1.42 ps at SS and 1.45 ps at FF, on the setup of ``part_in_valid`` (release
+1.2: 0.31 and 0.35 ps, on ``grid_in_valid``). On clock to output the models
+are pessimistic by up to 0.7 ps. The models carry
 the 5% derates in their setup and hold checks but not in their
 clock-to-output arcs. The tile must therefore apply the cell derate to the
 model, without ``-cell_check``, or it reads the outputs 10 to 21 ps
@@ -705,7 +764,7 @@ optimistic.
 Known limits
 ------------
 
-The delivered layout of release 1.2 is signed off in all three modes
+The delivered layout of release 1.3 is signed off in all three modes
 (``README.rst``). The limits below remain.
 
 .. list-table::

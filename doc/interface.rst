@@ -89,6 +89,16 @@ rising ``clk`` edge on.
 In test mode (``test_mode`` high) ``cfg_clk`` is ``clk``, and both reset
 synchronizers are bypassed by their ports.
 
+From release 1.3 each SRAM macro's clock is gated by the macro's enable, so
+a macro is clocked only in the cycles in which it is read or written. Ports,
+registers, function and cycle timing are those of release 1.2. The result
+queue's memory is gated by its enable like the others. The queue reads its
+memory only while its output register is empty, a choice made from
+registers alone, and ``force_out_ready`` does not reach that enable in the
+same cycle. The wider enable that the specification permits for this gate
+(open while the queue holds a record or a write is coming) is therefore not
+used.
+
 Resets
 ------
 

@@ -49,6 +49,8 @@ Targets
    * - modes
      - functional, and scan shift and capture at 100 MHz, with full scan and
        clock gating
+   * - power
+     - at most 65.0 mW at TT on the testbench's workload, from release 1.3
 
 Data flow
 ---------
@@ -200,7 +202,8 @@ on it is an estimate. The macros' own simulation model ORs each write into
 the old word, so the project's simulations use models with plain writes
 (``tests/models``). All pins are on the macro's left edge on M4. Each macro
 sits behind a wrapper (``sram_256x64``, ``sram_256x128``), and chip enables
-are held low while ``scan_en`` is high.
+are held low while ``scan_en`` is high. From release 1.3 the wrapper also
+clocks its macro through a clock gate, described under Clocking.
 
 Clocking
 --------
@@ -218,12 +221,76 @@ then count from a mean arrival that agrees with the tile's. Paths between
 ``clk`` and ``cfg_clk`` are timed as synchronous paths with both ends
 registered.
 
-The tree is balanced across registers and SRAM clock pins. The SRAMs are
-taken off the macro tree and hung on the register tree, clock wires are
+The tree is balanced across registers and SRAM clock pins. Clock wires are
 estimated on M5, and the root nets get double width and spacing. Clock gates
 (ICG cells, with their test enable on ``scan_en``) gate the weight buffers,
 the lane and tree pipelines, the grid write registers and the register file
 while idle.
+
+SRAM clock gates
+~~~~~~~~~~~~~~~~
+
+From release 1.3 each of the ten SRAM macros is clocked through a clock gate
+of its own (``u_macro_gate``, an ICG cell in the wrapper). The SRAM views
+charge 1.345 pJ on each rising and falling edge of the clock pin whatever
+``ce_in`` is, and 128.9 uW of leakage. Ten macros clocked in every cycle at
+1.125 GHz therefore take 30.3 mW of clock power and 1.3 mW of leakage, the
+31.6 mW that the views give in the release 1.2 sign-off on the workload. The
+fixed macro power of the power grid analysis (1.5 mW for each 256x64 macro
+and 2.5 mW for each 256x128 macro) is not affected by the gates.
+
+The gate's enable is the macro's enable, ``chip_enable`` with
+``scan_en`` low, which is the signal that drives ``ce_in``. A macro
+therefore receives a clock edge in the cycles in which ``ce_in`` is high and
+in no others. A macro is never shifted, so the gate's test enable is tied
+low. Two assertions in each wrapper, sampled at the falling clock edge,
+check that a cycle with ``ce_in`` high gives the macro an edge
+(``enabled_edge``) and that no edge comes without ``ce_in``
+(``no_spare_edge``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 18 46
+
+   * - Gate
+     - Macro
+     - Enable (``ce_in``)
+   * - ``u_grid_store.u_bank_0.u_macro_gate`` .. ``u_bank_7``
+     - grid banks
+     - a grid write to the bank, or a read by the stencil sequencer
+   * - ``u_particle_queue.u_sram.u_macro_gate``
+     - particle queue
+     - a write from the input register, or a planned read into the head
+       register
+   * - ``u_result_queue.u_sram.u_macro_gate``
+     - result queue
+     - a write from the force unit, or a read while the output register is
+       empty
+
+The result queue's gate could be given a wider enable, open whenever the
+queue holds a record or a write is coming, in case its read followed
+``force_out_ready`` late in the cycle. Such an enable is allowed for this
+gate but is not used, because the queue decides a read from registers alone.
+A read waits until the output register is empty, and ``force_out_ready``
+does not reach ``ce_in`` in the same cycle. On the release 1.2 layout the
+result queue's ``ce_in`` path has +421.8 ps of setup slack at SS, against
++314.8 ps or more for the banks and +284.1 ps for the particle queue
+(``make macro-paths`` on that layout, in the release 1.3 run record), far
+more than the gate's latch costs. The result queue's gate therefore takes
+``ce_in`` like the others.
+
+The gate's latch closes at the gate's clock edge, which comes earlier
+than the edge at the macro's clock pin by the delay of the gate. An enable
+path therefore loses that delay against the 50 ps setup of ``ce_in``. The
+tree is built with the macro pins behind their gates. Each gate stands
+beside its macro's clock pin and is fed from the parent net of the nearest
+register leaf buffer, where release 1.2 placed a buffer for the macro, so
+that the macro pins land in the same window as the registers. The insertion
+and skew targets apply to the registers and the macro pins together, at SS,
+TT and FF.
+
+Function, ports, registers, latency, throughput and cycle timing are those
+of release 1.2.
 
 Resets
 ------
@@ -259,7 +326,10 @@ scan flops (SDFH), swapped in after the floorplan and stitched by location
 after global placement, ending near their ``scan_out`` pins. The reset
 synchronizers and the divider stay off the chains. Constraints are arranged
 by clock and interface, one set for each mode, and hold ``test_mode`` and
-``scan_en`` by case analysis.
+``scan_en`` by case analysis. Shift and capture are timed and repaired with
+the functional mode in the layout's own stages. The SRAM clock gates' test
+enables are tied low, and ``scan_en`` holds every macro's enable low while
+shifting, so no macro is clocked during shift.
 
 Ports and budgets
 -----------------

@@ -208,3 +208,39 @@ its own cell area).
      - 59,513
      - 17,117
      - ``09_function_eco.rst``
+   * - release 1.3, run 1: gated SRAM clocks, pins from the pin placer
+       (sign-off ``slack`` and ``power`` only)
+     - ``1523840``
+     - ECO stage
+     - +6.2 (flow)
+     - 0
+     - +1.5 (FF, flow)
+     - 0
+     - 0
+     - 60,427
+     -
+     - ``10_sram_clock_gates.rst``
+   * - release 1.3, run 2: release 1.2's pins, full sign-off (``clocks``
+       failed)
+     - ``5545022``
+     - sign-off (FAIL)
+     - +5.6 (flow)
+     - 0
+     - +7.0 (FF, flow)
+     - 0
+     - 0
+     - 59,794
+     -
+     - ``10_sram_clock_gates.rst``
+   * - release 1.3, run 3: divider at the ``clk`` pin, full sign-off in three
+       modes, with ``--record``
+     - ``9a12f3d``
+     - sign-off (PASS)
+     - +14.2
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 60,023
+     - 17,181
+     - ``10_sram_clock_gates.rst``
