@@ -213,7 +213,10 @@ The worst ``ce_in`` setup is now bank 7's. The macro is clocked later than
 in release 1.2, which alone would add slack, so the loss comes from the new
 placement of the enable logic; the gate's own enable keeps +213.4 ps at SS. The read data paths lose 10.7 ps because the
 macros are clocked later, and keep +159 ps. ``ce_in`` hold at FF rose from
-+8.0 ps to +14.7 ps, since the macro pins are clocked later.
++8.0 ps to +14.7 ps, since the macro pins are clocked later. The result
+queue's ``ce_in`` keeps +392.3 ps of setup at SS (release 1.2: +421.8 ps)
+and its gate's enable +335.8 ps, so its own enable serves with room to
+spare. ``cfg_phase`` is discussed with the sign-off's figures below.
 
 Sign-off of run 3
 -----------------
@@ -310,4 +313,44 @@ on clock to output by up to 0.7 ps. The divider register still sits on the
 (``flow/clock_tree_paths.py``): the writer's 0.4 ps at SS becomes 223.7 ps
 over the registers and SRAM clock pins.
 
-CLEAN_RUN
+Clean rebuild
+-------------
+
+The release commit ``a9aafa7`` was cloned anew and taken through the
+README's commands with an empty home folder and an empty build folder.
+``.ci/run`` gave ``13 passed, 0 failed`` in 19 minutes. ``make signoff``
+built the layout from ``rtl/`` and signed it off in 62 minutes, all own
+checks included, while the test command ran in another clone for its first
+20 minutes::
+
+    SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The ``record`` check found all 22 figures of ``runs/signoff.csv`` again,
+every own check passed (clock report at SS, TT and FF, scan flush of the
+eight chains, four-state check, macro clock count on the delivered netlist,
+floorplan, scan and threshold checks, views), and ``make views`` then found
+nothing left to build (3 s). The abstract it wrote is again the same file
+as release 1.2's.
+
+Stage wall times of that run, from the times at which each stage wrote its
+output (eight threads for routing and the ECO stage and for the sign-off,
+four for the rest):
+
+===========================================  ========
+Stage                                        Time
+===========================================  ========
+synthesis                                    20 s
+floorplan, release 1.2's pins, power grid,   2 min 4 s
+scan swap
+placement and scan stitching                 50 s
+clock tree, SRAM gates and repair            3 min 56 s
+global route and repair                      1 min 54 s
+detailed route and fill                      53 s
+ECO stage                                    1 min 23 s
+layout stream                                1 min 33 s
+sign-off                                     46 min
+own checks                                   2 min 46 s
+===========================================  ========
+
+The final DEF of the clean run is the working build's file, SHA-256
+``24b91ec5507c0589068d56eacbd1ac86ed4012c36fb594d4ae76d3bac61c2fd5``.

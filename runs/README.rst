@@ -244,3 +244,14 @@ its own cell area).
      - 60,023
      - 17,181
      - ``10_sram_clock_gates.rst``
+   * - release 1.3, new clone, test command and full sign-off
+     - ``a9aafa7``
+     - sign-off (PASS)
+     - +14.2
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 60,023
+     - 17,181
+     - ``10_sram_clock_gates.rst``
