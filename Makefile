@@ -26,7 +26,7 @@ TOOLS := tools/tools.mk tools/hooks/layout.tcl
 	detail-route eco test-eco gds clock-report-final views port-arcs check-views test-check-views signoff \
 	capture-paths macro-paths test-clock-tree-paths \
 	netsim-scan netsim-scan-rejects netsim-xcheck netsim-xcheck-rejects netsim-scan-final netsim-xcheck-final check-final \
-	macro-clocks macro-clocks-rejects macro-clocks-final \
+	macro-clocks macro-clocks-rejects macro-clocks-final capture-test capture-rejects capture-final \
 	early equivalence picture picture-final pin-table check-floorplan test-check-floorplan ci-flow clean-flow FORCE
 
 # a stage runs again only when the sha256 of its inputs changes, because its stamp is
@@ -230,7 +230,15 @@ $(VIEWS)/sge_capture.sdc: $(VIEWS)/sge_ss.lib
 	$(call layout,flow/views.tcl,$(@D)/capture.log)
 	$(call check_layout_log,$(@D)/capture.log)
 
-views: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib $(VIEWS)/sge_shift.sdc $(VIEWS)/sge_capture.sdc $(DELIVERED).gds
+# the scan test protocol, from the netlist view
+STIL_WRITER := flow/stil_view.py tests/netlist/scan_chains.py tests/netlist/netlist.py
+
+$(VIEWS)/sge.stil: $(VIEWS)/sge.lef $(STIL_WRITER)
+	python3 flow/stil_view.py $(VIEWS)/sge.v $@.new > $(@D)/stil.log 2>&1 || { cat $(@D)/stil.log; exit 1; }
+	mv $@.new $@
+
+views: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib $(VIEWS)/sge_shift.sdc $(VIEWS)/sge_capture.sdc $(VIEWS)/sge.stil \
+	$(DELIVERED).gds
 
 # port paths of the timing models against the routed block, one corner a session
 $(VIEWS)/arcs_%.txt: $(VIEWS)/sge_%.lib flow/port_arcs.tcl flow/libraries.tcl constraints/arcs.sdc
@@ -245,7 +253,7 @@ port-arcs: $(VIEWS)/arcs_ss.txt $(VIEWS)/arcs_ff.txt
 	@cat $^
 
 $(VIEWS)/check.txt: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib $(VIEWS)/sge_shift.sdc $(VIEWS)/sge_capture.sdc \
-		flow/check_views.py design.json $(RTL)
+		$(VIEWS)/sge.stil flow/check_views.py $(STIL_WRITER) design.json $(RTL)
 	python3 flow/check_views.py $(VIEWS) $(DELIVERED).def > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
@@ -253,13 +261,15 @@ check-views: $(VIEWS)/check.txt
 	@cat $<
 
 # the check must fail on a lef without the pin scan_out[3], on a fast view that holds the slow timing,
-# and on capture constraints that hold scan_en high
+# on capture constraints that hold scan_en high, and on a scan view with two neighbouring cells swapped
 test-check-views: $(VIEWS)/check.txt
 	rm -rf $(VIEWS)/rejects
-	mkdir -p $(VIEWS)/rejects/pin $(VIEWS)/rejects/corner $(VIEWS)/rejects/capture
-	for view in sge.lef sge.v sge_func.sdc sge_shift.sdc sge_capture.sdc sge_ss.lib sge_ff.lib sge_ss.spef sge_ff.spef; do \
-		for reject in pin corner capture; do ln -s ../../$$view $(VIEWS)/rejects/$$reject/$$view; done; done
-	rm $(VIEWS)/rejects/pin/sge.lef $(VIEWS)/rejects/corner/sge_ff.lib $(VIEWS)/rejects/capture/sge_capture.sdc
+	mkdir -p $(VIEWS)/rejects/pin $(VIEWS)/rejects/corner $(VIEWS)/rejects/capture $(VIEWS)/rejects/chain
+	for view in sge.lef sge.v sge_func.sdc sge_shift.sdc sge_capture.sdc sge_ss.lib sge_ff.lib sge_ss.spef sge_ff.spef \
+		sge.stil; do for reject in pin corner capture chain; do ln -s ../../$$view $(VIEWS)/rejects/$$reject/$$view; done; done
+	rm $(VIEWS)/rejects/pin/sge.lef $(VIEWS)/rejects/corner/sge_ff.lib $(VIEWS)/rejects/capture/sge_capture.sdc \
+		$(VIEWS)/rejects/chain/sge.stil
+	python3 tests/capture/break_stil.py swap $(VIEWS)/sge.stil $(VIEWS)/rejects/chain/sge.stil
 	cp $(VIEWS)/sge_shift.sdc $(VIEWS)/rejects/capture/sge_capture.sdc
 	sed '/^  PIN scan_out\[3\]$$/,/^  END scan_out\[3\]$$/d' $(VIEWS)/sge.lef > $(VIEWS)/rejects/pin/sge.lef
 	sed 's/^library (sge_ss)/library (sge_ff)/' $(VIEWS)/sge_ss.lib > $(VIEWS)/rejects/corner/sge_ff.lib
@@ -270,7 +280,9 @@ test-check-views: $(VIEWS)/check.txt
 	grep -q "^FAIL: ff minimum period of clk" $(VIEWS)/rejects/corner.txt
 	! python3 flow/check_views.py $(VIEWS)/rejects/capture $(DELIVERED).def > $(VIEWS)/rejects/capture.txt
 	grep -q "^FAIL: capture sdc holds scan_en at 1" $(VIEWS)/rejects/capture.txt
-	@echo "check_views.py fails on a lef without scan_out[3], on an ff view with the ss timing and on capture constraints with scan_en high, as it must"
+	! python3 flow/check_views.py $(VIEWS)/rejects/chain $(DELIVERED).def > $(VIEWS)/rejects/chain.txt
+	grep -q "^FAIL: stil chain 5 lists the traced flops in shift order" $(VIEWS)/rejects/chain.txt
+	@echo "check_views.py fails on a lef without scan_out[3], on an ff view with the ss timing, on capture constraints with scan_en high and on a scan view with two cells swapped, as it must"
 
 # the clock tree paths must not be written over a model whose tables the measure does not reproduce
 test-clock-tree-paths: $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib
@@ -288,7 +300,8 @@ test-clock-tree-paths: $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib
 signoff: $(DELIVERED).gds
 	status=0; \
 	signoff run signoff/sge.toml -j 8 --out build/signoff/sge $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k clock-report-final netsim-scan-final netsim-xcheck-final macro-clocks-final check-final check-views || status=1; \
+	$(MAKE) -k clock-report-final netsim-scan-final netsim-xcheck-final macro-clocks-final capture-final check-final \
+		check-views || status=1; \
 	exit $$status
 
 # netlist simulations of the placed design: a flush of every scan chain, and outputs known after reset
@@ -313,6 +326,28 @@ macro-clocks-rejects:
 
 macro-clocks-final: $(DELIVERED).def
 	MACRO_CLOCKS_OUT=build/macro_clocks/final tools/macro_clocks.sh netlist $(DELIVERED).v
+
+# capture pattern test: loads through the chains by the scan view, one or two capture edges, unloads
+# held to the synthesized netlist set by name; the placed design's with a scan view of its own in ci
+CAPTURE_PATTERNS_CI := 256
+CAPTURE_PATTERNS_FINAL := 1024
+
+$(BUILD)/place/sge.stil: $(BUILD)/place/3_place.def $(STIL_WRITER)
+	python3 flow/stil_view.py $(BUILD)/place/3_place.v $@.new > $(@D)/stil.log 2>&1 || { cat $(@D)/stil.log; exit 1; }
+	mv $@.new $@
+
+capture-test: $(BUILD)/place/sge.stil $(BUILD)/synth/sge.v
+	CAPTURE_OUT=build/capture/place CAPTURE_PATTERNS=$(CAPTURE_PATTERNS_CI) \
+		tools/capture_test.sh $(BUILD)/place/3_place.v $(BUILD)/place/sge.stil
+
+# the test must fail on a scan view with two cells swapped or an inversion mark dropped, and on
+# netlist copies whose test clock mux selects on scan_en or whose bank 0 clock gate never opens
+capture-rejects: $(BUILD)/place/sge.stil $(BUILD)/synth/sge.v
+	CAPTURE_OUT=build/capture/rejects CAPTURE_PATTERNS=$(CAPTURE_PATTERNS_CI) tools/capture_test.sh --rejects $(BUILD)/place/3_place.v $(BUILD)/place/sge.stil
+
+capture-final: $(VIEWS)/sge.stil $(BUILD)/synth/sge.v
+	CAPTURE_OUT=build/capture/final CAPTURE_PATTERNS=$(CAPTURE_PATTERNS_FINAL) \
+		tools/capture_test.sh $(VIEWS)/sge.v $(VIEWS)/sge.stil
 
 # the same simulations and the floorplan, scan and threshold checks on the routed netlist
 # the chains' lengths, as the placement stage stitched and logged them

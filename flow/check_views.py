@@ -5,6 +5,13 @@ import os
 import re
 import sys
 
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tests", "netlist"))
+from netlist import Netlist  # noqa: E402
+from scan_chains import SCAN_FLOP, TraceError, trace_links  # noqa: E402
+from stil_view import chain_marks, read_chains  # noqa: E402
+
+SCAN_CHAINS = 8
 # scan shifts and captures at 100 MHz
 TEST_PERIOD = 10000.0
 # the test ports as each mode holds them
@@ -464,6 +471,43 @@ def main(views, final_def, design_path="design.json"):
                          and name not in rtl_ports)
         check(named and not unknown, "%s sdc names %d ports, all of them ports of %s, unknown %s"
               % (mode, len(named), top, unknown[:5]))
+
+    # scan view: the STIL file's chains against those traced in the netlist view
+    netlist = Netlist(os.path.join(views, "%s.v" % top))
+    chains = read_chains(os.path.join(views, "%s.stil" % top))
+    check(sorted(chains) == ["chain_%d" % index for index in range(SCAN_CHAINS)],
+          "stil holds chain_0 to chain_%d (%s)" % (SCAN_CHAINS - 1, ", ".join(sorted(chains))))
+    owner = {}
+    lengths = []
+    for index in range(SCAN_CHAINS):
+        chain = chains.get("chain_%d" % index)
+        try:
+            flops, links, _ = trace_links(netlist, index, owner)
+        except TraceError as error:
+            check(False, "chain %d traces in the netlist view (%s)" % (index, error))
+            continue
+        if chain is None:
+            continue
+        marks, parity = chain_marks(links)
+        traced = list(zip(flops, [bool(mark) for mark in marks]))
+        lengths.append(len(flops))
+        check(chain["scan_in"] == "scan_in[%d]" % index and chain["scan_out"] == "scan_out[%d]" % index,
+              "stil chain %d runs from scan_in[%d] to scan_out[%d]" % (index, index, index))
+        check(chain["length"] == len(flops) == len(chain["cells"]),
+              "stil chain %d length %d and %d cells equal the %d flops traced"
+              % (index, chain["length"], len(chain["cells"]), len(flops)))
+        names = [name for name, _ in chain["cells"]]
+        wrong = [position for position, (one, two) in enumerate(zip(names, flops)) if one != two]
+        check(names == flops, "stil chain %d lists the traced flops in shift order (first difference at cell %s)"
+              % (index, wrong[0] if wrong else "none"))
+        wrong = [position for position, (one, two) in enumerate(zip(chain["cells"], traced)) if one[1] != two[1]]
+        check(not wrong and chain["inversion"] == parity,
+              "stil chain %d marks the inversions traced, %d of %d cells, scan inversion %d (first difference at "
+              "cell %s)" % (index, sum(marks), len(marks), parity, wrong[0] if wrong else "none"))
+    scan_flops = sum(1 for instance in netlist.instances.values() if SCAN_FLOP.match(instance.master))
+    check(sum(lengths) == scan_flops and len(owner) == scan_flops,
+          "stil chains hold all %d scan flops of the netlist view, lengths %s"
+          % (scan_flops, " ".join(str(length) for length in lengths)))
 
     # parasitics
     for corner in CORNERS:

@@ -4,6 +4,7 @@ or x check must fail.
 
     break_copies.py swap|scan-enable NETLIST OUT [--chain K]
     break_copies.py ready NETLIST OUT
+    break_copies.py test-clock-select|sram-gate NETLIST OUT
     break_copies.py ready-rtl AXIL_REGS_SV OUT
 """
 
@@ -17,6 +18,9 @@ from netlist import Netlist  # noqa: E402
 from scan_chains import trace  # noqa: E402
 
 READY_REGISTER = re.compile(r"^u_axil_regs\.arready_held\$")
+TEST_CLOCK_MUX = "u_clock_reset.u_divider.u_test_clk_mux"
+TEST_MODE_INVERTER = "u_clock_reset.u_divider.u_test_mode_inv"
+BANK_GATE = "u_grid_store.u_bank_0.u_macro_gate.u_icg"
 
 
 def reconnect(netlist, changes):
@@ -52,7 +56,7 @@ def chain_flops(netlist, chain):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("kind", choices=["swap", "scan-enable", "ready", "ready-rtl"])
+    parser.add_argument("kind", choices=["swap", "scan-enable", "ready", "ready-rtl", "test-clock-select", "sram-gate"])
     parser.add_argument("source")
     parser.add_argument("out")
     parser.add_argument("--chain", type=int, default=5)
@@ -83,6 +87,24 @@ def main():
         middle = flops[len(flops) // 2]
         text = reconnect(netlist, [(middle, "SE", "1'b0")])
         print(f"{options.out}: chain {options.chain}, scan enable of flop {len(flops) // 2} ({middle}) tied low")
+    # the test clock mux selects clk on scan_en, so capture takes the divided clock
+    elif options.kind == "test-clock-select":
+        for name in (TEST_CLOCK_MUX, TEST_MODE_INVERTER):
+            if name not in netlist.instances:
+                raise SystemExit(f"break_copies: no instance {name}")
+        inverted = net_of(netlist, TEST_MODE_INVERTER, "Y")
+        allowed = {(TEST_MODE_INVERTER, "Y"), (TEST_CLOCK_MUX, "A2"), (TEST_CLOCK_MUX, "B2")}
+        if not set(netlist.loads.get(inverted, [])) <= allowed:
+            raise SystemExit(f"break_copies: {inverted} reaches more than the test clock mux")
+        text = reconnect(netlist, [(TEST_MODE_INVERTER, "A", "scan_en"), (TEST_CLOCK_MUX, "A2", "scan_en"),
+                                   (TEST_CLOCK_MUX, "B2", inverted)])
+        print(f"{options.out}: {TEST_CLOCK_MUX} passes clk while scan_en is high, the divided clock otherwise")
+    # one grid bank's clock gate never opens
+    elif options.kind == "sram-gate":
+        if BANK_GATE not in netlist.instances:
+            raise SystemExit(f"break_copies: no instance {BANK_GATE}")
+        text = reconnect(netlist, [(BANK_GATE, "ENA", "1'b0")])
+        print(f"{options.out}: enable of {BANK_GATE} tied low")
     # the arready register fed from its own output, out of reach of the reset
     else:
         matches = [name for name in netlist.instances if READY_REGISTER.match(name)]

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Lists a simulation model for every cell of a netlist in OUT_DIR/cells.f.
 
-    cell_models.py NETLIST KIT_MODEL_DIR OUT_DIR [EXTRA_MODEL ...]
+    cell_models.py [--own-sequential] NETLIST KIT_MODEL_DIR OUT_DIR [EXTRA_MODEL ...]
 
 The kit has models of its RVT cells only, so each cell of the L and SL
 flavors gets a wrapper around the RVT model of the same cell.
@@ -39,6 +39,8 @@ def read_modules(path):
 
 
 def main(arguments):
+    own_sequential = "--own-sequential" in arguments
+    arguments = [argument for argument in arguments if argument != "--own-sequential"]
     if len(arguments) < 3:
         print(__doc__)
         return 2
@@ -51,6 +53,8 @@ def main(arguments):
     kit = {}
     kit_paths = []
     for name in KIT_FILES:
+        if own_sequential and "_SEQ_" in name:
+            continue
         path = kit_dir / name
         if not path.is_file():
             print(f"FAIL: kit model {path} is missing")

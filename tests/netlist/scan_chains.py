@@ -84,26 +84,35 @@ def single(netlist, name, pin):
 
 
 def trace(netlist, chain, owner):
+    flops, links, cells = trace_links(netlist, chain, owner)
+    return flops, sum(links) + len(flops), cells
+
+
+def trace_links(netlist, chain, owner):
+    """Flops of a chain from scan_in to scan_out, with the inverters on each link.
+
+    links[0] counts the inverters from scan_in to the first flop, links[i] those
+    from the QN of flop i - 1 to flop i, and links[-1] those from the last QN to
+    scan_out; the flops' own inversion is not counted."""
     net = f"scan_in[{chain}]"
     for port, ports in ((net, netlist.inputs), (f"scan_out[{chain}]", netlist.outputs)):
         if port not in ports:
             raise TraceError(f"chain {chain}: the netlist has no port {port}")
     flops = []
-    inversions = 0
+    links = []
     cells = 0
     while True:
         kind, target, path_inversions, path_cells = next_stage(netlist, net, chain)
-        inversions += path_inversions
+        links.append(path_inversions)
         cells += path_cells
         if kind == "port":
             if target != f"scan_out[{chain}]":
                 raise TraceError(f"chain {chain} ends at {target}")
-            return flops, inversions, cells
+            return flops, links, cells
         if target in owner:
             raise TraceError(f"chain {chain} reaches flop {target} of chain {owner[target]} a second time")
         owner[target] = chain
         flops.append(target)
-        inversions += 1
         net = single(netlist, target, "QN")
 
 

@@ -1,0 +1,154 @@
+// Flop models for the reference simulation of the capture test. Each keeps its
+// state in a reg named state, which the reference bench sets by name. An edge
+// that only may have risen (through x or z) keeps the state where D equals it
+// and makes it unknown elsewhere, so an unknown clock never passes a value.
+`timescale 1ns/10ps
+
+module DFFHQNx1_ASAP7_75t_R (output QN, input D, input CLK);
+  reg state;
+  reg last_clk;
+  initial last_clk = 1'bx;
+  assign QN = ~state;
+  always @(CLK) begin
+    if (last_clk === 1'b0 && CLK === 1'b1)
+      state <= D;
+    else if (last_clk !== 1'b1 && CLK !== 1'b0 && last_clk !== CLK)
+      state <= (state === D) ? state : 1'bx;
+    last_clk = CLK;
+  end
+endmodule
+
+module DFFHQNx2_ASAP7_75t_R (output QN, input D, input CLK);
+  reg state;
+  reg last_clk;
+  initial last_clk = 1'bx;
+  assign QN = ~state;
+  always @(CLK) begin
+    if (last_clk === 1'b0 && CLK === 1'b1)
+      state <= D;
+    else if (last_clk !== 1'b1 && CLK !== 1'b0 && last_clk !== CLK)
+      state <= (state === D) ? state : 1'bx;
+    last_clk = CLK;
+  end
+endmodule
+
+module DFFHQNx3_ASAP7_75t_R (output QN, input D, input CLK);
+  reg state;
+  reg last_clk;
+  initial last_clk = 1'bx;
+  assign QN = ~state;
+  always @(CLK) begin
+    if (last_clk === 1'b0 && CLK === 1'b1)
+      state <= D;
+    else if (last_clk !== 1'b1 && CLK !== 1'b0 && last_clk !== CLK)
+      state <= (state === D) ? state : 1'bx;
+    last_clk = CLK;
+  end
+endmodule
+
+module DFFHQNx1_ASAP7_75t_L (output QN, input D, input CLK);
+  reg state;
+  reg last_clk;
+  initial last_clk = 1'bx;
+  assign QN = ~state;
+  always @(CLK) begin
+    if (last_clk === 1'b0 && CLK === 1'b1)
+      state <= D;
+    else if (last_clk !== 1'b1 && CLK !== 1'b0 && last_clk !== CLK)
+      state <= (state === D) ? state : 1'bx;
+    last_clk = CLK;
+  end
+endmodule
+
+module DFFHQNx2_ASAP7_75t_L (output QN, input D, input CLK);
+  reg state;
+  reg last_clk;
+  initial last_clk = 1'bx;
+  assign QN = ~state;
+  always @(CLK) begin
+    if (last_clk === 1'b0 && CLK === 1'b1)
+      state <= D;
+    else if (last_clk !== 1'b1 && CLK !== 1'b0 && last_clk !== CLK)
+      state <= (state === D) ? state : 1'bx;
+    last_clk = CLK;
+  end
+endmodule
+
+module DFFHQNx3_ASAP7_75t_L (output QN, input D, input CLK);
+  reg state;
+  reg last_clk;
+  initial last_clk = 1'bx;
+  assign QN = ~state;
+  always @(CLK) begin
+    if (last_clk === 1'b0 && CLK === 1'b1)
+      state <= D;
+    else if (last_clk !== 1'b1 && CLK !== 1'b0 && last_clk !== CLK)
+      state <= (state === D) ? state : 1'bx;
+    last_clk = CLK;
+  end
+endmodule
+
+module DFFHQNx1_ASAP7_75t_SL (output QN, input D, input CLK);
+  reg state;
+  reg last_clk;
+  initial last_clk = 1'bx;
+  assign QN = ~state;
+  always @(CLK) begin
+    if (last_clk === 1'b0 && CLK === 1'b1)
+      state <= D;
+    else if (last_clk !== 1'b1 && CLK !== 1'b0 && last_clk !== CLK)
+      state <= (state === D) ? state : 1'bx;
+    last_clk = CLK;
+  end
+endmodule
+
+module DFFHQNx2_ASAP7_75t_SL (output QN, input D, input CLK);
+  reg state;
+  reg last_clk;
+  initial last_clk = 1'bx;
+  assign QN = ~state;
+  always @(CLK) begin
+    if (last_clk === 1'b0 && CLK === 1'b1)
+      state <= D;
+    else if (last_clk !== 1'b1 && CLK !== 1'b0 && last_clk !== CLK)
+      state <= (state === D) ? state : 1'bx;
+    last_clk = CLK;
+  end
+endmodule
+
+module DFFHQNx3_ASAP7_75t_SL (output QN, input D, input CLK);
+  reg state;
+  reg last_clk;
+  initial last_clk = 1'bx;
+  assign QN = ~state;
+  always @(CLK) begin
+    if (last_clk === 1'b0 && CLK === 1'b1)
+      state <= D;
+    else if (last_clk !== 1'b1 && CLK !== 1'b0 && last_clk !== CLK)
+      state <= (state === D) ? state : 1'bx;
+    last_clk = CLK;
+  end
+endmodule
+
+// reset and set low active, reset first
+module DFFASRHQNx1_ASAP7_75t_R (output QN, input D, input RESETN, input SETN, input CLK);
+  reg state;
+  reg last_clk;
+  initial last_clk = 1'bx;
+  assign QN = ~state;
+  always @(CLK or RESETN or SETN) begin
+    if (RESETN === 1'b0)
+      state <= 1'b0;
+    else if (RESETN !== 1'b1)
+      state <= (state === 1'b0) ? 1'b0 : 1'bx;
+    else if (SETN === 1'b0)
+      state <= 1'b1;
+    else if (SETN !== 1'b1)
+      state <= (state === 1'b1) ? 1'b1 : 1'bx;
+    else if (last_clk === 1'b0 && CLK === 1'b1)
+      state <= D;
+    else if (last_clk !== 1'b1 && CLK !== 1'b0 && last_clk !== CLK)
+      state <= (state === D) ? state : 1'bx;
+    last_clk = CLK;
+  end
+endmodule
