@@ -147,6 +147,21 @@ for kind in stil-swap stil-mark test-clock-select sram-gate; do
   fi
   [ "$design" != "$netlist" ] && rm -f "$design"
 done
+# the unknown and shift checks, on the sram-gate run's traces with one flop made unknown on the
+# reference side and two macro clock edges put into the layout's second load
+folder=$out/sram-gate
+sed '0,/^S 0 /s/^S 0 ./S 0 x/' "$folder/reference.trace" > "$out/unknown.trace" 2> /dev/null
+sed 's/^H 1 0$/H 1 2/' "$folder/layout.trace" > "$out/shift.trace" 2> /dev/null
+python3 tests/capture/compare.py --data "$folder/data" --stil "$stil" --layout "$out/shift.trace" \
+  --reference "$out/unknown.trace" --exceptions "$exceptions" > "$out/traces.log" 2>&1
+status=$?
+if [ "$status" -ne 0 ] && grep -q '^unknown: FAIL' "$out/traces.log" && grep -q '^shift: FAIL' "$out/traces.log"; then
+  echo "rejected  traces: $(grep -A 1 -e '^unknown: FAIL' -e '^shift: FAIL' "$out/traces.log" | tr -s ' ' | paste -sd ' ')"
+else
+  echo "ACCEPTED  traces with an unknown flop and macro edges in a shift, see $out/traces.log"
+  failures=$((failures + 1))
+fi
+
 if [ "$failures" -eq 0 ]; then
   echo "capture test rejects: PASS, the test fails on every broken copy"
   exit 0
