@@ -225,10 +225,10 @@ def main():
     lines.append("endtask")
     (out / "layout" / "access.svh").write_text("\n".join(lines) + "\n")
     lines = ["task automatic read_state(output logic [FLOPS-1:0] state);"]
-    lines += [f"  state[{index}] = dut.{escaped(name)}.state;" for index, name in enumerate(flops)]
+    lines += [f"  state[{index}] = dut.{escaped(name)}.core.state;" for index, name in enumerate(flops)]
     lines.append("endtask\n")
     lines.append("task automatic write_state(input logic [FLOPS-1:0] state);")
-    lines += [f"  dut.{escaped(name)}.state = state[{index}];" for index, name in enumerate(flops)]
+    lines += [f"  dut.{escaped(name)}.core.state = state[{index}];" for index, name in enumerate(flops)]
     lines.append("endtask\n")
     # the reset registers of each domain, set by name for the reset search
     for function, pattern in (("core_reset_register", r"u_core_reset_sync\.stage_2\$"),
@@ -240,7 +240,7 @@ def main():
             print(f"FAIL: no single flop matches {pattern}")
             return 1
         lines.append(f"task automatic set_{function}(input logic value);")
-        lines.append(f"  dut.{escaped(found[0])}.state = value;")
+        lines.append(f"  dut.{escaped(found[0])}.core.state = value;")
         lines.append("endtask\n")
     (out / "reference" / "access.svh").write_text("\n".join(lines) + "\n")
 
