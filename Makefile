@@ -30,11 +30,11 @@ TOOLS := tools/tools.mk tools/hooks/layout.tcl
 	early equivalence picture picture-final pin-table check-floorplan test-check-floorplan ci-flow clean-flow FORCE
 
 # a stage runs again only when the sha256 of its inputs changes, because its stamp is
-# rewritten only then and make compares the stamp's date with the stage's outputs
+# rewritten only then and make compares the stamp's date with the stage's outputs;
+# the scratch file carries the shell's pid, since checks in ci run make side by side
 define stamp
 @mkdir -p $(@D)
-@{ sha256sum $(1); echo "$(2)"; } > $@.new
-@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+@{ sha256sum $(1); echo "$(2)"; } > $@.new.$$$$; if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # synthesis
