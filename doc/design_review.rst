@@ -422,3 +422,109 @@ glitches on the gated clock, the result queue's wider enable as a superset
 of ``ce_in``, enable setup at SS and hold at FF, shift and capture with the
 test enable tied low, each reset alone, the tree's insertion with the macro
 pins behind their gates, and the unchanged latency.
+
+Release 1.4 review
+------------------
+
+Release 1.4 hands the tile a scan view it can generate and diagnose
+patterns from, and proves the capture cycle on the delivered netlist. The
+RTL, constraints, layout and limits do not change. The plan's release 1.4
+section was read against the requirements and the whole plan in the review
+of the release 1.4 plan, which found the five cases below. The table gives
+the fix that the plan now takes and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R32
+     - A timed simulation of the testbench on the annotated netlist was to
+       settle the part ``saturation_edge``. The bench drives its inputs at
+       the clock edge, so ``arvalid`` reaches its register tens of
+       picoseconds after the ``clk`` edge while the ``cfg_clk`` leaf comes
+       later: the read is taken a cycle early and returns the flag from
+       before the set, which looks like the specified value, or the hold
+       checks make those registers unknown. A clean run would only repeat
+       what the hold analysis proves at one corner.
+     - serious
+     - No timed simulation. The part stays a listed miss, with the
+       sign-off's hold checks on the paths from ``clk`` to ``cfg_clk``
+       registers as the evidence for the layout's value.
+     - the listed miss in the testbench notes and the README; sign-off
+       ``slack`` (hold at FF, all three modes)
+   * - R33
+     - The SRAM gates in capture are never observed. With one bank gate's
+       enable tied low and a loaded state that reads that bank, a single
+       capture edge lets every register take the output that the test gave
+       the macro beforehand; the read data would come only after the edge,
+       and ``ce_in`` is off through the unload, so both simulations unload
+       the same bits. If the given output is set only once, a read in the
+       layout's capture carries into the next pattern while the reference
+       starts afresh.
+     - serious
+     - At each capture edge both simulations record which macros saw a
+       clock edge, which must be those with ``ce_in`` high, and compare
+       pins, read data and written words. A quarter of the patterns take
+       two capture edges, and each macro's content and output are restored
+       on both sides before every pattern's capture.
+     - the capture test (``make capture-test`` in CI, ``capture-final`` in
+       ``make signoff``), seen failing on a netlist copy with bank 0's gate
+       enable tied low (``make capture-rejects``)
+   * - R34
+     - The compare passes when the test-mode logic of ``rtl/`` is wrong or
+       the reference is unknown. With the test clock mux selecting on
+       ``scan_en`` instead of ``test_mode``, shift still works and the
+       flush passes; in capture the ``cfg_clk`` registers take the divided
+       clock, the reference's divider was never clocked, those registers
+       are unknown there, and a bit unknown only in the reference was
+       merely counted. Any test-mode fault of the RTL passes the same way,
+       since the reference comes from the same RTL.
+     - serious
+     - Checks from the specification beside the compare: any unknown value
+       on either side fails, outside a written list; every scan flop
+       captures a value other than its loaded one in at least one pattern,
+       outside a written list; with a reset asserted through the bypass,
+       the registers that the domain's reset alone sets take their reset
+       values and the domain's valid and ready outputs are low.
+     - the capture test, seen failing on a netlist copy whose test clock mux
+       selects on ``scan_en`` (configuration registers that never capture,
+       wrong reset values, outputs and unload)
+   * - R35
+     - Loading and unloading through one chain description hides order and
+       inversion errors. If the description drops the inversion mark of a
+       cell that holds its value in the capture (its clock gate closed), the
+       load puts the complement into the flop, the capture holds it and the
+       unload reads it back through the same wrong mark, so the pattern
+       passes; a swap of two such cells passes the same way.
+     - serious
+     - After each load every scan flop's state in the layout's simulation is
+       read by name and compared with the bit that the description places
+       there.
+     - the capture test, seen failing on a scan view with two neighbouring
+       cells swapped and on one with an inversion mark dropped; the views
+       check, seen failing on the swapped copy
+   * - R36
+     - A chain listing alone does not let the tile generate patterns for a
+       hard macro. A test engineer given the order of the flops still has
+       to guess the shift and capture procedures, the states of
+       ``test_mode``, the resets and ``cfg_phase``, and the clock waveform,
+       and a DEF ``SCANCHAINS`` section serves reordering in placement,
+       which a hard macro never has.
+     - minor
+     - The scan view is a STIL test protocol (``sge.stil``) with the chains,
+       inversion marks, timing and procedures, held to the netlist's chains
+       by the views check, and the integration notes carry the protocol as
+       a table.
+     - ``make check-views`` (in ``make signoff``) and the capture test,
+       which loads and unloads through that file
+
+Cases worked without a finding: the scan-out AND gate in capture, the
+divider and the ``cfg_phase`` port register left off the chains (``cfg_clk``
+is ``clk`` in test mode), patterns drawn from a seed with no file added to
+the locked cases, and the layout, constraints and limits left untouched, so
+that the delivered DEF keeps its checksum.

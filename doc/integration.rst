@@ -3,103 +3,20 @@ Salpinx-SGE integration
 
 The gather engine ``sge`` is delivered to the tile as one flat ASAP7 hard
 macro, routed and streamed, with its abstract, timing models at SS and FF,
-netlist, parasitics and constraints. It holds ten SRAM macros and about
-59,500 cells, runs on ``clk`` at 1.125 GHz and makes its configuration clock
-``cfg_clk`` inside the block, in phase with the tile's divided clock
-through ``cfg_phase``. What is seen at its ports and registers is given in the
-interface document (``doc/interface.rst``), and the structure behind it in
-the specification (``doc/specification.rst``). The delivered layout is
-release 1.2's: release 1.0's with four hold buffers added by the capture ECO
-of release 1.1 and the sticky saturation flag added by a functional ECO,
-neither of which moved a cell. Figures, positions and scan chains come from
-that layout as a clean checkout of the release 1.2 commit ``7cef327``
-builds it, and from its full sign-off (``runs/09_function_eco.rst``), unless
-the text names another run.
-
-Release 1.3
------------
-
-Release 1.3 is a new layout of the block, in which each SRAM macro is
-clocked through a clock gate opened only in the cycles in which the macro
-is enabled (specification, SRAM clock gates). Ports, pins, pin order, port
-budgets, clocks, modes, resets and the register map are those of release
-1.2. The abstract is the same file as release 1.2's and so is the pin table
-(``make views``, ``make pin-table``). What the tile sees change is the power,
-the drop, the clock insertion and the timing models, which are written from
-the new layout. Figures come from the sign-off of release 1.3 and the own
-checks on its layout (``runs/10_sram_clock_gates.rst``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 28 28
-
-   * - Figure, TT on the workload unless stated
-     - Release 1.2
-     - Release 1.3
-   * - power
-     - 77.7 mW
-     - 59.1 mW
-   * - logic (clock network, registers, combinational), leakage included
-     - 29.1 mW
-     - 29.0 mW
-   * - SRAM views, leakage included
-     - 31.6 mW
-     - 13.1 mW
-   * - the specification's fixed macro power
-     - 17.0 mW
-     - 17.0 mW
-   * - static drop, ``VDD`` and ``VSS``
-     - 2.26% and 2.30%
-     - 1.65% and 1.61%
-   * - mean insertion of ``clk`` at SS, TT and FF
-     - 226.9, 167.1 and 134.6 ps
-     - 252.2, 189.5 and 154.5 ps
-   * - largest optimistic error of the timing models
-     - 0.31 ps (SS), 0.35 ps (FF)
-     - 1.42 ps (SS), 1.45 ps (FF)
-
-Each grid bank's view now draws 1.58 mW on the workload (3.17 mW before),
-the particle queue's 0.30 mW and the result queue's 0.13 mW, its leakage
-alone, because the workload never enables that memory (the testbench holds
-``force_out_ready`` high, so every record passes the memory by). A tile
-that stalls ``force_out`` clocks the result queue's memory on each read and
-write, up to 3.0 mW more. The mean insertion of ``clk`` grew by 25 ps at SS,
-within its 350 ps limit. Port budgets count from that mean, so they are
-unchanged, but a tile that balances its tree against the block's insertion
-must take the new figures (Clocks).
-
-Release 1.2
------------
-
-Release 1.2 adds one read-only field to the register map: ``STATUS`` bit 5,
-``force_saturated``, which tells the host in one read whether any force
-record since the last core reset or ``energy_clear`` was saturated. The
-interface document gives its rules (section Saturation flag). Every other
-register and field reads as before, and bit 5 read as zero in earlier
-releases.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 18 70
-
-   * - Address
-     - Register
-     - Change in release 1.2
-   * - 0x14
-     - ``STATUS``
-     - bit 5 ``force_saturated``, sticky; set when a record with its
-       ``saturated`` bit enters the result queue, cleared by
-       ``energy_clear`` and by the core reset, kept through a configuration
-       reset alone
-
-Ports, pins, port budgets, clocks, modes and the outline are unchanged. The
-functional ECO added one register and the cells of two cones to the release
-1.1 layout and moved none, so the abstract and the pin table equal release
-1.1's (``make views``, ``make pin-table``). The figures that moved are small.
-The new register is a sink of one ``clk`` leaf, and the mean insertion of
-``clk`` at SS reads 226.9 ps against 226.8 ps, with the skew over the
-registers at 27.7 ps against 27.6 ps. The other figures that moved are in
-the run record and the README.
+netlist, parasitics and constraints. It holds ten SRAM macros, each clocked
+through a clock gate of its own, and about 60,000 cells (60,023), runs on
+``clk`` at 1.125 GHz and makes its configuration clock ``cfg_clk`` inside
+the block, in phase with the tile's divided clock through ``cfg_phase``.
+What is seen at its ports and registers is given in the interface document
+(``doc/interface.rst``), and the structure behind it in the specification
+(``doc/specification.rst``). The delivered layout is
+release 1.3's: a new layout of ``rtl/`` on release 1.2's outline, pins, pin
+order, macro places and power grid, in which the capture mode is repaired in
+the flow's own stages. Figures, positions and scan chains come from that
+layout as a clean checkout of the release 1.3 commit ``a9aafa7`` builds it,
+and from its sign-off and own checks (``runs/10_sram_clock_gates.rst``),
+unless the text names another run. What each release changed for the tile
+is kept under History.
 
 Outline
 -------
@@ -285,7 +202,8 @@ Clocks
 ------
 
 ``clk`` enters on the south edge on M5, at x = 113.196 um in the routed DEF.
-One balanced tree drives the registers and SRAM clock pins of the block.
+One balanced tree drives the registers of the block and, through their
+clock gates, the SRAM clock pins.
 The divider that makes ``cfg_clk`` takes its clock from the port net, ahead
 of the tree, and stands beside the ``clk`` pin. The ``cfg_clk`` subtree lands
 its leaves within the skew window of the ``clk`` leaves, so the two clocks
@@ -380,13 +298,20 @@ Modes
    * - ``scan_en``
      - low
      - high while shifting, so that the scan flops take their scan inputs,
-       the clock gates are held open and the SRAM chip enables are held off
+       the clock gates of the logic are held open and the SRAM chip
+       enables, and with them the SRAM clock gates, are held off, so no
+       macro is clocked
      - low, so that every register takes its functional input and each
        clock gate follows its enable
    * - ``rst_n``, ``cfg_rst_n``
      - as described under Resets
      - held steady while shifting, with no release
      - a pattern may set them, within the 4 ns budget against ``clk``
+   * - ``cfg_phase``
+     - the level of the tile's configuration clock
+     - held low; it reaches only the port register, whose divided clock the
+       test clock mux blocks
+     - held low, as in shift mode
    * - ``scan_out[7:0]``
      - low
      - the last flop of each chain
@@ -578,7 +503,11 @@ The sign-off power analysis on the testbench's sustained workload reads
      -
 
 The SRAM part is an estimate, and so is the drop above, which takes the
-same instance powers.
+same instance powers. The workload never enables the result queue's memory
+(the testbench holds ``force_out_ready`` high, so every record passes the
+memory by), and its view draws its leakage alone. A tile that stalls
+``force_out`` clocks the result queue's memory on each read and write, up
+to 3.0 mW more.
 
 Test
 ----
@@ -617,7 +546,7 @@ resets held steady.
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - 4
-     - 849
+     - 850
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 5
@@ -636,22 +565,186 @@ resets held steady.
      - 850
 
 The chain lengths and their order are those of the placement log
-(``build/flow/place/place.log``), which counts 6,793 scan flops. A netlist
-simulation shifts through all chains of the routed netlist in test mode
-(``make netsim-scan-final``), and all eight chains passed on the final
-layout. The capture cycle (``test_mode`` high and ``scan_en`` low) is timed
-as a mode of its own at 100 MHz, with every port on the test modes' budget.
-In that mode the reset ports reach the registers through the bypass, and
-the first register of each synchronizer has a removal check against
-``clk``. Four hold buffers on those two paths were added to the release 1.0
-layout by the capture ECO (``runs/08_capture_eco.rst``).
+(``build/flow/place/place.log``), 6,794 scan flops in all, and the scan
+check (``make check-final``) finds every scan flop on a chain. A netlist simulation shifts through all chains of the
+routed netlist in test mode (``make netsim-scan-final``), and all eight
+chains passed on the final layout. The capture cycle (``test_mode`` high
+and ``scan_en`` low) is timed as a mode of its own at 100 MHz, with every
+port on the test modes' budget. In that mode the reset ports reach the
+registers through the bypass, and the first register of each synchronizer
+has a removal check against ``clk``. The flow's clock tree, global route
+and ECO stages read the capture constraints beside the functional and
+shift ones and repair hold and removal in all three modes at SS and FF, so
+no capture ECO follows the flow. The sign-off reads capture removal slack
+of +69.6, +37.9 and +21.8 ps at SS, TT and FF, and capture hold slack of
++4.7 ps at FF (``runs/10_sram_clock_gates.rst``).
+
+Scan view
+~~~~~~~~~
+
+``sge.stil`` is the block's test protocol in STIL (IEEE 1450), written by
+``make views`` from the netlist view (``flow/stil_view.py``). It gives the
+signals and groups (``_pi``, ``_po``, ``_si``, ``_so``), the eight chains, a
+timing block at 100 MHz, the procedures ``load_unload`` and ``capture`` and
+the macro ``test_setup``. It holds no patterns: the tile's ATPG generates
+them from this file and the netlist.
+
+Each ``ScanChain`` lists its cells from ``scan_in[k]`` to ``scan_out[k]``,
+with ``ScanLength``, ``ScanIn``, ``ScanOut`` and ``ScanMasterClock "clk"``. A
+``!`` before a cell marks that the cell holds the complement of the value
+that leaves the element before it, ``scan_in[k]`` for the first cell. The
+scan flops (SDFH) have only an inverted output, so a link between two cells
+inverts unless an odd number of inverters stands on it; on the delivered
+netlist every link between cells inverts, so 848 of 849 cells are marked
+(849 of 850 in chains 1 and 7), and the first cell of each chain is not.
+``ScanInversion`` gives the parity from ``scan_in[k]`` to ``scan_out[k]``:
+1 for the chains of 849 cells, 0 for those of 850. ``make check-views``
+holds the file's chains (cells, order, marks, lengths, and all 6,794 scan
+flops) to the chains traced in the netlist view.
+
+Every cycle of the waveform table lasts 10 ns. Inputs change at 0 ns,
+outputs are strobed at 5 ns, and ``clk`` rises at 6 ns and falls at the
+next cycle's 0 ns. Inputs therefore change 4 ns after a rising edge and
+outputs are read 1 ns before the next one, which is the test modes' port
+budget (Budgets).
+
+.. list-table:: Test procedures; "P" is a clock pulse, "#" a value of the pattern
+   :header-rows: 1
+   :widths: 18 10 10 10 12 12 10 18
+
+   * - Procedure
+     - ``clk``
+     - ``test_mode``
+     - ``scan_en``
+     - ``rst_n``
+     - ``cfg_rst_n``
+     - ``cfg_phase``
+     - other inputs, outputs
+   * - ``test_setup``
+     - 0, then two P
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - data inputs 0, ``scan_in`` 0; outputs not read
+   * - ``load_unload``, each shift cycle
+     - P
+     - 1
+     - 1
+     - 1
+     - 1
+     - 0
+     - ``scan_in`` #, ``scan_out`` # strobed before the pulse; data inputs
+       0
+   * - ``capture``, one cycle
+     - P
+     - 1
+     - 0
+     - #
+     - #
+     - 0
+     - data inputs #, all outputs # strobed before the pulse; ``scan_in``
+       0
+
+In capture the reset inputs are data: through the bypass, a low
+``rst_n`` or ``cfg_rst_n`` asserts its domain's reset at once, so the
+domain's registers with a reset take their reset values at the pulse and
+its valid and ready outputs are low while it is held. A pattern may call
+``capture`` twice in a row, which a read of an SRAM needs (below).
+``scan_out`` is an AND of the chain's end and ``scan_en``, so it reads 0 in
+capture.
+
+Flops off the chains
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - Flop
+     - In test mode
+   * - ``u_clock_reset.u_core_reset_sync.stage_1``,
+       ``u_clock_reset.u_cfg_reset_sync.stage_1``
+     - cleared at once by their reset input, loaded with 1 at each edge of
+       ``clk`` (``cfg_clk`` is ``clk`` in test mode); they feed only
+       ``stage_2``
+   * - ``u_clock_reset.u_core_reset_sync.stage_2``,
+       ``u_clock_reset.u_cfg_reset_sync.stage_2``
+     - the domains' reset registers; the bypass mux takes the reset input
+       in their place, so their outputs reach no register
+   * - ``u_clock_reset.u_divider.phase_port``
+     - samples ``cfg_phase``, held 0; feeds only the divider
+   * - ``u_clock_reset.u_divider.divider``
+     - the divided clock, which the test clock mux blocks; ``cfg_clk`` is
+       ``clk``
+
+None of the six is controllable or observable through the chains, and none
+reaches a scan flop's data or clock in test mode. ``test_setup`` gives two
+pulses so that they hold known values: after ``load_unload`` both stages
+of each synchronizer hold 1, and the port register and the divider hold 0,
+as the capture test reads by name after every load.
+
+SRAMs and clock gates in test mode
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+While ``scan_en`` is high every SRAM's ``ce_in`` is low and its clock gate
+closed, so no macro sees a clock edge during shift. In capture a macro acts
+when the loaded state enables it: a write stores its word at the pulse,
+and a read gives its data after the pulse, so read data reaches the
+registers behind the macros only at a second capture pulse. The tile's
+ATPG must model:
+
+* the ten SRAMs (eight 256x64 grid banks, the 256x128 particle and result
+  queues), single ported, with read data valid after the read edge and
+  held until the next enabled edge, or else treat their outputs as
+  unknown after a capture in which ``ce_in`` is high;
+* the 26 clock gates of the logic (ICG cells), whose test enable is
+  ``scan_en``: open in shift, following their functional enable in capture;
+* the ten SRAM clock gates, whose test enable is tied low: closed in shift,
+  open in capture exactly when ``ce_in`` is high;
+* the reset bypass and the ``scan_out`` AND gates, as above.
+
+Capture test
+~~~~~~~~~~~~
+
+The capture test (``tests/capture``, ``make capture-final`` in
+``make signoff``) loads patterns drawn from a fixed seed through
+``scan_in`` by the order and marks of ``sge.stil``, reads every flop's state
+by name after each load and compares it with the bit that the file places
+there, sets every data input and both resets, gives one capture pulse (two
+in a quarter of the patterns), and unloads while the next pattern loads.
+The reference is the synthesized netlist of ``rtl/``, set by name to each
+loaded state and given the same inputs and pulses in a separate simulation
+that never shifts. Both sides get the same SRAM contents and outputs before
+each capture, record which macros saw a clock edge against their
+``ce_in``, and compare pins, read data and written words; the outputs are
+compared before each pulse. On the delivered netlist 1,024 patterns passed
+with 23.6 million bits compared, no unknown value on either side, and
+every reset pattern giving its domain's reset values and low valid and
+ready outputs (``runs/11_scan_view_capture.rst``).
+
+Over the 1,024 patterns 6,664 of the 6,794 scan flops captured a value
+other than their loaded one. The other 130 are listed with their reasons in
+``tests/capture/exceptions.txt``: the weight unit's input registers and the
+sequencer's pending particle, loaded only when a particle leaves the queue
+(an AND of nine conditions of the sequencer's state that no random pattern
+met), four bits of the particle fields that the sequencer holds for the
+finish unit, and two bits of the weight outputs. Their clock gates' capture behaviour is therefore not shown by
+this test.
+
+No stuck-at or transition fault coverage is given: no ATPG on this machine
+handles the block's size, and the specification has no at-speed capture
+mode. The capture cycle is simulated without delays; its timing is the
+sign-off's capture mode at 100 MHz.
 
 Views
 -----
 
 ``make views`` writes the views from the delivered database, which the
-functional ECO of release 1.2 wrote (``build/flow/function/8_final``), and
-``make check-views`` holds them to the RTL ports and to one another
+ECO stage of the flow wrote (``build/flow/eco/6_final``), and
+``make check-views`` holds them to the RTL ports and to one another, and
+the chains of the test protocol to the chains traced in the netlist
 (``flow/check_views.py``). The layout stream stands beside the final DEF,
 and the other views are written to ``build/flow/views``.
 
@@ -664,7 +757,7 @@ and the other views are written to ``build/flow/views``.
      - Made by, corner and mode
      - Leaves out
    * - layout
-     - ``build/flow/function/8_final.gds``
+     - ``build/flow/eco/6_final.gds``
      - streamed by KLayout from the final DEF, with the kit's cell layouts
        merged (``flow/stream.py``)
      - the SRAMs' layout, which the kit does not have, so they stay empty
@@ -697,6 +790,13 @@ and the other views are written to ``build/flow/views``.
        reference register of the port budgets resolved, on the slow
        corner's parasitics
      -
+   * - scan test protocol
+     - ``sge.stil``
+     - STIL (IEEE 1450) test protocol written from the netlist view by
+       ``flow/stil_view.py``: signals and groups, the eight scan chains with
+       cells in shift order and inversion marks, a 100 MHz timing block,
+       load/unload and capture procedures
+     - test patterns, which the tile's ATPG generates; fault coverage
 
 The SRAM arcs in the timing models rest on the SRAMs' typical-only views,
 so the models are estimates on those paths.
@@ -708,7 +808,8 @@ The models give the arrival of ``clk`` at the block's sinks in their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, by input slew
 and edge. The timing model writer counts every clock pin on ``clk`` and on
 the clocks made from it, and so took the divider register, which is clocked
-on the port net ahead of the root buffer, as the earliest sink (0.5 ps).
+on the port net ahead of the root buffer, as the earliest sink (0.4 ps at
+SS).
 A constraint that takes that register off ``clk`` also cuts the source path
 of ``cfg_clk``, and the writer ignores a source latency on ``cfg_clk``. The
 views step therefore measures the arrivals at every clock pin in the
@@ -786,14 +887,150 @@ The delivered layout of release 1.3 is signed off in all three modes
      - A reset input that falls within the setup window of a clock edge
        asserts the reset one edge later. RTL simulation has no setup window,
        so this case is not simulated.
-   * - test mode in the testbench
-     - The testbench holds ``test_mode`` and ``scan_en`` low, so it does
-       not exercise the test clock mux or the synchronizer bypass. The scan
-       flush on the routed netlist shifts all eight chains in test mode. A
-       capture cycle is timed, not simulated.
+   * - test mode
+     - The testbench holds ``test_mode`` and ``scan_en`` low. Test mode is
+       simulated on the netlists instead: the scan flush shifts all eight
+       chains, and the capture test loads, captures and unloads 1,024
+       patterns through the test clock mux, the reset bypass and the clock
+       gates (Test). It simulates without delays, gives no fault coverage,
+       and 130 scan flops never captured a new value in its random
+       patterns.
    * - timing models
      - The clock tree path tables of ``clk`` are rewritten after the writer,
        as described under Clock tree paths.
    * - lane count
      - Sign-off runs the default of four lanes only. Two and eight lanes are
        simulated by the lane-count test, not laid out.
+
+History
+-------
+
+The sections above describe the delivered layout of release 1.3. What each
+release changed for the tile is kept below, the latest first.
+
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 added the scan view ``sge.stil`` to the hand-off and the
+capture pattern test on the delivered netlist (Test,
+``runs/11_scan_view_capture.rst``). The layout, and with it every other
+view, is release 1.3's: the final DEF keeps its checksum.
+
+Release 1.3
+~~~~~~~~~~~
+
+Release 1.3 was a new layout of the block, in which each SRAM macro is
+clocked through a clock gate opened only in the cycles in which the macro
+is enabled (specification, SRAM clock gates). Ports, pins, pin order, port
+budgets, clocks, modes, resets and the register map stayed those of release
+1.2, and the layout kept release 1.2's outline, macro places and power grid.
+The abstract came out the same file as release 1.2's and so did the pin
+table (``make views``, ``make pin-table``). What the tile saw change was the
+power, the drop, the clock insertion and the timing models, which were
+written from the new layout. Figures come from the sign-off of release 1.3
+and the own checks on its layout (``runs/10_sram_clock_gates.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure, TT on the workload unless stated
+     - Release 1.2
+     - Release 1.3
+   * - power
+     - 77.7 mW
+     - 59.1 mW
+   * - logic (clock network, registers, combinational), leakage included
+     - 29.1 mW
+     - 29.0 mW
+   * - SRAM views, leakage included
+     - 31.6 mW
+     - 13.1 mW
+   * - the specification's fixed macro power
+     - 17.0 mW
+     - 17.0 mW
+   * - static drop, ``VDD`` and ``VSS``
+     - 2.26% and 2.30%
+     - 1.65% and 1.61%
+   * - mean insertion of ``clk`` at SS, TT and FF
+     - 226.9, 167.1 and 134.6 ps
+     - 252.2, 189.5 and 154.5 ps
+   * - largest optimistic error of the timing models
+     - 0.31 ps (SS), 0.35 ps (FF)
+     - 1.42 ps (SS), 1.45 ps (FF)
+
+Each grid bank's view then drew 1.58 mW on the workload (3.17 mW before),
+the particle queue's 0.30 mW and the result queue's 0.13 mW, its leakage
+alone (Power on the workload). The mean insertion of ``clk`` grew by 25 ps
+at SS, within its 350 ps limit. Port budgets count from that mean, so they
+were unchanged, but a tile that balanced its tree against the block's
+insertion had to take the new figures (Clocks).
+
+The capture ECO of release 1.1 and the functional ECO of release 1.2 left
+the flow. The flow's clock tree, global route and ECO stages read the
+capture constraints beside the functional and shift ones and repaired the
+capture mode with the others, so the delivered database became the ECO
+stage's (``build/flow/eco/6_final``, in place of
+``build/flow/function/8_final``). The new layout had 60,023 cells (59,513 in
+release 1.2). The scan chains were stitched anew by location: 6,794 scan
+flops, with chains 1 and 7 holding 850 flops and the other six 849
+(release 1.2: chains 4 and 7). Release 1.3 is built from commit
+``a9aafa7``.
+
+Release 1.2
+~~~~~~~~~~~
+
+Release 1.2 added one read-only field to the register map: ``STATUS`` bit 5,
+``force_saturated``, which tells the host in one read whether any force
+record since the last core reset or ``energy_clear`` was saturated. The
+interface document gives its rules (section Saturation flag). Every other
+register and field read as before, and bit 5 read as zero in earlier
+releases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Address
+     - Register
+     - Change in release 1.2
+   * - 0x14
+     - ``STATUS``
+     - bit 5 ``force_saturated``, sticky; set when a record with its
+       ``saturated`` bit enters the result queue, cleared by
+       ``energy_clear`` and by the core reset, kept through a configuration
+       reset alone
+
+Ports, pins, port budgets, clocks, modes and the outline were unchanged.
+The delivered layout of release 1.2 was release 1.0's with the capture
+ECO's four hold buffers of release 1.1 and the sticky saturation flag added
+by a functional ECO, neither of which moved a cell: about 59,500 cells
+(59,513), in the database ``build/flow/function/8_final`` (layout
+``build/flow/function/8_final.gds``), built from commit ``7cef327`` and
+signed off in ``runs/09_function_eco.rst``. The functional ECO added one
+register and the cells of two cones to the release 1.1 layout and moved
+none, so the abstract and the pin table equalled release 1.1's (``make
+views``, ``make pin-table``). The figures that moved were small. The new
+register was a sink of one ``clk`` leaf, and the mean insertion of ``clk``
+at SS read 226.9 ps against 226.8 ps, with the skew over the registers at
+27.7 ps against 27.6 ps. The register entered scan chain 4, so chains 4
+and 7 held 850 flops and the other six 849, 6,794 scan flops in all; the
+placement log of release 1.0's layout, which the ECOs kept, counted 6,793,
+with chain 7 the only one at 850. The other figures that moved are in the
+run record and the README.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 added the capture mode (``test_mode`` high and ``scan_en``
+low, at 100 MHz), with its constraints among the views
+(``sge_capture.sdc``). In that mode the reset ports reach the registers
+through the bypass, and the first register of each synchronizer has a
+removal check against ``clk``. The capture ECO (``runs/08_capture_eco.rst``)
+added four hold buffers on those two paths to the release 1.0 layout, a
+``BUFx4`` and a ``BUFx2`` on each reset port's branch to its synchronizer's
+first register, and moved no cell. Release 1.1 also gave the timing models
+clock tree path tables that describe the registers and SRAM clock pins
+(Clock tree paths), and compared the models with the block on every
+interface (Models against the block). Release 1.1 is built from commit
+``6b78ab7``.

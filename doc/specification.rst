@@ -329,7 +329,9 @@ by clock and interface, one set for each mode, and hold ``test_mode`` and
 ``scan_en`` by case analysis. Shift and capture are timed and repaired with
 the functional mode in the layout's own stages. The SRAM clock gates' test
 enables are tied low, and ``scan_en`` holds every macro's enable low while
-shifting, so no macro is clocked during shift.
+shifting, so no macro is clocked during shift. From release 1.4 the block's
+scan view is a STIL test protocol written from the delivered netlist
+(``sge.stil``, integration notes, Test).
 
 Ports and budgets
 -----------------

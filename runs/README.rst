@@ -255,3 +255,15 @@ its own cell area).
      - 60,023
      - 17,181
      - ``10_sram_clock_gates.rst``
+   * - release 1.4: scan view and capture test on release 1.3's layout
+       (own checks only)
+     - ``dbf3104``
+     - capture test (PASS)
+     - +14.2
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 60,023
+     - 17,181
+     - ``11_scan_view_capture.rst``
