@@ -7,7 +7,8 @@ RTL, testbench, constraints, layout scripts, sign-off configuration and
 limits are those of release 1.3, and the final DEF keeps release 1.3's
 checksum. The figures below come from the working build at ``dbf3104``
 (the layout of release 1.3, ``build/flow/eco/6_final``), unless a section
-names the clean run.
+names the clean run; the clean run of the release commit ``1bbf0b5``
+repeated every capture figure exactly.
 
 Lock
 ----
@@ -177,3 +178,30 @@ Not shown by this test
   is the sign-off's capture mode at 100 MHz.
 * The reference shares the RTL's test-mode logic, so a test-mode fault in
   ``rtl/`` shows only through the reset, capture and unknown checks.
+
+Clean run
+---------
+
+A new clone of the release commit ``1bbf0b5``, with ``../shared`` beside it
+and an empty home folder, ran the README's commands. ``.ci/run`` and
+``make signoff`` ran side by side, in separate clones.
+
+``.ci/run`` gave ``15 passed, 0 failed`` in 1,310 s (22 minutes, beside the
+sign-off run), with ``capture-test`` in 70 s and ``capture-rejects`` in
+190 s; its rejects printed the lines above.
+
+``make signoff`` took 3,677 s (61 minutes): synthesis and the layout
+stages to the stream in 13 minutes, the sign-off in 43, and the project's
+own checks in 5, the capture test among them (1,024 patterns in 135 s)::
+
+    SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` passed (3 of 3) and so did ``record`` (22 of 22), which found
+every figure of ``runs/signoff.csv`` again. Every own check passed: the
+clock reports at SS, TT and FF, the scan flush, the four-state check, the
+macro clock count, the capture test (``CAPTURE PASS``, its compare report
+identical to the working build's), the floorplan, scan and threshold check
+(6,794 of 6,794 scan flops on the chains) and ``check-views`` with the scan
+view. ``make views`` then found nothing to build. The final DEF has the
+SHA-256 checksum ``24b91ec5507c0589068d56eacbd1ac86ed4012c36fb594d4ae76d3bac61c2fd5``,
+release 1.3's.

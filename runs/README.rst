@@ -267,3 +267,14 @@ its own cell area).
      - 60,023
      - 17,181
      - ``11_scan_view_capture.rst``
+   * - release 1.4, new clone, test command and full sign-off
+     - ``1bbf0b5``
+     - sign-off (PASS)
+     - +14.2
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 60,023
+     - 17,181
+     - ``11_scan_view_capture.rst``
