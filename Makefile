@@ -328,8 +328,11 @@ macro-clocks-final: $(DELIVERED).def
 	MACRO_CLOCKS_OUT=build/macro_clocks/final tools/macro_clocks.sh netlist $(DELIVERED).v
 
 # capture pattern test: loads through the chains by the scan view, one or two capture edges, unloads
-# held to the synthesized netlist set by name; the placed design's with a scan view of its own in ci
-CAPTURE_PATTERNS_CI := 256
+# held to the synthesized netlist set by name; the placed design's with a scan view of its own in ci.
+# 256 patterns left two weight output bits unchanged by chance, so ci runs 512, and the broken
+# copies 256
+CAPTURE_PATTERNS_CI := 512
+CAPTURE_PATTERNS_REJECTS := 256
 CAPTURE_PATTERNS_FINAL := 1024
 
 $(BUILD)/place/sge.stil: $(BUILD)/place/3_place.def $(STIL_WRITER)
@@ -341,9 +344,10 @@ capture-test: $(BUILD)/place/sge.stil $(BUILD)/synth/sge.v
 		tools/capture_test.sh $(BUILD)/place/3_place.v $(BUILD)/place/sge.stil
 
 # the test must fail on a scan view with two cells swapped or an inversion mark dropped, and on
-# netlist copies whose test clock mux selects on scan_en or whose bank 0 clock gate never opens
+# netlist copies whose test clock mux selects on scan_en, whose bank 0 clock gate never opens or
+# whose weight unit input gate never opens
 capture-rejects: $(BUILD)/place/sge.stil $(BUILD)/synth/sge.v
-	CAPTURE_OUT=build/capture/rejects CAPTURE_PATTERNS=$(CAPTURE_PATTERNS_CI) tools/capture_test.sh --rejects $(BUILD)/place/3_place.v $(BUILD)/place/sge.stil
+	CAPTURE_OUT=build/capture/rejects CAPTURE_PATTERNS=$(CAPTURE_PATTERNS_REJECTS) tools/capture_test.sh --rejects $(BUILD)/place/3_place.v $(BUILD)/place/sge.stil
 
 capture-final: $(VIEWS)/sge.stil $(BUILD)/synth/sge.v
 	CAPTURE_OUT=build/capture/final CAPTURE_PATTERNS=$(CAPTURE_PATTERNS_FINAL) \

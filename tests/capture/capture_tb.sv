@@ -46,6 +46,7 @@ module capture_tb;
   logic [7:0]   pin_address [16];
   logic [127:0] pin_write [16];
   logic [127:0] pin_read [16];
+  int           gate_edges [16];
 
   `include "common.svh"
   `include "access.svh"
@@ -75,7 +76,11 @@ module capture_tb;
   // one pattern's capture edges; the caller has set clk low at the cycle start
   task automatic capture(input int pattern);
     int edges_before [16];
+    int gates_before [16];
     int edge_count;
+    logic [FLOPS-1:0] state;
+    logic [CONDITIONS-1:0] held;
+    string gate_counts;
     edge_count = int'(control_mem[pattern][7:4]);
     scan_en = 1'b0;
     scan_in = '0;
@@ -93,6 +98,9 @@ module capture_tb;
       for (int index = 0; index < MACROS; index++) begin
         edges_before[index] = macro_edges[index];
       end
+      read_state(state);
+      held = conditions_held(state);
+      gates_before = gate_edges;
       #(RISE - STROBE);
       clk = 1'b1;
       #(AFTER - RISE);
@@ -102,6 +110,11 @@ module capture_tb;
                   pin_we[index], pin_address[index], pin_write[index],
                   macro_edges[index] - edges_before[index], pin_read[index]);
       end
+      gate_counts = "";
+      for (int index = 0; index < CONDITIONS; index++) begin
+        gate_counts = {gate_counts, $sformatf(" %0d", gate_edges[index] - gates_before[index])};
+      end
+      $fdisplay(trace, "C %0d %0d %b%s", pattern, edge_index, held, gate_counts);
       if (edge_index == edge_count - 1) begin
         $fdisplay(trace, "A %0d %b", pattern, sample_outputs());
         write_state_line("S", pattern);
@@ -132,6 +145,7 @@ module capture_tb;
     end
     for (int index = 0; index < 16; index++) begin
       macro_edges[index] = 0;
+      gate_edges[index] = 0;
     end
 
     clk = 1'b0;

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Judges the capture test from the traces of the layout and reference simulations.
 
-    compare.py --data DIR --stil STIL --layout TRACE --reference TRACE --exceptions FILE
+    compare.py --data DIR --stil STIL --layout TRACE --reference TRACE --unchanged FILE
+               [--never FILE] [--shown N]
 
 Checks, each over every pattern:
   load      the layout's state read by name after each load equals the bit that
@@ -13,12 +14,17 @@ Checks, each over every pattern:
   unload    every unloaded bit, through the STIL file, equals the reference's
             state after capture; the layout's state by name does too
   shift     no macro sees a clock edge while the chains shift
-  unknown   no unknown value on either side, outside the exceptions
+  unknown   no unknown value on either side
   reset     with a domain's reset asserted, the registers that the reference's
             reset search found known take those values on both sides, and the
             domain's valid and ready outputs are low before and after each edge
   capture   every scan flop captures a value other than its loaded one in at
-            least one pattern, outside the exceptions
+            least one pattern, except those in the unchanged list, and every
+            flop in that list never does
+  condition each condition of the constrained patterns holds at the first edge
+            of every pattern drawn for it, the two sides agree on it at every
+            edge, its clock gates open exactly when it holds, and it holds in
+            at least one pattern
 """
 
 import argparse
@@ -37,7 +43,6 @@ DOMAIN_OUTPUTS = {
 }
 DOMAINS = ["core", "cfg"]
 RESET_CODES = {0: [], 1: ["core"], 2: ["cfg"], 3: ["core", "cfg"]}
-SHOWN = 5
 
 
 class Trace:
@@ -71,6 +76,9 @@ class Trace:
                     self.lines[kind][int(words[1])] = int(words[2])
                 elif kind == "U":
                     self.lines[kind][(int(words[1]), int(words[2]))] = words[3]
+                elif kind == "C":
+                    self.lines[kind][(int(words[1]), int(words[2]))] = (words[3][::-1],
+                                                                         [int(word) for word in words[4:]])
                 else:
                     raise ValueError(kind)
             except (ValueError, IndexError):
@@ -90,27 +98,19 @@ class Problems:
         return sum(len(items) for items in self.items.values())
 
 
-class Exceptions:
-    """Lines 'unknown REGEX reason' or 'unchanged REGEX reason'; REGEX matches a flop,
-    an output, or 'sram MACRO_INDEX FIELD'."""
+class Unchanged:
+    """Lines 'FLOP reason': scan flops that may never capture a new value."""
 
     def __init__(self, path):
-        self.rules = []
+        self.reasons = {}
         for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
             line = line.strip()
             if not line or line.startswith("#"):
                 continue
-            words = line.split(None, 2)
-            if len(words) < 3 or words[0] not in ("unknown", "unchanged"):
-                raise SystemExit(f"FAIL: {path} line {number}: want 'unknown|unchanged REGEX reason'")
-            self.rules.append([words[0], re.compile(words[1]), words[2], 0])
-
-    def allows(self, kind, name):
-        for rule in self.rules:
-            if rule[0] == kind and rule[1].fullmatch(name):
-                rule[3] += 1
-                return True
-        return False
+            words = line.split(None, 1)
+            if len(words) < 2 or words[0] in self.reasons:
+                raise SystemExit(f"FAIL: {path} line {number}: want 'FLOP reason', each flop once")
+            self.reasons[words[0]] = words[1]
 
 
 def known(bit):
@@ -123,11 +123,13 @@ def main():
     parser.add_argument("--stil", required=True)
     parser.add_argument("--layout", required=True)
     parser.add_argument("--reference", required=True)
-    parser.add_argument("--exceptions", required=True)
+    parser.add_argument("--unchanged", required=True)
+    parser.add_argument("--never")
+    parser.add_argument("--shown", type=int, default=5)
     options = parser.parse_args()
     data = pathlib.Path(options.data)
     problems = Problems()
-    exceptions = Exceptions(options.exceptions)
+    unchanged_list = Unchanged(options.unchanged)
 
     # the flop table, ports and patterns that both simulations ran
     flops = []
@@ -151,8 +153,7 @@ def main():
     compared = collections.Counter()
 
     def unknown(side, kind, name, where):
-        if not exceptions.allows("unknown", name):
-            problems.add("unknown", f"{side}: {kind} {name} is unknown in {where}")
+        problems.add("unknown", f"{side}: {kind} {name} is unknown in {where}")
 
     def missing(side, what):
         problems.add("trace", f"{side}: no {what}")
@@ -333,20 +334,73 @@ def main():
                             problems.add("reset", f"{trace.side}: {port} is {value[position]} in pattern {pattern} "
                                                   f"with the {domain} reset asserted")
 
-    # each scan flop captures a new value at least once
+    # conditions of the constrained patterns, as the simulations saw them before each edge
+    conditions = []
+    for line in (data / "conditions.txt").read_text().splitlines():
+        words = line.split()
+        conditions.append((words[0], int(words[2]), [int(word) for word in words[4:]]))
+    condition_report = []
+    for number, (name, gates, drawn) in enumerate(conditions):
+        held_patterns = set()
+        held_edges = collections.Counter()
+        for pattern in range(total):
+            edges, _ = controls[pattern]
+            for edge in range(edges):
+                sides = {}
+                for trace in (layout, reference):
+                    record = trace.lines["C"].get((pattern, edge))
+                    if record is None or len(record[0]) != len(conditions) or len(record[1]) != len(conditions):
+                        missing(trace.side, f"condition record at edge {edge} of pattern {pattern}")
+                        continue
+                    held, counts = record[0][number], record[1][number]
+                    sides[trace.side] = held
+                    compared["condition"] += 1
+                    if not known(held):
+                        unknown(trace.side, "condition", name, f"edge {edge} of pattern {pattern}")
+                    elif gates and counts != int(held):
+                        problems.add("condition", f"{trace.side}: {name} is {held} at edge {edge} of pattern "
+                                                  f"{pattern}, its clock gates gave {counts} edges")
+                if len(sides) == 2 and sides["layout"] != sides["reference"]:
+                    problems.add("condition", f"{name} is {sides['layout']} on the layout, "
+                                              f"{sides['reference']} on the reference at edge {edge} of pattern {pattern}")
+                if sides.get("reference") == "1":
+                    held_patterns.add(pattern)
+                    held_edges[edge] += 1
+        for pattern in drawn:
+            record = reference.lines["C"].get((pattern, 0))
+            if record is not None and record[0][number:number + 1] != "1":
+                problems.add("condition", f"{name} does not hold at the first edge of pattern {pattern}, "
+                                          f"which was drawn for it")
+        if not held_patterns:
+            problems.add("condition", f"{name} never held at a capture edge")
+        condition_report.append(f"condition {name}: drawn in {len(drawn)} patterns, held at a capture edge in "
+                                f"{len(held_patterns)} (first edge {held_edges[0]}, second edge {held_edges[1]})"
+                                + (f", its {gates} clock gates opened exactly then" if gates else ""))
+
+    # each scan flop captures a new value at least once, and no listed one does
     changes = 0
-    never = 0
+    never = []
     unchanged = []
     scan_count = len(flops) - len(off_chain)
+    for name in sorted(set(unchanged_list.reasons) - set(flops[:scan_count])):
+        problems.add("capture", f"the unchanged list names {name}, which is no scan flop")
     for index in range(scan_count):
         count = sum(1 for pattern in range(total)
                     if known(captured[pattern][index]) and captured[pattern][index] != loads[pattern][index])
         changes += count
-        never += count == 0
-        if count == 0 and not exceptions.allows("unchanged", flops[index]):
-            unchanged.append(flops[index])
+        listed = flops[index] in unchanged_list.reasons
+        if count == 0:
+            never.append((flops[index], listed))
+            if not listed:
+                unchanged.append(flops[index])
+        elif listed:
+            problems.add("capture", f"stale entry: {flops[index]} is listed but captured a new value in "
+                                    f"{count} patterns")
     for name in unchanged:
         problems.add("capture", f"{name} never captured a value other than its loaded one")
+    if options.never:
+        pathlib.Path(options.never).write_text("".join(f"{name} {'listed' if listed else 'unlisted'}\n"
+                                                       for name, listed in never))
 
     # report
     print(f"{total} patterns, {sum(1 for edges, _ in controls if edges == 2)} with two capture edges, "
@@ -355,17 +409,17 @@ def main():
     print(f"compared bits: " + ", ".join(f"{kind} {count:,}" for kind, count in sorted(compared.items()))
           + f"; {sum(compared.values()):,} in all")
     print(f"captured changes: {changes:,} flop-patterns over {scan_count} scan flops; "
-          f"{scan_count - never} flops changed in at least one pattern, {never - len(unchanged)} never did and are "
-          f"listed, {len(unchanged)} never did and are not")
+          f"{scan_count - len(never)} flops changed in at least one pattern, {len(never) - len(unchanged)} never did "
+          f"and are listed, {len(unchanged)} never did and are not; {len(unchanged_list.reasons)} listed")
+    for line in condition_report:
+        print(line)
     print(f"sram records with ce_in high: {enabled}")
     print(f"reset search: {len(reset_sets['core'])} registers set by the core reset, "
           f"{len(reset_sets['cfg'])} by the configuration reset")
-    for kind, pattern, reason, uses in exceptions.rules:
-        print(f"exception {kind} {pattern.pattern}: used {uses} times ({reason})")
-    for check in ("trace", "load", "unload", "outputs", "sram", "shift", "unknown", "reset", "capture"):
+    for check in ("trace", "load", "unload", "outputs", "sram", "shift", "unknown", "reset", "capture", "condition"):
         items = problems.items.get(check, [])
         print(f"{check}: {'PASS' if not items else f'FAIL, {len(items)} problems'}")
-        for item in items[:SHOWN]:
+        for item in items[:options.shown]:
             print(f"  {item}")
     if problems.count():
         print(f"CAPTURE FAIL: {problems.count()} problems")

@@ -2,12 +2,13 @@
 """Draws the capture test's patterns from a seed and writes the code that
 reaches the flops and SRAMs of both netlists by name.
 
-    patterns.py --stil STIL --layout NETLIST --reference NETLIST --out DIR
+    patterns.py --stil STIL --layout NETLIST --reference NETLIST --conditions FILE --out DIR
                 [--patterns N] [--seed S]
 
 DIR receives the flop table, the pattern data for $readmemb, and the
 include files of the two simulations (DIR/layout, DIR/reference). The load
-streams follow the order and inversion marks of the STIL file alone.
+streams follow the order and inversion marks of the STIL file alone. Every
+fourth pattern is drawn for one of the conditions of FILE in turn.
 """
 
 import argparse
@@ -38,6 +39,76 @@ def escaped(name):
     return f"\\{name} "
 
 
+class Condition:
+    def __init__(self, name):
+        self.name = name
+        self.rtl = []
+        self.held = None
+        self.sets = []
+        self.gates = []
+        self.resolved = []
+        self.patterns = []
+
+
+def read_conditions(path):
+    conditions = []
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), 1):
+        words = line.split(None, 1)
+        if not words or line.startswith("#"):
+            continue
+        keyword, rest = words[0], words[1].strip() if len(words) > 1 else ""
+        if keyword == "condition" and re.fullmatch(r"\w+", rest):
+            conditions.append(Condition(rest))
+        elif not conditions or not rest:
+            raise ValueError(f"{path} line {number}: {line[:60]}")
+        elif keyword == "rtl":
+            conditions[-1].rtl.append(rest)
+        elif keyword == "held" and conditions[-1].held is None:
+            conditions[-1].held = rest
+        elif keyword == "set" and re.fullmatch(r"\S+ \d+(\|\d+)*", rest):
+            register, values = rest.split()
+            conditions[-1].sets.append((register, [int(value) for value in values.split("|")]))
+        elif keyword == "gate" and re.fullmatch(r"\S+", rest):
+            conditions[-1].gates.append(rest)
+        else:
+            raise ValueError(f"{path} line {number}: {line[:60]}")
+    for condition in conditions:
+        if not condition.rtl or condition.held is None or not condition.sets:
+            raise ValueError(f"{path}: condition {condition.name} lacks an rtl, held or set line")
+    if not conditions:
+        raise ValueError(f"{path} holds no condition")
+    return conditions
+
+
+def register_bits(register, stems):
+    """Flop indices of a register, least significant bit first, or of one bit of it."""
+    if register in stems:
+        return [stems[register]]
+    found = {}
+    for stem, index in stems.items():
+        match = re.fullmatch(re.escape(register) + r"\[(\d+)\]", stem)
+        if match:
+            found[int(match.group(1))] = index
+    if not found or sorted(found) != list(range(len(found))):
+        raise ValueError(f"no flop or flops {register}[0..n] in the netlists")
+    return [found[bit] for bit in range(len(found))]
+
+
+def held_function(conditions, stems):
+    """The held expressions over the state vector, as one function of both benches."""
+    lines = ["function automatic logic [CONDITIONS-1:0] conditions_held(input logic [FLOPS-1:0] state);"]
+    for number, condition in enumerate(conditions):
+        def state_bits(match):
+            indices = register_bits(match.group(0), stems)
+            if len(indices) == 1:
+                return f"state[{indices[0]}]"
+            return "{" + ", ".join(f"state[{index}]" for index in reversed(indices)) + "}"
+        expression = re.sub(r"\bu_\w+(?:\.\w+)*(?:\[\d+\])?", state_bits, condition.held)
+        lines.append(f"  conditions_held[{number}] = 1'({expression});")
+    lines.append("endfunction\n")
+    return lines
+
+
 def bits(values):
     """Binary text, most significant (last) element first."""
     return "".join(str(value) for value in reversed(values))
@@ -48,6 +119,7 @@ def main():
     parser.add_argument("--stil", required=True)
     parser.add_argument("--layout", required=True)
     parser.add_argument("--reference", required=True)
+    parser.add_argument("--conditions", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--patterns", type=int, default=256)
     parser.add_argument("--seed", type=int, default=1450)
@@ -59,6 +131,11 @@ def main():
     names = [f"chain_{index}" for index in range(len(chains))]
     if sorted(chains) != sorted(names):
         print(f"FAIL: the STIL chains are {sorted(chains)}, not chain_0 to chain_{len(chains) - 1}")
+        return 1
+    try:
+        conditions = read_conditions(options.conditions)
+    except ValueError as error:
+        print(f"FAIL: {error}")
         return 1
     layout = Netlist(options.layout)
     reference = Netlist(options.reference)
@@ -132,6 +209,33 @@ def main():
         values["cfg_rst_n"] = 0 if resets[pattern] in (2, 3) else 1
         inputs.append([values[port] for port in primary_in])
 
+    # constrained patterns: every fourth, one condition after another, drawn after the rest so
+    # that the other patterns stay as the seed gives them
+    stems = {name.split("$")[0]: index for index, name in enumerate(flops)}
+    try:
+        for condition in conditions:
+            condition.resolved = [(register, register_bits(register, stems), values)
+                                  for register, values in condition.sets]
+            for register, indices, values in condition.resolved:
+                if any(index >= len(listed) for index in indices) or max(values) >> len(indices):
+                    raise ValueError(f"condition {condition.name} sets {register}, which is off the chains "
+                                     f"or narrower than {max(values)}")
+            for instance in condition.gates:
+                for netlist in (layout, reference):
+                    if instance not in netlist.instances:
+                        raise ValueError(f"condition {condition.name}: no clock gate {instance}")
+        held = held_function(conditions, stems)
+    except ValueError as error:
+        print(f"FAIL: {error}")
+        return 1
+    for pattern in range(3, total, 4):
+        condition = conditions[(pattern // 4) % len(conditions)]
+        condition.patterns.append(pattern)
+        for register, indices, values in condition.resolved:
+            value = generator.choice(values)
+            for bit, index in enumerate(indices):
+                loads[pattern][index] = (value >> bit) & 1
+
     # load streams: cycle t puts the value of cell length - 1 - t of each chain on scan_in
     prefix = {}
     for name in names:
@@ -165,12 +269,16 @@ def main():
     (out / "inputs.mem").write_text("".join(bits(values) + "\n" for values in inputs))
     (out / "control.mem").write_text("".join(f"{edges[p]}{resets[p]}\n" for p in range(total)))
     (out / "shift.mem").write_text("".join(line + "\n" for line in streams))
+    (out / "conditions.txt").write_text("".join(
+        f"{condition.name} gates {len(condition.gates)} patterns {' '.join(map(str, condition.patterns))}\n"
+        for condition in conditions))
 
     # shared include: sizes, ports, SRAM macros
     common = [f"localparam int FLOPS = {count};", f"localparam int SCAN_FLOPS = {len(listed)};",
               f"localparam int PATTERNS = {total};", f"localparam int LONGEST = {longest};",
               f"localparam int CHAINS = {len(names)};", f"localparam int INPUTS = {len(primary_in)};",
-              f"localparam int OUTPUTS = {len(outputs)};", f"localparam int MACROS = {len(macros)};", ""]
+              f"localparam int OUTPUTS = {len(outputs)};", f"localparam int MACROS = {len(macros)};",
+              f"localparam int CONDITIONS = {len(conditions)};", ""]
     common.append("task automatic apply_inputs(input logic [INPUTS-1:0] value);")
     common += [f"  {port} = value[{index}];" for index, port in enumerate(primary_in)]
     common.append("endtask\n")
@@ -184,6 +292,11 @@ def main():
     common.append("endfunction\n")
     for index, (name, _) in enumerate(macros):
         common.append(f"always @(posedge dut.{escaped(name)}.clk) macro_edges[{index}]++;")
+    common.append("")
+    common += held
+    for number, condition in enumerate(conditions):
+        for instance in condition.gates:
+            common.append(f"always @(posedge dut.{escaped(instance)}.GCLK) gate_edges[{number}]++;")
     common.append("")
     common.append("task automatic restore_macros(input int pattern);")
     for index, (name, width) in enumerate(macros):
@@ -249,6 +362,9 @@ def main():
           f"{len(outputs)} outputs, {len(macros)} SRAM macros; two capture edges in {edges.count(2)}, "
           f"resets asserted in {sum(1 for code in resets if code)} (rst_n alone {resets.count(1)}, "
           f"cfg_rst_n alone {resets.count(2)}, both {resets.count(3)})")
+    for condition in conditions:
+        print(f"condition {condition.name}: drawn in {len(condition.patterns)} patterns, "
+              f"{len(condition.resolved)} registers set, {len(condition.gates)} clock gates counted")
     return 0
 
 

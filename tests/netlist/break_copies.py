@@ -4,7 +4,7 @@ or x check must fail.
 
     break_copies.py swap|scan-enable NETLIST OUT [--chain K]
     break_copies.py ready NETLIST OUT
-    break_copies.py test-clock-select|sram-gate NETLIST OUT
+    break_copies.py test-clock-select|sram-gate|capture-gate NETLIST OUT
     break_copies.py ready-rtl AXIL_REGS_SV OUT
 """
 
@@ -21,6 +21,7 @@ READY_REGISTER = re.compile(r"^u_axil_regs\.arready_held\$")
 TEST_CLOCK_MUX = "u_clock_reset.u_divider.u_test_clk_mux"
 TEST_MODE_INVERTER = "u_clock_reset.u_divider.u_test_mode_inv"
 BANK_GATE = "u_grid_store.u_bank_0.u_macro_gate.u_icg"
+CAPTURE_GATE = "u_spline_weights.u_capture_gate.u_icg"
 
 
 def reconnect(netlist, changes):
@@ -56,7 +57,8 @@ def chain_flops(netlist, chain):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__, formatter_class=argparse.RawDescriptionHelpFormatter)
-    parser.add_argument("kind", choices=["swap", "scan-enable", "ready", "ready-rtl", "test-clock-select", "sram-gate"])
+    parser.add_argument("kind", choices=["swap", "scan-enable", "ready", "ready-rtl", "test-clock-select", "sram-gate",
+                                           "capture-gate"])
     parser.add_argument("source")
     parser.add_argument("out")
     parser.add_argument("--chain", type=int, default=5)
@@ -99,12 +101,13 @@ def main():
         text = reconnect(netlist, [(TEST_MODE_INVERTER, "A", "scan_en"), (TEST_CLOCK_MUX, "A2", "scan_en"),
                                    (TEST_CLOCK_MUX, "B2", inverted)])
         print(f"{options.out}: {TEST_CLOCK_MUX} passes clk while scan_en is high, the divided clock otherwise")
-    # one grid bank's clock gate never opens
-    elif options.kind == "sram-gate":
-        if BANK_GATE not in netlist.instances:
-            raise SystemExit(f"break_copies: no instance {BANK_GATE}")
-        text = reconnect(netlist, [(BANK_GATE, "ENA", "1'b0")])
-        print(f"{options.out}: enable of {BANK_GATE} tied low")
+    # one grid bank's clock gate, or the weight unit's input gate, never opens
+    elif options.kind in ("sram-gate", "capture-gate"):
+        gate = BANK_GATE if options.kind == "sram-gate" else CAPTURE_GATE
+        if gate not in netlist.instances:
+            raise SystemExit(f"break_copies: no instance {gate}")
+        text = reconnect(netlist, [(gate, "ENA", "1'b0")])
+        print(f"{options.out}: enable of {gate} tied low")
     # the arready register fed from its own output, out of reach of the reset
     else:
         matches = [name for name in netlist.instances if READY_REGISTER.match(name)]
