@@ -3,8 +3,10 @@
 # The capture pattern test (tests/capture): loads drawn from a seed go in through the chains of
 # NETLIST by the order and inversions of STIL, one or two capture edges follow, and the unload
 # is held to the synthesized netlist set by name (CAPTURE_REFERENCE, build/flow/synth/sge.v by
-# default). CAPTURE_PATTERNS sets the pattern count (256), CAPTURE_OUT the build folder
-# (build/capture). With --rejects, four broken copies must each fail.
+# default). Every fourth pattern meets one of the conditions of tests/capture/conditions.txt.
+# CAPTURE_PATTERNS sets the pattern count (256), CAPTURE_OUT the build folder (build/capture),
+# CAPTURE_UNCHANGED the list of flops that may never capture a new value. With --rejects, five
+# broken copies must each fail.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -26,7 +28,8 @@ seed=${CAPTURE_SEED:-1450}
 kit_models=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 threads=${THREADS:-4}
 side_threads=$(( threads > 1 ? threads / 2 : 1 ))
-exceptions=tests/capture/exceptions.txt
+unchanged=${CAPTURE_UNCHANGED:-tests/capture/unchanged.txt}
+conditions=tests/capture/conditions.txt
 
 # one run: cell models, patterns, both simulations side by side, then the compare
 run_test() {
@@ -47,7 +50,7 @@ run_test() {
     return 1
   fi
   if ! python3 tests/capture/patterns.py --stil "$protocol" --layout "$design" --reference "$reference" \
-       --out "$folder/data" --patterns "$count" --seed "$seed" > "$folder/patterns.log" 2>&1; then
+       --conditions "$conditions" --out "$folder/data" --patterns "$count" --seed "$seed" > "$folder/patterns.log" 2>&1; then
     cat "$folder/patterns.log"
     return 1
   fi
@@ -77,7 +80,8 @@ run_test() {
     fi
   done
   python3 tests/capture/compare.py --data "$folder/data" --stil "$protocol" --layout "$folder/layout.trace" \
-    --reference "$folder/reference.trace" --exceptions "$exceptions" > "$folder/compare.txt" 2>&1
+    --reference "$folder/reference.trace" --unchanged "$unchanged" --never "$folder/never.txt" \
+    > "$folder/compare.txt" 2>&1
   local compared=$?
   cat "$folder/compare.txt"
   echo "capture test on $design: $((SECONDS - start)) s"
@@ -90,7 +94,7 @@ for tool in python3 poppy; do
     exit 1
   fi
 done
-for input in "$netlist" "$stil" "$reference" "$exceptions"; do
+for input in "$netlist" "$stil" "$reference" "$unchanged" "$conditions"; do
   if [ ! -f "$input" ]; then
     echo "capture test: FAIL, $input is missing"
     exit 1
@@ -109,7 +113,7 @@ fi
 # each broken copy must fail, and for the reason that its fault gives
 mkdir -p "$out"
 failures=0
-for kind in stil-swap stil-mark test-clock-select sram-gate; do
+for kind in stil-swap stil-mark test-clock-select sram-gate capture-gate; do
   design=$netlist
   protocol=$stil
   case $kind in
@@ -125,40 +129,64 @@ for kind in stil-swap stil-mark test-clock-select sram-gate; do
     failures=$((failures + 1))
     continue
   fi
-  # a dead clock shows only over as many patterns as the exceptions were written for
+  # a dead clock shows only over as many patterns as the unchanged list was written for
   count=16
-  [ "$kind" = test-clock-select ] && count=$patterns
+  case $kind in test-clock-select|capture-gate) count=$patterns ;; esac
   run_test "$design" "$protocol" "$out/$kind" "$count" > "$out/$kind.log" 2>&1
   status=$?
   case $kind in
     stil-swap|stil-mark) reason='^load: FAIL' ;;
     test-clock-select) reason='^capture: FAIL' ;;
     sram-gate) reason='^sram: FAIL' ;;
+    capture-gate) reason='^capture: FAIL' ;;
   esac
   # the dead configuration clock must show as configuration registers that never captured
   if [ "$kind" = test-clock-select ] && ! grep -A 1 "$reason" "$out/$kind.log" | grep -q '^  u_axil_regs\.'; then
     reason='configuration registers among those that never captured'
   fi
+  # the closed gate must show as every one of the weight unit's input registers never capturing
+  detail=
+  if [ "$kind" = capture-gate ]; then
+    inputs=$(grep -c -E '^[0-9]+ u_spline_weights\.(fraction_held|order6_held)' "$out/$kind/data/flops.txt")
+    named=$(grep -c -E '^u_spline_weights\.(fraction_held|order6_held).* unlisted$' "$out/$kind/never.txt")
+    if [ "$inputs" -eq 0 ] || [ "$named" -ne "$inputs" ]; then
+      reason="all $inputs weight unit input registers among those that never captured ($named named)"
+    fi
+    detail=" ($named of $inputs weight unit input registers never captured)"
+  fi
   if [ "$status" -ne 0 ] && grep -q -- "$reason" "$out/$kind.log"; then
-    echo "rejected  $kind: $(grep -A 1 "$reason" "$out/$kind.log" | tr -s ' ' | paste -sd ' ')"
+    echo "rejected  $kind: $(grep -A 1 "$reason" "$out/$kind.log" | tr -s ' ' | paste -sd ' ')$detail"
   else
     echo "ACCEPTED  $kind, see $out/$kind.log"
     failures=$((failures + 1))
   fi
   [ "$design" != "$netlist" ] && rm -f "$design"
 done
-# the unknown and shift checks, on the sram-gate run's traces with one flop made unknown on the
-# reference side and two macro clock edges put into the layout's second load
+# the unknown, shift, condition and stale entry checks, on the sram-gate run's traces with one flop
+# made unknown and every condition cleared on the reference side, two macro clock edges put into
+# the layout's second load, and a list that names a flop which captured
 folder=$out/sram-gate
-sed '0,/^S 0 /s/^S 0 ./S 0 x/' "$folder/reference.trace" > "$out/unknown.trace" 2> /dev/null
+sed -E -e '0,/^S 0 /s/^S 0 ./S 0 x/' -e ':clear' -e 's/^(C [0-9]+ [0-9]+ 0*)1/\10/' -e 't clear' \
+  "$folder/reference.trace" > "$out/unknown.trace" 2> /dev/null
 sed 's/^H 1 0$/H 1 2/' "$folder/layout.trace" > "$out/shift.trace" 2> /dev/null
+captured=$(cut -d' ' -f2 "$folder/data/flops.txt" | grep -v -x -F -f <(cut -d' ' -f1 "$folder/never.txt") | head -1)
+echo "$captured listed here to see the stale entry check fail" > "$out/stale.txt"
 python3 tests/capture/compare.py --data "$folder/data" --stil "$stil" --layout "$out/shift.trace" \
-  --reference "$out/unknown.trace" --exceptions "$exceptions" > "$out/traces.log" 2>&1
+  --reference "$out/unknown.trace" --unchanged "$out/stale.txt" --shown 1000 > "$out/traces.log" 2>&1
 status=$?
-if [ "$status" -ne 0 ] && grep -q '^unknown: FAIL' "$out/traces.log" && grep -q '^shift: FAIL' "$out/traces.log"; then
-  echo "rejected  traces: $(grep -A 1 -e '^unknown: FAIL' -e '^shift: FAIL' "$out/traces.log" | tr -s ' ' | paste -sd ' ')"
+reasons=('^unknown: FAIL' '^shift: FAIL' '^  stale entry: ' ' never held at a capture edge$')
+caught=0
+for reason in "${reasons[@]}"; do
+  grep -q -- "$reason" "$out/traces.log" && caught=$((caught + 1))
+done
+if [ "$status" -ne 0 ] && [ -n "$captured" ] && [ "$caught" -eq "${#reasons[@]}" ]; then
+  echo "rejected  traces: $(grep -m 1 -A 1 -e '^unknown: FAIL' "$out/traces.log" | tr -s ' ' | paste -sd ' ')"
+  echo "rejected  traces: $(grep -m 1 -A 1 -e '^shift: FAIL' "$out/traces.log" | tr -s ' ' | paste -sd ' ')"
+  echo "rejected  traces: $(grep -m 1 -e '^  stale entry: ' "$out/traces.log" | tr -s ' ')"
+  echo "rejected  traces: $(grep -m 1 -e ' never held at a capture edge$' "$out/traces.log" | tr -s ' ')"
 else
-  echo "ACCEPTED  traces with an unknown flop and macro edges in a shift, see $out/traces.log"
+  echo "ACCEPTED  traces with an unknown flop, macro edges in a shift, no condition held or a stale entry" \
+    "($caught of ${#reasons[@]} caught), see $out/traces.log"
   failures=$((failures + 1))
 fi
 
