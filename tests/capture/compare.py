@@ -375,7 +375,8 @@ def main():
             problems.add("condition", f"{name} never held at a capture edge")
         condition_report.append(f"condition {name}: drawn in {len(drawn)} patterns, held at a capture edge in "
                                 f"{len(held_patterns)} (first edge {held_edges[0]}, second edge {held_edges[1]})"
-                                + (f", its {gates} clock gates opened exactly then" if gates else ""))
+                                + (f", its clock gate{'s' if gates > 1 else ''} ({gates}) opened exactly then"
+                                   if gates else ""))
 
     # each scan flop captures a new value at least once, and no listed one does
     changes = 0
