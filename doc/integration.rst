@@ -9,14 +9,13 @@ through a clock gate of its own, and about 60,000 cells (60,023), runs on
 the block, in phase with the tile's divided clock through ``cfg_phase``.
 What is seen at its ports and registers is given in the interface document
 (``doc/interface.rst``), and the structure behind it in the specification
-(``doc/specification.rst``). The delivered layout is
-release 1.3's: a new layout of ``rtl/`` on release 1.2's outline, pins, pin
-order, macro places and power grid, in which the capture mode is repaired in
-the flow's own stages. Figures, positions and scan chains come from that
-layout as a clean checkout of the release 1.3 commit ``a9aafa7`` builds it,
-and from its sign-off and own checks (``runs/10_sram_clock_gates.rst``),
-unless the text names another run. What each release changed for the tile
-is kept under History.
+(``doc/specification.rst``). The delivered layout is release 1.3's, laid
+out from ``rtl/`` on release 1.2's outline, pins, pin order, macro places
+and power grid. Figures, positions and scan chains come from that layout as
+a clean checkout of the release 1.3 commit ``a9aafa7`` builds it, and from
+its sign-off and own checks (``runs/10_sram_clock_gates.rst``), unless the
+text names another run. What each release changed for the tile is given in
+the release notes (``doc/releases.rst``).
 
 Outline
 -------
@@ -256,9 +255,7 @@ the root ahead of the ``cfg_clk`` tree that it drives, is left out.
 The tile balances its tree against the mean insertion of ``clk``. Each SRAM
 macro is clocked through its own clock gate, which stands beside the macro's
 clock pin and is fed where the neighbouring register leaves are, so the
-macro pins are clocked about 30 ps after the registers at SS. The figures are
-those of release 1.3, whose tree is new: release 1.2 had 226.9, 167.1 and
-134.6 ps of mean ``clk`` insertion and 35.5, 30.4 and 28.3 ps of skew.
+macro pins are clocked about 30 ps after the registers at SS.
 
 Configuration clock
 ~~~~~~~~~~~~~~~~~~~
@@ -452,8 +449,7 @@ SRAM instance draws what its typical-only view gives on the workload plus
 the specification's macro power (1.5 mW for each 256x64 macro and 2.5 mW
 for each 256x128 macro, 17 mW for the ten), so each grid bank draws
 3.08 mW, the particle queue 2.80 mW and the result queue 2.63 mW in the
-analysis of release 1.3 (4.67 mW and 5.66 mW each in release 1.2, before
-the macro clocks were gated).
+analysis.
 
 .. list-table::
    :header-rows: 1
@@ -482,7 +478,7 @@ Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off power analysis on the testbench's sustained workload reads
-59.1 mW at TT (77.7 mW in release 1.2, before the SRAM clocks were gated).
+59.1 mW at TT.
 
 .. list-table::
    :header-rows: 1
@@ -574,10 +570,10 @@ port on the test modes' budget. In that mode the reset ports reach the
 registers through the bypass, and the first register of each synchronizer
 has a removal check against ``clk``. The flow's clock tree, global route
 and ECO stages read the capture constraints beside the functional and
-shift ones and repair hold and removal in all three modes at SS and FF, so
-no capture ECO follows the flow. The sign-off reads capture removal slack
-of +69.6, +37.9 and +21.8 ps at SS, TT and FF, and capture hold slack of
-+4.7 ps at FF (``runs/10_sram_clock_gates.rst``).
+shift ones and repair hold and removal in all three modes at SS and FF. The
+sign-off reads capture removal slack of +69.6, +37.9 and +21.8 ps at SS, TT
+and FF, and capture hold slack of +4.7 ps at FF
+(``runs/10_sram_clock_gates.rst``).
 
 Scan view
 ~~~~~~~~~
@@ -722,16 +718,25 @@ each capture, record which macros saw a clock edge against their
 compared before each pulse. On the delivered netlist 1,024 patterns passed
 with 23.6 million bits compared, no unknown value on either side, and
 every reset pattern giving its domain's reset values and low valid and
-ready outputs (``runs/11_scan_view_capture.rst``).
+ready outputs (``runs/12_constrained_capture.rst``).
 
-Over the 1,024 patterns 6,664 of the 6,794 scan flops captured a value
-other than their loaded one. The other 130 are listed with their reasons in
-``tests/capture/exceptions.txt``: the weight unit's input registers and the
-sequencer's pending particle, loaded only when a particle leaves the queue
-(an AND of nine conditions of the sequencer's state that no random pattern
-met), four bits of the particle fields that the sequencer holds for the
-finish unit, and two bits of the weight outputs. Their clock gates' capture behaviour is therefore not shown by
-this test.
+Every fourth pattern is constrained: a few registers are set by name so that
+one condition of the RTL holds at the capture edge, while the rest of the
+state stays random. The conditions, given in ``tests/capture/conditions.txt``
+with their RTL expressions, are the particle queue's pop in the stencil
+sequencer (the weight unit starts and its input clock gate
+``u_spline_weights.u_capture_gate`` opens), the active particle's last grid
+read, and the last order of an axis in the weight unit, which loads that
+axis's weight outputs. Both simulations evaluate each condition on the flop
+states before every capture edge and count the edges of the clock gates
+that it opens. Of the 1,024 patterns of the delivered netlist's run, 86 met
+the queue's pop, all of them drawn for it, 89 the last read and 117 the last
+order of an axis (``runs/12_constrained_capture.rst``).
+
+Over the 1,024 patterns of the delivered netlist every one of the 6,794
+scan flops captured a value other than its loaded one, so the list of flops
+allowed never to do so (``tests/capture/unchanged.txt``) is empty. Every
+clock gate that drives scan flops therefore opened in at least one capture.
 
 No stuck-at or transition fault coverage is given: no ATPG on this machine
 handles the block's size, and the specification has no at-speed capture
@@ -854,9 +859,8 @@ are timed from the ``clk`` port, and the AXI4-Lite budgets count against
 ``clk``, because the model has no pin for ``cfg_clk``. The block's timer
 pairs the nearest edges of ``clk`` and ``cfg_clk``, so those paths get one
 ``clk`` period in both views. The largest optimistic error of the models is
-1.42 ps at SS and 1.45 ps at FF, on the setup of ``part_in_valid`` (release
-1.2: 0.31 and 0.35 ps, on ``grid_in_valid``). On clock to output the models
-are pessimistic by up to 0.7 ps. The models carry
+1.42 ps at SS and 1.45 ps at FF, on the setup of ``part_in_valid``. On
+clock to output the models are pessimistic by up to 0.7 ps. The models carry
 the 5% derates in their setup and hold checks but not in their
 clock-to-output arcs. The tile must therefore apply the cell derate to the
 model, without ``-cell_check``, or it reads the outputs 10 to 21 ps
@@ -892,145 +896,10 @@ The delivered layout of release 1.3 is signed off in all three modes
        simulated on the netlists instead: the scan flush shifts all eight
        chains, and the capture test loads, captures and unloads 1,024
        patterns through the test clock mux, the reset bypass and the clock
-       gates (Test). It simulates without delays, gives no fault coverage,
-       and 130 scan flops never captured a new value in its random
-       patterns.
+       gates (Test). It simulates without delays and gives no fault coverage.
    * - timing models
      - The clock tree path tables of ``clk`` are rewritten after the writer,
        as described under Clock tree paths.
    * - lane count
      - Sign-off runs the default of four lanes only. Two and eight lanes are
        simulated by the lane-count test, not laid out.
-
-History
--------
-
-The sections above describe the delivered layout of release 1.3. What each
-release changed for the tile is kept below, the latest first.
-
-Release 1.4
-~~~~~~~~~~~
-
-Release 1.4 added the scan view ``sge.stil`` to the hand-off and the
-capture pattern test on the delivered netlist (Test,
-``runs/11_scan_view_capture.rst``). The layout, and with it every other
-view, is release 1.3's: the final DEF keeps its checksum.
-
-Release 1.3
-~~~~~~~~~~~
-
-Release 1.3 was a new layout of the block, in which each SRAM macro is
-clocked through a clock gate opened only in the cycles in which the macro
-is enabled (specification, SRAM clock gates). Ports, pins, pin order, port
-budgets, clocks, modes, resets and the register map stayed those of release
-1.2, and the layout kept release 1.2's outline, macro places and power grid.
-The abstract came out the same file as release 1.2's and so did the pin
-table (``make views``, ``make pin-table``). What the tile saw change was the
-power, the drop, the clock insertion and the timing models, which were
-written from the new layout. Figures come from the sign-off of release 1.3
-and the own checks on its layout (``runs/10_sram_clock_gates.rst``).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 44 28 28
-
-   * - Figure, TT on the workload unless stated
-     - Release 1.2
-     - Release 1.3
-   * - power
-     - 77.7 mW
-     - 59.1 mW
-   * - logic (clock network, registers, combinational), leakage included
-     - 29.1 mW
-     - 29.0 mW
-   * - SRAM views, leakage included
-     - 31.6 mW
-     - 13.1 mW
-   * - the specification's fixed macro power
-     - 17.0 mW
-     - 17.0 mW
-   * - static drop, ``VDD`` and ``VSS``
-     - 2.26% and 2.30%
-     - 1.65% and 1.61%
-   * - mean insertion of ``clk`` at SS, TT and FF
-     - 226.9, 167.1 and 134.6 ps
-     - 252.2, 189.5 and 154.5 ps
-   * - largest optimistic error of the timing models
-     - 0.31 ps (SS), 0.35 ps (FF)
-     - 1.42 ps (SS), 1.45 ps (FF)
-
-Each grid bank's view then drew 1.58 mW on the workload (3.17 mW before),
-the particle queue's 0.30 mW and the result queue's 0.13 mW, its leakage
-alone (Power on the workload). The mean insertion of ``clk`` grew by 25 ps
-at SS, within its 350 ps limit. Port budgets count from that mean, so they
-were unchanged, but a tile that balanced its tree against the block's
-insertion had to take the new figures (Clocks).
-
-The capture ECO of release 1.1 and the functional ECO of release 1.2 left
-the flow. The flow's clock tree, global route and ECO stages read the
-capture constraints beside the functional and shift ones and repaired the
-capture mode with the others, so the delivered database became the ECO
-stage's (``build/flow/eco/6_final``, in place of
-``build/flow/function/8_final``). The new layout had 60,023 cells (59,513 in
-release 1.2). The scan chains were stitched anew by location: 6,794 scan
-flops, with chains 1 and 7 holding 850 flops and the other six 849
-(release 1.2: chains 4 and 7). Release 1.3 is built from commit
-``a9aafa7``.
-
-Release 1.2
-~~~~~~~~~~~
-
-Release 1.2 added one read-only field to the register map: ``STATUS`` bit 5,
-``force_saturated``, which tells the host in one read whether any force
-record since the last core reset or ``energy_clear`` was saturated. The
-interface document gives its rules (section Saturation flag). Every other
-register and field read as before, and bit 5 read as zero in earlier
-releases.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 12 18 70
-
-   * - Address
-     - Register
-     - Change in release 1.2
-   * - 0x14
-     - ``STATUS``
-     - bit 5 ``force_saturated``, sticky; set when a record with its
-       ``saturated`` bit enters the result queue, cleared by
-       ``energy_clear`` and by the core reset, kept through a configuration
-       reset alone
-
-Ports, pins, port budgets, clocks, modes and the outline were unchanged.
-The delivered layout of release 1.2 was release 1.0's with the capture
-ECO's four hold buffers of release 1.1 and the sticky saturation flag added
-by a functional ECO, neither of which moved a cell: about 59,500 cells
-(59,513), in the database ``build/flow/function/8_final`` (layout
-``build/flow/function/8_final.gds``), built from commit ``7cef327`` and
-signed off in ``runs/09_function_eco.rst``. The functional ECO added one
-register and the cells of two cones to the release 1.1 layout and moved
-none, so the abstract and the pin table equalled release 1.1's (``make
-views``, ``make pin-table``). The figures that moved were small. The new
-register was a sink of one ``clk`` leaf, and the mean insertion of ``clk``
-at SS read 226.9 ps against 226.8 ps, with the skew over the registers at
-27.7 ps against 27.6 ps. The register entered scan chain 4, so chains 4
-and 7 held 850 flops and the other six 849, 6,794 scan flops in all; the
-placement log of release 1.0's layout, which the ECOs kept, counted 6,793,
-with chain 7 the only one at 850. The other figures that moved are in the
-run record and the README.
-
-Release 1.1
-~~~~~~~~~~~
-
-Release 1.1 added the capture mode (``test_mode`` high and ``scan_en``
-low, at 100 MHz), with its constraints among the views
-(``sge_capture.sdc``). In that mode the reset ports reach the registers
-through the bypass, and the first register of each synchronizer has a
-removal check against ``clk``. The capture ECO (``runs/08_capture_eco.rst``)
-added four hold buffers on those two paths to the release 1.0 layout, a
-``BUFx4`` and a ``BUFx2`` on each reset port's branch to its synchronizer's
-first register, and moved no cell. Release 1.1 also gave the timing models
-clock tree path tables that describe the registers and SRAM clock pins
-(Clock tree paths), and compared the models with the block on every
-interface (Models against the block). Release 1.1 is built from commit
-``6b78ab7``.

@@ -163,6 +163,42 @@ estimates or extraction; the global route row gives setup and hold after
 its repair. Every run started detailed routing with no overflow and timing
 nearly met, and the ECO stage fixed the rest.
 
+Routing usage
+~~~~~~~~~~~~~
+
+The route stage of the delivered build
+(``build/flow/route/reports/usage.txt``, release 1.3 layout) is run 3's,
+whose final DEF the clean runs of ``a9aafa7`` and ``1bbf0b5`` reproduced.
+Its report gives the wire length of the global routes after the repair
+over the track length, in tiles of 5 um, by layer, for the centre of the
+core (x from 56.2 to 164.2 um and y from 42.7 to 123.7 um, where the
+crossbar, lanes and tree sit) and for the whole core. On M2 to M4 a tile
+counts only the area that no macro covers, and a tile with less than a
+quarter of its area left is not counted.
+
+=====  ======================  =========================
+Layer  Centre, mean / peak     Whole core, mean / peak
+=====  ======================  =========================
+M2     10.0% / 26.9%           6.3% / 26.9%
+M3     16.1% / 34.4%           11.3% / 36.7%
+M4     22.1% / 48.5%           13.9% / 48.5%
+M5     15.5% / 41.5%           8.5% / 41.5%
+M6     23.0% / 41.7%           14.5% / 57.0%
+M7     18.7% / 43.4%           10.0% / 43.4%
+=====  ======================  =========================
+
+The peak over the centre is 48.5% on M4, at (70, 100) um. The peak over the
+core is 57.0% on M6, in the 2 um strip of tiles along the north edge of the
+core at x = 200 um. Release 1.0's layout peaked at 48.6% (M4) over the
+centre and 56.4% (M6) over the core (``runs/07_clean_rebuild.rst``).
+
+The stage's log (``build/flow/route/route.log``) counts 29 gcell edges over
+the adjusted capacity after the first global route and 27 after the repair,
+each by one track, and finds free tracks on every one of them. These edges
+use part of the 25% routing reserve (``congestion_repaired.txt`` lists
+them), and none is short of real tracks, which is what the overflow rows of
+this record count.
+
 Clock tree
 ----------
 

@@ -182,9 +182,9 @@ Not shown by this test
 Clean run
 ---------
 
-A new clone of the release commit ``1bbf0b5``, with ``../shared`` beside it
-and an empty home folder, ran the README's commands. ``.ci/run`` and
-``make signoff`` ran side by side, in separate clones.
+A new clone of the release commit ``1bbf0b5``, with an empty home folder,
+ran the README's commands. ``.ci/run`` and ``make signoff`` ran side by
+side, in separate clones.
 
 ``.ci/run`` gave ``15 passed, 0 failed`` in 1,310 s (22 minutes, beside the
 sign-off run), with ``capture-test`` in 70 s and ``capture-rejects`` in

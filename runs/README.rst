@@ -278,3 +278,15 @@ its own cell area).
      - 60,023
      - 17,181
      - ``11_scan_view_capture.rst``
+   * - release 1.5: constrained capture patterns on release 1.3's layout
+       (own checks only)
+     - ``55158aa``
+     - capture test (PASS)
+     - +14.2
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 60,023
+     - 17,181
+     - ``12_constrained_capture.rst``

@@ -1,0 +1,303 @@
+Salpinx-SGE releases
+====================
+
+The block delivered to the tile is the layout of release 1.3. Release 1.4
+added the scan view to its hand-off, and releases 1.4 and 1.5 the capture
+pattern test that checks the capture cycle on its netlist. Each release is
+built from one commit. The records that follow a release commit change only
+documents, and the last of them carries the release's tag (``v1.4`` for
+release 1.4) where the repository keeps tags. Every release was checked by a
+clean run, in which a new clone of the release commit, with an empty home
+folder, was taken through the README's commands (the test command
+``.ci/run`` and ``make signoff``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 44 28
+
+   * - Release
+     - Commit
+     - Change
+     - Record
+   * - 1.5
+     - see the record
+     - constrained capture patterns, exact list of flops that never capture
+     - ``runs/12_constrained_capture.rst``
+   * - 1.4
+     - ``1bbf0b5``
+     - scan view, capture pattern test
+     - ``runs/11_scan_view_capture.rst``
+   * - 1.3
+     - ``a9aafa7``
+     - gated SRAM clocks, new layout
+     - ``runs/10_sram_clock_gates.rst``
+   * - 1.2
+     - ``7cef327``
+     - sticky saturation flag by a functional ECO
+     - ``runs/09_function_eco.rst``
+   * - 1.1
+     - ``6b78ab7``
+     - capture mode by a capture ECO
+     - ``runs/08_capture_eco.rst``
+   * - 1.0
+     - ``32d9dd0``
+     - first layout
+     - ``runs/01_first_synthesis.rst`` to ``runs/07_clean_rebuild.rst``
+
+Release 1.5
+-----------
+
+Release 1.5 adds constrained patterns to the capture pattern test, aimed at
+the registers that random patterns left unchanged. About a quarter of the
+patterns set a few registers by name so that a named condition of the RTL
+holds at the capture edge. The conditions are:
+
+- the particle queue's pop in the stencil sequencer, which starts the weight
+  unit and so opens its input clock gate ``u_spline_weights.u_capture_gate``,
+- the active particle's last grid read,
+- a completed weight set in the weight unit.
+
+They are given in ``tests/capture/conditions.txt``, and the reference
+reports how often each of them held. The flops that may never capture a new
+value are now an exact list of single flops, each with its reason
+(``tests/capture/unchanged.txt``), and a listed flop that does capture fails
+the test as stale. Every scan flop captured a new value, on the delivered
+netlist in 1,024 patterns and on the placed netlist in the 512 that CI now
+runs, so the list is empty. ``make capture-rejects`` gains a
+netlist copy with the enable of ``u_capture_gate`` tied low, which must
+fail. The RTL, testbench, constraints, layout, sign-off configuration and
+limits are those of release 1.4, and the final DEF keeps its SHA-256
+checksum ``24b91ec5...``.
+
+Its clean run is recorded in ``runs/12_constrained_capture.rst``.
+
+Release 1.4
+-----------
+
+Release 1.4 adds the scan test protocol ``sge.stil`` to the hand-off, which
+``make views`` writes from the netlist view and ``make check-views`` holds
+to the chains traced in the netlist. It also adds the capture pattern test,
+run on the delivered netlist (1,024 patterns) in ``make signoff`` and on the
+placed netlist (256 patterns) in CI. The test was seen to fail on a STIL
+copy with two cells swapped, one with an inversion mark dropped, a netlist
+copy whose test clock mux selects on ``scan_en`` and one whose bank 0 clock
+gate never opens (``make capture-rejects``). On the delivered netlist 6,664
+of the 6,794 scan flops captured a new value, and the other 130 matched the
+name patterns of ``tests/capture/exceptions.txt`` (replaced in 1.5), each group with its
+reason. The review rows R32 to R36 were added, and the integration notes
+were brought to the delivered layout. The layout, and with it every other
+view, is release 1.3's.
+
+Release 1.4 is built from commit ``1bbf0b5``. Its clean run passed the test
+command (15 passed and 0 failed in 22 minutes), and ``make signoff`` built
+the layout from ``rtl/`` and signed it off in 61 minutes:
+
+::
+
+    SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` and every own check passed, the capture test among them
+(``CAPTURE PASS``). The final DEF equals release 1.3's, and ``make views``
+then found the views already built. The test mode items and the listed miss
+``saturation_edge`` (R32) stayed open.
+
+Release 1.3
+-----------
+
+Release 1.3 clocks each SRAM macro through a clock gate that opens only in
+the cycles in which the macro is enabled (specification, SRAM clock gates).
+Every gate, the result queue's included, takes the macro's ``ce_in`` as its
+enable. The block was laid out anew from ``rtl/`` on release 1.2's outline,
+pins, pin order, macro places, power grid and floorplan scripts. Ports,
+port budgets, clocks, modes, resets and the register map are release 1.2's,
+and the abstract and the pin table came out the same files as release
+1.2's. The power, the drop, the clock insertion and the timing models
+changed for the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure, TT on the workload unless stated
+     - Release 1.2
+     - Release 1.3
+   * - power
+     - 77.7 mW
+     - 59.1 mW
+   * - logic (clock network, registers, combinational), leakage included
+     - 29.1 mW
+     - 29.0 mW
+   * - SRAM views, leakage included
+     - 31.6 mW
+     - 13.1 mW
+   * - the specification's fixed macro power
+     - 17.0 mW
+     - 17.0 mW
+   * - SRAM instance power in the IR analysis, grid bank, particle queue
+       and result queue
+     - 4.67, 5.66 and 5.66 mW
+     - 3.08, 2.80 and 2.63 mW
+   * - static drop, ``VDD`` and ``VSS``
+     - 2.26% and 2.30%
+     - 1.65% and 1.61%
+   * - mean insertion of ``clk`` at SS, TT and FF
+     - 226.9, 167.1 and 134.6 ps
+     - 252.2, 189.5 and 154.5 ps
+   * - skew over the registers and SRAM clock pins at SS, TT and FF
+     - 35.5, 30.4 and 28.3 ps
+     - 53.2, 38.2 and 28.9 ps
+   * - largest optimistic error of the timing models
+     - 0.31 ps (SS), 0.35 ps (FF), on ``grid_in_valid``
+     - 1.42 ps (SS), 1.45 ps (FF), on ``part_in_valid``
+   * - cells
+     - 59,513
+     - 60,023
+
+Each grid bank's view draws 1.58 mW on the workload (3.17 mW before), the
+particle queue's 0.30 mW and the result queue's 0.13 mW, its leakage alone.
+The mean insertion of ``clk`` grew by 25 ps at SS, within its 350 ps limit.
+Port budgets count from that mean and did not change, but a tile that
+balanced its tree against the block's insertion had to take the new
+figures.
+
+The capture ECO of release 1.1 and the functional ECO of release 1.2 left
+the flow, and with them the reverse patch, the base rebuild and the cone
+search. The flow's clock tree, global route and ECO stages read the capture
+constraints beside the functional and shift ones and repair the capture
+mode with the others, so the delivered database became the ECO stage's
+(``build/flow/eco/6_final``, in place of ``build/flow/function/8_final``).
+The scan chains were stitched anew by location, with chains 1 and 7 holding
+850 flops and the other six 849 (release 1.2: chains 4 and 7). The release
+also added the macro clock count on the RTL and on the delivered netlist,
+seen to fail on a copy with the banks' gate held open, the wrappers' unit
+benches, the review rows R28 to R31, and the sign-off checks ``lock``,
+``equiv``, ``rtl``, ``frozen`` and the goal ``power_mw`` (59.5 mW, from the
+estimate made before the layout). Three of the sign-off's mutants fell in
+the wrappers' enable, which is also the clock gate's. Two were caught, and
+the third, which acts in scan mode only, was set aside by the sign-off's
+rule.
+
+Release 1.3 is built from commit ``a9aafa7``, and its layout is run 3,
+signed off with ``--record`` at ``9a12f3d``. Its clean run passed the test
+command (13 passed and 0 failed in 19 minutes), and ``make signoff`` built
+the layout from ``rtl/`` and signed it off in 62 minutes:
+
+::
+
+    SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The delivered DEF equals the working build's (``24b91ec5...``), the
+``record`` check found every figure of ``runs/signoff.csv`` again, every own
+check passed, and ``make views`` then found the views already built.
+
+Release 1.2
+-----------
+
+Release 1.2 adds one read-only field to the register map, ``STATUS`` bit 5
+``force_saturated``, which tells the host in one read whether any force
+record since the last core reset or ``energy_clear`` was saturated. It came
+with its specification, model, review rows (R18 to R27), testbench checks
+and fault copies. Every other register and field reads as before, and bit 5
+reads as zero in earlier releases. The interface document gives its rules
+(section Saturation flag).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Address
+     - Register
+     - Change in release 1.2
+   * - 0x14
+     - ``STATUS``
+     - bit 5 ``force_saturated``, sticky, set when a record with its
+       ``saturated`` bit enters the result queue, cleared by
+       ``energy_clear`` and by the core reset, kept through a configuration
+       reset alone
+
+The flag was added to the release 1.1 layout by a functional ECO that added
+one register and the cells of two cones and moved no cell, in the database
+``build/flow/function/8_final`` (59,513 cells). Ports, pins, port budgets,
+clocks, modes and the outline were unchanged, and the abstract and the pin
+table equalled release 1.1's. The new register was a sink of one ``clk``
+leaf, and the mean insertion of ``clk`` at SS read 226.9 ps against
+226.8 ps, with the skew over the registers at 27.7 ps against 27.6 ps. The
+register entered scan chain 4, so chains 4 and 7 held 850 flops and the
+other six 849, 6,794 scan flops in all. The placement log of release 1.0's
+layout, which the ECOs kept, counted 6,793, with chain 7 the only one at
+850. The locked capture budgets became optional entries, which left
+``signoff/pending`` empty.
+
+Release 1.2 is built from commit ``7cef327``. Its clean run passed the test
+command (12 passed and 0 failed in 19 minutes), and ``make signoff`` built
+releases 1.0 and 1.1, ran the functional ECO and signed off the delivered
+layout in 56 minutes:
+
+::
+
+    SIGNOFF PASS sge_feco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The rebuilt base layouts had their releases' checksums (``51e0ae50...`` and
+``30d92305...``), the delivered DEF equalled the working build's, the
+``record`` check found every figure of ``runs/signoff.csv`` again, every
+own check passed, and ``make views`` then found the views already built. Its
+open items are listed in the README of that commit.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the capture mode (``test_mode`` high and ``scan_en`` low,
+at 100 MHz), with its constraints among the views (``sge_capture.sdc``). In
+that mode the reset ports reach the registers through the bypass, and the
+first register of each synchronizer has a removal check against ``clk``.
+The capture ECO added four hold buffers on those two paths to the release
+1.0 layout, a ``BUFx4`` and a ``BUFx2`` on each reset port's branch to its
+synchronizer's first register, and moved no cell. The timing models gained
+clock tree path tables that describe the registers and SRAM clock pins, and
+the models were compared with the block on every interface.
+
+Release 1.1 is built from commit ``6b78ab7``. Its clean run passed the test
+command (10 passed and 0 failed in 16 minutes), and ``make signoff`` built
+release 1.0, ran the ECO and signed off the delivered layout in 59 minutes:
+
+::
+
+    SIGNOFF PASS sge_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The rebuilt release 1.0 final DEF had release 1.0's SHA-256 checksum
+(``51e0ae50...``), the ``record`` check found every figure of
+``runs/signoff.csv`` again, every own check passed, and ``make views`` then
+found the views already built. Its open items are listed in the README of
+that commit.
+
+Release 1.0
+-----------
+
+Release 1.0 is the first layout of the block. It is built from commit
+``32d9dd0``, with the RTL frozen at ``de4ac3d``, and its record is commit
+``3e5edba`` (tag ``v1.0``), which changes only documents. Its clean run
+passed the test command (10 passed and 0 failed in 12 minutes), and
+``make signoff`` built the layout and signed it off in 39 minutes:
+
+::
+
+    SIGNOFF PASS sge: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every own check passed, and ``make views`` found the views already built.
+The final DEF is the same file as that of the clean rebuild of ``fbc0090``
+(``runs/07_clean_rebuild.rst``), and the ``record`` check found every figure
+of ``runs/signoff.csv`` again. Its open items are listed in the README of
+that commit.
+
+Earlier releases
+----------------
+
+Releases 1.0 to 1.2 sign off from their release commits, with their own
+RTL, testbench, flow and configurations (``signoff/sge.toml``,
+``signoff/sge_eco.toml`` and ``signoff/sge_feco.toml`` there). The main line
+no longer builds them, because the stages that served only them left with
+release 1.3. Such a release is rebuilt by a clean run of its release commit,
+through the README's commands of that commit. The layout of release 1.3 and
+later keeps release 1.2's pins from ``flow/release_1.2_pins.def``, cut from
+release 1.2's delivered DEF by ``flow/frozen_start.py``, which names that
+DEF's checksum.
