@@ -20,7 +20,7 @@ folder, was taken through the README's commands (the test command
      - Change
      - Record
    * - 1.5
-     - see the record
+     - ``5e0b9c4``
      - constrained capture patterns, exact list of flops that never capture
      - ``runs/12_constrained_capture.rst``
    * - 1.4
@@ -69,7 +69,18 @@ fail. The RTL, testbench, constraints, layout, sign-off configuration and
 limits are those of release 1.4, and the final DEF keeps its SHA-256
 checksum ``24b91ec5...``.
 
-Its clean run is recorded in ``runs/12_constrained_capture.rst``.
+Release 1.5 is built from commit ``5e0b9c4``. Its clean run passed the test
+command (15 passed and 0 failed in 18 minutes), and ``make signoff`` built
+the layout from ``rtl/`` and signed it off in 54 minutes:
+
+::
+
+    SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock``, ``record`` and every own check passed, the capture test on the
+delivered netlist among them (``CAPTURE PASS``, the figures of
+``runs/12_constrained_capture.rst``). The final DEF equals release 1.3's,
+and ``make views`` then found nothing to build.
 
 Release 1.4
 -----------

@@ -108,6 +108,28 @@ The copy also fails the condition check, where its gate gave no edge while
 the queue's pop held. The four earlier copies fail as in release 1.4, each
 for its own reason.
 
+Clean run
+---------
+
+A new clone of the release commit ``5e0b9c4``, with an empty home folder, was
+taken through the README's commands:
+
+* ``.ci/run`` ended ``15 passed, 0 failed`` in 18 minutes 23 s, with
+  ``capture-test`` (512 patterns) in 92 s and ``capture-rejects`` in 216 s,
+  every copy rejected with the lines above;
+* ``make signoff``, run beside it in a second clone, built the layout from
+  ``rtl/`` and ended in 53 minutes 34 s::
+
+      SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+  ``lock`` (3 of 3) and ``record`` (22 of 22) passed, and every own check
+  passed. ``make capture-final`` printed the compare lines quoted above
+  unchanged, in 131 s;
+* the final DEF's SHA-256 is ``24b91ec5...``, release 1.3's, and the route
+  stage's usage report is the same file as the working build's
+  (``runs/10_sram_clock_gates.rst``, Routing usage);
+* ``make views`` then found nothing to build.
+
 Not shown
 ---------
 

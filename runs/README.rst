@@ -290,3 +290,14 @@ its own cell area).
      - 60,023
      - 17,181
      - ``12_constrained_capture.rst``
+   * - release 1.5, new clone, test command and full sign-off
+     - ``5e0b9c4``
+     - sign-off (PASS)
+     - +14.2
+     - 0
+     - +4.7 (FF)
+     - 0
+     - 0
+     - 60,023
+     - 17,181
+     - ``12_constrained_capture.rst``
