@@ -11,3 +11,8 @@ set ::hold_repair_options {-hold_missed_only}
 # setup repair on global routes changes only the cells of failing paths, because by default it
 # resizes the whole design before detailed routing
 set ::route_setup_options {-few_cells}
+
+# a class of nets keeps to a range of layers, in global routing and in the repairs that reroute
+proc ::keep_net_layers {nets layers} {
+    set_net_routing -layers $layers [get_nets $nets]
+}

@@ -8,3 +8,8 @@ set ::routed_repair [list repair_routed_timing -rounds 3 -all_gains \
 
 # the final extraction keeps only what timing reads
 set ::extract_options {-for_timing}
+
+# a class of nets keeps to a range of layers, in global routing and in the repairs that reroute
+proc ::keep_net_layers {nets layers} {
+    set_net_routing -layers $layers [get_nets $nets]
+}
