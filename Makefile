@@ -23,7 +23,7 @@ FLOW_TCL := flow/settings.tcl flow/libraries.tcl flow/setup.tcl flow/checks.tcl 
 TOOLS := tools/tools.mk tools/hooks/layout.tcl
 
 .PHONY: ci synth synth-units floorplan place cts clock-report test-clock-report global-route clock-report-grt \
-	detail-route eco test-eco gds clock-report-final views port-arcs check-views test-check-views signoff \
+	congestion-map test-route-stop detail-route eco test-eco gds clock-report-final views port-arcs check-views test-check-views signoff \
 	capture-paths macro-paths test-clock-tree-paths \
 	netsim-scan netsim-scan-rejects netsim-xcheck netsim-xcheck-rejects netsim-scan-final netsim-xcheck-final check-final \
 	macro-clocks macro-clocks-rejects macro-clocks-final capture-test capture-rejects capture-final \
@@ -107,7 +107,7 @@ test-clock-report: $(BUILD)/cts/4_cts.def
 
 # global route
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/4_cts.def FORCE
-	$(call stamp,$(BUILD)/cts/4_cts.odb $(MODE_SDC) $(FLOW_TCL) flow/route.tcl tools/hooks/cts.tcl $(TOOLS),threads $(THREADS))
+	$(call stamp,$(BUILD)/cts/4_cts.odb $(MODE_SDC) $(FLOW_TCL) flow/route.tcl flow/net_layers.tcl tools/hooks/cts.tcl $(TOOLS),threads $(THREADS))
 
 $(BUILD)/route/5_1_grt.def: $(BUILD)/route/inputs.sha256
 	FLOW_OUT=$(@D) FLOW_DB=$(BUILD)/cts/4_cts.odb $(MODE_ENV) FLOW_STAGE_HOOK=tools/hooks/cts.tcl \
@@ -115,6 +115,31 @@ $(BUILD)/route/5_1_grt.def: $(BUILD)/route/inputs.sha256
 	$(call check_layout_log,$(@D)/route.log)
 
 global-route: $(BUILD)/route/5_1_grt.def
+
+# edge tables of the route stage's two global routes, and pictures of m6 usage by gcell with the
+# edges over the adjusted capacity marked; CONGESTION_FROM names another route folder, such as
+# that of test-route-stop, whose database is 5_1_grt_stopped
+CONGESTION_FROM ?= $(BUILD)/route
+CONGESTION_DEF ?= $(CONGESTION_FROM)/5_1_grt.def
+congestion-map: flow/congestion_map.py
+	test -s $(CONGESTION_DEF)
+	python3 flow/congestion_map.py $(CONGESTION_FROM)/congestion.txt $(CONGESTION_FROM)/5_1_grt_first_segments.txt.gz \
+		$(CONGESTION_DEF) --table $(CONGESTION_FROM)/edges_first.txt --png $(CONGESTION_FROM)/m6_first.png
+	python3 flow/congestion_map.py $(CONGESTION_FROM)/congestion_repaired.txt $(CONGESTION_FROM)/5_1_grt_segments.txt.gz \
+		$(CONGESTION_DEF) --table $(CONGESTION_FROM)/edges_repaired.txt --png $(CONGESTION_FROM)/m6_repaired.png
+
+# the route stage must stop before detailed routing where its global route leaves gcell edges
+# over the adjusted capacity: with the net layer classes set aside it routes as release 1.3 did
+test-route-stop: $(BUILD)/cts/4_cts.def
+	rm -rf $(BUILD)/route-stop
+	mkdir -p $(BUILD)/route-stop
+	! ROUTE_NET_LAYERS=none FLOW_OUT=$(BUILD)/route-stop FLOW_DB=$(BUILD)/cts/4_cts.odb $(MODE_ENV) \
+	FLOW_STAGE_HOOK=tools/hooks/cts.tcl $(call layout,flow/route.tcl,$(BUILD)/route-stop/route.log)
+	grep -q "^net layers: set aside" $(BUILD)/route-stop/route.log
+	grep -q "route: stopped, [1-9][0-9]* gcell edges over the adjusted capacity after the repair" $(BUILD)/route-stop/route.log
+	test ! -e $(BUILD)/route-stop/5_1_grt.odb
+	test ! -e $(BUILD)/route-stop/5_1_grt.def
+	@echo "the route stage stops before detailed routing on a global route with edges over the adjusted capacity, as it must"
 
 $(BUILD)/route/clock_%.txt: $(BUILD)/route/5_1_grt.def flow/clock_report.tcl flow/clock_sources.tcl flow/libraries.tcl
 	CLOCK_CORNER=$* CLOCK_DB=$(BUILD)/route/5_1_grt.odb CLOCK_REPORT=$@.new CLOCK_PARASITICS=global_routing \
@@ -141,7 +166,7 @@ detail-route: $(BUILD)/route/5_3_fill.def
 ECO_DB := $(BUILD)/route/5_3_fill
 
 $(BUILD)/eco/inputs.sha256: $(ECO_DB).def FORCE
-	$(call stamp,$(ECO_DB).odb $(MODE_SDC) $(FLOW_TCL) flow/eco.tcl tools/hooks/route.tcl $(TOOLS),threads $(ROUTE_THREADS))
+	$(call stamp,$(ECO_DB).odb $(MODE_SDC) $(FLOW_TCL) flow/eco.tcl flow/net_layers.tcl tools/hooks/route.tcl $(TOOLS),threads $(ROUTE_THREADS))
 
 $(BUILD)/eco/6_final.def: $(BUILD)/eco/inputs.sha256
 	FLOW_OUT=$(@D) FLOW_DB=$(ECO_DB).odb $(MODE_ENV) FLOW_STAGE_HOOK=tools/hooks/route.tcl \

@@ -4,6 +4,7 @@ set flow_dir [file dirname [info script]]
 set ::clock_tree_built 1
 source $flow_dir/setup.tcl
 source $flow_dir/checks.tcl
+source $flow_dir/net_layers.tcl
 
 # routing reserve
 # m2 and m3 keep no reserve, because a quarter of them held back left single gcells beside pin
@@ -11,10 +12,16 @@ source $flow_dir/checks.tcl
 set_global_routing_layer_adjustment M2-M3 0
 set_global_routing_layer_adjustment M4-M7 0.25
 
-# the router writes a congestion report only where gcell edges overflow, so old ones go first
-set congestion_reports [list $::env(FLOW_OUT)/congestion.txt $::env(FLOW_OUT)/congestion_repaired.txt]
-file delete {*}$congestion_reports
-global_route -congestion_report_file [lindex $congestion_reports 0]
+set_net_layers
+
+# the router writes a congestion report only where gcell edges overflow, so old ones go first;
+# the segments of each global route stay, for the edge table and the usage picture
+set out $::env(FLOW_OUT)
+set congestion_reports [list $out/congestion.txt $out/congestion_repaired.txt]
+set segment_files [list $out/5_1_grt_first_segments.txt $out/5_1_grt_segments.txt]
+file delete {*}$congestion_reports {*}$segment_files {*}[lmap name $segment_files {string cat $name .gz}]
+global_route -congestion_report_file [lindex $congestion_reports 0] -verbose
+write_global_route_segments [lindex $segment_files 0]
 estimate_parasitics -global_routing
 
 set slacks [list [slack_line "global route"]]
@@ -28,6 +35,7 @@ repair_timing -setup {*}$route_setup_options
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file [lindex $congestion_reports 1]
+write_global_route_segments [lindex $segment_files 1]
 estimate_parasitics -global_routing
 lappend slacks [slack_line "repaired"]
 puts "route: repair added [expr {[count_cells] - $before}] cells"
@@ -37,14 +45,13 @@ global_connect
 check_supplies
 check_macros
 
-save_stage 5_1_grt
-
 # reports
-set reports $::env(FLOW_OUT)/reports
+set reports $out/reports
 file mkdir $reports
 set summary [open $reports/summary.txt w]
 puts $summary [join $slacks \n]
 puts $summary "cells [count_cells]"
+set edge_counts {}
 foreach label {"global route" repaired} report $congestion_reports {
     set edges 0
     if {[file exists $report]} {
@@ -52,9 +59,23 @@ foreach label {"global route" repaired} report $congestion_reports {
         set edges [regexp -all {violation type} [read $channel]]
         close $channel
     }
-    puts $summary "$label: $edges gcell edges over the routing reserve"
+    lappend edge_counts $edges
+    puts $summary "$label: $edges gcell edges over the adjusted capacity"
 }
 close $summary
+foreach name $segment_files {
+    exec gzip -f -n $name
+}
+
+# detailed routing starts only from a global route that lists no edge over the adjusted
+# capacity; a stopped run keeps its database under another name, for a look at the edges
+set edges [lindex $edge_counts end]
+if {$edges > 0} {
+    save_stage 5_1_grt_stopped
+    error "route: stopped, $edges gcell edges over the adjusted capacity after the repair\
+        ([lindex $edge_counts 0] after the first global route); detailed routing does not start"
+}
+save_stage 5_1_grt
 report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew cap fanout} > $reports/setup.txt
 report_checks -path_delay min -scenes FF -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ff.txt
 report_checks -path_delay min -scenes SS -group_path_count 5 -fields {slew cap fanout} > $reports/hold_ss.txt
@@ -64,8 +85,7 @@ report_design_area > $reports/area.txt
 
 # routing usage by layer: global route wire over track length in square tiles, for the centre
 # of the core and for the whole core, where tiles that a macro covers lose its blocked layers
-set segments_file $::env(FLOW_OUT)/5_1_grt_segments.txt
-write_global_route_segments $segments_file
+set segments_file [lindex $segment_files 1].gz
 set dbu [$block getDbUnitsPerMicron]
 set tile [expr {5 * $dbu}]
 set core [$block getCoreArea]
@@ -114,7 +134,7 @@ for {set column 0} {$column < $columns} {incr column} {
 # wire length of each layer in each tile
 set wire [dict create]
 set segments 0
-set channel [open $segments_file]
+set channel [open "|gzip -dc $segments_file"]
 while {[gets $channel line] >= 0} {
     if {[llength $line] != 6} continue
     lassign $line x1 y1 layer1 x2 y2 layer2
@@ -138,7 +158,6 @@ while {[gets $channel line] >= 0} {
     }
 }
 close $channel
-file delete $segments_file
 if {$segments == 0} {
     error "route: no wire segments in the global route"
 }
