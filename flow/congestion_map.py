@@ -201,7 +201,8 @@ def main():
             height = 84000 if master.endswith("128") else 42000
             macros.append((name, x, y, x + 16720, y + height))
 
-    lines = [f"{len(edges)} gcell edges over the adjusted capacity in {args.report}",
+    lines = ["written by flow/congestion_map.py",
+             f"{len(edges)} gcell edges over the adjusted capacity in {args.report}",
              f"gcells of {args.gcell} um; wires across each edge by layer from {args.segments}", ""]
     for number, (direction, sources, capacity, usage, over, x0, y0, x1, y1) in enumerate(edges, 1):
         x, y = round(float(x0) * units), round(float(y0) * units)
