@@ -4,17 +4,17 @@ Salpinx-SGE integration
 The gather engine ``sge`` is delivered to the tile as one flat ASAP7 hard
 macro, routed and streamed, with its abstract, timing models at SS and FF,
 netlist, parasitics and constraints. It holds ten SRAM macros, each clocked
-through a clock gate of its own, and about 60,000 cells (60,023), runs on
+through a clock gate of its own, and about 60,000 cells (60,060), runs on
 ``clk`` at 1.125 GHz and makes its configuration clock ``cfg_clk`` inside
 the block, in phase with the tile's divided clock through ``cfg_phase``.
 What is seen at its ports and registers is given in the interface document
 (``doc/interface.rst``), and the structure behind it in the specification
-(``doc/specification.rst``). The delivered layout is release 1.3's, laid
-out from ``rtl/`` on release 1.2's outline, pins, pin order, macro places
-and power grid. Figures, positions and scan chains come from that layout as
-a clean checkout of the release 1.3 commit ``a9aafa7`` builds it, and from
-its sign-off and own checks (``runs/10_sram_clock_gates.rst``), unless the
-text names another run. What each release changed for the tile is given in
+(``doc/specification.rst``). The delivered layout is release 1.6's, laid
+out from the RTL of release 1.3 in ``rtl/`` on release 1.2's outline, pins,
+pin order, macro places and power grid. Figures, positions and scan chains
+come from that layout as built at ``4f0558e``, and from its sign-off and
+own checks (``runs/13_global_route_edges.rst``), unless the text names
+another run. What each release changed for the tile is given in
 the release notes (``doc/releases.rst``).
 
 Outline
@@ -228,29 +228,29 @@ the root ahead of the ``cfg_clk`` tree that it drives, is left out.
      - FF
    * - insertion of ``clk``
      - 350
-     - 252.2 (278.2)
-     - 189.5 (204.1)
-     - 154.5 (161.9)
+     - 249.6 (274.3)
+     - 187.1 (201.0)
+     - 152.3 (160.0)
    * - insertion of ``cfg_clk``
      - 420
-     - 248.5 (254.0)
-     - 184.1 (188.7)
-     - 149.3 (153.5)
+     - 249.6 (254.4)
+     - 184.7 (188.7)
+     - 149.6 (153.4)
    * - SRAM clock pins, behind their gates
      -
-     - 282.0 (296.8)
-     - 208.7 (217.2)
-     - 167.3 (172.3)
+     - 279.6 (292.6)
+     - 206.4 (213.9)
+     - 165.3 (169.5)
    * - skew
      - 80
-     - 53.2
-     - 38.2
-     - 28.9
+     - 52.2
+     - 34.7
+     - 25.9
    * - offset of the means (``cfg_clk`` less ``clk``)
      -
-     - -3.7
-     - -5.3
-     - -5.2
+     - 0.0
+     - -2.3
+     - -2.7
 
 The tile balances its tree against the mean insertion of ``clk``. Each SRAM
 macro is clocked through its own clock gate, which stands beside the macro's
@@ -460,9 +460,9 @@ analysis.
      - Share of the 3% limit
      - Left to the tile
    * - ``VDD``
-     - 1.65% (11.5 mV)
+     - 1.65% (11.6 mV)
      - 55%
-     - 1.35% (9.5 mV)
+     - 1.35% (9.4 mV)
    * - ``VSS``
      - 1.61% (11.3 mV)
      - 54%
@@ -488,7 +488,7 @@ The sign-off power analysis on the testbench's sustained workload reads
      - Power
      - Source
    * - logic, clock tree included
-     - 29.0 mW
+     - 29.1 mW
      - cell Liberty at TT, activity of the workload
    * - ten SRAMs
      - 30.1 mW
@@ -571,9 +571,9 @@ registers through the bypass, and the first register of each synchronizer
 has a removal check against ``clk``. The flow's clock tree, global route
 and ECO stages read the capture constraints beside the functional and
 shift ones and repair hold and removal in all three modes at SS and FF. The
-sign-off reads capture removal slack of +69.6, +37.9 and +21.8 ps at SS, TT
-and FF, and capture hold slack of +4.7 ps at FF
-(``runs/10_sram_clock_gates.rst``).
+sign-off reads capture removal slack of +64.4, +35.2 and +20.6 ps at SS, TT
+and FF, and capture hold slack of +4.4 ps at FF
+(``runs/13_global_route_edges.rst``).
 
 Scan view
 ~~~~~~~~~
@@ -836,14 +836,14 @@ two tables. It refuses a model whose tables the figures do not reproduce
      - 0.4
      - 0.5
    * - ``min_clock_tree_path``, registers and SRAMs
-     - 223.7
-     - 135.2
+     - 218.2
+     - 134.7
    * - ``max_clock_tree_path`` (an SRAM clock pin)
-     - 287.9
-     - 168.9
+     - 281.8
+     - 165.4
 
 The tile balances its tree to the mean insertion of ``clk`` at the
-registers, given under Clocks (252.2 ps at SS from the ``clk`` pin with the
+registers, given under Clocks (249.6 ps at SS from the ``clk`` pin with the
 tile's driver). The two tables bound it from below and above. They are
 measured without the port driver, so they read lower than the clock report
 by the driver's delay.
@@ -859,7 +859,7 @@ are timed from the ``clk`` port, and the AXI4-Lite budgets count against
 ``clk``, because the model has no pin for ``cfg_clk``. The block's timer
 pairs the nearest edges of ``clk`` and ``cfg_clk``, so those paths get one
 ``clk`` period in both views. The largest optimistic error of the models is
-1.42 ps at SS and 1.45 ps at FF, on the setup of ``part_in_valid``. On
+1.44 ps at SS and 1.47 ps at FF, on the setup of ``part_in_valid``. On
 clock to output the models are pessimistic by up to 0.7 ps. The models carry
 the 5% derates in their setup and hold checks but not in their
 clock-to-output arcs. The tile must therefore apply the cell derate to the
@@ -869,7 +869,7 @@ optimistic.
 Known limits
 ------------
 
-The delivered layout of release 1.3 is signed off in all three modes
+The delivered layout of release 1.6 is signed off in all three modes
 (``README.rst``). The limits below remain.
 
 .. list-table::

@@ -1,9 +1,10 @@
 Salpinx-SGE releases
 ====================
 
-The block delivered to the tile is the layout of release 1.3. Release 1.4
-added the scan view to its hand-off, and releases 1.4 and 1.5 the capture
-pattern test that checks the capture cycle on its netlist. Each release is
+The block delivered to the tile is the layout of release 1.6, a new layout
+of release 1.3's RTL. Release 1.4 added the scan view to the hand-off, and
+releases 1.4 and 1.5 the capture pattern test that checks the capture cycle
+on the delivered netlist. Each release is
 built from one commit. The records that follow a release commit change only
 documents, and the last of them carries the release's tag (``v1.4`` for
 release 1.4) where the repository keeps tags. Every release was checked by a
@@ -19,6 +20,11 @@ folder, was taken through the README's commands (the test command
      - Commit
      - Change
      - Record
+   * - 1.6
+     - the commit that adds this row
+     - new layout whose global routes list no gcell edge over the adjusted
+       capacity
+     - ``runs/13_global_route_edges.rst``
    * - 1.5
      - ``5e0b9c4``
      - constrained capture patterns, exact list of flops that never capture
@@ -43,6 +49,58 @@ folder, was taken through the README's commands (the test command
      - ``32d9dd0``
      - first layout
      - ``runs/01_first_synthesis.rst`` to ``runs/07_clean_rebuild.rst``
+
+Release 1.6
+-----------
+
+Release 1.6 is a new layout of the RTL of release 1.3, whose global routes
+list no gcell edge over the adjusted capacity by the router's own count.
+Release 1.3's route stage had left 29 such edges after the first global
+route and 27 after the repair, all on M6, which the earlier records counted
+as overflow 0 because each edge still had free tracks. Twenty-one of them
+lay over banks 5 and 6, crossed by write data nets that join banks on both
+sides, and six in the logic, crossed by the multiplicand lines of the
+``yz_apply`` multipliers. The route and ECO stages now keep nets that join
+two or more SRAMs and nets of 20 sinks or more on M2 to M5, and the route
+stage stops before detailed routing when its repaired global route lists an
+edge (``make test-route-stop`` shows that stop). The ECO stage ends a setup
+miss that its repair leaves with threshold swaps on the worst path.
+
+The synthesis, floorplan, placement and clock tree are release 1.3's, and so
+are the reserve, the constraints by mode, the outline, the pins and their
+order, the power grid and the supply points. The abstract and the pin table
+are the same files as release 1.2's. For the tile the timing models, the
+clock insertion and the power changed a little:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.3
+     - Release 1.6
+   * - power at TT on the workload
+     - 59.059 mW
+     - 59.138 mW
+   * - mean ``clk`` insertion at SS (clock report)
+     - 252.2 ps
+     - 249.6 ps
+   * - skew at SS, registers and SRAM clock pins
+     - 53.2 ps
+     - 52.2 ps
+   * - ``min_clock_tree_path`` at SS, registers and SRAMs
+     - 223.7 ps
+     - 218.2 ps
+   * - largest optimistic error of the models (FF)
+     - 1.45 ps
+     - 1.47 ps
+   * - final cells
+     - 60,023
+     - 60,060
+
+A new clone of the release commit is taken through the README's commands
+with an empty home folder; the record commit that follows the release adds
+its result here.
 
 Release 1.5
 -----------

@@ -62,6 +62,11 @@ tracks), peak usage 56.4% on M6 and 48.6% on M4, and 48.6% (M4) and 41.6%
 (M6) in the centre of the core over the crossbar and the tree. Detailed
 routing leaves no violation.
 
+Note added with release 1.6: the global router's own count of gcell edges
+over the adjusted capacity was 18 at the end of this layout's global route.
+From release 1.6 on, the global routing target is read against that count
+(``runs/13_global_route_edges.rst``).
+
 Testbench on the netlists
 -------------------------
 

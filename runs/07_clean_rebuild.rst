@@ -131,6 +131,11 @@ reserve on M4 to M7, all with free tracks. Peak usage in 5 um tiles was
 tree, in the centre of the core, the peaks were 48.6% on M4, 41.6% on M6,
 40.6% on M7 and 35.8% on M5. Detailed routing left no violation.
 
+Note added with release 1.6: the global router's own count of gcell edges
+over the adjusted capacity was 18 at the end of this global route, the edges
+above. From release 1.6 on, the global routing target is read against that
+count (``runs/13_global_route_edges.rst``).
+
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================

@@ -163,6 +163,13 @@ estimates or extraction; the global route row gives setup and hold after
 its repair. Every run started detailed routing with no overflow and timing
 nearly met, and the ECO stage fixed the rest.
 
+Note added with release 1.6: the row "gcell edges in the reserve" is the
+global router's own count of gcell edges over the adjusted capacity after
+the repair, and the overflow row counts edges short of real tracks. Run 3,
+the delivered layout, had 29 such edges after the first global route and 27
+after the repair. From release 1.6 on, the global routing target is read
+against the router's count (``runs/13_global_route_edges.rst``).
+
 Routing usage
 ~~~~~~~~~~~~~
 
@@ -197,7 +204,8 @@ the adjusted capacity after the first global route and 27 after the repair,
 each by one track, and finds free tracks on every one of them. These edges
 use part of the 25% routing reserve (``congestion_repaired.txt`` lists
 them), and none is short of real tracks, which is what the overflow rows of
-this record count.
+this record count. Release 1.6 reads the target against the router's count
+and traces these edges to their causes (``runs/13_global_route_edges.rst``).
 
 Clock tree
 ----------

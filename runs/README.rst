@@ -6,6 +6,14 @@ a column says otherwise; a dash means the run stopped before that figure
 exists. Area is the cell and macro area of the design (for a unit alone,
 its own cell area).
 
+Up to release 1.5 the Overflow column counts gcell edges short of real
+tracks at global route. The global router's own count of gcell edges over
+the adjusted capacity was higher: 18 at the end of release 1.0's global
+route (the layout of releases 1.0 to 1.2), and 29 after the first global
+route and 27 after the repair in release 1.3's run 3 (the layout of releases
+1.3 to 1.5). From release 1.6 on the column gives the router's count after
+the repair (``13_global_route_edges.rst``).
+
 .. list-table::
    :header-rows: 1
 
@@ -301,3 +309,15 @@ its own cell area).
      - 60,023
      - 17,181
      - ``12_constrained_capture.rst``
+   * - release 1.6: SRAM and wide nets below M6, new layout from global
+       route, full sign-off
+     - ``4f0558e``
+     - sign-off (PASS)
+     - +9.5
+     - 0
+     - +2.9 (FF)
+     - 0 (router's count)
+     - 0
+     - 60,060
+     - 17,184
+     - ``13_global_route_edges.rst``
