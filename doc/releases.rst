@@ -21,7 +21,7 @@ folder, was taken through the README's commands (the test command
      - Change
      - Record
    * - 1.6
-     - the commit that adds this row
+     - ``a47d3c3``
      - new layout whose global routes list no gcell edge over the adjusted
        capacity
      - ``runs/13_global_route_edges.rst``
@@ -98,9 +98,18 @@ clock insertion and the power changed a little:
      - 60,023
      - 60,060
 
-A new clone of the release commit is taken through the README's commands
-with an empty home folder; the record commit that follows the release adds
-its result here.
+Release 1.6 is built from commit ``a47d3c3``. Its clean run passed the test
+command (15 passed and 0 failed in 22 minutes), and ``make signoff`` built
+the layout from ``rtl/`` and signed it off in 61 minutes:
+
+::
+
+    SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock``, ``record`` and every own check passed. The route stage of that
+build listed no gcell edge over the adjusted capacity after either global
+route, its final DEF is the working build's (SHA-256 ``e0034374...``), and
+``make views`` then found nothing to build.
 
 Release 1.5
 -----------

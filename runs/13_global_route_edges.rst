@@ -281,9 +281,43 @@ bank 5) and 1.61% on ``VSS`` (11.3 mV, at bank 4), as in release 1.3 within
 Clean run
 ---------
 
-A new clone of the release commit is taken through the README's commands
-with an empty home folder; the record commit that follows the release adds
-its result here.
+The release commit ``a47d3c3`` was cloned anew twice and taken through the
+README's commands with an empty home folder, the two runs side by side.
+``.ci/run`` gave ``15 passed, 0 failed`` in 21 minutes 57 seconds.
+``make signoff`` built the layout from ``rtl/`` and signed it off in 60
+minutes 46 seconds::
+
+    SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` (3 of 3) and ``record`` (22 of 22) passed, and every own check
+passed: the clock report at SS, TT and FF, the scan flush, the four-state
+check, the macro clock count on the delivered netlist, the capture test
+(``CAPTURE PASS``), the floorplan, scan and threshold checks and the views
+check. Its route stage listed no gcell edge over the adjusted capacity after
+either global route, and its global route DEF and its final DEF
+(SHA-256 ``e0034374...``) are the working build's files. ``make views``
+then found nothing to build, and the abstract is again release 1.2's file.
+
+Stage wall times of the sign-off clone, from the times at which each stage
+wrote its output, while the test command ran in the other clone for its
+first 22 minutes (eight threads for routing, the ECO stage and the sign-off,
+four for the rest):
+
+===========================================  ===========
+Stage                                        Time
+===========================================  ===========
+synthesis                                    16 s
+floorplan, release 1.2's pins, power grid,   1 min 43 s
+scan swap
+placement and scan stitching                 31 s
+clock tree, SRAM gates and repair            2 min 58 s
+global route and repair                      1 min 39 s
+detailed route and fill                      6 min 11 s
+ECO stage                                    1 min 41 s
+layout stream                                1 min 30 s
+sign-off                                     39 min
+own checks                                   5 min 14 s
+===========================================  ===========
 
 .. figure:: 13_m6_release_1.6.png
    :width: 600

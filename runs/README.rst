@@ -321,3 +321,14 @@ the repair (``13_global_route_edges.rst``).
      - 60,060
      - 17,184
      - ``13_global_route_edges.rst``
+   * - release 1.6, new clone, test command and full sign-off
+     - ``a47d3c3``
+     - sign-off (PASS)
+     - +9.5
+     - 0
+     - +2.9 (FF)
+     - 0 (router's count)
+     - 0
+     - 60,060
+     - 17,184
+     - ``13_global_route_edges.rst``
