@@ -27,7 +27,8 @@ TOOLS := tools/tools.mk tools/hooks/layout.tcl
 	capture-paths macro-paths test-clock-tree-paths \
 	netsim-scan netsim-scan-rejects netsim-xcheck netsim-xcheck-rejects netsim-scan-final netsim-xcheck-final check-final \
 	macro-clocks macro-clocks-rejects macro-clocks-final capture-test capture-rejects capture-final \
-	early equivalence picture picture-final pin-table check-floorplan test-check-floorplan ci-flow clean-flow FORCE
+	early equivalence picture picture-final pin-table check-floorplan test-check-floorplan ci-flow clean-flow FORCE \
+	eco-correlation test-eco-correlation
 
 # a stage runs again only when the sha256 of its inputs changes, because its stamp is
 # rewritten only then and make compares the stamp's date with the stage's outputs;
@@ -161,33 +162,91 @@ $(BUILD)/route/5_3_fill.def: $(BUILD)/route/final.sha256
 
 detail-route: $(BUILD)/route/5_3_fill.def
 
-# eco on the routed database: repair on extracted wires in both modes at ss and ff, routing only
-# its changes, and the final database, netlist and layout stream
-ECO_DB := $(BUILD)/route/5_3_fill
+# parasitics of a routed layout as the sign-off extracts them, by openroad from the DEF
+signoff_parasitics = PARASITICS_DEF=$(1) PARASITICS_SPEF=$(2).new openroad -no_splash -threads 1 -exit flow/parasitics.tcl \
+	> $(3) 2>&1 || { tail -5 $(3); exit 1; }; mv $(2).new $(2)
 
-$(BUILD)/eco/inputs.sha256: $(ECO_DB).def FORCE
-	$(call stamp,$(ECO_DB).odb $(MODE_SDC) $(FLOW_TCL) flow/eco.tcl flow/net_layers.tcl tools/hooks/route.tcl $(TOOLS),threads $(ROUTE_THREADS))
+# each mode at each corner in a session of its own, as the sign-off times them, side by side on a
+# thread each: the worst setup and hold, the ends under the eco's aims, and the constraints as
+# resolved at that corner; arguments: folder, spef, database
+SCENES := func_SS func_TT func_FF shift_SS shift_TT shift_FF capture_SS capture_TT capture_FF
+scene_sdc = $(if $(filter func,$(1)),$(FUNC_SDC),$(if $(filter shift,$(1)),$(SHIFT_SDC),$(CAPTURE_SDC)))
+define scene_timing
+	pids=""; $(foreach scene,$(SCENES),\
+	( SCENE_MODE=$(word 1,$(subst _, ,$(scene))) SCENE_CORNER=$(word 2,$(subst _, ,$(scene))) SCENE_OUT=$(1) \
+	SCENE_SPEF=$(2) FLOW_DB=$(3) FLOW_SDC="$(call scene_sdc,$(word 1,$(subst _, ,$(scene))))" THREADS=1 \
+	SCENE_SETUP_AIM=$(ECO_SETUP_AIM) SCENE_HOLD_AIM=$(ECO_HOLD_AIM) \
+	$(call layout,flow/scene_timing.tcl,$(1)/$(scene).log) && $(call check_layout_log,$(1)/$(scene).log) ) & pids="$$pids $$!";) \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; test $$status = 0
+	cat $(foreach scene,$(SCENES),$(1)/$(scene).txt) > $(1)/timing.txt
+endef
+ECO_SETUP_AIM := $(shell sed -n 's/^set eco_setup_margin //p' flow/settings.tcl)
+ECO_HOLD_AIM := $(shell sed -n 's/^set eco_hold_margin //p' flow/settings.tcl)
+SCENE_TCL := flow/settings.tcl flow/libraries.tcl flow/scene_timing.tcl $(TOOLS)
+
+# eco on the routed database: the input timed as the sign-off times it, then rounds of repair on
+# the sign-off's parasitics in both modes at SS and FF, routing only their changes, and the final
+# database, netlist and layout stream timed again
+ECO_DB := $(BUILD)/route/5_3_fill
+ECO_IN := $(BUILD)/eco/input
+
+$(ECO_IN)/inputs.sha256: $(ECO_DB).def FORCE
+	$(call stamp,$(ECO_DB).def $(MODE_SDC) flow/parasitics.tcl $(SCENE_TCL),aims $(ECO_SETUP_AIM) $(ECO_HOLD_AIM))
+
+$(ECO_IN)/timing.txt: $(ECO_IN)/inputs.sha256
+	$(call signoff_parasitics,$(ECO_DB).def,$(@D)/sge.spef,$(@D)/parasitics.log)
+	$(call scene_timing,$(@D),$(@D)/sge.spef,$(ECO_DB).odb)
+
+$(BUILD)/eco/inputs.sha256: $(ECO_IN)/timing.txt FORCE
+	$(call stamp,$(ECO_DB).odb $(ECO_IN)/sge.spef $(foreach scene,$(SCENES),$(ECO_IN)/$(scene).sdc) $(FLOW_TCL) \
+		flow/eco.tcl flow/parasitics.tcl flow/net_layers.tcl tools/hooks/route.tcl $(TOOLS),threads $(ROUTE_THREADS))
 
 $(BUILD)/eco/6_final.def: $(BUILD)/eco/inputs.sha256
-	FLOW_OUT=$(@D) FLOW_DB=$(ECO_DB).odb $(MODE_ENV) FLOW_STAGE_HOOK=tools/hooks/route.tcl \
-	THREADS=$(ROUTE_THREADS) $(call layout,flow/eco.tcl,$(@D)/eco.log)
+	FLOW_OUT=$(@D) FLOW_DB=$(ECO_DB).odb FLOW_SDC=$(ECO_IN)/func_SS.sdc ECO_SCENES=$(ECO_IN) ECO_SPEF=$(ECO_IN)/sge.spef \
+	FLOW_STAGE_HOOK=tools/hooks/route.tcl THREADS=$(ROUTE_THREADS) $(call layout,flow/eco.tcl,$(@D)/eco.log)
 	$(call check_layout_log,$(@D)/eco.log)
 	@cat $(@D)/reports/eco.txt
 
-eco: $(BUILD)/eco/6_final.def
-
 FINAL := $(BUILD)/eco/6_final
 
+# the final layout's parasitics, which the eco's figures, the views and the port paths read
+$(FINAL).spef: $(FINAL).def flow/parasitics.tcl
+	$(call signoff_parasitics,$<,$@,$(@D)/parasitics.log)
+
+$(BUILD)/eco/final/timing.txt: $(FINAL).spef $(MODE_SDC) $(SCENE_TCL)
+	mkdir -p $(@D)
+	$(call scene_timing,$(@D),$(FINAL).spef,$(FINAL).odb)
+
+eco: $(BUILD)/eco/final/timing.txt
+	@cat $(ECO_IN)/timing.txt $<
+
 # the eco must leave a layout with nothing to repair at zero margins as it came
-test-eco: $(FINAL).def
+test-eco: $(BUILD)/eco/final/timing.txt
 	rm -rf $(BUILD)/eco-unchanged
 	mkdir -p $(BUILD)/eco-unchanged
-	ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 FLOW_OUT=$(BUILD)/eco-unchanged FLOW_DB=$(FINAL).odb $(MODE_ENV) \
+	ECO_SETUP_MARGIN=0 ECO_HOLD_MARGIN=0 FLOW_OUT=$(BUILD)/eco-unchanged FLOW_DB=$(FINAL).odb \
+	FLOW_SDC=$(BUILD)/eco/final/func_SS.sdc ECO_SCENES=$(BUILD)/eco/final ECO_SPEF=$(FINAL).spef \
 	FLOW_STAGE_HOOK=tools/hooks/route.tcl THREADS=$(ROUTE_THREADS) \
 	$(call layout,flow/eco.tcl,$(BUILD)/eco-unchanged/eco.log)
 	grep -q "^nothing to repair" $(BUILD)/eco-unchanged/reports/eco.txt
 	cmp $(FINAL).def $(BUILD)/eco-unchanged/6_final.def
 	@echo "the eco leaves the final layout as it came, with nothing to repair at zero margins"
+
+# the eco's worst setup and hold by scene against the sign-off's on the same layout: within 1 ps,
+# or worse; it reads the report of the last make signoff
+SIGNOFF_REPORT ?= build/signoff/sge/report.json
+eco-correlation: $(BUILD)/eco/final/timing.txt
+	python3 flow/eco_correlation.py $< $(SIGNOFF_REPORT) > $(BUILD)/eco/correlation.txt || { cat $(BUILD)/eco/correlation.txt; exit 1; }
+	@cat $(BUILD)/eco/correlation.txt
+
+# the comparison must fail where the eco reads the functional hold at FF 4.1 ps better, as the
+# two-corner eco on the router's own parasitics read release 1.6's layout
+test-eco-correlation: $(BUILD)/eco/final/timing.txt
+	mkdir -p $(BUILD)/eco/rejects
+	awk '$$1 == "func" && $$2 == "FF" { $$6 = sprintf("%.2f", $$6 + 4.1) } { print }' $< > $(BUILD)/eco/rejects/timing.txt
+	! python3 flow/eco_correlation.py $(BUILD)/eco/rejects/timing.txt $(SIGNOFF_REPORT) > $(BUILD)/eco/rejects/correlation.txt
+	grep -q "^func  *FF .*FAIL: the eco reads better" $(BUILD)/eco/rejects/correlation.txt
+	@echo "eco_correlation.py fails on an eco that reads the functional hold at FF 4.1 ps better, as it must"
 
 # worst capture-mode paths by domain and from the reset ports, one corner a session
 capture-paths: $(FINAL).def flow/capture_paths.tcl flow/extracted.tcl flow/libraries.tcl $(CAPTURE_SDC)
@@ -326,7 +385,7 @@ signoff: $(DELIVERED).gds
 	status=0; \
 	signoff run signoff/sge.toml -j 8 --out build/signoff/sge $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k clock-report-final netsim-scan-final netsim-xcheck-final macro-clocks-final capture-final check-final \
-		check-views || status=1; \
+		check-views eco-correlation test-eco-correlation || status=1; \
 	exit $$status
 
 # netlist simulations of the placed design: a flush of every scan chain, and outputs known after reset

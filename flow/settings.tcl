@@ -69,9 +69,10 @@ foreach flavor {R L SL} {
 }
 
 # eco
-# setup and hold slack that the repair on extracted wires aims for, in ps
-# hold aims 7 ps high because sign-off read hold at the sram inputs up to 4.4 ps below the
-# repair's own figure
+# setup and hold slack that the repair aims for in every mode at SS and FF, in ps, on the sign-off's
+# parasitics and with each corner's constraints as the sign-off resolves them
+# the hold aim was set to 7 ps when the repair timed the router's own extraction, which read hold
+# up to 4.4 ps above the sign-off; the stage now reads what the sign-off reads, and the aim stays
 set eco_setup_margin 2
 set eco_hold_margin 7
 
