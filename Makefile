@@ -28,7 +28,7 @@ TOOLS := tools/tools.mk tools/hooks/layout.tcl
 	netsim-scan netsim-scan-rejects netsim-xcheck netsim-xcheck-rejects netsim-scan-final netsim-xcheck-final check-final \
 	macro-clocks macro-clocks-rejects macro-clocks-final capture-test capture-rejects capture-final \
 	early equivalence picture picture-final pin-table check-floorplan test-check-floorplan ci-flow clean-flow FORCE \
-	eco-correlation test-eco-correlation
+	test-port-arcs eco-correlation test-eco-correlation
 
 # a stage runs again only when the sha256 of its inputs changes, because its stamp is
 # rewritten only then and make compares the stamp's date with the stage's outputs;
@@ -287,8 +287,9 @@ VIEWS := $(BUILD)/views
 # the timing models are written without the port drivers, because a model may count the clock driver into every arc
 VIEWS_SDC := constraints/func.sdc
 
-$(VIEWS)/inputs.sha256: $(DELIVERED).def FORCE
-	$(call stamp,$(DELIVERED).odb $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) flow/settings.tcl flow/libraries.tcl flow/views.tcl flow/clock_sources.tcl flow/clock_tree_paths.py $(TOOLS),threads $(THREADS))
+$(VIEWS)/inputs.sha256: $(DELIVERED).def $(DELIVERED).spef FORCE
+	$(call stamp,$(DELIVERED).odb $(DELIVERED).spef $(FUNC_SDC) $(SHIFT_SDC) $(CAPTURE_SDC) flow/settings.tcl flow/libraries.tcl \
+		flow/views.tcl flow/clock_sources.tcl flow/clock_tree_paths.py flow/model_margins.py $(TOOLS),threads $(THREADS))
 
 # lef, netlist and sdc, on the slow corner's spef
 $(VIEWS)/sge.lef: $(VIEWS)/sge_ss.lib
@@ -296,9 +297,10 @@ $(VIEWS)/sge.lef: $(VIEWS)/sge_ss.lib
 	$(call layout,flow/views.tcl,$(@D)/common.log)
 	$(call check_layout_log,$(@D)/common.log)
 
-# one corner a session, with its spef beside its liberty
+# one corner a session, with its spef beside its liberty; the clock-to-output arcs get the
+# derates and the margins of flow/model_margins.py
 $(VIEWS)/sge_%.lib: $(VIEWS)/inputs.sha256
-	VIEWS_STEP=$* FLOW_OUT=$(@D) FLOW_DB=$(DELIVERED).odb FLOW_SDC="$(VIEWS_SDC)" \
+	VIEWS_STEP=$* FLOW_OUT=$(@D) FLOW_DB=$(DELIVERED).odb FLOW_SDC="$(VIEWS_SDC)" VIEWS_SPEF=$(DELIVERED).spef \
 	$(call layout,flow/views.tcl,$(@D)/$*.log)
 	$(call check_layout_log,$(@D)/$*.log)
 
@@ -324,7 +326,9 @@ $(VIEWS)/sge.stil: $(VIEWS)/sge.lef $(STIL_WRITER)
 views: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib $(VIEWS)/sge_shift.sdc $(VIEWS)/sge_capture.sdc $(VIEWS)/sge.stil \
 	$(DELIVERED).gds
 
-# port paths of the timing models against the routed block, one corner a session
+# port paths of the timing models against the routed block, one corner a session: every bit of
+# every interface, the block with the sign-off's derates and the model with none, as a tile uses
+# it; it fails on an optimistic arc and on one over 5 ps pessimistic
 $(VIEWS)/arcs_%.txt: $(VIEWS)/sge_%.lib flow/port_arcs.tcl flow/libraries.tcl constraints/arcs.sdc
 	ARCS_VIEW=block ARCS_CORNER=$* FLOW_OUT=$(@D) FLOW_DB=$(DELIVERED).odb \
 	$(call layout,flow/port_arcs.tcl,$(@D)/arcs_$*_block.log)
@@ -334,7 +338,21 @@ $(VIEWS)/arcs_%.txt: $(VIEWS)/sge_%.lib flow/port_arcs.tcl flow/libraries.tcl co
 	$(call check_layout_log,$(@D)/arcs_$*_model.log)
 
 port-arcs: $(VIEWS)/arcs_ss.txt $(VIEWS)/arcs_ff.txt
-	@cat $^
+	@for corner in ss ff; do sed -n '/interface check/,$$p' $(VIEWS)/arcs_$$corner.txt; done
+
+# the comparison must fail on the slow model as the writer left it, with the tree's tables
+# measured but without the derates on its clock-to-output arcs and without the margins
+test-port-arcs: $(VIEWS)/arcs_ss.txt
+	rm -rf $(VIEWS)/rejects/arcs
+	mkdir -p $(VIEWS)/rejects/arcs
+	cp $(VIEWS)/arcs_ss_block.txt $(VIEWS)/rejects/arcs/
+	! ARCS_LIB=$(VIEWS)/sge_ss_tree.lib ARCS_VIEW=model ARCS_CORNER=ss FLOW_OUT=$(VIEWS)/rejects/arcs \
+		$(call layout,flow/port_arcs.tcl,$(VIEWS)/rejects/arcs/arcs_ss_model.log)
+	grep -q "^FAIL: .* arcs of the model are optimistic" $(VIEWS)/rejects/arcs/arcs_ss_compare.txt
+	grep -Eq "^SS +axil +s_axil_araddr\[3\] +setup .* optimistic" $(VIEWS)/rejects/arcs/arcs_ss_compare.txt
+	grep -Eq "^SS +force +output max +[0-9]+ +[0-9]+\.[0-9]+ " $(VIEWS)/rejects/arcs/arcs_ss_compare.txt
+	test ! -e $(VIEWS)/rejects/arcs/arcs_ss.txt
+	@echo "port_arcs.tcl fails on the slow model without its derates and margins, as it must"
 
 $(VIEWS)/check.txt: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib $(VIEWS)/sge_shift.sdc $(VIEWS)/sge_capture.sdc \
 		$(VIEWS)/sge.stil flow/check_views.py $(STIL_WRITER) design.json $(RTL)
@@ -385,7 +403,7 @@ signoff: $(DELIVERED).gds
 	status=0; \
 	signoff run signoff/sge.toml -j 8 --out build/signoff/sge $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k clock-report-final netsim-scan-final netsim-xcheck-final macro-clocks-final capture-final check-final \
-		check-views eco-correlation test-eco-correlation || status=1; \
+		check-views port-arcs test-port-arcs eco-correlation test-eco-correlation || status=1; \
 	exit $$status
 
 # netlist simulations of the placed design: a flush of every scan chain, and outputs known after reset

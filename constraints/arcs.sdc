@@ -16,10 +16,8 @@ set_clock_uncertainty -hold 8 [all_clocks]
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 
 # derates
-# the timing model carries these derates in its port checks but not in its clock to output
-# arcs, and -cell_check is left off, so on the model they scale the output arcs alone
-set_timing_derate -early 0.95 -cell_delay -net_delay
-set_timing_derate -late 1.05 -cell_delay -net_delay
+# none here: flow/port_arcs.tcl sets the sign-off's derates on the routed block alone, because a
+# tile uses the timing model with no derate on its instance
 
 # port slews and loads
 set_input_transition 20 [all_inputs]

@@ -7,6 +7,9 @@ import sys
 TOLERANCE = 0.01
 GROUPS = ("min_clock_tree_path", "max_clock_tree_path")
 TABLES = ("cell_rise", "cell_fall")
+# every sink and the registers and sram clock pins without the dividers, both without derates,
+# and the latter with the constraints' derates, which the tables get
+GROUP_NAMES = ("all", "balanced", "derated")
 
 
 def read_text(path):
@@ -37,14 +40,14 @@ def read_figures(path):
             continue
         if words[0] == "index":
             index = [float(word) for word in words[1:]]
-        elif len(words) > 3 and words[0] in ("all", "balanced") and words[1] in ("min", "max") \
+        elif len(words) > 3 and words[0] in GROUP_NAMES and words[1] in ("min", "max") \
                 and words[2] in ("rise", "fall"):
             figures[tuple(words[:3])] = [float(word) for word in words[3:]]
         else:
             raise ValueError("%s line %d: unparsed %r" % (path, number, line))
     if not index:
         raise ValueError("%s has no index line" % path)
-    for group in ("all", "balanced"):
+    for group in GROUP_NAMES:
         for side in ("min", "max"):
             for edge in ("rise", "fall"):
                 values = figures.get((group, side, edge))
@@ -163,9 +166,15 @@ def main(written_path, figures_path, out_path):
         check(all(value >= other for value, other in zip(low, figures[("all", "min", edge)]))
               and all(value <= other for value, other in zip(high, figures[("all", "max", edge)])),
               "balanced %s figures lie within those of every sink" % edge)
-        print("%s at %g ps slew: min %.2f (was %.2f), max %.2f (was %.2f), mean of the two %.2f ps"
+        early = figures[("derated", "min", edge)]
+        late = figures[("derated", "max", edge)]
+        check(all(value <= other for value, other in zip(early, low))
+              and all(value >= other for value, other in zip(late, high)),
+              "derated %s min stays at or below the min without derates, and max at or above the max without them" % edge)
+        print("%s at %g ps slew: min %.2f (was %.2f), max %.2f (was %.2f), mean of the two %.2f ps, "
+              "with derates min %.2f and max %.2f"
               % (edge, index[0], low[0], figures[("all", "min", edge)][0], high[0],
-                 figures[("all", "max", edge)][0], (low[0] + high[0]) / 2))
+                 figures[("all", "max", edge)][0], (low[0] + high[0]) / 2, early[0], late[0]))
 
     if faults:
         print("%d checks failed, %s not written" % (len(faults), out_path))
@@ -176,11 +185,11 @@ def main(written_path, figures_path, out_path):
         start, end, _ = paths[kind]
         indent = re.match(r"\s*", text[start:]).group(0)
         side = kind[:3]
-        tables = {table: figures[("balanced", side, table[5:])] for table in TABLES}
+        tables = {table: figures[("derated", side, table[5:])] for table in TABLES}
         text = text[:start] + group_text(kind, template, tables, indent) + text[end:]
     with open(out_path, "w") as handle:
         handle.write(text)
-    print("clock tree paths of clk at the registers and sram clock pins written to %s" % out_path)
+    print("clock tree paths of clk at the registers and sram clock pins, with derates, written to %s" % out_path)
     return 0
 
 

@@ -22,12 +22,12 @@ read_macro_libraries
 read_db $::env(FLOW_DB)
 
 # parasitics
-# the model is timed on the spef as written, so that the two views of a corner agree, and the
+# the sign-off's extraction of the final layout (flow/parasitics.tcl), which the kit's single set
+# of rules gives alike to SS and FF; each view of a corner is written beside its copy, and the
 # common, shift and capture steps read the slow corner's, so they run after that corner
 set name sge_[string tolower $corner]
 if {$step ni {common shift capture}} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $out/$name.spef
+    file copy -force $::env(VIEWS_SPEF) $out/$name.spef
 }
 read_spef $out/$name.spef
 
@@ -48,6 +48,9 @@ foreach sdc $::env(FLOW_SDC) {
     read_sdc $sdc
 }
 set_propagated_clock [all_clocks]
+# as at sign-off, the parasitics once more after the constraints, since a net's reduced model is
+# kept from the first arrival that the port budgets asked for
+read_spef $out/$name.spef
 
 if {$step eq "common"} {
     # abstract
@@ -98,48 +101,58 @@ if {$step eq "common"} {
         error "views: no register found behind a generated clock, so the divider would stay a sink of clk"
     }
 
-    # earliest and latest arrival of each clock edge at every sink, with and without the dividers,
-    # at each input slew of the written table and without derates, as the writer takes them
-    unset_timing_derate
-    set sinks [all_registers -clock_pins]
-    set figures {}
-    foreach slew [split $index ,] {
-        set_input_transition $slew [get_ports clk]
-        set found {}
-        foreach pin $sinks {
-            set groups {all balanced}
-            if {[get_full_name [get_property $pin instance]] in $dividers} {
-                set groups {all}
-            }
-            with_output_to_variable report {report_arrival -digits 5 $pin}
-            foreach line [split $report \n] {
-                if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
-                    set edge rise
-                    set time 0.0
-                } elseif {[regexp {^\((\S+) v\) r \S+ f ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
-                    set edge fall
-                    set time [expr {[get_property [get_clocks $clock] period] / 2.0}]
+    # earliest and latest arrival of each clock edge at every sink, at each input slew of the
+    # written table: first with the constraints' derates, at the registers and sram clock pins,
+    # which the model's tables get, since the block's checks carry them; then without derates and
+    # with and without the dividers, as the writer takes them, for the check of its tables
+    proc tree_arrivals {sinks dividers index derated} {
+        set figures {}
+        set names [expr {$derated ? {derated} : {all balanced}}]
+        foreach slew [split $index ,] {
+            set_input_transition $slew [get_ports clk]
+            set found {}
+            foreach pin $sinks {
+                set divider [expr {[get_full_name [get_property $pin instance]] in $dividers}]
+                if {$derated} {
+                    set groups [expr {$divider ? {} : {derated}}]
                 } else {
-                    continue
+                    set groups [expr {$divider ? {all} : {all balanced}}]
                 }
-                foreach group $groups {
-                    dict lappend found "$group min $edge" [expr {$early - $time}]
-                    dict lappend found "$group max $edge" [expr {$late - $time}]
-                }
-            }
-        }
-        foreach group {all balanced} {
-            foreach side {min max} {
-                foreach edge {rise fall} {
-                    set key "$group $side $edge"
-                    if {![dict exists $found $key]} {
-                        error "views: no $edge arrival of a clock at the $group sinks"
+                with_output_to_variable report {report_arrival -digits 5 $pin}
+                foreach line [split $report \n] {
+                    if {[regexp {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+                        set edge rise
+                        set time 0.0
+                    } elseif {[regexp {^\((\S+) v\) r \S+ f ([-0-9.]+):([-0-9.]+)} $line -> clock early late]} {
+                        set edge fall
+                        set time [expr {[get_property [get_clocks $clock] period] / 2.0}]
+                    } else {
+                        continue
                     }
-                    dict lappend figures $key [format %.5f [tcl::mathfunc::$side {*}[dict get $found $key]]]
+                    foreach group $groups {
+                        dict lappend found "$group min $edge" [expr {$early - $time}]
+                        dict lappend found "$group max $edge" [expr {$late - $time}]
+                    }
+                }
+            }
+            foreach group $names {
+                foreach side {min max} {
+                    foreach edge {rise fall} {
+                        set key "$group $side $edge"
+                        if {![dict exists $found $key]} {
+                            error "views: no $edge arrival of a clock at the $group sinks"
+                        }
+                        dict lappend figures $key [format %.5f [tcl::mathfunc::$side {*}[dict get $found $key]]]
+                    }
                 }
             }
         }
+        return $figures
     }
+    set sinks [all_registers -clock_pins]
+    set figures [tree_arrivals $sinks $dividers $index 1]
+    unset_timing_derate
+    set figures [dict merge $figures [tree_arrivals $sinks $dividers $index 0]]
     set channel [open $out/${name}_tree.txt w]
     puts $channel "index [split $index ,]"
     dict for {key values} $figures {
@@ -147,5 +160,10 @@ if {$step eq "common"} {
     }
     close $channel
     puts [exec python3 [file join [file dirname [info script]] clock_tree_paths.py] \
-        $out/${name}_written.lib $out/${name}_tree.txt $out/$name.lib]
+        $out/${name}_written.lib $out/${name}_tree.txt $out/${name}_tree.lib]
+
+    # derates on the clock-to-output arcs and the margins of flow/model_margins.py, so that a tile
+    # uses the model with no derate of its own
+    puts [exec python3 [file join [file dirname [info script]] model_margins.py] \
+        $out/${name}_tree.lib [lindex $::env(FLOW_SDC) 0] $out/$name.lib]
 }
