@@ -28,7 +28,7 @@ TOOLS := tools/tools.mk tools/hooks/layout.tcl
 	netsim-scan netsim-scan-rejects netsim-xcheck netsim-xcheck-rejects netsim-scan-final netsim-xcheck-final check-final \
 	macro-clocks macro-clocks-rejects macro-clocks-final capture-test capture-rejects capture-final \
 	early equivalence picture picture-final pin-table check-floorplan test-check-floorplan ci-flow clean-flow FORCE \
-	test-port-arcs eco-correlation test-eco-correlation
+	test-port-arcs port-arcs-tile-derates eco-correlation test-eco-correlation
 
 # a stage runs again only when the sha256 of its inputs changes, because its stamp is
 # rewritten only then and make compares the stamp's date with the stage's outputs;
@@ -339,6 +339,16 @@ $(VIEWS)/arcs_%.txt: $(VIEWS)/sge_%.lib flow/port_arcs.tcl flow/libraries.tcl co
 
 port-arcs: $(VIEWS)/arcs_ss.txt $(VIEWS)/arcs_ff.txt
 	@for corner in ss ff; do sed -n '/interface check/,$$p' $(VIEWS)/arcs_$$corner.txt; done
+
+# the pessimism that a tile adds where it derates the model's instance too, against the rule of use
+port-arcs-tile-derates: $(VIEWS)/arcs_ss.txt $(VIEWS)/arcs_ff.txt
+	rm -rf $(VIEWS)/tile_derates
+	mkdir -p $(VIEWS)/tile_derates
+	for corner in ss ff; do \
+		cp $(VIEWS)/arcs_$${corner}_block.txt $(VIEWS)/sge_$$corner.lib $(VIEWS)/tile_derates/ && \
+		ARCS_TILE_DERATES=1 ARCS_VIEW=model ARCS_CORNER=$$corner FLOW_OUT=$(VIEWS)/tile_derates \
+		$(call layout,flow/port_arcs.tcl,$(VIEWS)/tile_derates/arcs_$${corner}_model.log) || exit 1; \
+		sed -n '/interface check/,$$p' $(VIEWS)/tile_derates/arcs_$$corner.txt; done
 
 # the comparison must fail on the slow model as the writer left it, with the tree's tables
 # measured but without the derates on its clock-to-output arcs and without the margins

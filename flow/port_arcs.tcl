@@ -65,6 +65,13 @@ if {$view eq "block"} {
     # a net's reduced model is kept from the first arrival asked for
     read_spef $out/$name.spef
 }
+# ARCS_TILE_DERATES=1: a tile that derates the model's instance too, against the rule of use, to
+# show the pessimism that this adds; the bound on pessimism is then not applied
+set tile_derates [expr {$view eq "model" && [info exists ::env(ARCS_TILE_DERATES)] && $::env(ARCS_TILE_DERATES)}]
+if {$tile_derates} {
+    set_timing_derate -early 0.95 -cell_delay [get_cells u_sge]
+    set_timing_derate -late 1.05 -cell_delay [get_cells u_sge]
+}
 
 # port paths
 # every bit of every interface in each direction; a port with no timed path, such as a data bit
@@ -150,7 +157,7 @@ if {$view eq "model"} {
             lappend faults [format "%s %s is optimistic by %.2f ps" $port $check $difference]
         } else {
             set errs pessimistic
-            if {-$difference > $pessimism_bound} {
+            if {-$difference > $pessimism_bound && !$tile_derates} {
                 lappend faults [format "%s %s is pessimistic by %.2f ps, over %.1f ps" $port $check [expr {-$difference}] $pessimism_bound]
             }
         }
@@ -180,6 +187,9 @@ if {$view eq "model"} {
     if {[llength $faults]} {
         lappend lines "" "FAIL: [llength $faults] arcs of the model are optimistic, or pessimistic beyond $pessimism_bound ps:"
         lappend lines {*}[lrange $faults 0 19]
+    } elseif {$tile_derates} {
+        lappend lines "" "$corner: no arc of the model is optimistic with the tile's derates on its instance too;\
+            the pessimism that these add is the last column"
     } else {
         lappend lines "" "$corner: no arc of the model is optimistic, and none pessimistic beyond $pessimism_bound ps"
     }
