@@ -249,9 +249,9 @@ test-eco-correlation: $(BUILD)/eco/final/timing.txt
 	@echo "eco_correlation.py fails on an eco that reads the functional hold at FF 4.1 ps better, as it must"
 
 # worst capture-mode paths by domain and from the reset ports, one corner a session
-capture-paths: $(FINAL).def flow/capture_paths.tcl flow/extracted.tcl flow/libraries.tcl $(CAPTURE_SDC)
+capture-paths: $(FINAL).def $(FINAL).spef flow/capture_paths.tcl flow/extracted.tcl flow/libraries.tcl $(CAPTURE_SDC)
 	for corner in SS FF; do \
-		PATHS_CORNER=$$corner PATHS_REPORT=$(dir $<)capture_paths_$$corner.txt FLOW_DB=$(FINAL).odb \
+		PATHS_CORNER=$$corner PATHS_REPORT=$(dir $<)capture_paths_$$corner.txt FLOW_DB=$(FINAL).odb PATHS_SPEF=$(FINAL).spef \
 		FLOW_SDC="$(CAPTURE_SDC)" $(call layout,flow/capture_paths.tcl,$(dir $<)capture_paths_$$corner.log); \
 	done
 
@@ -261,6 +261,7 @@ MACRO_PATHS_FROM ?= $(FINAL)
 macro-paths: $(MACRO_PATHS_FROM).def flow/macro_paths.tcl flow/extracted.tcl flow/libraries.tcl $(FUNC_SDC)
 	for corner in SS FF; do \
 		PATHS_CORNER=$$corner PATHS_REPORT=$(dir $<)macro_paths_$$corner.txt FLOW_DB=$(MACRO_PATHS_FROM).odb \
+		PATHS_SPEF=$(MACRO_PATHS_FROM).spef \
 		FLOW_SDC="$(FUNC_SDC)" $(call layout,flow/macro_paths.tcl,$(dir $<)macro_paths_$$corner.log); \
 	done
 
@@ -270,11 +271,12 @@ $(FINAL).gds: %.gds: %.def flow/stream.py
 
 gds: $(FINAL).gds
 
-# insertion, skew and offset on a final layout's extracted wires, one corner a session
-clock_report_final = CLOCK_CORNER=$(1) CLOCK_DB=$(2).odb CLOCK_REPORT=$@.new CLOCK_PARASITICS=extracted \
+# insertion, skew and offset on a final layout's parasitics as the sign-off extracts them, one
+# corner a session
+clock_report_final = CLOCK_CORNER=$(1) CLOCK_DB=$(2).odb CLOCK_REPORT=$@.new CLOCK_PARASITICS=signoff CLOCK_SPEF=$(2).spef \
 	FLOW_SDC="$(FUNC_SDC)" $(call layout,flow/clock_report.tcl,$(@D)/clock_$(1).log) && mv $@.new $@
 
-$(BUILD)/eco/clock_%.txt: $(FINAL).def flow/clock_report.tcl flow/clock_sources.tcl flow/libraries.tcl
+$(BUILD)/eco/clock_%.txt: $(FINAL).def $(FINAL).spef flow/clock_report.tcl flow/clock_sources.tcl flow/libraries.tcl
 	$(call clock_report_final,$*,$(FINAL))
 
 clock-report-final: $(BUILD)/eco/clock_SS.txt $(BUILD)/eco/clock_TT.txt $(BUILD)/eco/clock_FF.txt

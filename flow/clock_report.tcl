@@ -27,7 +27,11 @@ foreach sdc $::env(FLOW_SDC) {
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
 set_propagated_clock [all_clocks]
-if {$parasitics eq "extracted"} {
+if {$parasitics eq "signoff"} {
+    # the sign-off's extraction of a final layout (flow/parasitics.tcl); the router's own extraction
+    # runs after setRC.tcl, which writes the cut resistances in kilohms where ohms are meant
+    read_spef $::env(CLOCK_SPEF)
+} elseif {$parasitics eq "extracted"} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     set spef [file rootname $report_file].spef
     write_spef $spef

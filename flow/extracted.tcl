@@ -13,10 +13,16 @@ set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
     read_sdc $sdc
 }
-source $platform_dir/setRC.tcl
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-set spef [file rootname $report_file].spef
-write_spef $spef
-read_spef $spef
-file delete $spef
+# the sign-off's parasitics where the layout has them (flow/parasitics.tcl), else the router's own
+# extraction; setRC.tcl is not read before it, since it writes the cut resistances in kilohms
+# where the database holds ohms
+if {[info exists ::env(PATHS_SPEF)] && [file exists $::env(PATHS_SPEF)]} {
+    read_spef $::env(PATHS_SPEF)
+} else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    set spef [file rootname $report_file].spef
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
+}
