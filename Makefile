@@ -163,6 +163,7 @@ $(BUILD)/route/5_3_fill.def: $(BUILD)/route/final.sha256
 detail-route: $(BUILD)/route/5_3_fill.def
 
 # parasitics of a routed layout as the sign-off extracts them, by openroad from the DEF
+PARASITICS_TCL := flow/parasitics.tcl flow/read_def.tcl
 signoff_parasitics = PARASITICS_DEF=$(1) PARASITICS_SPEF=$(2).new openroad -no_splash -threads 1 -exit flow/parasitics.tcl \
 	> $(3) 2>&1 || { tail -5 $(3); exit 1; }; mv $(2).new $(2)
 
@@ -191,7 +192,7 @@ ECO_DB := $(BUILD)/route/5_3_fill
 ECO_IN := $(BUILD)/eco/input
 
 $(ECO_IN)/inputs.sha256: $(ECO_DB).def FORCE
-	$(call stamp,$(ECO_DB).def $(MODE_SDC) flow/parasitics.tcl $(SCENE_TCL),aims $(ECO_SETUP_AIM) $(ECO_HOLD_AIM))
+	$(call stamp,$(ECO_DB).def $(MODE_SDC) $(PARASITICS_TCL) $(SCENE_TCL),aims $(ECO_SETUP_AIM) $(ECO_HOLD_AIM))
 
 $(ECO_IN)/timing.txt: $(ECO_IN)/inputs.sha256
 	$(call signoff_parasitics,$(ECO_DB).def,$(@D)/sge.spef,$(@D)/parasitics.log)
@@ -199,7 +200,7 @@ $(ECO_IN)/timing.txt: $(ECO_IN)/inputs.sha256
 
 $(BUILD)/eco/inputs.sha256: $(ECO_IN)/timing.txt FORCE
 	$(call stamp,$(ECO_DB).odb $(ECO_IN)/sge.spef $(foreach scene,$(SCENES),$(ECO_IN)/$(scene).sdc) $(FLOW_TCL) \
-		flow/eco.tcl flow/parasitics.tcl flow/net_layers.tcl tools/hooks/route.tcl $(TOOLS),threads $(ROUTE_THREADS))
+		flow/eco.tcl $(PARASITICS_TCL) flow/net_layers.tcl tools/hooks/route.tcl $(TOOLS),threads $(ROUTE_THREADS))
 
 $(BUILD)/eco/6_final.def: $(BUILD)/eco/inputs.sha256
 	FLOW_OUT=$(@D) FLOW_DB=$(ECO_DB).odb FLOW_SDC=$(ECO_IN)/func_SS.sdc ECO_SCENES=$(ECO_IN) ECO_SPEF=$(ECO_IN)/sge.spef \
@@ -210,7 +211,7 @@ $(BUILD)/eco/6_final.def: $(BUILD)/eco/inputs.sha256
 FINAL := $(BUILD)/eco/6_final
 
 # the final layout's parasitics, which the eco's figures, the views and the port paths read
-$(FINAL).spef: $(FINAL).def flow/parasitics.tcl
+$(FINAL).spef: $(FINAL).def $(PARASITICS_TCL)
 	$(call signoff_parasitics,$<,$@,$(@D)/parasitics.log)
 
 $(BUILD)/eco/final/timing.txt: $(FINAL).spef $(MODE_SDC) $(SCENE_TCL)

@@ -13,6 +13,8 @@ usage: model_margins.py IN.lib CONSTRAINTS.sdc OUT.lib
 import re
 import sys
 
+from clock_tree_paths import block
+
 # margins in ps, each the largest optimistic error that make port-arcs measured on the model with
 # derates and without margins, over every bit of every interface at SS and FF, rounded up to the
 # next 0.5 ps; measured on release 1.6's delivered layout with the sign-off's parasitics
@@ -52,20 +54,6 @@ def read_derates(path):
     return found
 
 
-def block(text, start):
-    """Span of the brace group that opens at or after start."""
-    opening = text.index("{", start)
-    depth = 0
-    for position in range(opening, len(text)):
-        if text[position] == "{":
-            depth += 1
-        elif text[position] == "}":
-            depth -= 1
-            if depth == 0:
-                return opening, position + 1
-    raise ValueError("unbalanced braces after %r" % text[start:start + 40])
-
-
 def scale_tables(body, names, factor, offset):
     """The body with every values() of the named tables as factor * value + offset."""
     count = 0
@@ -80,6 +68,14 @@ def scale_tables(body, names, factor, offset):
 
     pattern = r"(\b(?:%s)\(\w+\)\s*\{\s*values\()((?:\s*\"[^\"]*\"\s*,?\s*\\?\s*)+)\);" % "|".join(names)
     return re.sub(pattern, table, body), count
+
+
+def scaled(body, names, factor, offset, counts, pin, kind):
+    """scale_tables, which must find one of the given numbers of tables in the group."""
+    body, tables = scale_tables(body, names, factor, offset)
+    if tables not in counts:
+        raise ValueError("pin %s has %d of the tables %s in a %s group" % (pin, tables, ", ".join(names), kind))
+    return body
 
 
 def main(in_path, sdc_path, out_path):
@@ -111,14 +107,10 @@ def main(in_path, sdc_path, out_path):
                     raise ValueError("pin %s has a %s arc from clk, which is not scaled" % (pin.group(1), kind))
                 side = "early" if re.search(r"\bsdf_cond\s*:", body) else "late"
                 offset = OUTPUT_LATE_MARGIN if side == "late" else -OUTPUT_EARLY_MARGIN
-                body, tables = scale_tables(body, DELAY_TABLES, derates[side], offset)
-                if tables != 2:
-                    raise ValueError("pin %s has %d delay tables in a %s group" % (pin.group(1), tables, side))
+                body = scaled(body, DELAY_TABLES, derates[side], offset, (2,), pin.group(1), side)
                 counts[side] += 1
             elif related and related.group(1) == "clk" and kind in CHECKS:
-                body, tables = scale_tables(body, CONSTRAINT_TABLES, 1.0, CHECKS[kind])
-                if tables not in (1, 2):
-                    raise ValueError("pin %s has %d constraint tables in a %s group" % (pin.group(1), tables, kind))
+                body = scaled(body, CONSTRAINT_TABLES, 1.0, CHECKS[kind], (1, 2), pin.group(1), kind)
                 counts[kind] += 1
             new_pin.append(pin_text[inner:t_start])
             new_pin.append(body)

@@ -2,15 +2,8 @@
 # the sign-off reads the layout from its DEF and extracts it with the kit's rules and the kit's
 # cut resistances; the router's own extraction read hold at the fast corner up to 4.1 ps better
 # on release 1.6's delivered layout, so every stage that judges routed timing reads these
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach flavor {R L SL} {
-    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
-}
-foreach macro {fakeram_256x128 fakeram_256x64} {
-    read_lef $platform_dir/lef/$macro.lef
-}
-read_def $::env(PARASITICS_DEF)
+source [file join [file dirname [info script]] read_def.tcl]
+read_layout_def $::env(PARASITICS_DEF)
 
 # cut resistances: the technology LEF has none, so they come from the kit's setRC.tcl, in
 # kilohms there and in ohms here, as the router's own databases hold them
