@@ -97,7 +97,13 @@ if {[llength $unread]} {
 
 set lines {}
 lappend lines "clock tree of sge at $corner, from $::env(CLOCK_DB)"
-lappend lines "rising-edge arrivals in ps, midway between early and late, on [expr {$parasitics eq {extracted} ? {extracted parasitics} : "$parasitics estimates"}]"
+set source "$parasitics estimates"
+if {$parasitics eq "extracted"} {
+    set source "extracted parasitics"
+} elseif {$parasitics eq "signoff"} {
+    set source "the sign-off's parasitics (flow/parasitics.tcl)"
+}
+lappend lines "rising-edge arrivals in ps, midway between early and late, on $source"
 lappend lines ""
 lappend lines [format "%-10s %6s %8s %8s %8s %8s" group pins mean min max limit]
 foreach group {clk cfg_clk sram divider} {
