@@ -4,17 +4,17 @@ Salpinx-SGE integration
 The gather engine ``sge`` is delivered to the tile as one flat ASAP7 hard
 macro, routed and streamed, with its abstract, timing models at SS and FF,
 netlist, parasitics and constraints. It holds ten SRAM macros, each clocked
-through a clock gate of its own, and about 60,000 cells (60,060), runs on
+through a clock gate of its own, and about 60,000 cells (60,126), runs on
 ``clk`` at 1.125 GHz and makes its configuration clock ``cfg_clk`` inside
 the block, in phase with the tile's divided clock through ``cfg_phase``.
 What is seen at its ports and registers is given in the interface document
 (``doc/interface.rst``), and the structure behind it in the specification
-(``doc/specification.rst``). The delivered layout is release 1.6's, laid
+(``doc/specification.rst``). The delivered layout is release 1.7's, laid
 out from the RTL of release 1.3 in ``rtl/`` on release 1.2's outline, pins,
 pin order, macro places and power grid. Figures, positions and scan chains
-come from that layout as built at ``4f0558e``, and from its sign-off and
-own checks (``runs/13_global_route_edges.rst``), unless the text names
-another run. What each release changed for the tile is given in
+come from that layout as built from the code of ``73d4eba``, and from its
+sign-off and own checks (``runs/14_eco_timing.rst``,
+``runs/14_timing_models.rst``), unless the text names another run. What each release changed for the tile is given in
 the release notes (``doc/releases.rst``).
 
 Outline
@@ -126,8 +126,9 @@ gate). The budgets below are the delays outside the block, taken from
 ``constraints/func.sdc``, ``constraints/shift.sdc`` and
 ``constraints/capture.sdc``. Each counts from the
 mean arrival of its clock at the block's registers. The constraints name as
-reference the register clock pin whose arrival lies nearest that mean over
-all corners, so a budget follows the latency of that register. The minimum
+reference the register clock pin whose arrival lies nearest that mean at
+the corner that is timed, each corner in a session of its own as the
+sign-off times it, so a budget follows the latency of that register. The minimum
 delay outside is 0 on all ports. The timing of the block assumes that the
 tile drives each input with ``BUFx4_ASAP7_75t_R`` and loads each output
 with 10 fF, with 27 ps of setup and 8 ps of hold uncertainty and derates of
@@ -210,8 +211,10 @@ have nearly the same mean insertion.
 The tile balances its clock tree against the mean insertion of ``clk``, which
 is also the reference of the port budgets.
 
-The figures below come from the clock report on the final layout's
-extracted wires (``make clock-report-final``), one corner a session.
+The figures below come from the clock report on the final layout
+(``make clock-report-final``), one corner a session, on the parasitics that
+the sign-off extracts (``flow/parasitics.tcl``); up to release 1.6 it read
+the router's own extraction (release 1.6: 249.6 ps at SS).
 Insertion is the mean arrival at the registers from the ``clk`` pin, with
 the largest arrival in brackets. Skew is taken over the registers of both
 clocks and the SRAM clock pins. The divider register, which is clocked at
@@ -228,29 +231,29 @@ the root ahead of the ``cfg_clk`` tree that it drives, is left out.
      - FF
    * - insertion of ``clk``
      - 350
-     - 249.6 (274.3)
-     - 187.1 (201.0)
-     - 152.3 (160.0)
+     - 254.2 (280.1)
+     - 191.0 (205.6)
+     - 155.7 (163.4)
    * - insertion of ``cfg_clk``
      - 420
-     - 249.6 (254.4)
-     - 184.7 (188.7)
-     - 149.6 (153.4)
+     - 250.9 (255.1)
+     - 186.2 (189.8)
+     - 151.2 (154.7)
    * - SRAM clock pins, behind their gates
      -
-     - 279.6 (292.6)
-     - 206.4 (213.9)
-     - 165.3 (169.5)
+     - 285.3 (298.3)
+     - 211.1 (218.6)
+     - 169.3 (173.5)
    * - skew
      - 80
-     - 52.2
-     - 34.7
-     - 25.9
+     - 53.4
+     - 37.4
+     - 28.3
    * - offset of the means (``cfg_clk`` less ``clk``)
      -
-     - 0.0
-     - -2.3
-     - -2.7
+     - -3.3
+     - -4.8
+     - -4.6
 
 The tile balances its tree against the mean insertion of ``clk``. Each SRAM
 macro is clocked through its own clock gate, which stands beside the macro's
@@ -775,9 +778,12 @@ and the other views are written to ``build/flow/views``.
    * - timing models
      - ``sge_ss.lib``, ``sge_ff.lib``
      - ``write_timing_model``, one corner a session, SS (0.63 V, 100 C) and
-       FF (0.77 V, 0 C), on that corner's parasitics, functional mode, from
+       FF (0.77 V, 0 C), on the parasitics below, functional mode, from
        ``constraints/func.sdc`` without the port drivers; the clock tree path
-       tables of ``clk`` then rewritten as described below
+       tables of ``clk`` then rewritten with the derates as described below,
+       and the clock-to-output arcs derated and given margins
+       (``flow/model_margins.py``), so that the tile uses them with no
+       derate of its own (Models against the block)
      - the test modes, TT, and the port drivers, which a model would count
        into every arc
    * - netlist
@@ -786,8 +792,9 @@ and the other views are written to ``build/flow/views``.
      - taps, fillers, decaps and any other cell without a signal pin
    * - parasitics
      - ``sge_ss.spef``, ``sge_ff.spef``
-     - extracted from the final layout with the kit's rules, one corner a
-       session
+     - extracted from the final DEF by OpenROAD with the kit's rules and
+       cut resistances, as the sign-off extracts it (``flow/parasitics.tcl``);
+       the kit has one set of rules, so the two files are the same
      - TT
    * - constraints
      - ``sge_func.sdc``, ``sge_shift.sdc``, ``sge_capture.sdc``
@@ -818,12 +825,14 @@ SS).
 A constraint that takes that register off ``clk`` also cuts the source path
 of ``cfg_clk``, and the writer ignores a source latency on ``cfg_clk``. The
 views step therefore measures the arrivals at every clock pin in the
-writer's own session, without derates, at each slew of the writer's table.
-``flow/clock_tree_paths.py`` checks that the figures over every pin equal
-the writer's tables within 0.01 ps, and only then writes the figures over
-the registers and SRAM clock pins, without the divider register, into the
-two tables. It refuses a model whose tables the figures do not reproduce
-(``make test-clock-tree-paths``).
+writer's own session at each slew of the writer's table, once with the
+constraints' derates and once without. ``flow/clock_tree_paths.py`` checks
+that the figures without derates over every pin equal the writer's tables
+within 0.01 ps, and only then writes the derated figures over the registers
+and SRAM clock pins, without the divider register, into the two tables:
+the earliest arrival with the early derate, the latest with the late
+derate, as the block's own checks take them. It refuses a model whose
+tables the figures do not reproduce (``make test-clock-tree-paths``).
 
 .. list-table::
    :header-rows: 1
@@ -833,17 +842,23 @@ two tables. It refuses a model whose tables the figures do not reproduce
      - SS
      - FF
    * - ``min_clock_tree_path``, as written
-     - 0.4
      - 0.5
-   * - ``min_clock_tree_path``, registers and SRAMs
-     - 218.2
-     - 134.7
-   * - ``max_clock_tree_path`` (an SRAM clock pin)
-     - 281.8
-     - 165.4
+     - 0.6
+   * - earliest arrival at the registers and SRAMs, without derates
+     - 222.9
+     - 136.5
+   * - ``min_clock_tree_path``, with the early derate
+     - 211.8
+     - 129.7
+   * - latest arrival (an SRAM clock pin), without derates
+     - 287.9
+     - 169.6
+   * - ``max_clock_tree_path``, with the late derate
+     - 302.2
+     - 178.0
 
 The tile balances its tree to the mean insertion of ``clk`` at the
-registers, given under Clocks (249.6 ps at SS from the ``clk`` pin with the
+registers, given under Clocks (254.2 ps at SS from the ``clk`` pin with the
 tile's driver). The two tables bound it from below and above. They are
 measured without the port driver, so they read lower than the clock report
 by the driver's delay.
@@ -851,25 +866,237 @@ by the driver's delay.
 Models against the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make port-arcs`` times every interface on the routed block and on the
-model in a wrapper, with the same constraints on both
-(``constraints/arcs.sdc``): the particle, grid and force links, ``cfg_phase``
-and AXI4-Lite, with a valid, a ready and data bits in each direction. Both
-are timed from the ``clk`` port, and the AXI4-Lite budgets count against
-``clk``, because the model has no pin for ``cfg_clk``. The block's timer
-pairs the nearest edges of ``clk`` and ``cfg_clk``, so those paths get one
-``clk`` period in both views. The largest optimistic error of the models is
-1.44 ps at SS and 1.47 ps at FF, on the setup of ``part_in_valid``. On
-clock to output the models are pessimistic by up to 0.7 ps. The models carry
-the 5% derates in their setup and hold checks but not in their
-clock-to-output arcs. The tile must therefore apply the cell derate to the
-model, without ``-cell_check``, or it reads the outputs 10 to 21 ps
-optimistic.
+Rule of use: the tile uses ``sge_ss.lib`` and ``sge_ff.lib``
+as the macro's Liberty with **no derate on the macro's
+instance**. The models carry the sign-off's 5% derates themselves: in their
+setup and hold checks, in their clock-to-output arcs (late arcs scaled by
+1.05, early arcs, those with an ``sdf_cond``, by 0.95) and in their clock
+tree path tables. Margins taken from the measured errors are added on top:
+2.0 ps on every input setup check and 0.5 ps on the late clock-to-output
+arcs (``flow/model_margins.py``, ``runs/14_timing_models.rst``).
+
+``make port-arcs`` times every bit of the particle, grid and force links,
+``cfg_phase`` and AXI4-Lite on the routed block as the sign-off times it
+(the sign-off's parasitics, propagated clocks, 5% derates, 10% on the SRAMs)
+and on the model in a wrapper with no derate, with the same constraints on
+both (``constraints/arcs.sdc``: 20 ps input slews, 10 fF loads, the
+interface budgets, the specification's uncertainties). Both are timed from
+the ``clk`` port, and the AXI4-Lite budgets count against ``clk``, because
+the model has no pin for ``cfg_clk``; the block's timer pairs the nearest
+edges of ``clk`` and ``cfg_clk``, so those paths get one ``clk`` period in
+both views. The check fails on any optimistic arc and on any arc more than
+5 ps pessimistic. Model less block, in ps, for the delivered layout (a
+positive figure would be optimistic; none is):
+
+.. list-table:: Model less block, most pessimistic arc of each class (ps)
+   :header-rows: 1
+   :widths: 22 26 10 14 14
+
+   * - Interface
+     - Check
+     - Arcs
+     - SS
+     - FF
+   * - particle link
+     - input setup
+     - 115
+     - -1.98
+     - -1.98
+   * - particle link
+     - input hold
+     - 115
+     - 0.00
+     - 0.00
+   * - particle link
+     - clock to output, late
+     - 1
+     - -0.80
+     - -0.81
+   * - particle link
+     - clock to output, early
+     - 1
+     - -0.36
+     - -0.22
+   * - grid load link
+     - input setup
+     - 129
+     - -1.98
+     - -1.98
+   * - grid load link
+     - input hold
+     - 129
+     - 0.00
+     - 0.00
+   * - grid load link
+     - clock to output, late
+     - 1
+     - -0.75
+     - -0.57
+   * - grid load link
+     - clock to output, early
+     - 1
+     - -0.31
+     - -0.14
+   * - force link
+     - input setup
+     - 1
+     - -1.95
+     - -1.94
+   * - force link
+     - input hold
+     - 1
+     - 0.00
+     - 0.00
+   * - force link
+     - clock to output, late
+     - 129
+     - -1.10
+     - -0.80
+   * - force link
+     - clock to output, early
+     - 129
+     - -0.43
+     - -0.22
+   * - ``cfg_phase``
+     - input setup
+     - 1
+     - -1.97
+     - -1.96
+   * - ``cfg_phase``
+     - input hold
+     - 1
+     - 0.00
+     - 0.00
+   * - AXI4-Lite
+     - input setup
+     - 21
+     - -2.59
+     - -1.89
+   * - AXI4-Lite
+     - input hold
+     - 21
+     - -0.02
+     - -0.01
+   * - AXI4-Lite
+     - clock to output, late
+     - 37
+     - -1.06
+     - -0.87
+   * - AXI4-Lite
+     - clock to output, early
+     - 37
+     - -0.36
+     - -0.32
+
+A tile that derates the model's instance as well, against this rule, adds
+the derate a second time to the clock-to-output arcs and reads them more
+pessimistic by the figures below (``make port-arcs-tile-derates``); its
+input checks do not change, since they carry no ``-cell_check`` derate.
+
+.. list-table:: Most pessimistic arc with the tile's derate on the model, and without it in brackets (ps)
+   :header-rows: 1
+   :widths: 22 26 10 14 14
+
+   * - Interface
+     - Check
+     - Arcs
+     - SS
+     - FF
+   * - particle link
+     - input setup
+     - 115
+     - 1.98 (1.98)
+     - 1.98 (1.98)
+   * - particle link
+     - input hold
+     - 115
+     - 0.00 (0.00)
+     - 0.00 (0.00)
+   * - particle link
+     - clock to output, late
+     - 1
+     - 28.68 (0.80)
+     - 17.41 (0.81)
+   * - particle link
+     - clock to output, early
+     - 1
+     - 22.76 (0.36)
+     - 13.03 (0.22)
+   * - grid load link
+     - input setup
+     - 129
+     - 1.98 (1.98)
+     - 1.98 (1.98)
+   * - grid load link
+     - input hold
+     - 129
+     - 0.00 (0.00)
+     - 0.00 (0.00)
+   * - grid load link
+     - clock to output, late
+     - 1
+     - 24.25 (0.75)
+     - 14.58 (0.57)
+   * - grid load link
+     - clock to output, early
+     - 1
+     - 19.55 (0.31)
+     - 11.23 (0.14)
+   * - force link
+     - input setup
+     - 1
+     - 1.95 (1.95)
+     - 1.94 (1.94)
+   * - force link
+     - input hold
+     - 1
+     - 0.00 (0.00)
+     - 0.00 (0.00)
+   * - force link
+     - clock to output, late
+     - 129
+     - 26.88 (1.10)
+     - 15.97 (0.80)
+   * - force link
+     - clock to output, early
+     - 129
+     - 22.52 (0.43)
+     - 13.02 (0.22)
+   * - ``cfg_phase``
+     - input setup
+     - 1
+     - 1.97 (1.97)
+     - 1.96 (1.96)
+   * - ``cfg_phase``
+     - input hold
+     - 1
+     - 0.00 (0.00)
+     - 0.00 (0.00)
+   * - AXI4-Lite
+     - input setup
+     - 21
+     - 2.59 (2.59)
+     - 1.89 (1.89)
+   * - AXI4-Lite
+     - input hold
+     - 21
+     - 0.02 (0.02)
+     - 0.01 (0.01)
+   * - AXI4-Lite
+     - clock to output, late
+     - 37
+     - 34.04 (1.06)
+     - 18.73 (0.87)
+   * - AXI4-Lite
+     - clock to output, early
+     - 37
+     - 28.10 (0.36)
+     - 15.09 (0.32)
 
 Known limits
 ------------
 
-The delivered layout of release 1.6 is signed off in all three modes
+The delivered layout of release 1.7 is signed off in all three modes
 (``README.rst``). The limits below remain.
 
 .. list-table::
@@ -899,7 +1126,9 @@ The delivered layout of release 1.6 is signed off in all three modes
        gates (Test). It simulates without delays and gives no fault coverage.
    * - timing models
      - The clock tree path tables of ``clk`` are rewritten after the writer,
-       as described under Clock tree paths.
+       and the clock-to-output arcs derated and given margins, as described
+       under Clock tree paths and Models against the block. The models are
+       compared with the block at 20 ps input slews and 10 fF loads only.
    * - lane count
      - Sign-off runs the default of four lanes only. Two and eight lanes are
        simulated by the lane-count test, not laid out.

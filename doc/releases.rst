@@ -1,7 +1,7 @@
 Salpinx-SGE releases
 ====================
 
-The block delivered to the tile is the layout of release 1.6, a new layout
+The block delivered to the tile is the layout of release 1.7, a new layout
 of release 1.3's RTL. Release 1.4 added the scan view to the hand-off, and
 releases 1.4 and 1.5 the capture pattern test that checks the capture cycle
 on the delivered netlist. Each release is
@@ -20,6 +20,11 @@ folder, was taken through the README's commands (the test command
      - Commit
      - Change
      - Record
+   * - 1.7
+     - the commit that adds this entry
+     - ECO timed as the sign-off times it, timing models for use with no
+       derate
+     - ``runs/14_eco_timing.rst``, ``runs/14_timing_models.rst``
    * - 1.6
      - ``a47d3c3``
      - new layout whose global routes list no gcell edge over the adjusted
@@ -49,6 +54,78 @@ folder, was taken through the README's commands (the test command
      - ``32d9dd0``
      - first layout
      - ``runs/01_first_synthesis.rst`` to ``runs/07_clean_rebuild.rst``
+
+Release 1.7
+-----------
+
+Release 1.7 makes two figures that the tile relies on agree with the
+sign-off.
+
+- **ECO timing.** Release 1.6's ECO timed SS and FF in one session on the
+  router's own extraction, and read the worst hold at FF 4.1 ps above the
+  sign-off, on the same path; the cause is the extraction, whose clock trunk
+  is faster. With the constraints read before any parasitics, it also chose
+  the port budgets' register on unextracted timing for both corners, which
+  moved setup on the ``cfg_phase`` port path by 2 to 3 ps. The ECO now
+  reads the parasitics that OpenROAD extracts as the sign-off does
+  (``flow/parasitics.tcl``) and the constraints as resolved at each corner
+  in a session of its own (``flow/scene_timing.tcl``), one mode for each
+  corner, and repairs and routes in rounds on them. Its aims (2 ps of setup,
+  7 ps of hold) are unchanged, and on the new layout its figures agree with
+  the sign-off's in all nine scenes within 0.07 ps or read worse
+  (``make eco-correlation``). The hold at FF at sign-off rose from +2.9 ps
+  to +7.0 ps.
+- **Timing models.** The tile uses them with no derate on the model's
+  instance. Their clock-to-output arcs and clock tree path tables now carry
+  the 5% derates, and margins from the measured errors are added (2.0 ps on
+  input setup, for the writer's timing of the wire from an input pin to its
+  first cell, and 0.5 ps on late clock to output). They are written on the
+  sign-off's parasitics; release 1.6's, written on the router's extraction,
+  were up to 9.2 ps optimistic on input hold against the block as the
+  sign-off times it, and up to 38.9 ps on clock to output without the tile's
+  derate. ``make port-arcs`` now times every bit of every interface and
+  fails on an optimistic arc or one more than 5 ps pessimistic; none is
+  optimistic and the most pessimistic is 2.6 ps.
+
+The RTL, constraints by mode, outline, pins and their order, power grid,
+supply points, reserve and testbench are release 1.6's, and so are the
+synthesis, floorplan, placement, clock tree and route stages, whose
+databases are the same files. The ECO added 205 cells where release 1.6's
+added 139. The abstract and the pin table are the same files as release
+1.2's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - Release 1.6
+     - Release 1.7
+   * - setup, worst of every mode and corner
+     - +9.5 ps
+     - +8.9 ps
+   * - hold at FF (func, shift and capture)
+     - +2.9, +4.4, +4.4 ps
+     - +7.0, +7.0, +7.0 ps
+   * - power at TT on the workload
+     - 59.138 mW
+     - 59.148 mW
+   * - mean ``clk`` insertion at SS (clock report)
+     - 249.6 ps (router's extraction)
+     - 254.2 ps (sign-off's parasitics)
+   * - ``min_clock_tree_path`` at SS, registers and SRAMs
+     - 218.2 ps (without derates)
+     - 211.8 ps (with the early derate)
+   * - model arcs optimistic against the block
+     - up to 1.47 ps, with the tile's derate
+     - none, with no derate
+   * - final cells
+     - 60,060
+     - 60,126
+
+The figures above are those of the working build, built from the code of
+``73d4eba`` and signed off with ``--record``. The clean run of the release
+commit is given in the record that follows it.
 
 Release 1.6
 -----------

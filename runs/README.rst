@@ -332,3 +332,15 @@ the repair (``13_global_route_edges.rst``).
      - 60,060
      - 17,184
      - ``13_global_route_edges.rst``
+   * - release 1.7: ECO timed as the sign-off, models for use with no
+       derate, full sign-off
+     - ``73d4eba``
+     - sign-off (PASS)
+     - +8.9
+     - 0
+     - +7.0 (FF)
+     - 0 (router's count)
+     - 0
+     - 60,126
+     - 17,188
+     - ``14_eco_timing.rst``, ``14_timing_models.rst``

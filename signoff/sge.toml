@@ -31,7 +31,7 @@ reason = "test_mode takes the reset ports around their synchronizers, and the te
 [frozen]
 start = "flow/release_1.2_pins.def"
 keep = ["pins", "pin_order", "outline"]
-reason = "releases 1.3 and 1.6 are new layouts of the block for the tile's reserved place, with the pins and outline of release 1.2"
+reason = "releases 1.3, 1.6 and 1.7 are new layouts of the block for the tile's reserved place, with the pins and outline of release 1.2"
 
 # the estimate from the macro clock counts of the workload run and release 1.2's power, 59.01 mW,
 # rounded up to the next 0.5 mW (flow/power_estimate.py); the release's limit is 65.0 mW
