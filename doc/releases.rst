@@ -21,7 +21,7 @@ folder, was taken through the README's commands (the test command
      - Change
      - Record
    * - 1.7
-     - the commit that adds this entry
+     - ``d2c5025``
      - ECO timed as the sign-off times it, timing models for use with no
        derate
      - ``runs/14_eco_timing.rst``, ``runs/14_timing_models.rst``
@@ -124,8 +124,18 @@ added 139. The abstract and the pin table are the same files as release
      - 60,126
 
 The figures above are those of the working build, built from the code of
-``73d4eba`` and signed off with ``--record``. The clean run of the release
-commit is given in the record that follows it.
+``73d4eba`` and signed off with ``--record``. Release 1.7 is built from
+commit ``d2c5025``. Its clean run passed the test command (15 passed and 0
+failed in 18 minutes), and ``make signoff`` built the layout from ``rtl/``
+and signed it off in 61 minutes:
+
+::
+
+    SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock``, ``record`` and every own check passed, ``make port-arcs`` and
+``make eco-correlation`` among them. The final DEF of that build is the
+working build's (SHA-256 ``f780330d...``).
 
 Release 1.6
 -----------

@@ -337,3 +337,42 @@ session's own figures equal those of the separate sessions within 0.05 ps
 before the repair, and within 0.35 ps after it, where the separate sessions
 choose the port budgets' register on the repaired layout (FF setup 70.29
 against 70.6). Release 1.6's ECO had added 139 cells.
+
+Clean run
+---------
+
+The release commit ``d2c5025`` was cloned anew twice and taken through the
+README's commands with an empty home folder, the two runs side by side.
+``.ci/run`` gave ``15 passed, 0 failed`` in 17 minutes 52 seconds.
+``make signoff`` built the layout from ``rtl/`` and signed it off in 61
+minutes 19 seconds::
+
+    SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` (3 of 3) and ``record`` (22 of 22) passed, and every own check
+passed, ``make port-arcs`` (no arc optimistic at SS or FF, none beyond 5 ps
+of pessimism), ``make test-port-arcs``, ``make eco-correlation`` (all nine
+scenes agree, the same table as above) and ``make test-eco-correlation``
+among them. Its clock tree database and its final DEF (SHA-256
+``f780330d...`` of ``build/flow/eco/6_final.def``) are the working build's
+files, and its abstract is release 1.2's file (``7c55298e...``).
+
+Stage wall times of the sign-off clone, from the times at which each stage
+wrote its output, while the test command ran in the other clone for its
+first 18 minutes:
+
+===========================================  ===========
+Stage                                        Time
+===========================================  ===========
+synthesis                                    15 s
+floorplan, release 1.2's pins, power grid,   1 min 23 s
+scan swap
+placement and scan stitching                 23 s
+clock tree, SRAM gates and repair            2 min 54 s
+global route and repair                      1 min 14 s
+detailed route and fill                      4 min 12 s
+ECO stage                                    2 min 22 s
+layout stream                                1 min 9 s
+views and sign-off                           39 min
+own checks                                   8 min 29 s
+===========================================  ===========

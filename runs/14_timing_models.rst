@@ -103,6 +103,11 @@ largest pessimism where the class is pessimistic:
      - 1.84
      - as above; worst ``s_axil_araddr[3]``
 
+The tables of every arc, as ``flow/port_arcs.tcl`` wrote them, are kept
+beside this record: ``14_port_arcs_release_1.6.txt`` (column (a), release
+1.6's models) and ``14_port_arcs_release_1.7.txt`` (the models delivered
+with release 1.7, below), each with SS and then FF.
+
 Classes that ``make port-arcs`` does not time:
 
 - **Clock tree path tables.** The tables of ``clk`` were measured without

@@ -344,3 +344,14 @@ the repair (``13_global_route_edges.rst``).
      - 60,126
      - 17,188
      - ``14_eco_timing.rst``, ``14_timing_models.rst``
+   * - release 1.7, new clone, test command and full sign-off
+     - ``d2c5025``
+     - sign-off (PASS)
+     - +8.9
+     - 0
+     - +7.0 (FF)
+     - 0 (router's count)
+     - 0
+     - 60,126
+     - 17,188
+     - ``14_eco_timing.rst``, ``14_timing_models.rst``
