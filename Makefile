@@ -28,7 +28,9 @@ TOOLS := tools/tools.mk tools/hooks/layout.tcl
 	netsim-scan netsim-scan-rejects netsim-xcheck netsim-xcheck-rejects netsim-scan-final netsim-xcheck-final check-final \
 	macro-clocks macro-clocks-rejects macro-clocks-final capture-test capture-rejects capture-final \
 	early equivalence picture picture-final pin-table check-floorplan test-check-floorplan ci-flow clean-flow FORCE \
-	test-port-arcs port-arcs-tile-derates eco-correlation test-eco-correlation
+	test-port-arcs port-arcs-tile-derates eco-correlation test-eco-correlation \
+	atpg-binaries stuck-at replay-final replay-rejects fault-free-final atpg-ci planted-final planted-rejects \
+	redundant-proofs
 
 # a stage runs again only when the sha256 of its inputs changes, because its stamp is
 # rewritten only then and make compares the stamp's date with the stage's outputs;
@@ -327,7 +329,7 @@ $(VIEWS)/sge.stil: $(VIEWS)/sge.lef $(STIL_WRITER)
 	mv $@.new $@
 
 views: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib $(VIEWS)/sge_shift.sdc $(VIEWS)/sge_capture.sdc $(VIEWS)/sge.stil \
-	$(DELIVERED).gds
+	$(VIEWS)/sge_patterns.stil $(DELIVERED).gds
 
 # port paths of the timing models against the routed block, one corner a session: every bit of
 # every interface, the block with the sign-off's derates and the model with none, as a tile uses
@@ -368,8 +370,8 @@ test-port-arcs: $(VIEWS)/arcs_ss.txt
 	@echo "port_arcs.tcl fails on the slow model without its derates and margins, as it must"
 
 $(VIEWS)/check.txt: $(VIEWS)/sge.lef $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib $(VIEWS)/sge_shift.sdc $(VIEWS)/sge_capture.sdc \
-		$(VIEWS)/sge.stil flow/check_views.py $(STIL_WRITER) design.json $(RTL)
-	python3 flow/check_views.py $(VIEWS) $(DELIVERED).def > $@.new || { cat $@.new; exit 1; }
+		$(VIEWS)/sge.stil $(VIEWS)/sge_patterns.stil flow/check_views.py $(STIL_WRITER) design.json $(RTL)
+	python3 flow/check_views.py $(VIEWS) $(DELIVERED).def --view sge_patterns.stil > $@.new || { cat $@.new; exit 1; }
 	mv $@.new $@
 
 check-views: $(VIEWS)/check.txt
@@ -379,12 +381,14 @@ check-views: $(VIEWS)/check.txt
 # on capture constraints that hold scan_en high, and on a scan view with two neighbouring cells swapped
 test-check-views: $(VIEWS)/check.txt
 	rm -rf $(VIEWS)/rejects
-	mkdir -p $(VIEWS)/rejects/pin $(VIEWS)/rejects/corner $(VIEWS)/rejects/capture $(VIEWS)/rejects/chain
+	mkdir -p $(VIEWS)/rejects/pin $(VIEWS)/rejects/corner $(VIEWS)/rejects/capture $(VIEWS)/rejects/chain \
+		$(VIEWS)/rejects/patterns
 	for view in sge.lef sge.v sge_func.sdc sge_shift.sdc sge_capture.sdc sge_ss.lib sge_ff.lib sge_ss.spef sge_ff.spef \
-		sge.stil; do for reject in pin corner capture chain; do ln -s ../../$$view $(VIEWS)/rejects/$$reject/$$view; done; done
+		sge.stil; do for reject in pin corner capture chain patterns; do ln -s ../../$$view $(VIEWS)/rejects/$$reject/$$view; done; done
 	rm $(VIEWS)/rejects/pin/sge.lef $(VIEWS)/rejects/corner/sge_ff.lib $(VIEWS)/rejects/capture/sge_capture.sdc \
 		$(VIEWS)/rejects/chain/sge.stil
 	python3 tests/capture/break_stil.py swap $(VIEWS)/sge.stil $(VIEWS)/rejects/chain/sge.stil
+	python3 atpg/stil_patterns.py reverse $(VIEWS)/sge_patterns.stil $(VIEWS)/rejects/patterns/sge_patterns.stil --chain chain_5
 	cp $(VIEWS)/sge_shift.sdc $(VIEWS)/rejects/capture/sge_capture.sdc
 	sed '/^  PIN scan_out\[3\]$$/,/^  END scan_out\[3\]$$/d' $(VIEWS)/sge.lef > $(VIEWS)/rejects/pin/sge.lef
 	sed 's/^library (sge_ss)/library (sge_ff)/' $(VIEWS)/sge_ss.lib > $(VIEWS)/rejects/corner/sge_ff.lib
@@ -397,7 +401,9 @@ test-check-views: $(VIEWS)/check.txt
 	grep -q "^FAIL: capture sdc holds scan_en at 1" $(VIEWS)/rejects/capture.txt
 	! python3 flow/check_views.py $(VIEWS)/rejects/chain $(DELIVERED).def > $(VIEWS)/rejects/chain.txt
 	grep -q "^FAIL: stil chain 5 lists the traced flops in shift order" $(VIEWS)/rejects/chain.txt
-	@echo "check_views.py fails on a lef without scan_out[3], on an ff view with the ss timing, on capture constraints with scan_en high and on a scan view with two cells swapped, as it must"
+	! python3 flow/check_views.py $(VIEWS)/rejects/patterns $(DELIVERED).def --view sge_patterns.stil > $(VIEWS)/rejects/patterns.txt
+	grep -q "^FAIL: pattern stil chain 5 lists the traced flops in shift order" $(VIEWS)/rejects/patterns.txt
+	@echo "check_views.py fails on a lef without scan_out[3], on an ff view with the ss timing, on capture constraints with scan_en high, on a scan view with two cells swapped and on a pattern view with chain 5 reversed, as it must"
 
 # the clock tree paths must not be written over a model whose tables the measure does not reproduce
 test-clock-tree-paths: $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib
@@ -416,7 +422,10 @@ signoff: $(DELIVERED).gds
 	status=0; \
 	signoff run signoff/sge.toml -j 8 --out build/signoff/sge $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) -k clock-report-final netsim-scan-final netsim-xcheck-final macro-clocks-final capture-final check-final \
-		check-views port-arcs test-port-arcs eco-correlation test-eco-correlation || status=1; \
+		check-views port-arcs test-port-arcs eco-correlation test-eco-correlation \
+		|| status=1; \
+	$(MAKE) -k -j 4 stuck-at replay-final replay-rejects fault-free-final planted-final redundant-proofs || status=1; \
+	$(MAKE) -k planted-rejects || status=1; \
 	exit $$status
 
 # netlist simulations of the placed design: a flush of every scan chain, and outputs known after reset
@@ -467,6 +476,128 @@ capture-rejects: $(BUILD)/place/sge.stil $(BUILD)/synth/sge.v
 capture-final: $(VIEWS)/sge.stil $(BUILD)/synth/sge.v
 	CAPTURE_OUT=build/capture/final CAPTURE_PATTERNS=$(CAPTURE_PATTERNS_FINAL) \
 		tools/capture_test.sh $(VIEWS)/sge.v $(VIEWS)/sge.stil
+
+# stuck-at coverage of the capture mode: the project's own fault simulator and test generator
+# (atpg/), run on the delivered netlist; the pattern set becomes the view sge_patterns.stil
+ATPG := build/atpg
+ATPG_BIN := $(ATPG)/bin
+ATPG_FINAL := $(ATPG)/final
+ATPG_THREADS := 8
+ATPG_SCRIPTS := atpg/flow.py atpg/circuit.py atpg/capture_patterns.py atpg/classes.py atpg/stil_patterns.py \
+	tests/capture/patterns.py tests/capture/conditions.txt $(STIL_WRITER)
+
+$(ATPG_BIN)/faultsim: atpg/faultsim.cpp
+	mkdir -p $(@D)
+	g++ -O2 -std=c++17 -pthread -o $@ $<
+
+$(ATPG_BIN)/generate: atpg/generate.cpp atpg/generate_circuit.cpp atpg/generate_frame.cpp atpg/generate_sram.cpp \
+		atpg/generate_circuit.h atpg/generate_frame.h atpg/generate_run.h atpg/build.sh
+	atpg/build.sh
+
+atpg-binaries: $(ATPG_BIN)/faultsim $(ATPG_BIN)/generate
+
+$(ATPG_FINAL)/inputs.sha256: $(VIEWS)/sge.stil FORCE
+	$(call stamp,$(VIEWS)/sge.v $(VIEWS)/sge.stil $(ATPG_SCRIPTS) atpg/faultsim.cpp $(wildcard atpg/generate*),threads $(ATPG_THREADS))
+
+# the capture test's 1,024 patterns from its seed, then generated ones, proofs and the view read back
+$(ATPG_FINAL)/classes.txt: $(ATPG_FINAL)/inputs.sha256 $(ATPG_BIN)/faultsim $(ATPG_BIN)/generate
+	rm -rf $(ATPG_FINAL)/capture_data
+	python3 tests/capture/patterns.py --stil $(VIEWS)/sge.stil --layout $(VIEWS)/sge.v --reference $(BUILD)/synth/sge.v \
+		--conditions tests/capture/conditions.txt --out $(ATPG_FINAL)/capture_data --patterns $(CAPTURE_PATTERNS_FINAL) \
+		--seed 1450 > $(ATPG_FINAL)/capture_data.log
+	python3 atpg/flow.py $(VIEWS)/sge.v $(VIEWS)/sge.stil $(ATPG_FINAL) --capture-data $(ATPG_FINAL)/capture_data \
+		--threads $(ATPG_THREADS) > $(ATPG_FINAL)/flow.log 2>&1; status=$$?; cat $(ATPG_FINAL)/flow.log; \
+		test $$status -eq 0 -o $$status -eq 2 || exit 1
+	touch $@
+
+# the coverage figure of the file as read back; fails below the aim of 98% test coverage
+stuck-at: $(ATPG_FINAL)/classes.txt
+	python3 atpg/classes.py $(ATPG_FINAL) $(ATPG_FINAL)/coverage/detected.txt $(ATPG_FINAL)/proofs.txt \
+		$(ATPG_FINAL)/classes_check.txt
+
+$(VIEWS)/sge_patterns.stil: $(ATPG_FINAL)/classes.txt
+	cp $(ATPG_FINAL)/sge_patterns.stil $@
+
+# the view replayed on the delivered netlist by its pins alone, and failing on a flipped bit and a reversed chain
+replay-final: $(VIEWS)/sge_patterns.stil
+	tools/replay.sh $(DELIVERED).v $(VIEWS)/sge_patterns.stil $(ATPG)/replay
+
+# the bad copies are made of the view's first 32 patterns and its chain test, to keep the runs short
+$(ATPG)/rejects/patterns.stil: $(VIEWS)/sge_patterns.stil atpg/subset.py
+	mkdir -p $(@D)
+	: > $(@D)/none.txt
+	python3 atpg/subset.py $(ATPG_FINAL)/final/kept.txt $(ATPG_FINAL)/final/kept_responses.txt \
+		$(ATPG_FINAL)/coverage/detected.txt $(@D)/none.txt $(@D) --first 32
+	python3 atpg/stil_patterns.py write $(VIEWS)/sge.stil $(@D)/patterns.txt $(@D)/responses.txt $@ > $(@D)/write.log
+
+replay-rejects: $(ATPG)/rejects/patterns.stil
+	tools/replay.sh --rejects $(DELIVERED).v $< $(ATPG)/replay_rejects
+
+# the fault simulator's fault-free responses against the capture test's trace of the delivered
+# netlist, and failing with one cell's function inverted
+# (make capture-final writes the trace)
+fault-free-final: $(ATPG_FINAL)/classes.txt
+	test -f build/capture/final/netlist/layout.trace || { echo "no trace of the capture test, run make capture-final"; exit 1; }
+	python3 atpg/trace_agreement.py $(ATPG_FINAL)/random/responses.txt build/capture/final/netlist/layout.trace
+	$(ATPG_BIN)/faultsim --circuit $(ATPG_FINAL) --patterns $(ATPG_FINAL)/capture.txt --out $(ATPG)/broken_cell \
+		--faults $(ATPG_FINAL)/faults.txt --threads 4 --break-cell AO21x1_ASAP7_75t_L > $(ATPG)/broken_cell.log
+	! python3 atpg/trace_agreement.py $(ATPG)/broken_cell/responses.txt build/capture/final/netlist/layout.trace \
+		> $(ATPG)/broken_cell.txt
+	@echo "trace agreement fails with AO21x1_ASAP7_75t_L inverted in the fault simulator, as it must: $$(head -1 $(ATPG)/broken_cell.txt)"
+
+# netlist copies with planted faults whose cones do not meet, covering every class and cell type,
+# simulated on the first 128 patterns and those that first detect a planted fault, against the fault
+# simulator; and failing where the simulator observes a macro input
+PLANTED := $(ATPG)/planted
+$(PLANTED)/selection.txt: $(ATPG_FINAL)/classes.txt atpg/plant.py
+	mkdir -p $(@D)
+	python3 atpg/plant.py select $(VIEWS)/sge.v $(ATPG_FINAL)/faults.txt $(ATPG_FINAL)/classes.txt $@.new \
+		--stil $(VIEWS)/sge.stil --seed 1 > $(@D)/select.log 2>&1 || { tail -5 $(@D)/select.log; exit 1; }
+	mv $@.new $@
+
+$(PLANTED)/subset/patterns.stil: $(PLANTED)/selection.txt atpg/subset.py
+	python3 atpg/subset.py $(ATPG_FINAL)/final/kept.txt $(ATPG_FINAL)/final/kept_responses.txt \
+		$(ATPG_FINAL)/coverage/detected.txt $< $(@D) --first 128
+	python3 atpg/stil_patterns.py write $(VIEWS)/sge.stil $(@D)/patterns.txt $(@D)/responses.txt $@ > $(@D)/write.log
+
+# three runs side by side, each with a third of the copies
+planted-final: $(PLANTED)/selection.txt $(PLANTED)/subset/patterns.stil
+	copies=$$(awk '$$1 == "copy" {print $$2}' $<); \
+	for part in 0 1 2; do \
+		list=$$(echo $$copies | tr ' ' '\n' | awk -v part=$$part 'NR % 3 == part' | paste -sd,); \
+		python3 atpg/planted.py run --netlist $(VIEWS)/sge.v --circuit $(ATPG_FINAL) --classes $(ATPG_FINAL)/classes.txt \
+			--selection $< --patterns $(PLANTED)/subset/patterns.txt --stil $(PLANTED)/subset/patterns.stil \
+			--out $(PLANTED)/run_$$part --copies $$list --threads 4 > $(PLANTED)/run_$$part.log 2>&1 & \
+	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+	cat $(PLANTED)/run_0.log $(PLANTED)/run_1.log $(PLANTED)/run_2.log | grep -E "^ *[0-9]+ +[0-9]+ (pass|FAIL|error)"; \
+	tail -2 $(PLANTED)/run_0.log $(PLANTED)/run_1.log $(PLANTED)/run_2.log; exit $$status
+
+planted-rejects: $(PLANTED)/selection.txt $(PLANTED)/subset/patterns.stil
+	copy=$$(sed -n 's/^cover type fakeram_256x64_input_pin fault [0-9]* copy \([0-9]*\)$$/\1/p' $(PLANTED)/select.log | head -1); \
+	test -n "$$copy" || { echo "no copy holds an sram input pin fault"; exit 1; }; \
+	! python3 atpg/planted.py run --netlist $(VIEWS)/sge.v --circuit $(ATPG_FINAL) --classes $(ATPG_FINAL)/classes.txt \
+		--selection $< --patterns $(PLANTED)/subset/patterns.txt --stil $(PLANTED)/subset/patterns.stil \
+		--out $(PLANTED)/macro_inputs --copies $$copy --faultsim-option=--observe-macro-inputs --threads 4 \
+		> $(PLANTED)/macro_inputs.log 2>&1; \
+	tail -5 $(PLANTED)/macro_inputs.log; echo "the planted check fails on copy $$copy where the fault simulator observes macro inputs, as it must"
+
+# the equivalence checker on a seeded sample of the faults proven redundant, each copy under the
+# capture frame's constants, and failing on a detected fault listed as redundant
+redundant-proofs: $(ATPG_FINAL)/classes.txt
+	awk '$$3 == "redundant" {print $$2}' $(ATPG_FINAL)/classes.txt > $(ATPG)/redundant_ids.txt
+	tools/redundant_proof.sh --sample 132 --seed 1 --per-proof 8 --proof-wall 300 --total-wall 3600 \
+		$(VIEWS)/sge.v $(ATPG_FINAL)/faults.txt $(ATPG)/redundant_ids.txt $(ATPG)/proofs > $(ATPG)/proofs.log 2>&1; \
+		status=$$?; tail -4 $(ATPG)/proofs.log; exit $$status
+	id=$$(awk '$$3 == "capture" {print $$2; exit}' $(ATPG_FINAL)/classes.txt); \
+	! tools/redundant_proof.sh $(VIEWS)/sge.v $(ATPG_FINAL)/faults.txt $$id $(ATPG)/proofs_wrong > $(ATPG)/proofs_wrong.log 2>&1; \
+	grep -q " testable " $(ATPG)/proofs_wrong/proofs.txt; \
+	echo "the equivalence proof fails on detected fault $$id listed as redundant, as it must: $$(head -1 $(ATPG)/proofs_wrong/proofs.txt)"
+
+# in ci, on the placed netlist after the capture test: its first 64 patterns against the test's
+# trace, and one netlist copy with one planted fault of each class against the fault simulator
+atpg-ci: $(ATPG_BIN)/faultsim $(ATPG_BIN)/generate $(BUILD)/place/sge.stil
+	python3 atpg/ci.py $(BUILD)/place/3_place.v $(BUILD)/place/sge.stil build/capture/place/netlist $(ATPG)/ci \
+		--threads $(THREADS)
 
 # the same simulations and the floorplan, scan and threshold checks on the routed netlist
 # the chains' lengths, as the placement stage stitched and logged them

@@ -20,6 +20,8 @@ ROOT = HERE.parent
 
 sys.path.insert(0, str(HERE))
 from flow import read_detected as detected, run  # noqa: E402
+import plant  # noqa: E402
+import planted  # noqa: E402
 
 
 def main():
@@ -59,7 +61,13 @@ def main():
             faults[int(words[1])] = (words[2], int(words[3]), words[4])
     found = detected(out / "simulation" / "detected.txt")
     draw = random.Random(options.seed)
-    shift = sorted(fault for fault, (site, _, group) in faults.items() if group == "shift" and site.endswith("/SI"))
+    # a stuck scan output leaves the loads intact, so it can share the copy with capture faults
+    design = plant.Design(options.netlist)
+    buffers = {design.names[position]: net for net, (position, pin, _) in design.driver.items()
+               if net.startswith("scan_out[") and not design.loads.get(net)
+               and len(design.netlist.instances[design.names[position]].pins) == 2}
+    shift = sorted(fault for fault, (site, _, group) in faults.items()
+                   if group == "shift" and (site.startswith("scan_out[") or site.rsplit("/", 1)[0] in buffers))
     chain_candidates = draw.sample(shift, min(16, len(shift)))
     (out / "chain_targets.txt").write_text("".join(f"{fault}\n" for fault in chain_candidates))
     run([binary, "--circuit", out, "--patterns", out / "patterns.txt", "--out", out / "flush",
@@ -91,23 +99,56 @@ def main():
     for fault, answer in proofs.items():
         classes[fault] = "redundant" if answer == "redundant" else "undetected" if answer == "testable" else None
     classes = {fault: kind for fault, kind in classes.items() if kind}
-    counts = {kind: sum(1 for value in classes.values() if value == kind)
-              for kind in ("capture", "chain", "tied", "redundant", "undetected")}
-    print("candidates by class: " + ", ".join(f"{kind} {count}" for kind, count in counts.items()))
-    if min(counts.values()) == 0:
+    kinds = ("capture", "chain", "tied", "redundant", "undetected")
+    members = {kind: sorted(fault for fault, value in classes.items() if value == kind) for kind in kinds}
+    print("candidates by class: " + ", ".join(f"{kind} {len(members[kind])}" for kind in kinds))
+    if min(len(faults_of) for faults_of in members.values()) == 0:
         print("FAIL: a class has no candidate fault")
         return 1
-    (out / "classes.txt").write_text("".join(f"class {fault} {kind}\n" for fault, kind in sorted(classes.items())))
 
-    # the planted copy on the netlist against the fault simulator
+    # one fault of each class, drawn again until their cones do not meet and they share one copy
     run(["python3", HERE / "stil_patterns.py", "write", options.stil, out / "patterns.txt",
          out / "simulation" / "responses.txt", out / "patterns.stil"], out / "write.log", steps, "pattern view")
-    run(["python3", HERE / "plant.py", "select", options.netlist, out / "faults.txt", out / "classes.txt",
-         out / "selection.txt", "--stil", options.stil, "--seed", options.seed, "--per-copy", "5", "--samples", "1",
-         "--one-copy"], out / "select.log", steps, "selection of the planted faults")
+    listed = plant.read_faults(out / "faults.txt")
+    chains = plant.scan_chains(design, options.stil)
+    order = {}
+    for chain in planted.stil_patterns_chains(options.stil):
+        for cell, _ in chain["cells"]:
+            order[cell] = len(order)
+    # the capture test's patterns take at most two pulses, so the cones are followed over two
+    pulses = max(int(line.split()[2]) for line in (out / "patterns.txt").read_text().splitlines()
+                 if line.startswith("pattern "))
+    # one class after another, each drawn until its cone meets none of those chosen before
+    chosen = {}
+    reason = "none"
+    for kind in ("chain",) + tuple(kind for kind in kinds if kind != "chain"):
+        for attempt in range(60):
+            candidate = draw.choice(members[kind])
+            identifiers = list(chosen.values()) + [candidate]
+            try:
+                seen = planted.observation(design, listed, identifiers, chains, order, 20000, False, pulses)
+            except plant.Failure as failure:
+                reason = str(failure)
+                continue
+            site = faults[chosen.get("chain", candidate)][0]
+            port = site if site.startswith("scan_out[") else buffers[site.rsplit("/", 1)[0]]
+            stuck_chain = int(port[len("scan_out["):-1])
+            if kind != "chain" and stuck_chain in seen[candidate]["chains"]:
+                reason = f"fault {candidate} reaches chain {stuck_chain}"
+                continue
+            chosen[kind] = candidate
+            break
+        else:
+            print(f"FAIL: sixty draws gave no {kind} fault whose cone meets no other, the last as {reason}")
+            return 1
+    identifiers = [chosen[kind] for kind in kinds]
+    (out / "classes.txt").write_text("".join(f"class {chosen[kind]} {kind}\n" for kind in kinds))
+    (out / "selection.txt").write_text("copy 0 " + " ".join(str(fault) for fault in identifiers) + "\n")
+    print("planted: " + ", ".join(f"{kind} {chosen[kind]} {faults[chosen[kind]][0]} s-a-{faults[chosen[kind]][1]}"
+                                  for kind in kinds))
     run(["python3", HERE / "planted.py", "run", "--netlist", options.netlist, "--circuit", out, "--classes",
          out / "classes.txt", "--selection", out / "selection.txt", "--patterns", out / "patterns.txt",
-         "--stil", out / "patterns.stil", "--out", out / "planted", "--threads", threads],
+         "--stil", out / "patterns.stil", "--out", out / "planted", "--threads", threads, "--pulses", pulses],
         out / "planted.log", steps, "planted copy against the fault simulator")
     print((out / "planted.log").read_text().strip().splitlines()[-1])
     print("stuck-at ci: PASS")

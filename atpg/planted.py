@@ -71,12 +71,12 @@ def line_up(files):
         raise Failure("the reference holds no pattern")
 
 
-def observation(design, faults, identifiers, chains, order, cap, shift):
+def observation(design, faults, identifiers, chains, order, cap, shift, pulses=plant.PULSES):
     """For each fault: the output ports, scan cells and chains that its cone reaches."""
     count = len(set(chains.values()))
     seen = {}
     for identifier in identifiers:
-        found = plant.cone(design, faults[identifier], cap)
+        found = plant.cone(design, faults[identifier], cap, pulses)
         if found.open and len(identifiers) > 1:
             raise Failure(f"fault {identifier}: its cone passes {cap} cells, so it cannot share a copy")
         cells = {order[design.names[cell]] for cell in found.cells if design.names[cell] in order}
@@ -110,23 +110,54 @@ def read_files(observed, reference, predicted, predicted_good, stil, mask=None):
     return files
 
 
-def compare(design, faults, classes, identifiers, files, stil, cap, shown):
+def compare(design, faults, classes, identifiers, files, stil, cap, shown, pulses=plant.PULSES):
     """Report lines and True where every bit and every verdict agree."""
     for identifier in identifiers:
         if identifier not in classes:
             raise Failure(f"fault {identifier} has no class")
     groups = {"shift" if faults[identifier]["group"] == "shift" else "capture" for identifier in identifiers}
-    if len(groups) != 1:
-        raise Failure("the copy mixes shift faults with capture faults")
+    # a scan output stuck leaves every load intact, so it may share a copy with capture faults; the
+    # unloads of its chain are then left out, and it is judged on the flush and the strobes
+    ports_out = {}
+    for identifier in identifiers:
+        site = faults[identifier]["site"]
+        if faults[identifier]["group"] != "shift":
+            continue
+        if site.startswith("scan_out["):
+            ports_out[identifier] = site
+        elif "/" in site:
+            instance, pin = site.rsplit("/", 1)
+            # any pin of the buffer that drives a scan output and nothing else
+            position = design.index.get(instance)
+            nets = design.out_nets[position] if position is not None else []
+            if len(nets) == 1 and nets[0].startswith("scan_out[") and not design.loads.get(nets[0]) \
+                    and len(design.netlist.instances[instance].pins) == 2:
+                ports_out[identifier] = nets[0]
+    mixed = len(groups) == 2
+    if mixed and len(ports_out) != sum(1 for identifier in identifiers if faults[identifier]["group"] == "shift"):
+        raise Failure("the copy mixes shift faults other than scan outputs with capture faults")
     shift = groups == {"shift"}
     chains = plant.scan_chains(design, stil)
     order = {}
-    for chain in stil_patterns_chains(stil):
+    chain_of_position = []
+    for number, chain in enumerate(stil_patterns_chains(stil)):
         for cell, _ in chain["cells"]:
             order[cell] = len(order)
+            chain_of_position.append(number)
     if len(order) != files["reference"][0]["cells"]:
         raise Failure(f"{stil} has {len(order)} scan cells, the responses {files['reference'][0]['cells']}")
-    seen = observation(design, faults, identifiers, chains, order, cap, shift)
+    seen = observation(design, faults, identifiers, chains, order, cap, shift, pulses)
+    left_out = set()
+    for identifier, port in ports_out.items():
+        chain = int(port[len("scan_out["):-1]) if mixed else None
+        if chain is None:
+            continue
+        left_out.add(chain)
+        seen[identifier]["chains"] = {chain}
+        seen[identifier]["ports"].add(port)
+        for other in identifiers:
+            if other != identifier and chain in seen[other]["chains"]:
+                raise Failure(f"fault {other} reaches chain {chain}, whose unloads fault {identifier} hides")
     outputs = files["reference"][0]["outputs"]
 
     problems = []
@@ -186,6 +217,9 @@ def compare(design, faults, classes, identifiers, files, stil, cap, shown):
                     judge(f"pattern {index} strobe {pulse} {outputs[position]}", "ports", outputs[position], *bits)
             unloads = [pattern[3] for pattern in row]
             for position, bits in enumerate(zip(*unloads)):
+                if chain_of_position[position] in left_out:
+                    skipped += 1
+                    continue
                 judge(f"pattern {index} unload cell {position}", "cells", position, *bits)
 
     for identifier in identifiers:
@@ -206,7 +240,9 @@ def compare(design, faults, classes, identifiers, files, stil, cap, shown):
                      f"{found['open']:>6}  {faults[identifier]['site']} stuck-at {faults[identifier]['value']}")
     judged = "the flush" if shift else "the capture strobes, the unloads and the flush"
     lines.append(f"{compared} bits of {judged} compared" + (f", {skipped} pattern bits left out because a shift "
-                                                            f"fault changes the loads" if shift else ""))
+                                                            f"fault changes the loads" if shift else "")
+                 + (f", {skipped} unload bits of chains {sorted(left_out)} left out behind a stuck scan output"
+                    if left_out else ""))
     if compared == 0:
         problems.append("no bit was compared")
     for problem in problems[:shown]:
@@ -231,6 +267,7 @@ def compare_main(arguments):
     parser.add_argument("--mask")
     parser.add_argument("--stil", required=True)
     parser.add_argument("--cone-cap", type=int, default=20000)
+    parser.add_argument("--pulses", type=int, default=plant.PULSES)
     parser.add_argument("--shown", type=int, default=20)
     options = parser.parse_args(arguments)
     faults = plant.read_faults(options.faults)
@@ -243,7 +280,7 @@ def compare_main(arguments):
     files = read_files(options.observed, options.reference, options.predicted, good, options.stil, mask)
     design = plant.Design(options.netlist)
     lines, passed = compare(design, faults, classes, identifiers, files, options.stil, options.cone_cap,
-                            options.shown)
+                            options.shown, options.pulses)
     print("\n".join(lines))
     return 0 if passed else 1
 
@@ -269,6 +306,7 @@ def run_main(arguments):
     parser.add_argument("--faultsim-option", action="append", default=[])
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--cone-cap", type=int, default=20000)
+    parser.add_argument("--pulses", type=int, default=plant.PULSES)
     parser.add_argument("--shown", type=int, default=20)
     options = parser.parse_args(arguments)
     for name in ("netlist", "circuit", "classes", "selection", "patterns", "stil", "faultsim"):
@@ -341,7 +379,7 @@ def run_main(arguments):
                                        folder / "predicted/planted_responses.txt",
                                        folder / "predicted/responses.txt", options.stil, good / "responses.txt")
                     lines, passed = compare(design, faults, classes, identifiers, files, options.stil,
-                                            options.cone_cap, options.shown)
+                                            options.cone_cap, options.shown, options.pulses)
                     result = "pass" if passed else "FAIL"
                 except Failure as failure:
                     result, lines = "error", [f"compare: FAIL, {failure}"]

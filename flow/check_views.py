@@ -374,7 +374,7 @@ def describe(port):
                               " without bits %s" % gaps if gaps else "")
 
 
-def main(views, final_def, design_path="design.json"):
+def main(views, final_def, design_path="design.json", named_views=()):
     faults = []
 
     def check(condition, message):
@@ -472,42 +472,51 @@ def main(views, final_def, design_path="design.json"):
         check(named and not unknown, "%s sdc names %d ports, all of them ports of %s, unknown %s"
               % (mode, len(named), top, unknown[:5]))
 
-    # scan view: the STIL file's chains against those traced in the netlist view
+    # scan views: the chains of each STIL file against those traced in the netlist view
     netlist = Netlist(os.path.join(views, "%s.v" % top))
-    chains = read_chains(os.path.join(views, "%s.stil" % top))
-    check(sorted(chains) == ["chain_%d" % index for index in range(SCAN_CHAINS)],
-          "stil holds chain_0 to chain_%d (%s)" % (SCAN_CHAINS - 1, ", ".join(sorted(chains))))
     owner = {}
-    lengths = []
+    traces = {}
     for index in range(SCAN_CHAINS):
-        chain = chains.get("chain_%d" % index)
         try:
-            flops, links, _ = trace_links(netlist, index, owner)
+            traces[index] = trace_links(netlist, index, owner)
         except TraceError as error:
             check(False, "chain %d traces in the netlist view (%s)" % (index, error))
-            continue
-        if chain is None:
-            continue
-        marks, parity = chain_marks(links)
-        traced = list(zip(flops, [bool(mark) for mark in marks]))
-        lengths.append(len(flops))
-        check(chain["scan_in"] == "scan_in[%d]" % index and chain["scan_out"] == "scan_out[%d]" % index,
-              "stil chain %d runs from scan_in[%d] to scan_out[%d]" % (index, index, index))
-        check(chain["length"] == len(flops) == len(chain["cells"]),
-              "stil chain %d length %d and %d cells equal the %d flops traced"
-              % (index, chain["length"], len(chain["cells"]), len(flops)))
-        names = [name for name, _ in chain["cells"]]
-        wrong = [position for position, (one, two) in enumerate(zip(names, flops)) if one != two]
-        check(names == flops, "stil chain %d lists the traced flops in shift order (first difference at cell %s)"
-              % (index, wrong[0] if wrong else "none"))
-        wrong = [position for position, (one, two) in enumerate(zip(chain["cells"], traced)) if one[1] != two[1]]
-        check(not wrong and chain["inversion"] == parity,
-              "stil chain %d marks the inversions traced, %d of %d cells, scan inversion %d (first difference at "
-              "cell %s)" % (index, sum(marks), len(marks), parity, wrong[0] if wrong else "none"))
     scan_flops = sum(1 for instance in netlist.instances.values() if SCAN_FLOP.match(instance.master))
-    check(sum(lengths) == scan_flops and len(owner) == scan_flops,
-          "stil chains hold all %d scan flops of the netlist view, lengths %s"
-          % (scan_flops, " ".join(str(length) for length in lengths)))
+    scan_views = [("stil", "%s.stil" % top)]
+    pattern_view = "%s_patterns.stil" % top
+    if pattern_view in named_views or os.path.lexists(os.path.join(views, pattern_view)):
+        scan_views.append(("pattern stil", pattern_view))
+    for label, name in scan_views:
+        if not os.path.isfile(os.path.join(views, name)):
+            check(False, "%s %s is in the views folder" % (label, name))
+            continue
+        chains = read_chains(os.path.join(views, name))
+        check(sorted(chains) == ["chain_%d" % index for index in range(SCAN_CHAINS)],
+              "%s holds chain_0 to chain_%d (%s)" % (label, SCAN_CHAINS - 1, ", ".join(sorted(chains))))
+        lengths = []
+        for index, (flops, links, _) in sorted(traces.items()):
+            chain = chains.get("chain_%d" % index)
+            if chain is None:
+                continue
+            marks, parity = chain_marks(links)
+            traced = list(zip(flops, [bool(mark) for mark in marks]))
+            lengths.append(len(flops))
+            check(chain["scan_in"] == "scan_in[%d]" % index and chain["scan_out"] == "scan_out[%d]" % index,
+                  "%s chain %d runs from scan_in[%d] to scan_out[%d]" % (label, index, index, index))
+            check(chain["length"] == len(flops) == len(chain["cells"]),
+                  "%s chain %d length %d and %d cells equal the %d flops traced"
+                  % (label, index, chain["length"], len(chain["cells"]), len(flops)))
+            names = [name for name, _ in chain["cells"]]
+            wrong = [position for position, (one, two) in enumerate(zip(names, flops)) if one != two]
+            check(names == flops, "%s chain %d lists the traced flops in shift order (first difference at cell %s)"
+                  % (label, index, wrong[0] if wrong else "none"))
+            wrong = [position for position, (one, two) in enumerate(zip(chain["cells"], traced)) if one[1] != two[1]]
+            check(not wrong and chain["inversion"] == parity,
+                  "%s chain %d marks the inversions traced, %d of %d cells, scan inversion %d (first difference "
+                  "at cell %s)" % (label, index, sum(marks), len(marks), parity, wrong[0] if wrong else "none"))
+        check(sum(lengths) == scan_flops and len(owner) == scan_flops,
+              "%s chains hold all %d scan flops of the netlist view, lengths %s"
+              % (label, scan_flops, " ".join(str(length) for length in lengths)))
 
     # parasitics
     for corner in CORNERS:
@@ -524,10 +533,17 @@ def main(views, final_def, design_path="design.json"):
 
 
 if __name__ == "__main__":
-    if len(sys.argv) not in (3, 4):
-        sys.exit("usage: check_views.py VIEWS FINAL.def [design.json]")
+    # --view NAME names a view that must be in the folder
+    arguments = sys.argv[1:]
+    named_views = []
+    while "--view" in arguments[:-1]:
+        position = arguments.index("--view")
+        named_views.append(arguments.pop(position + 1))
+        arguments.pop(position)
+    if len(arguments) not in (2, 3):
+        sys.exit("usage: check_views.py VIEWS FINAL.def [design.json] [--view NAME ...]")
     try:
-        sys.exit(main(*sys.argv[1:]))
+        sys.exit(main(*arguments, named_views=named_views))
     except (OSError, ValueError, KeyError) as error:
         print("FAIL: the views cannot be read (%s)" % error)
         sys.exit(1)

@@ -32,7 +32,7 @@ signoff_partial() {
 }
 
 checks=(model cases units lanes xcheck-rtl macro-clocks macro-clocks-rejects flag-checks function flow floorplan-check-rejects
-  scan-shift scan-shift-rejects capture-test capture-rejects)
+  scan-shift scan-shift-rejects capture-test capture-rejects stuck-at)
 
 check model python3 model/test_model.py
 check cases python3 tests/gen_cases.py --check
@@ -47,7 +47,8 @@ check flag-checks tests/flag_checks.sh &
 wait
 # the stil writes are made first, so that the capture runs side by side share them
 make build/flow/place/sge.stil > "$log/stil.log" 2>&1
-check capture-test make capture-test THREADS="$threads" &
+# the stuck-at check reads the capture test's trace
+( check capture-test make capture-test THREADS="$threads"; check stuck-at make atpg-ci THREADS="$threads" ) &
 check capture-rejects make capture-rejects THREADS="$threads" &
 check floorplan-check-rejects make test-check-floorplan THREADS="$threads"
 check scan-shift make netsim-scan THREADS="$threads"
