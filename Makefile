@@ -570,7 +570,7 @@ planted-final: $(PLANTED)/selection.txt $(PLANTED)/subset/patterns.stil
 			--out $(PLANTED)/run_$$part --copies $$list --threads 4 > $(PLANTED)/run_$$part.log 2>&1 & \
 	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
 	cat $(PLANTED)/run_0.log $(PLANTED)/run_1.log $(PLANTED)/run_2.log | grep -E "^ *[0-9]+ +[0-9]+ (pass|FAIL|error)"; \
-	tail -2 $(PLANTED)/run_0.log $(PLANTED)/run_1.log $(PLANTED)/run_2.log; exit $$status
+	tail -n 2 $(PLANTED)/run_0.log $(PLANTED)/run_1.log $(PLANTED)/run_2.log; exit $$status
 
 planted-rejects: $(PLANTED)/selection.txt $(PLANTED)/subset/patterns.stil
 	copy=$$(sed -n 's/^cover type fakeram_256x64_input_pin fault [0-9]* copy \([0-9]*\)$$/\1/p' $(PLANTED)/select.log | head -1); \
