@@ -562,13 +562,14 @@ $(PLANTED)/subset/patterns.stil: $(PLANTED)/selection.txt atpg/subset.py
 
 # three runs side by side, each with a third of the copies
 planted-final: $(PLANTED)/selection.txt $(PLANTED)/subset/patterns.stil
-	copies=$$(awk '$$1 == "copy" {print $$2}' $<); \
+	copies=$$(awk '$$1 == "copy" {print $$2}' $<); runs=; \
 	for part in 0 1 2; do \
 		list=$$(echo $$copies | tr ' ' '\n' | awk -v part=$$part 'NR % 3 == part' | paste -sd,); \
 		python3 atpg/planted.py run --netlist $(VIEWS)/sge.v --circuit $(ATPG_FINAL) --classes $(ATPG_FINAL)/classes.txt \
 			--selection $< --patterns $(PLANTED)/subset/patterns.txt --stil $(PLANTED)/subset/patterns.stil \
 			--out $(PLANTED)/run_$$part --copies $$list --threads 4 > $(PLANTED)/run_$$part.log 2>&1 & \
-	done; status=0; for job in $$(jobs -p); do wait $$job || status=1; done; \
+		runs="$$runs $$!"; \
+	done; status=0; for run in $$runs; do wait $$run || status=1; done; \
 	cat $(PLANTED)/run_0.log $(PLANTED)/run_1.log $(PLANTED)/run_2.log | grep -E "^ *[0-9]+ +[0-9]+ (pass|FAIL|error)"; \
 	tail -n 2 $(PLANTED)/run_0.log $(PLANTED)/run_1.log $(PLANTED)/run_2.log; exit $$status
 
