@@ -573,14 +573,19 @@ planted-final: $(PLANTED)/selection.txt $(PLANTED)/subset/patterns.stil
 	cat $(PLANTED)/run_0.log $(PLANTED)/run_1.log $(PLANTED)/run_2.log | grep -E "^ *[0-9]+ +[0-9]+ (pass|FAIL|error)"; \
 	tail -n 2 $(PLANTED)/run_0.log $(PLANTED)/run_1.log $(PLANTED)/run_2.log; exit $$status
 
-planted-rejects: $(PLANTED)/selection.txt $(PLANTED)/subset/patterns.stil
-	copy=$$(sed -n 's/^cover type fakeram_256x64_input_pin fault [0-9]* copy \([0-9]*\)$$/\1/p' $(PLANTED)/select.log | head -1); \
-	test -n "$$copy" || { echo "no copy holds an sram input pin fault"; exit 1; }; \
+# a copy with one undetected fault on an sram input pin, which a simulator that observes macro
+# inputs credits, must fail the check
+planted-rejects: $(PLANTED)/subset/patterns.stil
+	awk 'FNR == NR && $$1 == "class" && $$3 == "undetected" {undetected[$$2] = 1; next} \
+		$$1 == "fault" && ($$2 in undetected) && $$3 ~ /u_macro\/(wd_in|addr_in)\[/ {print "copy 0", $$2; exit}' \
+		$(ATPG_FINAL)/classes.txt $(ATPG_FINAL)/faults.txt > $(PLANTED)/macro_input.txt
+	test -s $(PLANTED)/macro_input.txt
 	! python3 atpg/planted.py run --netlist $(VIEWS)/sge.v --circuit $(ATPG_FINAL) --classes $(ATPG_FINAL)/classes.txt \
-		--selection $< --patterns $(PLANTED)/subset/patterns.txt --stil $(PLANTED)/subset/patterns.stil \
-		--out $(PLANTED)/macro_inputs --copies $$copy --faultsim-option=--observe-macro-inputs --threads 4 \
-		> $(PLANTED)/macro_inputs.log 2>&1; \
-	tail -5 $(PLANTED)/macro_inputs.log; echo "the planted check fails on copy $$copy where the fault simulator observes macro inputs, as it must"
+		--selection $(PLANTED)/macro_input.txt --patterns $(PLANTED)/subset/patterns.txt \
+		--stil $(PLANTED)/subset/patterns.stil --out $(PLANTED)/macro_inputs \
+		--faultsim-option=--observe-macro-inputs --threads 4 > $(PLANTED)/macro_inputs.log 2>&1
+	grep -q "the fault simulator's run of this copy credits it" $(PLANTED)/macro_inputs/copy_0/compare.txt
+	@echo "the planted check fails on fault $$(cut -d' ' -f3 $(PLANTED)/macro_input.txt) where the fault simulator observes macro inputs, as it must: $$(grep -m 1 DISAGREE $(PLANTED)/macro_inputs/copy_0/compare.txt)"
 
 # the equivalence checker on a seeded sample of the faults proven redundant, each copy under the
 # capture frame's constants, and failing on a detected fault listed as redundant

@@ -3,16 +3,17 @@
 
     planted.py compare --netlist NETLIST --faults FAULTS --classes CLASSES --ids IDS
                        --observed OBSERVED --reference REFERENCE --predicted PLANTED_RESPONSES
-                       --stil PATTERNS.stil [--predicted-good RESPONSES] [--mask MASK]
-                       [--cone-cap N] [--shown N]
+                       --stil PATTERNS.stil [--predicted-good RESPONSES] [--predicted-detected DETECTED]
+                       [--mask MASK] [--cone-cap N] [--pulses N] [--shown N]
     planted.py run --netlist NETLIST --circuit DIR --classes CLASSES --selection SELECTION
                    --patterns PATTERNS.txt --stil PATTERNS.stil --out DIR [--copies K,K]
-                   [--faultsim BIN] [--faultsim-option OPTION] [--threads N]
+                   [--faultsim BIN] [--faultsim-option OPTION] [--threads N] [--pulses N]
 
 OBSERVED is the replay's observed.txt of the copy or a responses file. REFERENCE is the
 fault-free netlist's observed.txt or responses file, or the pattern STIL. The bits that MASK
 (the pattern STIL or its responses file, and the STIL given as REFERENCE) leaves X are not
-observed. The fault simulator's fault-free responses are read beside PLANTED_RESPONSES.
+observed. The fault simulator's fault-free responses and its detected.txt are read beside
+PLANTED_RESPONSES.
 run plants every copy of a selection (plant.py select), predicts it with the fault simulator,
 replays it on the netlist and compares, after a replay of the fault-free netlist that must pass.
 """
@@ -110,8 +111,23 @@ def read_files(observed, reference, predicted, predicted_good, stil, mask=None):
     return files
 
 
-def compare(design, faults, classes, identifiers, files, stil, cap, shown, pulses=plant.PULSES):
-    """Report lines and True where every bit and every verdict agree."""
+def read_credits(path):
+    """The fault simulator's own verdicts of a planted run: fault id to "pattern N" or "flush N"."""
+    credits = {}
+    for number, line in enumerate(pathlib.Path(path).read_text().splitlines(), start=1):
+        fields = line.split()
+        if len(fields) == 3 and fields[0] == "detected" and fields[1].isdigit() and fields[2].isdigit():
+            credits[int(fields[1])] = f"pattern {fields[2]}"
+        elif len(fields) == 4 and fields[0] == "detected" and fields[2] == "flush" and fields[3].isdigit():
+            credits[int(fields[1])] = f"flush {fields[3]}"
+        elif fields:
+            raise Failure(f"{path} line {number}: cannot read {line!r}")
+    return credits
+
+
+def compare(design, faults, classes, identifiers, files, stil, cap, shown, pulses=plant.PULSES, credits=None):
+    """Report lines and True where every bit and every verdict agree. With credits, the fault
+    simulator's own verdict on each planted fault must agree with its class too."""
     for identifier in identifiers:
         if identifier not in classes:
             raise Failure(f"fault {identifier} has no class")
@@ -232,6 +248,18 @@ def compare(design, faults, classes, identifiers, files, stil, cap, shown, pulse
         elif found["predicted"] or found["netlist"]:
             problems.append(f"fault {identifier} ({verdict}): {found['predicted']} differing bits predicted, "
                             f"{found['netlist']} in the netlist, where an undetected fault shows none")
+        if credits is None:
+            continue
+        # only the chain test credits a shift fault
+        credit = credits.get(identifier)
+        if credit and faults[identifier]["group"] == "shift" and not credit.startswith("flush"):
+            credit = None
+        if bool(credit) != (verdict in DETECTED):
+            problems.append(f"fault {identifier} ({verdict}): the fault simulator's run of this copy "
+                            + (f"credits it at {credit}" if credit else "does not credit it"))
+        elif credit and found["predicted"] == 0:
+            problems.append(f"fault {identifier}: the fault simulator credits it at {credit}, and its "
+                            f"predicted responses differ in no observed bit of its cone")
 
     lines = [f"{'fault':>8} {'class':<11} {'predicted':>9} {'netlist':>8} {'open':>6}  site"]
     for identifier in identifiers:
@@ -264,6 +292,7 @@ def compare_main(arguments):
     parser.add_argument("--reference", required=True)
     parser.add_argument("--predicted", required=True)
     parser.add_argument("--predicted-good")
+    parser.add_argument("--predicted-detected")
     parser.add_argument("--mask")
     parser.add_argument("--stil", required=True)
     parser.add_argument("--cone-cap", type=int, default=20000)
@@ -278,9 +307,13 @@ def compare_main(arguments):
     if mask is None and pathlib.Path(options.reference).suffix == ".stil":
         mask = options.reference
     files = read_files(options.observed, options.reference, options.predicted, good, options.stil, mask)
+    detected = pathlib.Path(options.predicted_detected or pathlib.Path(options.predicted).parent / "detected.txt")
+    credits = read_credits(detected) if detected.is_file() else None
+    if options.predicted_detected and credits is None:
+        raise Failure(f"{detected} is missing")
     design = plant.Design(options.netlist)
     lines, passed = compare(design, faults, classes, identifiers, files, options.stil, options.cone_cap,
-                            options.shown, options.pulses)
+                            options.shown, options.pulses, credits)
     print("\n".join(lines))
     return 0 if passed else 1
 
@@ -378,8 +411,9 @@ def run_main(arguments):
                     files = read_files(folder / "replay/observed.txt", reference,
                                        folder / "predicted/planted_responses.txt",
                                        folder / "predicted/responses.txt", options.stil, good / "responses.txt")
+                    credits = read_credits(folder / "predicted/detected.txt")
                     lines, passed = compare(design, faults, classes, identifiers, files, options.stil,
-                                            options.cone_cap, options.shown, options.pulses)
+                                            options.cone_cap, options.shown, options.pulses, credits)
                     result = "pass" if passed else "FAIL"
                 except Failure as failure:
                     result, lines = "error", [f"compare: FAIL, {failure}"]
