@@ -528,3 +528,105 @@ divider and the ``cfg_phase`` port register left off the chains (``cfg_clk``
 is ``clk`` in test mode), patterns drawn from a seed with no file added to
 the locked cases, and the layout, constraints and limits left untouched, so
 that the delivered DEF keeps its checksum.
+
+Release 1.8 review
+------------------
+
+Release 1.8 gives the block's stuck-at coverage in the capture mode, from
+the project's own fault simulator and test generator, and hands the tile the
+patterns as a STIL view. The RTL, constraints, testbench and layout do not
+change. The plan's release 1.8 section was read against the requirements and
+the whole plan in the review of the release 1.8 plan, by reading alone,
+which found the five cases below. The table gives the fix that the plan now
+takes and the check or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R37
+     - The SRAM model credited values that no tester can apply. In a
+       pattern with one capture edge the crossbar register samples bank 3's
+       read data. The capture test gives every macro its words and its read
+       output by name before each capture, so faults in the read cone (the
+       crossbar, the half-word selects, the inputs of the queue heads, the
+       addresses behind two-edge reads) would be counted on words that the
+       pattern never set. The STIL file would expect those values and fail
+       a good die.
+     - serious
+     - In the fault simulation, the generator, the STIL file and its replay,
+       SRAM content is unknown from power-up and changes only through
+       writes in earlier captures of the set, in file order. Read data is
+       known only for a word written earlier, and nothing is set by name or
+       restored.
+     - the replay of the pattern view from the file alone on the delivered
+       netlist (``make replay-final``), with the project's SRAM model; the
+       fault simulator's SRAM model, which starts every pattern with unknown
+       content
+   * - R38
+     - Faults were to be proven untestable against the chosen procedure,
+       so the SRAM shadow would leave the denominator. With the content
+       restored and at most two edges, a complete satisfiability check finds
+       no pattern for a grid bank's write-data pin stuck at 0, and that
+       fault and about 1,500 like it would count as untestable, although a
+       write in one pattern and a read in a later one shows them. The core
+       reset bypass would go the same way with the resets held constant.
+     - serious
+     - Only tied faults (a tie cell or ``test_mode`` high) and faults that
+       no single capture frame can show, with every flop state and SRAM
+       output free and every next state and SRAM pin observed, leave the
+       denominator. Faults that only the procedure rules out stay not
+       detected, and the resets and ``cfg_phase`` are inputs.
+     - the redundancy proofs of the coverage run; a sample of the redundant
+       faults planted in netlist copies and proven equal to the fault-free
+       netlist by the equivalence checker (``tools/redundant_proof.sh``),
+       seen failing on a testable fault claimed redundant
+   * - R39
+     - The cross-check's netlist verdict saw what a tester cannot. A
+       write-data pin fault taken from the faults not detected fails the
+       capture test's compare of written words, so the netlist side calls it
+       detected while the fault simulator rightly does not. A reset
+       synchronizer fault and any chain fault fail the load check by name.
+       A correct simulator would fail the check, and one that observes macro
+       inputs would pass it.
+     - serious
+     - The netlist verdict counts only unloaded ``scan_out`` bits and
+       strobed outputs, and chain faults are judged on the flush. The sample
+       includes macro inputs, tied test enables and flops off the chains.
+     - the planted-fault check (``atpg/planted.py``,
+       ``tools/planted_replay.sh``), which must fail with a fault simulator
+       that observes macro inputs (``faultsim --observe-macro-inputs``)
+   * - R40
+     - CI could not hold the cross-check as planned. A netlist run for each
+       sampled fault takes about 76 s for 512 patterns on four threads, so
+       one fault of each cell type would add tens of minutes to a CI of 18
+       minutes, and hours to ``make signoff``.
+     - serious
+     - Faults whose cones do not meet are planted together in one netlist
+       copy and simulated as the same multiple fault. CI runs one copy with
+       one fault of each class on 64 patterns and holds the fault-free
+       responses to the trace that the capture test already writes. The full
+       copies and the proofs run in ``make signoff``, with their run times
+       and proof limits stated.
+     - the CI check (``atpg/ci.py``, ``make atpg-ci``) and its measured
+       time in the run record of release 1.8
+   * - R41
+     - The replay never read the file's expected values or masks. If the
+       writer gives one chain's expected unload in load order, drops its
+       scan inversion, or masks every bit behind the macros, a replay held
+       to its own reference run still passes, and the coverage ignores the
+       masks.
+     - serious
+     - The replay takes the loads, inputs, expected values and masks from
+       the file alone and drives only pins. The coverage figure is the fault
+       simulation of the file as read back, with masked bits unobserved, and
+       the masked share is given.
+     - the replay (``make replay-final``), seen failing on a flipped
+       expected bit and on a reversed chain (``make replay-rejects``); the
+       run with extra masks in the coverage run (``atpg/flow.py``), whose
+       figure dropped

@@ -585,8 +585,9 @@ Scan view
 ``make views`` from the netlist view (``flow/stil_view.py``). It gives the
 signals and groups (``_pi``, ``_po``, ``_si``, ``_so``), the eight chains, a
 timing block at 100 MHz, the procedures ``load_unload`` and ``capture`` and
-the macro ``test_setup``. It holds no patterns: the tile's ATPG generates
-them from this file and the netlist.
+the macro ``test_setup``. It holds no patterns. The block's stuck-at
+patterns come in the view ``sge_patterns.stil`` (Pattern view), and a tile
+that generates patterns of its own takes this file and the netlist.
 
 Each ``ScanChain`` lists its cells from ``scan_in[k]`` to ``scan_out[k]``,
 with ``ScanLength``, ``ScanIn``, ``ScanOut`` and ``ScanMasterClock "clk"``. A
@@ -691,8 +692,8 @@ While ``scan_en`` is high every SRAM's ``ce_in`` is low and its clock gate
 closed, so no macro sees a clock edge during shift. In capture a macro acts
 when the loaded state enables it: a write stores its word at the pulse,
 and a read gives its data after the pulse, so read data reaches the
-registers behind the macros only at a second capture pulse. The tile's
-ATPG must model:
+registers behind the macros only at a second capture pulse. A tile that
+generates patterns of its own must model:
 
 * the ten SRAMs (eight 256x64 grid banks, the 256x128 particle and result
   queues), single ported, with read data valid after the read edge and
@@ -741,10 +742,98 @@ scan flops captured a value other than its loaded one, so the list of flops
 allowed never to do so (``tests/capture/unchanged.txt``) is empty. Every
 clock gate that drives scan flops therefore opened in at least one capture.
 
-No stuck-at or transition fault coverage is given: no ATPG on this machine
-handles the block's size, and the specification has no at-speed capture
-mode. The capture cycle is simulated without delays; its timing is the
+The capture cycle is simulated without delays. Its timing is the
 sign-off's capture mode at 100 MHz.
+
+Stuck-at coverage
+~~~~~~~~~~~~~~~~~
+
+The stuck-at coverage of the capture mode comes from the project's own fault
+simulator and test generator (``atpg/``), run on the delivered netlist
+(``runs/15_stuck_at_coverage.rst``, the working build's coverage run of
+release 1.8). The fault list holds a stuck-at-0 and a stuck-at-1 fault on
+every signal pin of every cell and macro instance and on every port, the
+clock tree's buffers, inverters and clock gates included: 467,132 faults,
+and 341,646 after collapsing by gate equivalence. The simulation models what
+a tester can do. The resets and ``cfg_phase`` are pattern inputs, the clock
+gates are evaluated as logic, and the SRAM content is unknown until a
+pattern writes it. A fault is detected only at a bit of a strobed output or
+of the unload (of ``scan_out`` in the chain test, for the faults that can
+alter the shift) that is known in both the fault-free and the faulty
+machine and is not masked. A fault is redundant where a complete
+satisfiability check shows that no single capture frame can show it, with
+every flop state and SRAM output free. Test coverage is taken over all
+faults less the tied and redundant ones.
+
+.. list-table:: Stuck-at classes of the pattern view, collapsed faults
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Class
+     - Faults
+     - Note
+   * - detected by the capture patterns
+     - 276,815
+     -
+   * - detected by the chain test
+     - 32,300
+     - of 49,788 faults that can alter the shift
+   * - tied
+     - 140
+     - held at the stuck value by a tie cell or by ``test_mode``
+   * - redundant
+     - 13,004
+     -
+   * - not detected
+     - 19,387
+     - 14,304 of them in the clock tree
+   * - test coverage
+     - 94.10%
+     - the aim of 98% is not met
+   * - fault coverage
+     - 90.48%
+     -
+
+The patterns do not cover:
+
+* faults inside the SRAM macros, because the block has no memory built-in
+  self-test (faults on the macro pins are in the list);
+* at-speed and transition faults, because the capture runs at 100 MHz and
+  the specification has no at-speed capture mode;
+* the clock tree class, in which a stuck clock leaves a flop in its unknown
+  power-up state, so that no pattern is credited with the fault although a
+  tester would see the chain test fail;
+* faults that show only through an SRAM write and a later read (1,833 in
+  the write cone, the crossbar and the queues), and the logic off the
+  chains.
+
+Pattern view
+~~~~~~~~~~~~
+
+``sge_patterns.stil`` carries the patterns in STIL (IEEE 1450). The file is
+self-contained. It repeats the signals, groups, chains and timing of
+``sge.stil``, and holds the macro ``test_setup``, the procedures
+``load_unload`` and ``capture_1`` to ``capture_4``, and one Pattern block.
+The block runs ``test_setup``, then the chain test as a ``load_unload``
+call, then for each pattern a ``load_unload`` call, which also unloads the
+pattern before it, and a ``capture_E`` call. A last ``load_unload`` call
+unloads the final pattern. The file holds 2,145 patterns, with one capture
+pulse in 1,789, two in 189, three in 161 and four in 6.
+
+``capture_E`` takes ``_pi`` once and holds it for E pulses of ``clk``, with
+``test_mode`` high, ``scan_en`` low and ``scan_in`` at 0. In this file
+``_pi`` includes both resets and ``cfg_phase``. ``_po`` is strobed before
+each pulse. In a ``load_unload`` call each ``scan_in[k]`` and
+``scan_out[k]`` carries one value per shift cycle over the 850 cycles of the
+longest chain, and a chain of 849 cells takes a 0 first on ``scan_in`` and
+shows an X last on ``scan_out``. Expected values are given as L and H, and
+a masked bit as X. The masked bits are 3.9% of the expected bits at the
+strobes and the unloaded scan cells, and they are unobserved in the
+coverage figures above.
+
+The tile applies the file through the block's pins alone at 100 MHz, with
+the waveform of ``sge.stil``, in 1,828,492 cycles (18.3 ms). The patterns
+assume no SRAM content and no access to a register by name.
 
 Views
 -----
@@ -808,7 +897,14 @@ and the other views are written to ``build/flow/views``.
        ``flow/stil_view.py``: signals and groups, the eight scan chains with
        cells in shift order and inversion marks, a 100 MHz timing block,
        load/unload and capture procedures
-     - test patterns, which the tile's ATPG generates; fault coverage
+     - test patterns, which ``sge_patterns.stil`` carries; fault coverage
+   * - pattern view
+     - ``sge_patterns.stil``
+     - STIL (IEEE 1450) stuck-at patterns with the protocol of ``sge.stil``,
+       expected responses and masks, written by ``atpg/stil_patterns.py``
+       from the coverage run on the netlist view
+       (``runs/15_stuck_at_coverage.rst``)
+     - faults inside the SRAMs, at-speed and transition faults
 
 The SRAM arcs in the timing models rest on the SRAMs' typical-only views,
 so the models are estimates on those paths.

@@ -2,9 +2,10 @@ Salpinx-SGE releases
 ====================
 
 The block delivered to the tile is the layout of release 1.7, a new layout
-of release 1.3's RTL. Release 1.4 added the scan view to the hand-off, and
+of release 1.3's RTL. Release 1.4 added the scan view to the hand-off,
 releases 1.4 and 1.5 the capture pattern test that checks the capture cycle
-on the delivered netlist. Each release is
+on the delivered netlist, and release 1.8 the stuck-at coverage of the scan
+test with its patterns as a view. Each release is
 built from one commit. The records that follow a release commit change only
 documents, and the last of them carries the release's tag (``v1.4`` for
 release 1.4) where the repository keeps tags. Every release was checked by a
@@ -20,6 +21,11 @@ folder, was taken through the README's commands (the test command
      - Commit
      - Change
      - Record
+   * - 1.8
+     - see below
+     - stuck-at coverage of the capture mode, pattern view
+       ``sge_patterns.stil``
+     - ``runs/15_stuck_at_coverage.rst``
    * - 1.7
      - ``d2c5025``
      - ECO timed as the sign-off times it, timing models for use with no
@@ -54,6 +60,46 @@ folder, was taken through the README's commands (the test command
      - ``32d9dd0``
      - first layout
      - ``runs/01_first_synthesis.rst`` to ``runs/07_clean_rebuild.rst``
+
+Release 1.8
+-----------
+
+Release 1.8 gives the block's stuck-at fault coverage and hands the tile
+its patterns. The project's own fault simulator, test generator and
+redundancy prover (``atpg/``) take the delivered netlist in the capture
+mode as the scan view defines it, with the SRAM content known only where a
+pattern has written it and a fault credited only at a strobed or unloaded
+bit known in both machines. The pattern set is the view
+``sge_patterns.stil``, which ``make views`` writes and ``make check-views``
+holds to the chains. The fault simulation of that file as read back gives
+the figures, and the file replays on the delivered netlist through its pins
+alone with no mismatch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Figure
+     - Release 1.8
+   * - faults, uncollapsed and collapsed
+     - 467,132 and 341,646
+   * - test coverage, fault coverage
+     - 94.10%, 90.48% (aim 98%, a listed miss)
+   * - detected by the capture patterns, by the chain test
+     - 276,815 and 32,300
+   * - tied, redundant, not detected
+     - 140, 13,004 and 19,387
+   * - patterns, test time at 100 MHz
+     - 2,145, 18.28 ms
+   * - masked share of the expected bits
+     - 3.85%
+
+The coverage check fails: 14,304 faults of the clock tree, whose flops
+keep an unknown state when their clock is stuck, hold the figure 4.35
+points below what it would be, and a scan cell with a reset is the change
+that would remove the class (``runs/15_stuck_at_coverage.rst``). The RTL,
+testbench, constraints, layout and the other views are release 1.7's, and
+the final DEF keeps its checksum (``f780330d...``).
 
 Release 1.7
 -----------

@@ -355,3 +355,15 @@ the repair (``13_global_route_edges.rst``).
      - 60,126
      - 17,188
      - ``14_eco_timing.rst``, ``14_timing_models.rst``
+   * - release 1.8: stuck-at coverage run on release 1.7's delivered
+       layout, 94.10% test coverage
+     - ``c05b2c4``
+     - coverage run (layout not rebuilt)
+     - +8.9
+     - 0
+     - +7.0 (FF)
+     - 0 (router's count)
+     - 0
+     - 60,126
+     - 17,188
+     - ``15_stuck_at_coverage.rst``
