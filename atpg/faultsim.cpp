@@ -1625,7 +1625,7 @@ int main(int argc, char **argv) {
         // capture faults of this block, split over the threads
         vector<int> pending;
         for (int id : targets)
-            if (first[id] < 0 && (plant || faults[id].group == "capture")) pending.push_back(id);
+            if (first[id] < 0 && faults[id].group == "capture") pending.push_back(id);
         std::atomic<size_t> cursor{0};
         vector<std::thread> pool;
         for (int t = 0; t < threads; t++)
