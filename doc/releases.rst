@@ -22,7 +22,7 @@ folder, was taken through the README's commands (the test command
      - Change
      - Record
    * - 1.8
-     - see below
+     - ``1441e93``
      - stuck-at coverage of the capture mode, pattern view
        ``sge_patterns.stil``
      - ``runs/15_stuck_at_coverage.rst``
@@ -100,6 +100,23 @@ points below what it would be, and a scan cell with a reset is the change
 that would remove the class (``runs/15_stuck_at_coverage.rst``). The RTL,
 testbench, constraints, layout and the other views are release 1.7's, and
 the final DEF keeps its checksum (``f780330d...``).
+
+The figures above come from the working build's coverage run on the code
+of ``c05b2c4``. Release 1.8 is built from commit ``1441e93``. Its clean run
+passed the test command (16 passed and 0 failed in 24 minutes, the stuck-at
+check 232 s of it, beside the capture test). ``make signoff`` ran on a new
+clone of ``e42439a``, which was advanced to ``1441e93`` before its stuck-at
+stage began; the two commits differ in documents and in the fault
+simulator's planted runs, which now credit a scan-path fault by the chain
+test alone. It built the layout from ``rtl/`` with the final DEF of release
+1.7 (SHA-256 ``f780330d...``) and signed it off:
+
+::
+
+    SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` and ``record`` passed. The own checks of release 1.7 and the new
+stuck-at checks are given in ``runs/15_stuck_at_coverage.rst``, Clean run.
 
 Release 1.7
 -----------

@@ -450,3 +450,28 @@ threads: the replay 700 s, the replay's bad copies and the fault-free
 agreement a few minutes each, the redundancy sample 290 s, the 27 planted
 copies in three runs of four threads about 25 minutes, and the bad
 simulator's copy 250 s.
+
+CI time
+-------
+
+The clean run of the release commit ``1441e93`` passed the test command in
+1,436 s (24 minutes), with 16 passed and 0 failed. Its stuck-at check
+(``make atpg-ci``) took 232 s, after the capture test of 106 s and beside
+the scan-shift and floorplan checks. The CI run of ``9ef759c`` before it
+failed that check (15 passed, 1 failed): the planted run of the fault
+simulator credited the stuck ``scan_out`` buffer to a capture pattern, whose
+strobe also shows it, where the planted check takes the credit of a
+scan-path fault from the chain test alone. Commit ``1441e93`` simulates
+scan-path faults on the chain test alone in a planted run too, as in every
+other run.
+
+Clean run
+---------
+
+``make signoff`` ran on a new clone of ``e42439a`` with an empty home
+folder, advanced to ``1441e93`` (the fix above and the documents) before
+its stuck-at stage began. It built the layout from ``rtl/``, with the final
+DEF of release 1.7 (SHA-256 ``f780330d...``), and the sign-off passed::
+
+    SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
