@@ -115,8 +115,10 @@ test alone. It built the layout from ``rtl/`` with the final DEF of release
 
     SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-``lock`` and ``record`` passed. The own checks of release 1.7 and the new
-stuck-at checks are given in ``runs/15_stuck_at_coverage.rst``, Clean run.
+``lock`` and ``record`` passed, and so did every own check but the
+stuck-at coverage check, a listed miss at 94.10% (the same figures as the
+working build's); the run took 94 minutes (``runs/15_stuck_at_coverage.rst``,
+Clean run).
 
 Release 1.7
 -----------

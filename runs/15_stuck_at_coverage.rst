@@ -475,3 +475,19 @@ DEF of release 1.7 (SHA-256 ``f780330d...``), and the sign-off passed::
 
     SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+Every own check of release 1.7 passed again, and of the new ones every
+check but the coverage check, which fails as the listed miss. The coverage
+run gave the working build's figures exactly (276,815 faults detected by the
+capture patterns, 32,300 by the chain test, 13,004 redundant, 94.10% test
+coverage). The replay compared 14,481,695 bits with no mismatch and no
+unknown, and failed on the flipped bit and the reversed chain; the
+fault-free agreement and its broken cell, the sample of 132 redundant faults
+(proved in 220 s) and the wrong claim, and all 27 planted copies passed
+with the fault simulator's per-fault verdicts held to their classes; the
+copy with the SRAM input fault failed with the simulator that observes macro
+inputs. ``make signoff`` took 94 minutes and exited 1, on ``make
+stuck-at`` alone::
+
+    coverage: FAIL, test coverage 94.10% is below the aim of 98.0%
+    make[1]: *** [Makefile:515: stuck-at] Error 2
+
