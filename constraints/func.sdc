@@ -75,8 +75,9 @@ set_output_delay {*}$clk_reference -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay {*}$clk_reference -min 0 [get_ports {scan_out[*]}]
 
 # resets
-# each reset input clears only the first register of its two-flop synchronizer, at once,
-# so the paths from the ports are only bounded to one clk period, from any clock latency
+# each reset input clears only the first register of its three-flop synchronizer, at once,
+# so the paths from the ports are only bounded to one clk period, from any clock latency.
+# The two plain registers behind it sample the change as ordinary clk paths.
 set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n cfg_rst_n}]
 # the synchronizers absorb the release, so no hold or removal check applies at the port
 set_false_path -hold -from [get_ports {rst_n cfg_rst_n}]

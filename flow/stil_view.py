@@ -143,7 +143,7 @@ def write(netlist, path, chains):
               '    W "_default_WFT_";',
               f"    C {{ \"_func_in\" = \\r{width_func} 0; {settings(TEST_CONTROLS)} {settings(SHIFT_CONTROLS)} "
               f"\"_si\" = \\r{chains} 0; \"{CLOCK}\" = 0; \"all_outputs\" = \\r{width_po} X; }}",
-              "    Ann {* two edges bring the six flops off the chains to known values *}",
+              "    Ann {* two edges bring the eight flops off the chains to known values *}",
               f'    Loop 2 {{ V {{ "{CLOCK}" = P; }} }}',
               "  }",
               "}"]

@@ -43,7 +43,8 @@ reason = "scan flops are swapped in after the floorplan and stitched into eight 
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
 modes = ["func"]
-reason = "each reset input clears the first register of its two-register synchronizer in clock_reset, and the second, a plain register, asserts and releases the domain reset at clock edges"
+stages = 3
+reason = "each reset input clears the first register of its three-register synchronizer in clock_reset at once; the second and third are plain registers, so the assertion and the release each pass two sampling registers, and the third asserts and releases the domain reset at clock edges"
 
 [[allow]]
 what = "constant_output"

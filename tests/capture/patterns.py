@@ -31,7 +31,7 @@ RESETS = ["rst_n", "cfg_rst_n"]
 
 # the flops off the chains, as load_unload leaves them: both resets released
 # and cfg_phase low, with two or more shift edges behind
-OFF_CHAIN = [(re.compile(r"\.u_(core|cfg)_reset_sync\.stage_[12]\$"), 1),
+OFF_CHAIN = [(re.compile(r"\.u_(core|cfg)_reset_sync\.stage_[123]\$"), 1),
              (re.compile(r"\.u_divider\.(divider|phase_port)\$"), 0)]
 
 
@@ -344,8 +344,8 @@ def main():
     lines += [f"  dut.{escaped(name)}.core.state = state[{index}];" for index, name in enumerate(flops)]
     lines.append("endtask\n")
     # the reset registers of each domain, set by name for the reset search
-    for function, pattern in (("core_reset_register", r"u_core_reset_sync\.stage_2\$"),
-                              ("cfg_reset_register", r"u_cfg_reset_sync\.stage_2\$"),
+    for function, pattern in (("core_reset_register", r"u_core_reset_sync\.stage_3\$"),
+                              ("cfg_reset_register", r"u_cfg_reset_sync\.stage_3\$"),
                               ("divider_register", r"u_divider\.divider\$"),
                               ("phase_register", r"u_divider\.phase_port\$")):
         found = [name for name in off_chain if re.search(pattern, name)]

@@ -4,8 +4,8 @@ module xcheck_tb;
 
   localparam realtime PERIOD = 888.8;
   localparam realtime PHASE_DELAY = 50.0;
-  localparam int CORE_ASSERTED_EDGES = 2;
-  localparam int CFG_ASSERTED_EDGES = 4;
+  localparam int CORE_ASSERTED_EDGES = 3;
+  localparam int CFG_ASSERTED_EDGES = 6;
   localparam int HANDSHAKE_LIMIT = 32;
   localparam int OUTPUTS = 16;
 
@@ -96,7 +96,7 @@ module xcheck_tb;
     end
   end
 
-  // once a domain's reset has been asserted for two of its cycles, its outputs are
+  // once a domain's reset has been asserted for three of its cycles, its outputs are
   // checked in every cycle, through the release and any later reset
   always @(negedge clk) begin
     for (int index = 0; index < OUTPUTS; index++) begin
