@@ -221,7 +221,6 @@ module sge #(
   ) u_stencil_sequencer (
     .clk                  (clk),
     .rst                  (core_rst),
-    .grid_reset           (grid_reset),
     .scan_en              (scan_en),
     .enable               (enable),
     .order6               (order6),
@@ -270,6 +269,7 @@ module sge #(
     .particle_order6      (particle_order6),
     .record_written       (record_valid),
     .record_sent          (force_out_valid & force_out_ready),
+    .record_end_of_step   (force_out_data[112]),
     .busy                 (gather_busy)
   );
 

@@ -3,7 +3,6 @@ module stencil_sequencer #(
 ) (
   input  logic              clk,
   input  logic              rst,
-  input  logic              grid_reset,
   input  logic              scan_en,
 
   input  logic              enable,
@@ -59,6 +58,7 @@ module stencil_sequencer #(
 
   input  logic              record_written,
   input  logic              record_sent,
+  input  logic              record_end_of_step,
   output logic              busy
 );
 
@@ -131,6 +131,7 @@ module stencil_sequencer #(
   logic         group_last;
   logic         read_last;
   logic         retire_now;
+  logic         flagged_taken;
   logic [1:0][2:0] half_x;
   logic [1:0][2:0] half_y;
   logic [1:0][2:0] half_z;
@@ -146,7 +147,6 @@ module stencil_sequencer #(
   logic         read_valid;
   logic         take_read;
   logic         take_bank;
-  logic         retire_read;
   logic [2:0]   select_read;
   logic [1:0]   pair_read;
   logic [2:0]   row_y_read;
@@ -294,12 +294,10 @@ module stencil_sequencer #(
       read_enable <= 8'd0;
       read_valid <= 1'b0;
       take_read <= 1'b0;
-      retire_read <= 1'b0;
     end else begin
       read_enable <= enable_next;
       read_valid <= active_valid;
       take_read <= active_valid & active_first;
-      retire_read <= read_last & active_end_of_step;
     end
   end
 
@@ -396,9 +394,22 @@ module stencil_sequencer #(
   end
 
   // A flagged particle or an empty step holds back the queue until the grid
-  // is retired. The retire command waits until no particle has left the queue.
-  assign retire_now = retire_pending & ~pending_valid & ~active_valid;
-  assign grid_retire = retire_read | retire_now | empty_step;
+  // is retired. A grid stays loaded until no record gathered against it can
+  // be lost to a core reset alone: the flagged particle retires it once its
+  // force record has been taken on force_out, and the retire command once
+  // every particle that left the queue before it has had its record taken.
+  // Every record ahead of the flagged one leaves first, and none behind it
+  // is gathered before the retirement, so the flag on the port names it.
+  // The take is registered, and the retirement acts at the next edge even
+  // if a core reset asserts at the take, since the grid state keeps it.
+  always_ff @(posedge clk) begin
+    flagged_taken <= record_sent & record_end_of_step;
+  end
+
+  // The room count holds every particle that has left the queue until its
+  // record has been taken, so at zero none is in flight.
+  assign retire_now = retire_pending & (outstanding == 9'd0);
+  assign grid_retire = flagged_taken | retire_now | empty_step;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -414,9 +425,11 @@ module stencil_sequencer #(
     end
   end
 
-  // A taken retire command is kept through a core reset alone, as the grid is.
+  // A core reset alone loses the records that a taken retire command waits
+  // for, so it drops the command and the grid stays loaded for the particles
+  // that the tile sends again.
   always_ff @(posedge clk) begin
-    if (grid_reset) begin
+    if (rst) begin
       retire_pending <= 1'b0;
     end else begin
       retire_pending <= grid_loaded & ((retire_pending & ~retire_now) | retire_command);
