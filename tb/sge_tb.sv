@@ -33,9 +33,9 @@ module sge_tb;
   localparam int PARTICLE_QUEUE_RECORDS = 257;
   localparam int RESULT_QUEUE_RECORDS = 257;
 
-  // a reset is released at the edge after the one that first samples its input high, and the cycle
-  // after that edge is the first one out of reset
-  localparam int RELEASE_EDGES = 1;
+  // a reset is released at the second edge after the one that first samples its input high, and the
+  // cycle after that edge is the first one out of reset
+  localparam int RELEASE_EDGES = 2;
 
   // cfg_clk rises with the tile's configuration clock from this clk edge on, and before it may rise at
   // other edges or not at all
@@ -173,6 +173,7 @@ module sge_tb;
 
   // scoreboard
   particle_t scoreboard [$];
+  particle_t lost_particles [$];
   logic [63:0] energy_expected = '0;
   logic [31:0] count_expected = '0;
   logic [63:0] step_energy_expected = '0;
@@ -236,21 +237,27 @@ module sge_tb;
 
   // reset synchronizers as the bench expects them, 1 in a reset register meaning asserted
   bit core_first_high = 1'b0;
+  bit core_second_high = 1'b0;
   bit core_reset_register = 1'b1;
   int core_assert_edge = -1;
   bit [2:0] core_assert_fires = '0;
+  bit [2:0] core_fires_before = '0;
+  bit [2:0] core_previous_fires = '0;
   bit cfg_first_high = 1'b0;
+  bit cfg_second_high = 1'b0;
   bit cfg_reset_register = 1'b1;
   int cfg_assert_cycle = -1;
 
-  // Both synchronizer registers start at random values and the reset register has no clear, so a
+  // All three synchronizer registers start at random values and only the first has a clear, so a
   // domain's outputs are judged only from the edge at which the modelled reset register is known to
-  // hold an asserted reset. The first register is known once clocked and the reset register one edge
-  // later.
+  // hold an asserted reset. The first register is known once clocked, and each later one an edge after
+  // the one before it.
   bit core_first_known = 1'b0;
+  bit core_second_known = 1'b0;
   bit core_register_known = 1'b0;
   bit core_armed = 1'b0;
   bit cfg_first_known = 1'b0;
+  bit cfg_second_known = 1'b0;
   bit cfg_register_known = 1'b0;
   bit cfg_armed = 1'b0;
   realtime clk_rise_time = -1.0;
@@ -538,19 +545,22 @@ module sge_tb;
     previous_tile_edge = tile_edge;
     tile_edge = (cfg_phase == 1'b0);
 
-    // The core reset register takes the first register at each edge, and a low rst_n clears the first
-    // register at once. The outputs seen at this edge belong to the register value of the edge before.
+    // A low rst_n clears the first register at once, and at each edge the second register takes the
+    // first and the reset register the second. The outputs seen at this edge belong to the register
+    // value of the edge before.
     core_block = core_reset_register;
     if (core_register_known && core_block)
       core_armed = 1'b1;
-    core_reset_register = !core_first_high;
-    core_register_known = core_first_known;
+    core_reset_register = !core_second_high;
+    core_register_known = core_second_known;
+    core_second_high = core_first_high;
+    core_second_known = core_first_known;
     core_first_high = (rst_n === 1'b1);
     core_first_known = 1'b1;
     if (core_reset_register)
       core_release_edge = -1000;
     else if (core_block)
-      core_release_edge = cycle - 1;
+      core_release_edge = cycle - RELEASE_EDGES;
 
     part_fire = core_armed && (part_in_valid === 1'b1) && (part_in_ready === 1'b1);
     grid_fire = core_armed && (grid_in_valid === 1'b1) && (grid_in_ready === 1'b1);
@@ -558,9 +568,11 @@ module sge_tb;
     if (core_reset_register && !core_block) begin
       core_assert_edge = cycle;
       core_assert_fires = {part_fire, grid_fire, force_fire};
+      core_fires_before = core_previous_fires;
     end
+    core_previous_fires = {part_fire, grid_fire, force_fire};
 
-    if (cycle >= 3) begin
+    if (core_armed) begin
       if ($isunknown({part_in_ready, grid_in_ready, force_out_valid}))
         fail($sformatf("core handshake output unknown: part_in_ready %b grid_in_ready %b force_out_valid %b",
                        part_in_ready, grid_in_ready, force_out_valid));
@@ -713,6 +725,8 @@ module sge_tb;
 
     // core reset drops everything past the particle link
     if (core_reset_register) begin
+      foreach (scoreboard[k])
+        lost_particles.push_back(scoreboard[k]);
       scoreboard.delete();
       energy_expected = '0;
       count_expected = '0;
@@ -748,15 +762,17 @@ module sge_tb;
       cfg_block = cfg_reset_register;
       if (cfg_register_known && cfg_block)
         cfg_armed = 1'b1;
-      cfg_reset_register = !cfg_first_high;
-      cfg_register_known = cfg_first_known;
+      cfg_reset_register = !cfg_second_high;
+      cfg_register_known = cfg_second_known;
+      cfg_second_high = cfg_first_high;
+      cfg_second_known = cfg_first_known;
       cfg_first_high = (cfg_rst_n === 1'b1);
       if (cycle >= CFG_IN_PHASE_EDGE)
         cfg_first_known = 1'b1;
       if (cfg_reset_register)
         cfg_release_cycle = -1000;
       else if (cfg_block)
-        cfg_release_cycle = cfg_cycle - 1;
+        cfg_release_cycle = cfg_cycle - RELEASE_EDGES;
       if (cfg_reset_register && !cfg_block)
         cfg_assert_cycle = cfg_cycle;
 
@@ -1032,6 +1048,17 @@ module sge_tb;
   task automatic send_grid(input int g);
     for (int b = 0; b < BEATS; b++)
       grid_source.push_back(case_grid[g * BEATS + b]);
+  endtask
+
+  // records lost in a core reset, sent again in order
+  task automatic resend_lost();
+    particle_t p;
+    foreach (lost_particles[k]) begin
+      p = lost_particles[k];
+      p.accept_edge = 0;
+      part_source.push_back(p);
+    end
+    lost_particles.delete();
   endtask
 
   function automatic bit markers_only();
@@ -1630,11 +1657,39 @@ module sge_tb;
     return -1;
   endfunction
 
+  // A flagged record taken at edge T retires its grid at T + 1, so a waiting load takes its first beat at
+  // T + 2. After grid_retire the grid retires one edge later.
+  task automatic check_next_load(input int taken, input int first_beat, input int delay, input string what);
+    if (first_beat <= taken)
+      fail($sformatf("%s: first beat of the next load taken at edge %0d, at or before the last record of the grid at edge %0d",
+                     what, first_beat, taken));
+    else if (first_beat != taken + delay)
+      fail($sformatf("%s: first beat of the next load taken at edge %0d, expected %0d, %0d edges after the last record of the grid",
+                     what, first_beat, taken + delay, delay));
+  endtask
+
+  // take edge of a step's flagged record
+  function automatic int step_flag_edge(input int step);
+    for (int r = 0; r < record_steps.size(); r++)
+      if (record_steps[r] == step && record_flags[r])
+        return record_edges[r];
+    return -1;
+  endfunction
+
+  // particle queue drained and gather idle
+  task automatic wait_gather_idle();
+    logic [31:0] status;
+    for (int k = 0; k < 400; k++) begin
+      axi_read(ADDR_STATUS, status);
+      if (part_source.size() == 0 && !part_in_valid && status[3] === 1'b1 && status[2] === 1'b0)
+        return;
+    end
+    fail("particle queue and gather never idle");
+  endtask
+
   // steps: particles ahead of their grid, a load offered into a loaded grid, retire and clear commands
   task automatic run_steps();
     int base;
-    int grid1_first;
-    int flagged_offer;
     int step_offer;
     int records_before;
     logic [31:0] status;
@@ -1659,15 +1714,11 @@ module sge_tb;
     if (records_received != 0)
       fail("records with the engine disabled");
 
-    // the flagged particle retires grid 0 and grid 1 loads behind it
+    // the flagged record retires grid 0 and grid 1 loads behind it
     set_control(1'b1, 1'b0);
     wait_drained();
     wait_grid_sent();
-    grid1_first = grid_beat_edges[BEATS];
-    flagged_offer = step_offer_edge(0, 1'b1);
-    if (flagged_offer < 0 || grid1_first >= flagged_offer)
-      fail($sformatf("first beat of grid 1 at edge %0d, not before the flagged record offered at %0d",
-                     grid1_first, flagged_offer));
+    check_next_load(step_flag_edge(0), grid_beat_edges[BEATS], 2, "grid 1 behind the flagged record of step 0");
     step_offer = step_offer_edge(1, 1'b0);
     if (step_offer <= grid_beat_edges[2 * BEATS - 1])
       fail($sformatf("step 1 record offered at edge %0d, before grid 1 completed at %0d",
@@ -1694,19 +1745,28 @@ module sge_tb;
     if (status[1:0] == 2'd2)
       issue_command(COMMAND_GRID_RETIRE);
 
-    // grid_retire after a lost flagged particle
+    // grid_retire after a lost flagged particle, with the step's records held on the force link
     send_grid(0);
     wait_grid_sent();
+    force_ready_pct = 0;
     send_particles(step_first[0], step_last[0] - step_first[0]);
-    wait_drained();
-    check_status(2, BEATS, 0, 1, 1, "step 0 without its flagged particle");
+    wait_gather_idle();
+    check_status(2, BEATS, 0, 1, 0, "step 0 without its flagged particle");
     base = grid_beats_accepted;
     send_grid(1);
     tick(100);
     if (grid_beats_accepted != base)
       fail("load accepted before grid_retire");
     issue_command(COMMAND_GRID_RETIRE);
+    tick(200);
+    if (grid_beats_accepted != base)
+      fail($sformatf("%0d beats of the next load taken after grid_retire with every record of the grid held on force_out",
+                     grid_beats_accepted - base));
+    check_status(2, BEATS, 0, 1, 0, "grid_retire with the records of the grid held");
+    force_ready_pct = 100;
+    wait_drained();
     wait_grid_sent();
+    check_next_load(record_edges[records_received - 1], grid_beat_edges[base], 3, "grid 1 after grid_retire");
     tick(4);
     check_status(2, BEATS, 0, 1, 1, "grid 1 loaded after grid_retire");
     send_particles(step_first[1], step_last[1] - step_first[1] + 1);
@@ -1743,16 +1803,18 @@ module sge_tb;
     send_grid(0);
     wait_grid_sent();
 
-    // the last particle retires the grid, and its records wait in the result queue
+    // An empty_step record retires the grid once the records ahead of it are in the result queue, so
+    // they can wait there through the next load. A flagged particle would hold the grid until its record
+    // is taken.
     force_ready_pct = 0;
-    for (int i = 0; i < 8; i++)
-      send_particle(i % case_particles, i == 7);
+    send_particles(0, 7);
+    send_marker(7);
     waited = 0;
     while (!(grid_in_ready === 1'b1 && force_out_valid === 1'b1 && scoreboard.size() == 8)) begin
       tick();
       waited++;
       if (waited > 2000) begin
-        fail("flagged particle did not retire the grid");
+        fail("empty_step record did not retire the grid");
         break;
       end
     end
@@ -1814,8 +1876,9 @@ module sge_tb;
     if (force_out_valid !== 1'b1)
       fail("no record waiting before the core reset");
     rst_n = 1'b0;
+    tick(2);
     send_particles(0, case_particles);
-    tick(5);
+    tick(3);
     rst_n = 1'b1;
     part_first_edge_after_release = -1;
     wait_out_of_reset();
@@ -1873,7 +1936,8 @@ module sge_tb;
     #(period_ns * 0.1);
     cfg_rst_n = 1'b0;
     records_at_reset = records_received;
-    cfg_tick();
+    repeat (2)
+      cfg_tick();
     s_axil_awvalid = 1'b1;
     s_axil_awaddr = 8'h40;
     s_axil_wvalid = 1'b1;
@@ -1997,10 +2061,10 @@ module sge_tb;
     cfg_tick();
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    // a beat offered before the fall is still taken at the next edge
-    tick();
+    // beats are still taken at the next two edges
+    tick(2);
     grid_source.delete();
-    tick(9);
+    tick(8);
     cfg_tick();
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -2027,9 +2091,9 @@ module sge_tb;
     cfg_rst_n = 1'b0;
     // the source is flushed with the tile once the reset has asserted, so the driver sees it empty before
     // new particles
-    tick();
+    tick(2);
     part_source.delete();
-    tick(9);
+    tick(8);
     send_particles(0, 8);
     cfg_tick();
     rst_n = 1'b1;
@@ -2737,8 +2801,8 @@ module sge_tb;
     wait_grid_sent();
     for (int trial = 0; trial < 6; trial++)
       core_reset_within_cycle(trial, core_offsets[trial]);
-    for (int trial = 0; trial < 6; trial++)
-      cfg_reset_within_cycle(trial, cfg_offsets[trial]);
+    for (int trial = 0; trial < 12; trial++)
+      cfg_reset_within_cycle(trial, cfg_offsets[trial % 6], trial >= 6);
 
     // the core kept its grid through the configuration resets
     set_control(1'b1, 1'b0);
@@ -2749,7 +2813,10 @@ module sge_tb;
   endtask
 
   // Records of one step wait in the result queue, the next grid is part loaded and particles queue behind
-  // it, and rst_n falls offset periods after an edge while all three links move.
+  // it, and rst_n falls offset periods after an edge while all three links move. The step is closed by an
+  // empty_step record, which lets the next load in while its records wait. Draining its memory, the
+  // result queue offers a record only every third cycle, so no two records can be taken at the two edges
+  // before the reset asserts. Odd trials hold force_out_ready low for the first of them.
   task automatic core_reset_within_cycle(input int trial, input real offset);
     int step;
     int next;
@@ -2757,7 +2824,10 @@ module sge_tb;
     int stop_beat;
     int beats_seen;
     int waited;
+    int held_edges;
+    bit late;
     bit armed;
+    bit force_fired;
     real fall_ns;
     logic [31:0] status;
 
@@ -2766,15 +2836,16 @@ module sge_tb;
     stop_beat = 100 + (trial * 173) % 800;
 
     force_ready_pct = 0;
-    for (int i = step_first[step]; i <= step_last[step]; i++)
-      send_particle(i, i == step_last[step]);
+    for (int i = step_first[step]; i < step_last[step]; i++)
+      send_particle(i, 0);
+    send_marker(step_last[step]);
     waited = 0;
     while (!(grid_in_ready === 1'b1 && scoreboard.size() == step_last[step] - step_first[step] + 1
              && part_source.size() == 0)) begin
       tick();
       waited++;
       if (waited > 5000) begin
-        fail("flagged particle did not retire the grid");
+        fail("empty_step record did not retire the grid");
         break;
       end
     end
@@ -2791,17 +2862,29 @@ module sge_tb;
     force_ready_pct = 100;
     tick(2);
 
+    late = trial[0];
+    held_edges = (offset >= 0.2 ? 0 : 1) + late;
     armed = 1'b0;
     for (int k = 0; k < 40 && !armed; k++) begin
       if (part_in_valid === 1'b1 && part_in_ready === 1'b1 && grid_in_valid === 1'b1 && grid_in_ready === 1'b1
           && force_out_valid === 1'b1 && force_out_ready === 1'b1) begin
         armed = 1'b1;
+        if (held_edges > 0) begin
+          force_out_ready = 1'b0;
+          force_ready_pct = (held_edges == 1) ? 100 : 0;
+        end
         if (offset >= 0.2)
           #((offset - 0.2) * period_ns);
         else
           #((0.8 + offset) * period_ns);
         fall_ns = $realtime - clk_rise_time;
         rst_n = 1'b0;
+
+        // the driver has held force_out_ready low for the first edge after the fall and raises it next
+        if (held_edges == 2) begin
+          #(period_ns * 0.1);
+          force_ready_pct = 100;
+        end
       end else begin
         tick();
       end
@@ -2811,17 +2894,19 @@ module sge_tb;
       rst_n = 1'b0;
     end
 
-    // the edge after the fall is the last one at which transfers complete
-    tick();
+    // the first two edges after the fall are the last ones at which transfers complete
+    tick(2);
     grid_limit = grid_beats_accepted + 1;
     if (core_assert_edge != cycle)
       fail($sformatf("trial %0d: bench saw the core reset assert at edge %0d, expected %0d", trial, core_assert_edge, cycle));
-    if (offset >= 0.2 && core_assert_fires !== 3'b111)
-      fail($sformatf("rst_n fell %0.3f ns after an edge with transfers pending, and at the next edge part_in %b grid_in %b force_out %b completed, expected all three",
-                     fall_ns, core_assert_fires[2], core_assert_fires[1], core_assert_fires[0]));
-    $display("trial %0d: rst_n fell %0.3f ns after edge %0d, transfers at edge %0d: part_in %b grid_in %b force_out %b, beat %0d",
-             trial, fall_ns, cycle - 1, cycle, core_assert_fires[2], core_assert_fires[1], core_assert_fires[0],
-             grid_beats_accepted - base);
+    force_fired = late ? core_assert_fires[0] : core_fires_before[0];
+    if (core_fires_before[2:1] !== 2'b11 || core_assert_fires[2:1] !== 2'b11 || !force_fired)
+      fail($sformatf("rst_n fell %0.3f ns after edge %0d with transfers offered on all three links, and at edges %0d and %0d part_in %b%b grid_in %b%b force_out %b%b completed, expected part_in and grid_in at both and force_out at edge %0d",
+                     fall_ns, cycle - 2, cycle - 1, cycle, core_fires_before[2], core_assert_fires[2], core_fires_before[1],
+                     core_assert_fires[1], core_fires_before[0], core_assert_fires[0], late ? cycle : cycle - 1));
+    $display("trial %0d: rst_n fell %0.3f ns after edge %0d, transfers at edges %0d and %0d: part_in %b%b grid_in %b%b force_out %b%b, beat %0d",
+             trial, fall_ns, cycle - 2, cycle - 1, cycle, core_fires_before[2], core_assert_fires[2], core_fires_before[1],
+             core_assert_fires[1], core_fires_before[0], core_assert_fires[0], grid_beats_accepted - base);
 
     tick(2 + trial % 3);
     rst_n = 1'b1;
@@ -2846,13 +2931,7 @@ module sge_tb;
     check_counters($sformatf("trial %0d: gather after a core reset in mid load", trial));
   endtask
 
-  // cfg_rst_n falls offset periods after a cfg_clk edge with a write and a read offered to the idle slave
-  task automatic cfg_reset_within_cycle(input int trial, input real offset);
-    real fall_ns;
-    logic [31:0] data;
-
-    set_control(1'b1, trial[0]);
-    cfg_tick();
+  task automatic offer_idle_requests();
     s_axil_awvalid = 1'b1;
     s_axil_awaddr = 8'h40;
     s_axil_wvalid = 1'b1;
@@ -2865,23 +2944,47 @@ module sge_tb;
     if (s_axil_awready !== 1'b1 || s_axil_wready !== 1'b1 || s_axil_arready !== 1'b1)
       fail($sformatf("slave not ready while idle: awready %b wready %b arready %b", s_axil_awready, s_axil_wready,
                      s_axil_arready));
+  endtask
+
+  // cfg_rst_n falls offset periods after a cfg_clk edge, with a write and a read offered to the idle slave
+  // before the fall, or late, after the first cfg_clk edge that follows it
+  task automatic cfg_reset_within_cycle(input int trial, input real offset, input bit late);
+    real fall_ns;
+    string offered;
+
+    if (late)
+      offered = "after the first cfg_clk edge";
+    else
+      offered = "before the fall";
+    set_control(1'b1, trial[0]);
+    cfg_tick();
+    if (!late)
+      offer_idle_requests();
     #((offset - 0.2) * period_ns);
     fall_ns = $realtime - cfg_rise_time;
     cfg_rst_n = 1'b0;
 
-    // requests offered before the fall are taken at the next configuration clock edge
+    // requests are taken at the first two configuration clock edges after the fall
     cfg_tick();
-    if (cfg_assert_cycle != cfg_cycle)
-      fail($sformatf("trial %0d: bench saw the configuration reset assert at cfg edge %0d, expected %0d", trial,
-                     cfg_assert_cycle, cfg_cycle));
+    if (late) begin
+      if (aw_fired || w_fired || ar_fired)
+        fail($sformatf("trial %0d: request taken with none offered", trial));
+      offer_idle_requests();
+      cfg_tick();
+    end
     if (!(aw_fired && w_fired && ar_fired))
-      fail($sformatf("cfg_rst_n fell %0.3f ns after a cfg_clk edge with requests pending, and at the next edge aw %b w %b ar %b completed, expected all three",
-                     fall_ns, aw_fired, w_fired, ar_fired));
-    $display("trial %0d: cfg_rst_n fell %0.3f ns after a cfg_clk edge, requests at the next edge: aw %b w %b ar %b",
-             trial, fall_ns, aw_fired, w_fired, ar_fired);
+      fail($sformatf("cfg_rst_n fell %0.3f ns after a cfg_clk edge, requests were offered %s, and at cfg_clk edge %0d after the fall aw %b w %b ar %b completed, expected all three",
+                     fall_ns, offered, late ? 2 : 1, aw_fired, w_fired, ar_fired));
+    $display("trial %0d: cfg_rst_n fell %0.3f ns after a cfg_clk edge, requests offered %s, at cfg_clk edge %0d after the fall: aw %b w %b ar %b",
+             trial, fall_ns, offered, late ? 2 : 1, aw_fired, w_fired, ar_fired);
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
     s_axil_arvalid = 1'b0;
+    if (!late)
+      cfg_tick();
+    if (cfg_assert_cycle != cfg_cycle)
+      fail($sformatf("trial %0d: bench saw the configuration reset assert at cfg edge %0d, expected %0d", trial,
+                     cfg_assert_cycle, cfg_cycle));
     repeat (2 + trial % 3)
       cfg_tick();
     cfg_rst_n = 1'b1;
@@ -3213,20 +3316,32 @@ module sge_tb;
     tick(100);
     check_counters("gather after energy_clear written during a core reset");
 
-    // a retire that the core has taken while a particle is gathered is kept through a core reset
+    // A retire taken while a particle is gathered waits for its record, and a core reset before then drops
+    // the command. The grid stays loaded, and the tile sends the lost particles and the command again.
     set_control(1'b1, 1'b1);
     send_particles(step_first[0], 30);
     wait_records(records_received + 3);
     start_write(ADDR_COMMAND, COMMAND_GRID_RETIRE);
     while (s_axil_bvalid !== 1'b1)
       tick();
+    if (part_source.size() != 0)
+      fail($sformatf("%0d particles not yet accepted as the core reset falls", part_source.size()));
+    lost_particles.delete();
     rst_n = 1'b0;
     tick(4);
     rst_n = 1'b1;
     wait (request_done == request_ticket);
     wait_out_of_reset();
     tick(8);
-    check_status(0, 0, 0, 1, 1, "grid_retire taken before a core reset");
+    check_status(2, BEATS, 0, 1, 1, "grid_retire dropped by a core reset before its particle's record");
+    if (lost_particles.size() == 0)
+      fail("no particle outstanding at the core reset");
+    resend_lost();
+    wait_drained();
+    check_counters("particles sent again after grid_retire was dropped");
+    check_status(2, BEATS, 0, 1, 1, "particles sent again after grid_retire was dropped");
+    issue_command(COMMAND_GRID_RETIRE);
+    check_status(0, 0, 0, 1, 1, "grid_retire written again");
   endtask
 
   // The core reset is asserted, COMMAND is written, and the core reset released about 20 cfg_clk cycles later,
@@ -3261,6 +3376,105 @@ module sge_tb;
       fail($sformatf("%s written during a core reset answered at edge %0d, expected %0d to %0d (reset released at edge %0d)",
                      what, response_edge, action_edge, latest, release_edge));
     tick(8);
+  endtask
+
+  // flagged_reset, flagged_held: a core reset before the flagged record of a step is taken
+  task automatic run_flagged_reset(input bit held);
+    power_on_reset();
+    read_lanes();
+    load_case("steps");
+    flagged_record_lost(1'b0, held);
+    flagged_record_lost(1'b1, held);
+  endtask
+
+  // Steps 0 and 1 are cut to three particles each, the third flagged, and grid 1 waits behind grid 0.
+  // Once two records are taken, rst_n falls 8 cycles before the flagged record is due, or while it is
+  // held with force_out_ready low.
+  task automatic flagged_record_lost(input bit order6, input bit held);
+    int first;
+    int base;
+    int flagged;
+    int due;
+    int waited;
+    int fall_edge;
+    int assert_edge;
+    string what;
+
+    if (held)
+      what = $sformatf("flagged record held at order %0d", order6 ? 6 : 4);
+    else
+      what = $sformatf("flagged record due at order %0d", order6 ? 6 : 4);
+    set_control(1'b1, order6);
+    send_grid(0);
+    wait_grid_sent();
+    tick(4);
+    check_status(2, BEATS, 0, 1, 1, {what, ": grid 0 loaded"});
+
+    first = records_received;
+    base = grid_beats_accepted;
+    flagged = step_first[0] + 2;
+    for (int k = 0; k < 3; k++)
+      send_particle(step_first[0] + k, k == 2);
+    for (int k = 0; k < 3; k++)
+      send_particle(step_first[1] + k, k == 2);
+    send_grid(1);
+    wait_records(first + 2);
+    due = record_offers[first + 1] + (order6 ? 216 : 64) / lanes;
+
+    if (held) begin
+      force_ready_pct = 0;
+      waited = 0;
+      while (force_out_valid !== 1'b1) begin
+        tick();
+        waited++;
+        if (waited > 400) begin
+          fail($sformatf("%s: record of particle %0d never offered", what, flagged));
+          break;
+        end
+      end
+      due = cycle + 1;
+      tick(10);
+    end else begin
+      while (cycle < due - 8)
+        tick();
+    end
+    if (part_source.size() != 0)
+      fail($sformatf("%s: %0d particles not yet accepted as the core reset falls", what, part_source.size()));
+
+    // core reset alone
+    lost_particles.delete();
+    fall_edge = cycle;
+    rst_n = 1'b0;
+    tick(2);
+    assert_edge = core_assert_edge;
+    if (records_received != first + 2)
+      fail($sformatf("%s: record of particle %0d taken at edge %0d, before the core reset asserted at edge %0d", what,
+                     flagged, record_edges[first + 2], assert_edge));
+    force_ready_pct = 100;
+    tick(3);
+    rst_n = 1'b1;
+    wait_out_of_reset();
+    tick(4);
+    if (grid_beats_accepted != base)
+      fail($sformatf("%s: %0d beats of grid 1 taken before the flagged record of step 0", what, grid_beats_accepted - base));
+    check_status(2, BEATS, 0, 1, 1, {what, ": grid 0 kept through the core reset"});
+
+    // the flagged particle and step 1 sent again, and the load of grid 1 goes on
+    if (lost_particles.size() != 4 || lost_particles[0].index != flagged)
+      fail($sformatf("%s: %0d particles lost in the core reset, expected particle %0d and the three of step 1", what,
+                     lost_particles.size(), flagged));
+    resend_lost();
+    wait_drained();
+    wait_grid_sent();
+    if (records_received == first + 6 && record_flags[first + 2] && record_steps[first + 2] == 0) begin
+      check_next_load(record_edges[first + 2], grid_beat_edges[base], 2, {what, ": grid 1 behind the flagged record"});
+      $display("%s: flagged record %0s at edge %0d, rst_n fell after edge %0d and the reset asserted at edge %0d; sent again, the record was taken at edge %0d and grid 1 began at edge %0d",
+               what, held ? "offered" : "due", due, fall_edge, assert_edge, record_edges[first + 2], grid_beat_edges[base]);
+    end else begin
+      fail($sformatf("%s: %0d records after the core reset, expected 4", what, records_received - first - 2));
+    end
+    check_status(0, 0, 0, 1, 1, {what, ": after step 1"});
+    check_counters(what);
   endtask
 
   // saturation: force_saturated from each axis, held through later records, cleared by energy_clear, its edges
@@ -3652,7 +3866,7 @@ module sge_tb;
     cfg_tick();
     rst_n = 1'b0;
     tick(5);
-    while (last_cfg_edge == cycle)
+    while (last_cfg_edge != cycle)
       tick();
     rst_n = 1'b1;
     axi_read(ADDR_STATUS, data);
@@ -3719,9 +3933,9 @@ module sge_tb;
     cfg_tick();
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    tick();
+    tick(2);
     part_source.delete();
-    tick(9);
+    tick(8);
     cfg_tick();
     rst_n = 1'b1;
     cfg_rst_n = 1'b1;
@@ -3756,8 +3970,8 @@ module sge_tb;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
 
-    // a transfer offered before the fall still completes at the next edge
-    tick();
+    // transfers still complete at the next two edges
+    tick(2);
     part_source.delete();
     grid_source.delete();
 
@@ -3772,6 +3986,7 @@ module sge_tb;
 
     // scoreboard
     scoreboard.delete();
+    lost_particles.delete();
     clear_expected();
     step_ends_accepted = 0;
     step_end_accept_edges.delete();
@@ -3842,7 +4057,7 @@ module sge_tb;
     known_test = test_name inside {"workload", "backpressure", "steps", "core_reset", "cfg_reset", "both_reset",
                                    "order_change", "edges", "extreme", "registers", "mixed", "empty_steps",
                                    "reset_edges", "step_energy", "result_full", "command_reset", "saturation",
-                                   "saturation_resets", "saturation_edge"};
+                                   "saturation_resets", "saturation_edge", "flagged_reset", "flagged_held"};
     if (!known_test) begin
       fail({"unknown test ", test_name});
       finish_run();
@@ -3852,7 +4067,7 @@ module sge_tb;
     case (test_name)
       "backpressure": run_parts = '{"backpressure", "result_full"};
       "steps": run_parts = '{"steps", "empty_steps", "step_energy"};
-      "core_reset": run_parts = '{"core_reset", "reset_edges", "command_reset"};
+      "core_reset": run_parts = '{"core_reset", "reset_edges", "command_reset", "flagged_reset", "flagged_held"};
       "extreme": run_parts = '{"extreme", "saturation"};
       "both_reset": run_parts = '{"both_reset", "saturation_resets"};
       default: run_parts = '{test_name};
@@ -3984,6 +4199,18 @@ module sge_tb;
   initial begin
     take_turn("command_reset");
     run_command_reset();
+    part_over = 1'b1;
+  end
+
+  initial begin
+    take_turn("flagged_reset");
+    run_flagged_reset(1'b0);
+    part_over = 1'b1;
+  end
+
+  initial begin
+    take_turn("flagged_held");
+    run_flagged_reset(1'b1);
     part_over = 1'b1;
   end
 

@@ -104,7 +104,7 @@ module clock_reset_tb;
     cfg_edges = -1;
   endtask
 
-  // each reset asserts at the first rising edge of its own clock after its input falls
+  // each reset asserts at the second rising edge of its own clock after its input falls
   task automatic drop_resets(input bit core, input bit configuration);
     int core_at;
     int cfg_at;
@@ -119,8 +119,8 @@ module clock_reset_tb;
       if (cfg_at < 0 && cfg_rst === 1'b1) cfg_at = cfg_edges;
       #0.05;
     end
-    if (core && core_at != 1) fail($sformatf("core reset asserted after %0d clk edges", core_at));
-    if (configuration && cfg_at != 1) fail($sformatf("configuration reset asserted after %0d cfg_clk edges", cfg_at));
+    if (core && core_at != 2) fail($sformatf("core reset asserted after %0d clk edges", core_at));
+    if (configuration && cfg_at != 2) fail($sformatf("configuration reset asserted after %0d cfg_clk edges", cfg_at));
     if (!core && core_rst !== 1'b0) fail("core reset asserted by cfg_rst_n");
     if (!configuration && cfg_rst !== 1'b0) fail("configuration reset asserted by rst_n");
     core_edges = -1;
@@ -136,7 +136,7 @@ module clock_reset_tb;
     end
   endtask
 
-  // a low pulse shorter than a cycle still gives one cycle of reset, from the next edge
+  // a low pulse shorter than a cycle still gives one cycle of reset, from the second edge to the third
   task automatic pulse_core(input realtime width);
     int asserted;
     rst_n = 1'b0;
@@ -146,7 +146,7 @@ module clock_reset_tb;
     while (core_rst !== 1'b1 && core_edges < 10) #0.05;
     asserted = core_edges;
     while (core_rst === 1'b1 && core_edges < 10) #0.05;
-    if (asserted != 1 || core_edges != 2) begin
+    if (asserted != 2 || core_edges != 3) begin
       fail($sformatf("short rst_n pulse gave core reset from clk edge %0d to %0d", asserted, core_edges));
     end
     if (cfg_rst !== 1'b0) fail("configuration reset asserted by a rst_n pulse");
@@ -162,7 +162,7 @@ module clock_reset_tb;
     while (cfg_rst !== 1'b1 && cfg_edges < 10) #0.05;
     asserted = cfg_edges;
     while (cfg_rst === 1'b1 && cfg_edges < 10) #0.05;
-    if (asserted != 1 || cfg_edges != 2) begin
+    if (asserted != 2 || cfg_edges != 3) begin
       fail($sformatf("short cfg_rst_n pulse gave configuration reset from cfg_clk edge %0d to %0d", asserted,
                      cfg_edges));
     end
@@ -177,16 +177,16 @@ module clock_reset_tb;
     #0.1;
     rst_n = 1'b0;
     cfg_rst_n = 1'b0;
-    @(negedge clk);
-    if (core_rst !== 1'b1) fail("core reset not asserted at power-up");
     repeat (2) @(negedge clk);
+    if (core_rst !== 1'b1) fail("core reset not asserted at power-up");
+    @(negedge clk);
     tile_running = 1'b1;
     repeat (8) @(negedge clk);
     if (matched_rises == 0) fail("cfg_clk does not run");
     if (core_rst !== 1'b1 || cfg_rst !== 1'b1) fail("resets not asserted at power-up");
 
-    release_core(inject_fault ? 3 : 2);
-    release_configuration(2);
+    release_core(inject_fault ? 4 : 3);
+    release_configuration(3);
     if (core_rst !== 1'b0 || cfg_rst !== 1'b0) fail("resets not released");
 
     // each reset alone, its input falling in either half of a cycle, and the other domain runs on
@@ -194,32 +194,32 @@ module clock_reset_tb;
     #0.13;
     drop_resets(1'b1, 1'b0);
     hold_resets(1'b1, 1'b0, 3);
-    release_core(2);
+    release_core(3);
 
     repeat (3) @(negedge clk);
     #0.71;
     drop_resets(1'b1, 1'b0);
-    release_core(2);
+    release_core(3);
 
     // a clk edge that is not a cfg_clk edge lies between the fall and the assertion
     repeat (5) @(posedge cfg_clk);
     #0.37;
     drop_resets(1'b0, 1'b1);
     hold_resets(1'b0, 1'b1, 6);
-    release_configuration(2);
+    release_configuration(3);
 
     repeat (3) @(negedge cfg_clk);
     #0.22;
     drop_resets(1'b0, 1'b1);
-    release_configuration(2);
+    release_configuration(3);
 
     // both together
     repeat (4) @(posedge cfg_clk);
     #0.3;
     drop_resets(1'b1, 1'b1);
     hold_resets(1'b1, 1'b1, 4);
-    release_core(2);
-    release_configuration(2);
+    release_core(3);
+    release_configuration(3);
 
     // short pulses, the configuration one across a clk edge
     repeat (4) @(negedge clk);
