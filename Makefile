@@ -100,13 +100,20 @@ $(BUILD)/cts/clock_%.txt: $(BUILD)/cts/4_cts.def flow/clock_report.tcl flow/cloc
 
 clock-report: $(BUILD)/cts/clock_SS.txt $(BUILD)/cts/clock_TT.txt $(BUILD)/cts/clock_FF.txt
 
-# the clock report must fail on a skew limit below the measured skew
+# the clock report must fail on a skew limit below the measured skew, and on one SRAM clock
+# pin made late by an extra constraint, with the skew limit lifted so that only the pin fails
 test-clock-report: $(BUILD)/cts/4_cts.def
 	! CLOCK_LIMIT_SKEW=10 CLOCK_CORNER=SS CLOCK_DB=$(BUILD)/cts/4_cts.odb CLOCK_REPORT=$(BUILD)/cts/clock_tight.txt \
 	FLOW_SDC="$(FUNC_SDC)" $(call layout,flow/clock_report.tcl,$(BUILD)/cts/clock_tight.log)
 	grep -q "^fault: skew .* over 10.0 ps" $(BUILD)/cts/clock_tight.txt
 	grep -q "^FAIL: clock tree at SS" $(BUILD)/cts/clock_tight.txt
 	@echo "clock_report.tcl fails on a skew limit of 10 ps, as it must"
+	! CLOCK_LIMIT_SKEW=1000 CLOCK_CORNER=SS CLOCK_DB=$(BUILD)/cts/4_cts.odb CLOCK_REPORT=$(BUILD)/cts/clock_sram_late.txt \
+	FLOW_SDC="$(FUNC_SDC) tests/clock_report/sram_late.sdc" $(call layout,flow/clock_report.tcl,$(BUILD)/cts/clock_sram_late.log)
+	grep -q "^fault: sram insertion .* over the clk limit of 350.0 ps" $(BUILD)/cts/clock_sram_late.txt
+	test "$$(grep -c "^fault:" $(BUILD)/cts/clock_sram_late.txt)" = 1
+	grep -q "^FAIL: clock tree at SS" $(BUILD)/cts/clock_sram_late.txt
+	@echo "clock_report.tcl fails on an SRAM clock pin over the clk limit, as it must"
 
 # global route
 $(BUILD)/route/inputs.sha256: $(BUILD)/cts/4_cts.def FORCE
@@ -421,7 +428,7 @@ test-clock-tree-paths: $(VIEWS)/sge_ss.lib $(VIEWS)/sge_ff.lib
 signoff: $(DELIVERED).gds
 	status=0; \
 	signoff run signoff/sge.toml -j 8 --out build/signoff/sge $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k clock-report-final netsim-scan-final netsim-xcheck-final macro-clocks-final capture-final check-final \
+	$(MAKE) -k clock-report-final test-clock-report netsim-scan-final netsim-xcheck-final macro-clocks-final capture-final check-final \
 		check-views port-arcs test-port-arcs eco-correlation test-eco-correlation \
 		|| status=1; \
 	$(MAKE) -k -j 4 stuck-at replay-final replay-rejects fault-free-final planted-final redundant-proofs || status=1; \

@@ -7,7 +7,7 @@ set corner $::env(CLOCK_CORNER)
 set report_file $::env(CLOCK_REPORT)
 set parasitics [expr {[info exists ::env(CLOCK_PARASITICS)] ? $::env(CLOCK_PARASITICS) : "placement"}]
 
-# limits in ps
+# insertion limits by clock, which hold at every sink of the clock's tree, and the skew limit, in ps
 set limits [dict create clk 350.0 cfg_clk 420.0 skew 80.0]
 foreach {name variable} {clk CLOCK_LIMIT_CLK cfg_clk CLOCK_LIMIT_CFG_CLK skew CLOCK_LIMIT_SKEW} {
     if {[info exists ::env($variable)]} {
@@ -59,6 +59,7 @@ set clock_sources [clock_source_registers]
 # the divider register is clocked at the root on purpose, ahead of the cfg_clk tree that it
 # drives, so it stays out of the skew
 set groups [dict create clk {} cfg_clk {} sram {} divider {}]
+set clock_times [dict create]
 set unread {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set inst [get_property $pin instance]
@@ -70,14 +71,17 @@ foreach pin [all_registers -clock_pins -edge_triggered] {
     set drives_clock [expr {[get_full_name $inst] in $clock_sources}]
     dict for {clock time} $arrivals {
         if {[get_property $inst ref_name] in $macro_masters} {
-            dict lappend groups sram $time
+            set group sram
         } elseif {$drives_clock} {
-            dict lappend groups divider $time
+            set group divider
         } elseif {[dict exists $groups $clock]} {
-            dict lappend groups $clock $time
+            set group $clock
         } else {
             lappend unread [get_full_name $pin]
+            continue
         }
+        dict lappend groups $group $time
+        dict lappend clock_times [list $group $clock] $time
     }
 }
 
@@ -105,16 +109,25 @@ if {$parasitics eq "extracted"} {
 }
 lappend lines "rising-edge arrivals in ps, midway between early and late, on $source"
 lappend lines ""
-lappend lines [format "%-10s %6s %8s %8s %8s %8s" group pins mean min max limit]
+lappend lines [format "%-10s %-8s %6s %8s %8s %8s %8s" group clock pins mean min max limit]
 foreach group {clk cfg_clk sram divider} {
-    set times [dict get $groups $group]
-    if {![llength $times]} continue
-    set limit [expr {[dict exists $limits $group] ? [format %.1f [dict get $limits $group]] : "-"}]
-    lappend lines [format "%-10s %6d %8.1f %8.1f %8.1f %8s" $group [llength $times] [mean $times] \
-        [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $limit]
-    if {[dict exists $limits $group] && [tcl::mathfunc::max {*}$times] > [dict get $limits $group]} {
-        lappend faults [format "%s insertion %.1f ps over %.1f ps" $group \
-            [tcl::mathfunc::max {*}$times] [dict get $limits $group]]
+    # each group is judged against the limit of every clock that reaches it
+    dict for {key times} $clock_times {
+        lassign $key pin_group clock
+        if {$pin_group ne $group} continue
+        set largest [tcl::mathfunc::max {*}$times]
+        set limit -
+        if {[dict exists $limits $clock]} {
+            set limit [format %.1f [dict get $limits $clock]]
+            if {$largest > [dict get $limits $clock]} {
+                lappend faults [format "%s insertion %.1f ps over the %s limit of %.1f ps" $group \
+                    $largest $clock [dict get $limits $clock]]
+            }
+        } else {
+            lappend faults "$group is clocked by $clock, which has no insertion limit"
+        }
+        lappend lines [format "%-10s %-8s %6d %8.1f %8.1f %8.1f %8s" $group $clock [llength $times] \
+            [mean $times] [tcl::mathfunc::min {*}$times] $largest $limit]
     }
 }
 
