@@ -11,6 +11,11 @@ source $flow_dir/net_layers.tcl
 # clusters one or two tracks over, though no edge was short of real tracks
 set_global_routing_layer_adjustment M2-M3 0
 set_global_routing_layer_adjustment M4-M7 0.25
+# m6 is the only horizontal layer across a macro, where the sram grid's stacks and a quarter
+# held back left three tracks a gcell edge, one short where logic flanked bank 5 in the
+# layout of release 1.9 (runs/16_grid_retire_reset_sync.rst); a reserve given back over the
+# macros alone cut the edges along each region's border to one track, so m6 keeps less everywhere
+set_global_routing_layer_adjustment M6 0.15
 
 set_net_layers
 
