@@ -141,11 +141,16 @@ for kind in stil-swap stil-mark test-clock-select sram-gate capture-gate; do
     capture-gate) reason='^capture: FAIL' ;;
   esac
   # the dead configuration clock must show as configuration registers that never captured
-  if [ "$kind" = test-clock-select ] && ! grep -A 1 "$reason" "$out/$kind.log" | grep -q '^  u_axil_regs\.'; then
-    reason='configuration registers among those that never captured'
+  detail=
+  if [ "$kind" = test-clock-select ]; then
+    configuration=$(grep -c -E '^u_axil_regs\..* unlisted$' "$out/$kind/never.txt" 2>/dev/null)
+    configuration=${configuration:-0}
+    if [ "$configuration" -eq 0 ]; then
+      reason='configuration registers among those that never captured'
+    fi
+    detail=" ($configuration configuration registers never captured)"
   fi
   # the closed gate must show as every one of the weight unit's input registers never capturing
-  detail=
   if [ "$kind" = capture-gate ]; then
     inputs=$(grep -c -E '^[0-9]+ u_spline_weights\.(fraction_held|order6_held)' "$out/$kind/data/flops.txt")
     named=$(grep -c -E '^u_spline_weights\.(fraction_held|order6_held).* unlisted$' "$out/$kind/never.txt")
