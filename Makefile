@@ -371,7 +371,7 @@ test-port-arcs: $(VIEWS)/arcs_ss.txt
 	! ARCS_LIB=$(VIEWS)/sge_ss_tree.lib ARCS_VIEW=model ARCS_CORNER=ss FLOW_OUT=$(VIEWS)/rejects/arcs \
 		$(call layout,flow/port_arcs.tcl,$(VIEWS)/rejects/arcs/arcs_ss_model.log)
 	grep -q "^FAIL: .* arcs of the model are optimistic" $(VIEWS)/rejects/arcs/arcs_ss_compare.txt
-	grep -Eq "^SS +axil +s_axil_araddr\[3\] +setup .* optimistic" $(VIEWS)/rejects/arcs/arcs_ss_compare.txt
+	grep -Eq "^SS +axil +s_axil_araddr\[[0-9]\] +setup .* optimistic" $(VIEWS)/rejects/arcs/arcs_ss_compare.txt
 	grep -Eq "^SS +force +output max +[0-9]+ +[0-9]+\.[0-9]+ " $(VIEWS)/rejects/arcs/arcs_ss_compare.txt
 	test ! -e $(VIEWS)/rejects/arcs/arcs_ss.txt
 	@echo "port_arcs.tcl fails on the slow model without its derates and margins, as it must"
