@@ -320,12 +320,13 @@ Modes
 Resets
 ------
 
-Each reset input goes through a two-register synchronizer whose second
+Each reset input goes through a three-register synchronizer whose third
 register is the domain's reset register, on ``clk`` for ``rst_n`` and on
 ``cfg_clk`` for ``cfg_rst_n``. A low input clears the first register at
-once, and the reset register takes it at the next rising edge of the
-domain's clock, so a reset asserts and releases only at clock edges. The
-divider that makes ``cfg_clk`` is held by neither reset.
+once, and the second and third registers sample it at the next two rising
+edges of the domain's clock, so a reset asserts and releases only at clock
+edges, each time through two sampling registers. The divider that makes
+``cfg_clk`` is held by neither reset.
 
 .. list-table::
    :header-rows: 1
@@ -338,8 +339,8 @@ divider that makes ``cfg_clk`` is held by neither reset.
        and clears the energy sum, the particle count, the step energy and
        the step count. The grid banks, the beat count and the grid state are
        kept, so a load in progress goes on with its next beat and a loaded
-       grid stays in use, and so is a retire command that the core has
-       taken. A command written during the reset is taken after it. The
+       grid stays in use. A retire command that has not yet retired the grid
+       is dropped. A command written during the reset is taken after it. The
        configuration registers are not affected.
    * - ``cfg_rst_n`` alone
      - Returns every register to its default, which clears ``enable``, so
@@ -371,25 +372,35 @@ and resets.
    least one ``clk`` cycle. The reset registers have no asynchronous clear,
    so a domain's outputs are unknown until its reset register has taken the
    low input. The testbench, with both inputs low from time zero, judges the
-   core outputs from the third rising ``clk`` edge and the AXI4-Lite outputs
-   from the seventh.
+   core outputs from the fourth rising ``clk`` edge and the AXI4-Lite
+   outputs from the ninth.
 #. If ``rst_n`` falls between ``clk`` edges ``k - 1`` and ``k``, the core
-   reset is asserted from edge ``k`` on, or from edge ``k + 1`` if it falls
-   within the setup window of edge ``k``. A transfer that completes at edge
-   ``k`` or before is taken, and none completes after it until the release.
-   A low pulse of any length asserts the reset for at least one cycle. A
-   record offered on ``force_out`` when the core reset asserts is lost.
+   reset is asserted from edge ``k + 1`` on, or from edge ``k + 2`` if it
+   falls within the setup window of edge ``k``. A transfer that completes at
+   edge ``k + 1`` or before is taken, and none completes after it until the
+   release. A low pulse of any length asserts the reset for at least one
+   cycle. A record offered on ``force_out`` when the core reset asserts is
+   lost.
 #. If ``rst_n`` is first sampled high at rising ``clk`` edge ``s``, the core
-   reset is released at edge ``s + 1``. The cycle after that edge is the
+   reset is released at edge ``s + 2``. The cycle after that edge is the
    first cycle out of reset, in which the ports of the domain behave as in
-   normal operation, so the first transfer can complete at edge ``s + 2``.
+   normal operation, so the first transfer can complete at edge ``s + 3``.
 #. ``cfg_rst_n`` is asserted and released in the same way on ``cfg_clk``
    edges. If it is first sampled high at rising ``cfg_clk`` edge ``s``, the
-   first AXI4-Lite transfer can complete at ``cfg_clk`` edge ``s + 2``.
+   first AXI4-Lite transfer can complete at ``cfg_clk`` edge ``s + 3``.
 #. After a core reset alone the tile sends again the particles whose force
    records it has not received, since no record of a particle accepted
-   before the reset is offered after it. A grid load goes on with the beat
-   after the last one taken, and the grid source must not start it again.
+   before the reset is offered after it. A grid stays loaded until its
+   flagged record has been taken, so these particles are gathered against
+   their own grid. An ``empty_step`` record sent after the last force record
+   received is sent again too, unless its grid was complete and
+   ``grid_in_ready`` has been high since then, the first cycle out of reset
+   included, which shows that it retired that grid. A grid load goes on with
+   the beat after the last one taken, and the grid source must not start it
+   again. The reset drops a retire command that has not yet retired its
+   grid, so the tile writes the command again after the particles, unless
+   ``grid_in_ready`` has been high since the command was written, the first
+   cycle out of reset included.
 #. After a configuration reset alone the tile writes ``CONTROL`` again, and
    any command that it still needs, since ``enable``, ``order6`` and the
    commands not yet taken are cleared.
@@ -671,6 +682,9 @@ Flops off the chains
        ``stage_2``
    * - ``u_clock_reset.u_core_reset_sync.stage_2``,
        ``u_clock_reset.u_cfg_reset_sync.stage_2``
+     - plain sampling registers that feed only ``stage_3``
+   * - ``u_clock_reset.u_core_reset_sync.stage_3``,
+       ``u_clock_reset.u_cfg_reset_sync.stage_3``
      - the domains' reset registers; the bypass mux takes the reset input
        in their place, so their outputs reach no register
    * - ``u_clock_reset.u_divider.phase_port``
@@ -679,11 +693,11 @@ Flops off the chains
      - the divided clock, which the test clock mux blocks; ``cfg_clk`` is
        ``clk``
 
-None of the six is controllable or observable through the chains, and none
-reaches a scan flop's data or clock in test mode. ``test_setup`` gives two
-pulses so that they hold known values: after ``load_unload`` both stages
-of each synchronizer hold 1, and the port register and the divider hold 0,
-as the capture test reads by name after every load.
+None of the eight is controllable or observable through the chains, and
+none reaches a scan flop's data or clock in test mode. ``test_setup`` gives
+two pulses so that they hold known values: after ``load_unload`` the three
+stages of each synchronizer hold 1, and the port register and the divider
+hold 0, as the capture test reads by name after every load.
 
 SRAMs and clock gates in test mode
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1212,8 +1226,10 @@ The delivered layout of release 1.7 is signed off in all three modes
        2^33 cycles.
    * - reset within the setup window
      - A reset input that falls within the setup window of a clock edge
-       asserts the reset one edge later. RTL simulation has no setup window,
-       so this case is not simulated.
+       asserts the reset one edge later, once the second synchronizer
+       register has settled within the cycle that it has before the third
+       samples it. RTL simulation has no setup window, so this case is not
+       simulated.
    * - test mode
      - The testbench holds ``test_mode`` and ``scan_en`` low. Test mode is
        simulated on the netlists instead: the scan flush shifts all eight

@@ -102,23 +102,24 @@ used.
 Resets
 ------
 
-Each reset input goes through a two-register synchronizer whose second
+Each reset input goes through a three-register synchronizer whose third
 register is the domain's reset register. A low input clears the first
-register at once, and the reset register takes the cleared value at the next
-rising edge of the domain's clock, so the reset asserts and releases only at
-clock edges. If ``rst_n`` falls between ``clk`` edges ``k - 1`` and ``k``, the
-core reset is asserted from edge ``k`` on (from edge ``k + 1`` if it falls
-within the setup window of edge ``k``). A transfer that completes at edge
-``k`` or before it is taken by logic that is not yet in reset, and no
-transfer completes after it until the release. A low pulse of any length
-asserts the reset for at least one cycle.
+register at once, and the second and third registers are plain sampling
+registers, so the reset asserts and releases only at clock edges and both
+its assertion and its release pass two sampling registers. If ``rst_n``
+falls between ``clk`` edges ``k - 1`` and ``k``, the core reset is asserted
+from edge ``k + 1`` on (from edge ``k + 2`` if it falls within the setup
+window of edge ``k``). A transfer that completes at edge ``k + 1`` or before
+it is taken by logic that is not yet in reset, and no transfer completes
+after it until the release. A low pulse of any length asserts the reset for
+at least one cycle.
 
 If ``rst_n`` is first sampled high at rising ``clk`` edge ``s``, the core
-reset is released at edge ``s + 1``, and the cycle after that edge is the
+reset is released at edge ``s + 2``, and the cycle after that edge is the
 first cycle out of reset. In it every port of the domain behaves as
 described for normal operation (for example, ``part_in_ready`` is high if
 the particle queue has room), so the first transfer can complete at edge
-``s + 2``. The configuration reset is asserted and released in the same way
+``s + 3``. The configuration reset is asserted and released in the same way
 by ``cfg_rst_n`` on ``cfg_clk`` edges.
 
 .. list-table::
@@ -132,9 +133,9 @@ by ``cfg_rst_n`` on ``cfg_clk`` edges.
        and clears the energy sum, the particle count, the step energy, the
        step count and ``force_saturated``. Keeps the grid banks, the grid beat count and the grid
        state, so that a load in progress continues with its next beat and a
-       loaded grid stays in use, and keeps a retire command that the core has
-       taken. A command written during the reset is taken after it. The
-       configuration registers are not affected.
+       loaded grid stays in use. Drops a retire command that has not yet
+       retired the grid (see Grid state). A command written during the reset
+       is taken after it. The configuration registers are not affected.
    * - configuration reset alone
      - Returns ``CONTROL`` to its default, which clears ``enable``, so no
        further particle leaves the particle queue. Particles that have left
@@ -373,31 +374,40 @@ The grid is in one of three states, which the status register shows.
      - ``grid_in_ready`` is low. Particles leave the particle queue while
        ``enable`` is set and the result queue has room.
 
-The particle with ``end_of_step`` set retires the grid once all its grid
-reads have been issued: the state returns to empty with a beat count of zero,
-and ``grid_in_ready`` rises within four cycles, before the particle's force
-record is offered. No particle behind it leaves the queue until the next load
-is complete, so particles of the next step that arrive before their grid wait
-for it and are never gathered against the old grid. A load offered while a
-grid is loaded waits, with ``grid_in_valid`` high and ``grid_in_ready`` low,
-until the retirement.
+The particle with ``end_of_step`` set retires the grid once its force record
+has been taken on ``force_out``. The state returns to empty with a beat count
+of zero at the next ``clk`` edge, and ``grid_in_ready`` is high from that
+edge on. A core reset alone before the record is taken loses the record but
+keeps the grid loaded, so the particle, sent again, is gathered against the
+same grid and retires it. No particle behind the flagged one leaves the queue
+until the next load is complete, so particles of the next step that arrive
+before their grid wait for it and are never gathered against the old grid. A
+load offered while a grid is loaded waits, with ``grid_in_valid`` high and
+``grid_in_ready`` low, until the retirement.
 
 The tile must send a record with ``empty_step`` set for every time step in
 which it holds no particle, so that the step's grid is also retired in queue
 order. Such a record leaves the particle queue under the same conditions as a
-particle and once every record ahead of it has entered the result queue. It
-then retires the grid, starts no gather, gives no force record and ends the
-step of the energy sum (see Force and energy). Particles behind it wait for
-the next load, as they do behind a flagged particle.
+particle, except that it needs no room in the result queue, and once every
+record ahead of it has entered the result queue. It retires the grid at the
+next ``clk`` edge, starts no gather, gives no force record and ends the step
+of the energy sum (see Force and energy). Particles behind it wait for the
+next load, as they do behind a flagged particle.
 
-The retire command has the same effect as a flagged particle. It takes
-effect when no particle is being gathered, so the particle in progress, if
-any, finishes against the grid. A retire command while no grid is loaded has
-no effect. The clear command returns the grid state to
-empty with a beat count of zero at once, abandoning a partial load; it is
-meant for recovery when a load lost beats, and must not be issued while
-particles are being gathered. Neither command erases the banks, and neither
-is needed in normal operation.
+The retire command retires the grid as a flagged particle does, but ends no
+step of the energy sum. No particle leaves the queue after the edge at which
+the command acts, and those that left by then finish against the grid, which
+is then retired. The state returns to empty at the second ``clk`` edge after
+the last of their records has been taken on ``force_out``, or at the edge
+after the command acts if none is outstanding. A core reset alone before then
+drops the command, and the grid stays loaded for the particles that the tile
+sends again. A retire command while no grid is loaded has no effect.
+
+The clear command returns the grid state to empty with a beat count of zero
+at once, abandoning a partial load, and a beat taken at the edge at which it
+acts belongs to the abandoned load. It is meant for recovery when a load lost
+beats, and must not be issued while particles are being gathered. Neither
+command erases the banks, and neither is needed in normal operation.
 
 Queues and ordering
 -------------------
@@ -407,7 +417,8 @@ With ``enable`` clear it holds 257 records (256 in its memory and one in the
 head register); ``part_in_ready`` is low while it is full. ``part_in_ready`` can also be low for one cycle each time
 the queue reads its memory. A particle leaves the queue, and latches its
 order, when ``enable`` is set, the grid is loaded, the gather can take a new
-particle and the result queue has room for its record. Room is reserved as
+particle and the result queue has room for its record. A particle accepted
+into an empty particle queue can leave it at the next ``clk`` edge. Room is reserved as
 the particle leaves: the records stored in the result queue and the
 particles that have left the particle queue without their record entering
 the result queue never exceed its 257 records, so a record never waits for
@@ -487,7 +498,7 @@ name read as zero. Address bits ``[1:0]`` are ignored.
      - bits 1:0 grid state (0 empty, 1 loading, 2 loaded), bit 2 gather busy,
        bit 3 particle queue empty, bit 4 result queue empty, bit 5
        ``force_saturated`` (sticky, see below), bits 26:16 beats received in
-       the current load (0 to 1,024)
+       the current load (0 to 1,024, and 1,024 while the grid is loaded)
    * - 0x18
      - ``LANES``
      - R
@@ -517,8 +528,10 @@ tells whether a step has ended since the last read, and then
 ``STEP_ENERGY_LO`` and ``STEP_ENERGY_HI``, which return the energy of the
 step that the count names, however many steps end in between.
 
-A control change reaches the core two ``clk`` cycles after the ``cfg_clk``
-edge that wrote it. A command is held in the configuration domain until the
+A ``CONTROL`` write acts from the first ``clk`` edge after the ``cfg_clk``
+edge that performs it. A particle that leaves the queue at that edge or later
+latches the new order, and once ``enable`` is cleared none leaves from that
+edge on. A command is held in the configuration domain until the
 core takes it. The core takes a command in the first ``clk`` cycle after the
 ``cfg_clk`` edge that performed the write, or in the first cycle out of reset
 if the core reset is asserted then, and the command acts at the end of that
@@ -526,7 +539,8 @@ cycle. An ``energy_clear`` that acts at the edge at which a record enters the
 result queue also clears that record's energy and count. The write response of
 ``COMMAND`` is given at the first ``cfg_clk`` edge after the edge at which the
 command acts, so a command written during a core reset is never lost, and its
-response waits for the release. The write response of any other register is
+response waits for the release. A write to ``COMMAND`` is answered in this way
+even when it issues no command. The write response of any other register is
 given at the edge that performs the write. Status and energy values are
 sampled at the ``cfg_clk`` edge that accepts the read address, as they stood
 before that edge. Because ``cfg_clk`` comes from a register on ``clk``, a
@@ -567,9 +581,9 @@ win:
    * - a saturated record enters and ``energy_clear`` acts
      - 0, as the clear also removes that record's energy and count
    * - a saturated record enters and the core reset register sets (edge
-       ``k``), with no ``energy_clear``
+       ``r``), with no ``energy_clear``
      - 1, since that record is taken by logic not yet in reset
-   * - any edge from ``k + 1`` to the release edge
+   * - any edge from ``r + 1`` to the release edge
      - 0, whatever the force unit writes, since the core reset clears it
 
 A read returns the flag as it stood before the ``cfg_clk`` edge that accepts

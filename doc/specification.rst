@@ -289,21 +289,24 @@ that the macro pins land in the same window as the registers. The insertion
 and skew targets apply to the registers and the macro pins together, at SS,
 TT and FF.
 
-Function, ports, registers, latency, throughput and cycle timing are those
-of release 1.2.
+Ports, registers, latency and throughput are those of release 1.2. The
+reset synchronizers and the point at which a grid is retired are described
+in the interface document (Resets, Grid state).
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``cfg_rst_n`` the configuration domain.
-Each goes through a two-register synchronizer, the core's on ``clk`` and the
-configuration domain's on ``cfg_clk``, which keeps running during either
-reset. The input clears the first register asynchronously, and the second,
-a plain register, is the domain's reset register, so the reset asserts and
-releases only at clock edges. A reset that asserted at once would reach the
-handshake gates and the synchronous resets at any point in the cycle, and a
-source outside could then see a transfer complete that the logic inside did
-not take. All other registers use a synchronous reset, because no ASAP7 scan
+Each goes through a three-register synchronizer, the core's on ``clk`` and
+the configuration domain's on ``cfg_clk``, which keeps running during either
+reset. The input clears the first register asynchronously. The second and
+third are plain registers, and the third is the domain's reset register, so
+the reset asserts and releases only at clock edges, and its assertion as well
+as its release passes two sampling registers. A reset that asserted at once
+would reach the handshake gates and the synchronous resets at any point in
+the cycle, and a source outside could then see a transfer complete that the
+logic inside did not take. With a single sampling register the same would
+happen when that register settled late from a change near its clock edge. All other registers use a synchronous reset, because no ASAP7 scan
 flop has an asynchronous one. Every valid and ready output is forced low by
 a gate after its register while the reset register is set. The paths from
 the reset registers are ordinary single-cycle paths. In test mode the
@@ -313,8 +316,8 @@ delay to the first registers in the constraints (``set_max_delay`` with
 
 A command from the register file is held in the configuration domain until
 the core, out of reset, takes it, and only then is the write answered. A
-retire command that the core has taken is kept through a core reset alone,
-like the grid state.
+core reset alone drops a retire command that has not yet retired the grid,
+since the records that it waits for are lost with the queues.
 
 Scan and modes
 --------------
