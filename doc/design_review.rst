@@ -630,3 +630,59 @@ takes and the check or run that covers it.
        expected bit and on a reversed chain (``make replay-rejects``); the
        run with extra masks in the coverage run (``atpg/flow.py``), whose
        figure dropped
+
+Release 1.9 review
+------------------
+
+Release 1.9 mends three faults found in the delivered design of release 1.8,
+two in the RTL and one in a flow check, and lays the block out again. The
+table gives each failing case, the fix and the check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R42
+     - The flagged particle retired the grid once its last read was issued,
+       about 14 cycles before its record was offered and up to 257 records
+       earlier under backpressure, and the next load began at once. A core
+       reset alone in that window lost the step's last records with no grid
+       left for them: the particles that the tile sent again were gathered
+       against the next step's grid, and every later step one grid late.
+       The retire command did the same once no particle was in the gather.
+     - serious
+     - The grid is retired at the edge after the flagged record is taken
+       on ``force_out``, which a core reset at that edge does not stop. The
+       retire command waits until every particle that left the queue before
+       it has had its record taken, and a core reset alone drops it.
+     - testbench parts ``flagged_reset`` and ``flagged_held`` (run
+       ``core_reset``) at both orders, the first beat's edge in ``steps``,
+       and the last check of ``command_reset``
+   * - R43
+     - The reset synchronizers' second register was the reset register, so
+       an asynchronous fall reached the ready gates, the grid store's
+       accept term and every synchronous reset through one sampling
+       register. Settling late from a fall near its clock edge, it could let
+       the grid source see a beat taken that the beat counter did not count,
+       or the AXI4-Lite master a request that the register file did not
+       take.
+     - serious
+     - A third register samples the second and is the reset register, so
+       the assertion, as the release, passes two plain sampling registers.
+       A reset asserts from edge ``k + 1`` and releases at ``s + 2``.
+     - the testbench's reset model and ``reset_edges``, the unit bench of
+       ``clock_reset``, the sign-off's crossing check with three stages
+   * - R44
+     - The clock report judged only the ``clk`` and ``cfg_clk`` register
+       groups against the insertion limits, so an SRAM clock pin or the
+       divider over 350 ps would have passed.
+     - minor
+     - Every group is judged against the limit of each clock that reaches
+       it, and a clock with no limit is a fault.
+     - ``make clock-report-final``, and ``make test-clock-report`` with
+       bank 5's clock pin made 400 ps late

@@ -9,12 +9,12 @@ through a clock gate of its own, and about 60,000 cells (60,126), runs on
 the block, in phase with the tile's divided clock through ``cfg_phase``.
 What is seen at its ports and registers is given in the interface document
 (``doc/interface.rst``), and the structure behind it in the specification
-(``doc/specification.rst``). The delivered layout is release 1.7's, laid
-out from the RTL of release 1.3 in ``rtl/`` on release 1.2's outline, pins,
-pin order, macro places and power grid. Figures, positions and scan chains
-come from that layout as built from the code of ``73d4eba``, and from its
-sign-off and own checks (``runs/14_eco_timing.rst``,
-``runs/14_timing_models.rst``), unless the text names another run. What each release changed for the tile is given in
+(``doc/specification.rst``). The delivered layout is release 1.9's, laid
+out from the RTL in ``rtl/`` on release 1.2's outline, pins, pin order,
+macro places and power grid. Figures, positions and scan chains come from
+that layout as built in the working build from the code of ``9643aa6``, and
+from its sign-off and own checks (``runs/16_grid_retire_reset_sync.rst``),
+unless the text names another run. What each release changed for the tile is given in
 the release notes (``doc/releases.rst``).
 
 Outline
@@ -213,8 +213,7 @@ is also the reference of the port budgets.
 
 The figures below come from the clock report on the final layout
 (``make clock-report-final``), one corner a session, on the parasitics that
-the sign-off extracts (``flow/parasitics.tcl``); up to release 1.6 it read
-the router's own extraction (release 1.6: 249.6 ps at SS).
+the sign-off extracts (``flow/parasitics.tcl``).
 Insertion is the mean arrival at the registers from the ``clk`` pin, with
 the largest arrival in brackets. Skew is taken over the registers of both
 clocks and the SRAM clock pins. The divider register, which is clocked at
@@ -231,34 +230,35 @@ the root ahead of the ``cfg_clk`` tree that it drives, is left out.
      - FF
    * - insertion of ``clk``
      - 350
-     - 254.2 (280.1)
-     - 191.0 (205.6)
-     - 155.7 (163.4)
+     - 233.9 (258.9)
+     - 175.1 (193.7)
+     - 142.7 (157.3)
    * - insertion of ``cfg_clk``
      - 420
-     - 250.9 (255.1)
-     - 186.2 (189.8)
-     - 151.2 (154.7)
+     - 243.4 (251.5)
+     - 176.7 (182.3)
+     - 140.4 (145.3)
    * - SRAM clock pins, behind their gates
-     -
-     - 285.3 (298.3)
-     - 211.1 (218.6)
-     - 169.3 (173.5)
+     - 350
+     - 266.9 (276.3)
+     - 197.9 (204.5)
+     - 159.4 (164.5)
    * - skew
      - 80
-     - 53.4
-     - 37.4
-     - 28.3
+     - 53.2
+     - 37.3
+     - 31.5
    * - offset of the means (``cfg_clk`` less ``clk``)
      -
-     - -3.3
-     - -4.8
-     - -4.6
+     - 9.4
+     - 1.6
+     - -2.3
 
 The tile balances its tree against the mean insertion of ``clk``. Each SRAM
 macro is clocked through its own clock gate, which stands beside the macro's
 clock pin and is fed where the neighbouring register leaves are, so the
-macro pins are clocked about 30 ps after the registers at SS.
+macro pins are clocked about 33 ps after the registers at SS. The SRAM clock
+pins are sinks of the ``clk`` tree and are held to its insertion limit.
 
 Configuration clock
 ~~~~~~~~~~~~~~~~~~~
@@ -462,7 +462,7 @@ the power of the testbench's workload at the typical corner (0.7 V). Each
 SRAM instance draws what its typical-only view gives on the workload plus
 the specification's macro power (1.5 mW for each 256x64 macro and 2.5 mW
 for each 256x128 macro, 17 mW for the ten), so each grid bank draws
-3.08 mW, the particle queue 2.80 mW and the result queue 2.63 mW in the
+3.08 mW, the particle queue 2.79 mW and the result queue 2.63 mW in the
 analysis.
 
 .. list-table::
@@ -474,13 +474,13 @@ analysis.
      - Share of the 3% limit
      - Left to the tile
    * - ``VDD``
-     - 1.65% (11.6 mV)
+     - 1.64% (11.5 mV)
      - 55%
-     - 1.35% (9.4 mV)
+     - 1.36% (9.5 mV)
    * - ``VSS``
-     - 1.61% (11.3 mV)
-     - 54%
-     - 1.39% (9.7 mV)
+     - 1.80% (12.6 mV)
+     - 60%
+     - 1.20% (8.4 mV)
 
 The drops of the tile and the block add, so the tile's drop from its
 bumps to the block's M9 straps must stay within the last column for the 3%
@@ -492,7 +492,7 @@ Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off power analysis on the testbench's sustained workload reads
-59.1 mW at TT.
+58.9 mW at TT.
 
 .. list-table::
    :header-rows: 1
@@ -502,14 +502,14 @@ The sign-off power analysis on the testbench's sustained workload reads
      - Power
      - Source
    * - logic, clock tree included
-     - 29.1 mW
+     - 28.8 mW
      - cell Liberty at TT, activity of the workload
    * - ten SRAMs
      - 30.1 mW
      - 13.1 mW from their typical-only views, plus the specification's
        17 mW for the ten macros; an estimate
    * - total
-     - 59.1 mW
+     - 58.9 mW
      -
 
 The SRAM part is an estimate, and so is the drop above, which takes the
@@ -585,9 +585,9 @@ registers through the bypass, and the first register of each synchronizer
 has a removal check against ``clk``. The flow's clock tree, global route
 and ECO stages read the capture constraints beside the functional and
 shift ones and repair hold and removal in all three modes at SS and FF. The
-sign-off reads capture removal slack of +64.4, +35.2 and +20.6 ps at SS, TT
-and FF, and capture hold slack of +4.4 ps at FF
-(``runs/13_global_route_edges.rst``).
+sign-off reads capture removal slack of +74.9, +50.5 and +40.9 ps at SS, TT
+and FF, and capture hold slack of +1.3 ps at FF
+(``runs/16_grid_retire_reset_sync.rst``).
 
 Scan view
 ~~~~~~~~~
@@ -748,8 +748,8 @@ read, and the last order of an axis in the weight unit, which loads that
 axis's weight outputs. Both simulations evaluate each condition on the flop
 states before every capture edge and count the edges of the clock gates
 that it opens. Of the 1,024 patterns of the delivered netlist's run, 86 met
-the queue's pop, all of them drawn for it, 89 the last read and 117 the last
-order of an axis (``runs/12_constrained_capture.rst``).
+the queue's pop, all of them drawn for it, 89 the last read and 132 the last
+order of an axis (``runs/12_constrained_capture.rst`` describes the test).
 
 Over the 1,024 patterns of the delivered netlist every one of the 6,794
 scan flops captured a value other than its loaded one, so the list of flops
@@ -764,11 +764,12 @@ Stuck-at coverage
 
 The stuck-at coverage of the capture mode comes from the project's own fault
 simulator and test generator (``atpg/``), run on the delivered netlist
-(``runs/15_stuck_at_coverage.rst``, the working build's coverage run of
-release 1.8). The fault list holds a stuck-at-0 and a stuck-at-1 fault on
-every signal pin of every cell and macro instance and on every port, the
-clock tree's buffers, inverters and clock gates included: 467,132 faults,
-and 341,646 after collapsing by gate equivalence. The simulation models what
+(``runs/15_stuck_at_coverage.rst`` describes the method, and the figures
+below come from the working build's coverage run of release 1.9,
+``runs/16_grid_retire_reset_sync.rst``). The fault list holds a stuck-at-0
+and a stuck-at-1 fault on every signal pin of every cell and macro instance
+and on every port, the clock tree's buffers, inverters and clock gates
+included: 466,710 faults, and 339,610 after collapsing by gate equivalence. The simulation models what
 a tester can do. The resets and ``cfg_phase`` are pattern inputs, the clock
 gates are evaluated as logic, and the SRAM content is unknown until a
 pattern writes it. A fault is detected only at a bit of a strobed output or
@@ -787,25 +788,25 @@ faults less the tied and redundant ones.
      - Faults
      - Note
    * - detected by the capture patterns
-     - 276,815
+     - 274,156
      -
    * - detected by the chain test
-     - 32,300
-     - of 49,788 faults that can alter the shift
+     - 32,320
+     - of 49,891 faults that can alter the shift
    * - tied
      - 140
      - held at the stuck value by a tie cell or by ``test_mode``
    * - redundant
-     - 13,004
+     - 13,528
      -
    * - not detected
-     - 19,387
-     - 14,304 of them in the clock tree
+     - 19,466
+     - 14,352 of them in the clock tree
    * - test coverage
-     - 94.10%
+     - 94.03%
      - the aim of 98% is not met
    * - fault coverage
-     - 90.48%
+     - 90.24%
      -
 
 The patterns do not cover:
@@ -817,7 +818,7 @@ The patterns do not cover:
 * the clock tree class, in which a stuck clock leaves a flop in its unknown
   power-up state, so that no pattern is credited with the fault although a
   tester would see the chain test fail;
-* faults that show only through an SRAM write and a later read (1,833 in
+* faults that show only through an SRAM write and a later read (1,829 in
   the write cone, the crossbar and the queues), and the logic off the
   chains.
 
@@ -831,8 +832,8 @@ self-contained. It repeats the signals, groups, chains and timing of
 The block runs ``test_setup``, then the chain test as a ``load_unload``
 call, then for each pattern a ``load_unload`` call, which also unloads the
 pattern before it, and a ``capture_E`` call. A last ``load_unload`` call
-unloads the final pattern. The file holds 2,145 patterns, with one capture
-pulse in 1,789, two in 189, three in 161 and four in 6.
+unloads the final pattern. The file holds 2,113 patterns, with one capture
+pulse in 1,759, two in 194, three in 152 and four in 8.
 
 ``capture_E`` takes ``_pi`` once and holds it for E pulses of ``clk``, with
 ``test_mode`` high, ``scan_en`` low and ``scan_in`` at 0. In this file
@@ -841,12 +842,12 @@ each pulse. In a ``load_unload`` call each ``scan_in[k]`` and
 ``scan_out[k]`` carries one value per shift cycle over the 850 cycles of the
 longest chain, and a chain of 849 cells takes a 0 first on ``scan_in`` and
 shows an X last on ``scan_out``. Expected values are given as L and H, and
-a masked bit as X. The masked bits are 3.9% of the expected bits at the
+a masked bit as X. The masked bits are 3.8% of the expected bits at the
 strobes and the unloaded scan cells, and they are unobserved in the
 coverage figures above.
 
 The tile applies the file through the block's pins alone at 100 MHz, with
-the waveform of ``sge.stil``, in 1,828,492 cycles (18.3 ms). The patterns
+the waveform of ``sge.stil``, in 1,801,253 cycles (18.0 ms). The patterns
 assume no SRAM content and no access to a register by name.
 
 Views
@@ -930,7 +931,7 @@ The models give the arrival of ``clk`` at the block's sinks in their
 ``min_clock_tree_path`` and ``max_clock_tree_path`` tables, by input slew
 and edge. The timing model writer counts every clock pin on ``clk`` and on
 the clocks made from it, and so took the divider register, which is clocked
-on the port net ahead of the root buffer, as the earliest sink (0.4 ps at
+on the port net ahead of the root buffer, as the earliest sink (0.3 ps at
 SS).
 A constraint that takes that register off ``clk`` also cuts the source path
 of ``cfg_clk``, and the writer ignores a source latency on ``cfg_clk``. The
@@ -952,23 +953,23 @@ tables the figures do not reproduce (``make test-clock-tree-paths``).
      - SS
      - FF
    * - ``min_clock_tree_path``, as written
-     - 0.5
-     - 0.6
+     - 0.3
+     - 0.4
    * - earliest arrival at the registers and SRAMs, without derates
-     - 222.9
-     - 136.5
+     - 206.0
+     - 125.4
    * - ``min_clock_tree_path``, with the early derate
-     - 211.8
-     - 129.7
+     - 195.7
+     - 119.1
    * - latest arrival (an SRAM clock pin), without derates
-     - 287.9
-     - 169.6
+     - 271.3
+     - 163.2
    * - ``max_clock_tree_path``, with the late derate
-     - 302.2
-     - 178.0
+     - 284.9
+     - 171.4
 
 The tile balances its tree to the mean insertion of ``clk`` at the
-registers, given under Clocks (254.2 ps at SS from the ``clk`` pin with the
+registers, given under Clocks (233.9 ps at SS from the ``clk`` pin with the
 tile's driver). The two tables bound it from below and above. They are
 measured without the port driver, so they read lower than the clock report
 by the driver's delay.
@@ -1011,7 +1012,7 @@ positive figure would be optimistic; none is):
      - input setup
      - 115
      - -1.98
-     - -1.98
+     - -1.97
    * - particle link
      - input hold
      - 115
@@ -1020,13 +1021,13 @@ positive figure would be optimistic; none is):
    * - particle link
      - clock to output, late
      - 1
-     - -0.80
-     - -0.81
+     - -0.77
+     - -0.57
    * - particle link
      - clock to output, early
      - 1
-     - -0.36
-     - -0.22
+     - -0.02
+     - -0.07
    * - grid load link
      - input setup
      - 129
@@ -1035,23 +1036,23 @@ positive figure would be optimistic; none is):
    * - grid load link
      - input hold
      - 129
-     - 0.00
+     - -0.01
      - 0.00
    * - grid load link
      - clock to output, late
      - 1
-     - -0.75
-     - -0.57
+     - -0.72
+     - -0.55
    * - grid load link
      - clock to output, early
      - 1
-     - -0.31
+     - -0.37
      - -0.14
    * - force link
      - input setup
      - 1
      - -1.95
-     - -1.94
+     - -1.95
    * - force link
      - input hold
      - 1
@@ -1060,13 +1061,13 @@ positive figure would be optimistic; none is):
    * - force link
      - clock to output, late
      - 129
-     - -1.10
-     - -0.80
+     - -1.08
+     - -0.77
    * - force link
      - clock to output, early
      - 129
-     - -0.43
-     - -0.22
+     - -0.38
+     - -0.20
    * - ``cfg_phase``
      - input setup
      - 1
@@ -1080,23 +1081,23 @@ positive figure would be optimistic; none is):
    * - AXI4-Lite
      - input setup
      - 21
-     - -2.59
-     - -1.89
+     - -2.01
+     - -1.99
    * - AXI4-Lite
      - input hold
      - 21
-     - -0.02
+     - -0.01
      - -0.01
    * - AXI4-Lite
      - clock to output, late
      - 37
-     - -1.06
-     - -0.87
+     - -1.00
+     - -0.95
    * - AXI4-Lite
      - clock to output, early
      - 37
-     - -0.36
-     - -0.32
+     - -0.47
+     - -0.22
 
 A tile that derates the model's instance as well, against this rule, adds
 the derate a second time to the clock-to-output arcs and reads them more
@@ -1116,7 +1117,7 @@ input checks do not change, since they carry no ``-cell_check`` derate.
      - input setup
      - 115
      - 1.98 (1.98)
-     - 1.98 (1.98)
+     - 1.97 (1.97)
    * - particle link
      - input hold
      - 115
@@ -1125,13 +1126,13 @@ input checks do not change, since they carry no ``-cell_check`` derate.
    * - particle link
      - clock to output, late
      - 1
-     - 28.68 (0.80)
-     - 17.41 (0.81)
+     - 28.22 (0.77)
+     - 16.95 (0.57)
    * - particle link
      - clock to output, early
      - 1
-     - 22.76 (0.36)
-     - 13.03 (0.22)
+     - 17.96 (0.02)
+     - 10.26 (0.07)
    * - grid load link
      - input setup
      - 129
@@ -1140,23 +1141,23 @@ input checks do not change, since they carry no ``-cell_check`` derate.
    * - grid load link
      - input hold
      - 129
-     - 0.00 (0.00)
+     - 0.01 (0.01)
      - 0.00 (0.00)
    * - grid load link
      - clock to output, late
      - 1
-     - 24.25 (0.75)
-     - 14.58 (0.57)
+     - 25.27 (0.72)
+     - 14.51 (0.55)
    * - grid load link
      - clock to output, early
      - 1
-     - 19.55 (0.31)
-     - 11.23 (0.14)
+     - 20.60 (0.37)
+     - 12.05 (0.14)
    * - force link
      - input setup
      - 1
      - 1.95 (1.95)
-     - 1.94 (1.94)
+     - 1.95 (1.95)
    * - force link
      - input hold
      - 1
@@ -1165,13 +1166,13 @@ input checks do not change, since they carry no ``-cell_check`` derate.
    * - force link
      - clock to output, late
      - 129
-     - 26.88 (1.10)
-     - 15.97 (0.80)
+     - 25.96 (1.08)
+     - 15.17 (0.77)
    * - force link
      - clock to output, early
      - 129
-     - 22.52 (0.43)
-     - 13.02 (0.22)
+     - 20.15 (0.38)
+     - 11.16 (0.20)
    * - ``cfg_phase``
      - input setup
      - 1
@@ -1185,28 +1186,28 @@ input checks do not change, since they carry no ``-cell_check`` derate.
    * - AXI4-Lite
      - input setup
      - 21
-     - 2.59 (2.59)
-     - 1.89 (1.89)
+     - 2.01 (2.01)
+     - 1.99 (1.99)
    * - AXI4-Lite
      - input hold
      - 21
-     - 0.02 (0.02)
+     - 0.01 (0.01)
      - 0.01 (0.01)
    * - AXI4-Lite
      - clock to output, late
      - 37
-     - 34.04 (1.06)
-     - 18.73 (0.87)
+     - 31.40 (1.00)
+     - 16.70 (0.95)
    * - AXI4-Lite
      - clock to output, early
      - 37
-     - 28.10 (0.36)
-     - 15.09 (0.32)
+     - 26.47 (0.47)
+     - 13.99 (0.22)
 
 Known limits
 ------------
 
-The delivered layout of release 1.7 is signed off in all three modes
+The delivered layout of release 1.9 is signed off in all three modes
 (``README.rst``). The limits below remain.
 
 .. list-table::

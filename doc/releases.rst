@@ -1,8 +1,8 @@
 Salpinx-SGE releases
 ====================
 
-The block delivered to the tile is the layout of release 1.7, a new layout
-of release 1.3's RTL. Release 1.4 added the scan view to the hand-off,
+The block delivered to the tile is the layout of release 1.9, a new layout
+of its own RTL. Release 1.4 added the scan view to the hand-off,
 releases 1.4 and 1.5 the capture pattern test that checks the capture cycle
 on the delivered netlist, and release 1.8 the stuck-at coverage of the scan
 test with its patterns as a view. Each release is
@@ -21,6 +21,12 @@ folder, was taken through the README's commands (the test command
      - Commit
      - Change
      - Record
+   * - 1.9
+     - ``d911d2e``
+     - grid kept until its flagged record is taken, resets asserted
+       through two sampling registers, SRAM clock pins held to the
+       insertion limit, new layout
+     - ``runs/16_grid_retire_reset_sync.rst``
    * - 1.8
      - ``1441e93``
      - stuck-at coverage of the capture mode, pattern view
@@ -60,6 +66,74 @@ folder, was taken through the README's commands (the test command
      - ``32d9dd0``
      - first layout
      - ``runs/01_first_synthesis.rst`` to ``runs/07_clean_rebuild.rst``
+
+Release 1.9
+-----------
+
+Release 1.9 mends three faults of release 1.8 and lays the block out again.
+
+- **Grid retirement.** The flagged particle retires its grid at the edge
+  after its force record is taken on ``force_out``, no longer once its last
+  read is issued, so a core reset alone that loses the step's last records
+  leaves the grid loaded for the particles that the tile sends again. The
+  retire command waits until every particle that left the queue before it
+  has had its record taken, and a core reset alone drops it. The next load
+  starts later by the flagged record's time in the result queue, and
+  throughput and latency within a step are unchanged.
+- **Reset synchronizers.** Each reset input clears the first of three
+  registers, and the third is the reset register, so the assertion passes
+  two sampling registers as the release does. A reset that falls between
+  ``clk`` edges ``k - 1`` and ``k`` asserts from edge ``k + 1`` (release 1.8:
+  ``k``), and one first sampled high at edge ``s`` releases at ``s + 2``
+  (release 1.8: ``s + 1``). The tile's sequencing follows
+  (``doc/integration.rst``, Sequencing).
+- **Clock report.** Every sink group, the SRAM clock pins and the divider
+  included, is held to its clock's insertion limit.
+
+The interface and integration notes also gained seven rules that the RTL
+already followed: the resend of an ``empty_step`` record after a core reset
+alone, the ``STATUS`` beat count while a grid is loaded, the retire command
+under a stream, the answer to a ``COMMAND`` write that issues no command,
+the edge from which a ``CONTROL`` write acts, a beat taken at the edge of
+``grid_clear``, and the ``empty_step`` record's exemption from result queue
+room.
+
+The pins, their order, the outline, the floorplan, the power grid and the
+constraints are release 1.8's. The route stage keeps 15% of M6 in reserve in
+place of 25%, because the new placement left one gcell edge over bank 5 one
+track over the adjusted capacity. The hand-off views, the timing models and
+the pattern view are written anew from the new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.8
+     - Release 1.9
+   * - worst setup at SS, worst hold at FF
+     - +8.9 ps, +7.0 ps
+     - +10.4 ps, +0.86 ps
+   * - power at TT, static drop
+     - 59.1 mW, 1.65%
+     - 58.9 mW, 1.80%
+   * - placed cells
+     - 60,126
+     - 59,957
+   * - largest clock insertion at SS
+     - 298.3 ps
+     - 276.3 ps
+   * - stuck-at test coverage, patterns
+     - 94.10%, 2,145
+     - 94.03%, 2,113
+
+The figures come from the working build at the code of ``9643aa6``
+(``runs/16_grid_retire_reset_sync.rst``), which signed it off (SIGNOFF
+PASS, 29 passed). Two own checks fail there, both listed misses: the
+stuck-at coverage, as in release 1.8, and the ECO's comparison with the
+sign-off, in which the layout timer reads the worst shift-mode setup at SS
+1.87 ps better. The ECO's hold aim of 7 ps is missed on the ``cfg_phase``
+path (+0.86 ps at sign-off).
 
 Release 1.8
 -----------

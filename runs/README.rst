@@ -367,3 +367,26 @@ the repair (``13_global_route_edges.rst``).
      - 60,126
      - 17,188
      - ``15_stuck_at_coverage.rst``
+   * - release 1.9: fixed RTL with release 1.8's route settings (25% on
+       M6); four more ideas at global route in the record
+     - ``e169ce3``
+     - global route (stopped)
+     - +7.6
+     - 0
+     - +2.8 (FF)
+     - 1 (router's count)
+     -
+     - 59,754
+     -
+     - ``16_grid_retire_reset_sync.rst``
+   * - release 1.9: new layout of the fixed RTL, 15% on M6, full sign-off
+     - ``9643aa6``
+     - sign-off (PASS)
+     - +10.4
+     - 0
+     - +0.86 (FF)
+     - 0 (router's count)
+     - 0
+     - 59,957
+     - 17,133
+     - ``16_grid_retire_reset_sync.rst``
