@@ -135,6 +135,19 @@ sign-off, in which the layout timer reads the worst shift-mode setup at SS
 1.87 ps better. The ECO's hold aim of 7 ps is missed on the ``cfg_phase``
 path (+0.86 ps at sign-off).
 
+Release 1.9 is built from commit ``d911d2e``. Its clean run passed the test
+command (16 passed and 0 failed in 15 minutes), and ``make signoff`` built
+the layout from ``rtl/`` with the working build's final DEF (SHA-256
+``177fbed2...``) and signed it off in 57 minutes:
+
+::
+
+    SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` and ``record`` (22 of 22) passed, and so did every own check but
+the two listed misses, with the working build's figures (stuck-at coverage
+94.03%, the ECO reading 1.87 ps better in the shift mode at SS).
+
 Release 1.8
 -----------
 

@@ -231,3 +231,21 @@ replay on the delivered netlist compared 14,271,668 bits with no mismatch
 and no unknown. The 22 planted copies (59 faults) agreed with their
 classes, 132 of 132 sampled redundant faults were proved in 110 s, and every
 bad input of these checks was refused.
+
+Clean run
+---------
+
+A new clone of the release commit ``d911d2e``, with an empty home folder,
+passed the test command (``.ci/run``: 16 passed, 0 failed, in 14 minutes 47
+seconds) and ran ``make signoff`` in 56 minutes 39 seconds. It built the
+layout from ``rtl/`` with the working build's final DEF (SHA-256
+``177fbed215280c4e...``)::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks gave the working build's results: all passed, the port arcs'
+rejects among them, but ``eco-correlation`` (shift, SS, +1.87 ps) and
+``stuck-at`` (94.03%), so ``make signoff`` exits 1 on those two listed
+misses. The replay compared 14,271,668 bits with no mismatch, the 22 planted
+copies agreed, and 132 of 132 sampled redundant faults were proved in 112 s.

@@ -390,3 +390,14 @@ the repair (``13_global_route_edges.rst``).
      - 59,957
      - 17,133
      - ``16_grid_retire_reset_sync.rst``
+   * - release 1.9, new clone, test command and full sign-off
+     - ``d911d2e``
+     - sign-off (PASS)
+     - +10.4
+     - 0
+     - +0.86 (FF)
+     - 0 (router's count)
+     - 0
+     - 59,957
+     - 17,133
+     - ``16_grid_retire_reset_sync.rst``
