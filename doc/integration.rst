@@ -528,7 +528,7 @@ from ``scan_in[k]`` through the flops of one column of the core, up its
 left half and down its right half, to an AND gate with ``scan_en`` that
 drives ``scan_out[k]``. The chains take the ``scan_out`` pins from west to
 east. The flops of the clock and reset unit (the reset synchronizers and
-the divider and the ``cfg_phase`` port register, 6 flops) stay off the
+the divider and the ``cfg_phase`` port register, 8 flops) stay off the
 chains.
 Shift runs at 100 MHz with ``test_mode`` and ``scan_en`` high and both
 resets held steady.
