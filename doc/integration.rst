@@ -340,8 +340,9 @@ edges, each time through two sampling registers. The divider that makes
        the step count. The grid banks, the beat count and the grid state are
        kept, so a load in progress goes on with its next beat and a loaded
        grid stays in use. A retire command that has not yet retired the grid
-       is dropped. A command written during the reset is taken after it. The
-       configuration registers are not affected.
+       is dropped, one written during the reset included. Any other command
+       written during the reset acts after it. The configuration registers
+       are not affected.
    * - ``cfg_rst_n`` alone
      - Returns every register to its default, which clears ``enable``, so
        no further particle leaves the particle queue. Particles that have
@@ -398,7 +399,8 @@ and resets.
    included, which shows that it retired that grid. A grid load goes on with
    the beat after the last one taken, and the grid source must not start it
    again. The reset drops a retire command that has not yet retired its
-   grid, so the tile writes the command again after the particles, unless
+   grid, one written during the reset included (interface document, Grid
+   state), so the tile writes the command again after the particles, unless
    ``grid_in_ready`` has been high since the command was written, the first
    cycle out of reset included.
 #. After a configuration reset alone the tile writes ``CONTROL`` again, and

@@ -134,8 +134,9 @@ by ``cfg_rst_n`` on ``cfg_clk`` edges.
        step count and ``force_saturated``. Keeps the grid banks, the grid beat count and the grid
        state, so that a load in progress continues with its next beat and a
        loaded grid stays in use. Drops a retire command that has not yet
-       retired the grid (see Grid state). A command written during the reset
-       is taken after it. The configuration registers are not affected.
+       retired the grid, one written during the reset included (see Grid
+       state). Any other command written during the reset acts after it.
+       The configuration registers are not affected.
    * - configuration reset alone
      - Returns ``CONTROL`` to its default, which clears ``enable``, so no
        further particle leaves the particle queue. Particles that have left
@@ -399,9 +400,14 @@ step of the energy sum. No particle leaves the queue after the edge at which
 the command acts, and those that left by then finish against the grid, which
 is then retired. The state returns to empty at the second ``clk`` edge after
 the last of their records has been taken on ``force_out``, or at the edge
-after the command acts if none is outstanding. A core reset alone before then
-drops the command, and the grid stays loaded for the particles that the tile
-sends again. A retire command while no grid is loaded has no effect.
+after the command acts if none is outstanding. A core reset alone drops a
+retire command that has not yet retired the grid: one that has acted and
+waits for records, and one whose write is under way (its address and data
+taken) or waits for the core in any cycle of the core reset, which includes
+a command written during the reset. The core takes a dropped command after
+the release and the write is answered as usual, but its ``grid_retire`` bit
+has no effect, so the grid stays loaded for the particles that the tile sends
+again. A retire command while no grid is loaded has no effect.
 
 The clear command returns the grid state to empty with a beat count of zero
 at once, abandoning a partial load, and a beat taken at the edge at which it
@@ -535,11 +541,12 @@ edge on. A command is held in the configuration domain until the
 core takes it. The core takes a command in the first ``clk`` cycle after the
 ``cfg_clk`` edge that performed the write, or in the first cycle out of reset
 if the core reset is asserted then, and the command acts at the end of that
-cycle. An ``energy_clear`` that acts at the edge at which a record enters the
+cycle, except for a retire command that a core reset drops (see Grid state).
+An ``energy_clear`` that acts at the edge at which a record enters the
 result queue also clears that record's energy and count. The write response of
-``COMMAND`` is given at the first ``cfg_clk`` edge after the edge at which the
-command acts, so a command written during a core reset is never lost, and its
-response waits for the release. A write to ``COMMAND`` is answered in this way
+``COMMAND`` is given at the first ``cfg_clk`` edge after the end of the cycle
+in which the core takes the command, so the response to a command written
+during a core reset waits for the release. A write to ``COMMAND`` is answered in this way
 even when it issues no command. The write response of any other register is
 given at the edge that performs the write. Status and energy values are
 sampled at the ``cfg_clk`` edge that accepts the read address, as they stood

@@ -317,7 +317,9 @@ delay to the first registers in the constraints (``set_max_delay`` with
 A command from the register file is held in the configuration domain until
 the core, out of reset, takes it, and only then is the write answered. A
 core reset alone drops a retire command that has not yet retired the grid,
-since the records that it waits for are lost with the queues.
+one whose write is under way or waits for the core during the reset
+included, since the records gathered against the grid are lost with the
+queues.
 
 Scan and modes
 --------------

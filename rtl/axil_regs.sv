@@ -29,6 +29,7 @@ module axil_regs #(
   output logic        cmd_grid_clear,
   output logic        cmd_energy_clear,
   output logic        command_waiting,
+  output logic        retire_writing,
   input  logic        command_taken,
 
   input  logic [63:0] energy_sum,
@@ -99,6 +100,10 @@ module axil_regs #(
   assign write_now = ~awready_held & ~wready_held & ~bvalid_held & ~command_waiting & ~cfg_rst;
   assign command_write = write_now & (write_word == WORD_COMMAND);
   assign command_done = command_waiting & command_taken;
+
+  // a grid_retire command whose address and data are held, until the edge
+  // that performs the write
+  assign retire_writing = command_write & write_strobe & write_bits[0];
 
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst) begin

@@ -63,6 +63,8 @@ module sge #(
   logic                   cmd_energy_clear;
   logic                   command_waiting;
   logic                   command_taken;
+  logic                   retire_writing;
+  logic                   retire_dropped;
   logic                   command_take;
   logic                   retire_command;
   logic                   clear_command;
@@ -173,8 +175,19 @@ module sge #(
     command_taken <= command_waiting & (command_taken | ~core_rst);
   end
 
+  // A core reset alone drops a retire command that has not yet retired its
+  // grid, since the records gathered against the grid are lost with the
+  // queues. The sequencer drops a command that the core has taken. This flag
+  // drops one whose write is under way or waits to be taken in any cycle of
+  // the core reset: the core still takes the command after the release, and
+  // the write is answered, but the grid is not retired.
+  always_ff @(posedge clk) begin
+    retire_dropped <= (retire_writing | (command_waiting & cmd_grid_retire)) &
+                      (retire_dropped | core_rst);
+  end
+
   assign command_take = command_waiting & ~command_taken & ~core_rst;
-  assign retire_command = command_take & cmd_grid_retire;
+  assign retire_command = command_take & cmd_grid_retire & ~retire_dropped;
   assign clear_command = command_take & cmd_grid_clear;
   assign energy_clear = command_take & cmd_energy_clear;
 
@@ -435,6 +448,7 @@ module sge #(
     .cmd_grid_clear   (cmd_grid_clear),
     .cmd_energy_clear (cmd_energy_clear),
     .command_waiting  (command_waiting),
+    .retire_writing   (retire_writing),
     .command_taken    (command_taken),
     .energy_sum       (energy_sum),
     .particle_count   (particle_count),
