@@ -269,6 +269,7 @@ module sge_tb;
   int part_ready_low_run = 0;
   bit grid_ready_seen = 1'b0;
   int grid_ready_rise_edge = -1;
+  int grid_ready_edges = 0;
   int last_cfg_edge = 0;
   bit force_waiting = 1'b0;
   logic [127:0] force_data_held = '0;
@@ -613,6 +614,8 @@ module sge_tb;
     if (grid_in_ready === 1'b1 && !grid_ready_seen)
       grid_ready_rise_edge = cycle;
     grid_ready_seen = (grid_in_ready === 1'b1);
+    if (core_armed && grid_ready_seen)
+      grid_ready_edges++;
 
     if (part_in_valid === 1'b1 && part_in_ready !== 1'b1)
       part_ready_low_run++;
@@ -3244,6 +3247,7 @@ module sge_tb;
   task automatic run_command_reset();
     int control_delay;
     int action_edge;
+    int ready_edges;
 
     power_on_reset();
     load_case("steps");
@@ -3274,16 +3278,21 @@ module sge_tb;
                      grid_ready_rise_edge, action_edge));
     check_status(0, 0, 0, 1, 1, "after grid_retire");
 
-    // grid_retire during a core reset, with a grid loaded and step 0 left open
+    // grid_retire during a core reset, with a grid loaded and step 0 left open. The reset drops it, so the
+    // grid stays loaded until the tile writes the command again.
     send_grid(0);
     send_particles(step_first[0], step_last[0] - step_first[0]);
     wait_drained();
     wait_grid_sent();
     check_status(2, BEATS, 0, 1, 1, "step 0 without its flagged particle");
+    ready_edges = grid_ready_edges;
     command_in_core_reset(COMMAND_GRID_RETIRE, "grid_retire", 0);
-    if (grid_in_ready !== 1'b1)
-      fail("grid_in_ready low after grid_retire written during a core reset");
-    check_status(0, 0, 0, 1, 1, "grid_retire written during a core reset");
+    check_status(2, BEATS, 0, 1, 1, "grid_retire written during a core reset");
+    if (grid_ready_edges != ready_edges)
+      fail($sformatf("grid_in_ready high at %0d edges after grid_retire written during a core reset, expected the grid kept",
+                     grid_ready_edges - ready_edges));
+    issue_command(COMMAND_GRID_RETIRE);
+    check_status(0, 0, 0, 1, 1, "grid_retire written again after the core reset");
     send_grid(1);
     send_particles(step_first[1], step_last[1] - step_first[1] + 1);
     wait_drained();
@@ -3345,12 +3354,12 @@ module sge_tb;
   endtask
 
   // The core reset is asserted, COMMAND is written, and the core reset released about 20 cfg_clk cycles later,
-  // with rst_n first sampled high at a cfg_clk edge if phase is 0 and between two if it is 1. The command
-  // acts at the end of the first cycle out of reset. Its response may rise at that edge if it is a cfg_clk
-  // edge, and no later than the next cfg_clk edge after it.
+  // with rst_n first sampled high at a cfg_clk edge if phase is 0 and between two if it is 1. The core takes
+  // the command in the first cycle out of reset. Its response may rise at the end of that cycle if it is a
+  // cfg_clk edge, and no later than the next cfg_clk edge after it.
   task automatic command_in_core_reset(input logic [31:0] command, input string what, input int phase);
     int release_edge;
-    int action_edge;
+    int taken_edge;
     int latest;
 
     rst_n = 1'b0;
@@ -3365,17 +3374,209 @@ module sge_tb;
     wait (request_done == request_ticket);
     wait_out_of_reset();
     release_edge = core_release_edge + RELEASE_EDGES;
-    action_edge = release_edge + 1;
-    latest = action_edge + ((action_edge + 1 - last_cfg_edge) % 2 == 0 ? 1 : 2);
-    $display("%s written during a core reset: released at edge %0d, acts at edge %0d, answered at edge %0d", what,
-             release_edge, action_edge, response_edge);
+    taken_edge = release_edge + 1;
+    latest = taken_edge + ((taken_edge + 1 - last_cfg_edge) % 2 == 0 ? 1 : 2);
+    $display("%s written during a core reset: released at edge %0d, taken in the cycle up to edge %0d, answered at edge %0d",
+             what, release_edge, taken_edge, response_edge);
     if (response_edge <= release_edge)
       fail($sformatf("%s written during a core reset answered at edge %0d, the reset released at edge %0d", what,
                      response_edge, release_edge));
-    else if (response_edge < action_edge || response_edge > latest)
+    else if (response_edge < taken_edge || response_edge > latest)
       fail($sformatf("%s written during a core reset answered at edge %0d, expected %0d to %0d (reset released at edge %0d)",
-                     what, response_edge, action_edge, latest, release_edge));
+                     what, response_edge, taken_edge, latest, release_edge));
     tick(8);
+  endtask
+
+  // retire_reset: a core reset around a grid_retire write, with records of the grid waiting
+  task automatic run_retire_reset();
+    int offsets [0:5];
+    bit pulses [0:5];
+    int grid;
+
+    power_on_reset();
+    read_lanes();
+    load_case("steps");
+    if (case_steps < 3)
+      fail("case steps must hold three steps");
+    offsets = '{1, 2, 3, 4, -10, 1};
+    pulses = '{0, 0, 0, 0, 0, 1};
+    grid = 0;
+    send_grid(grid);
+    wait_grid_sent();
+    for (int order = 0; order < 2; order++) begin
+      set_control(1'b1, order[0]);
+      foreach (offsets[k]) begin
+        retire_write_reset(order[0], offsets[k], pulses[k], grid);
+        grid = (grid + 1) % 3;
+      end
+    end
+  endtask
+
+  // Grid G is loaded, and the records of particles A and B wait with force_out_ready low, A's offered.
+  // COMMAND = 1 is taken at cfg_clk edge a and performed at a + 2, and without a reset it would act at a + 3.
+  // The core reset asserts at edge a + offset, for one cycle if pulse is set and else until after a + 10.
+  // The reset drops the command, so G stays loaded for A and B sent again, and the tile then writes the
+  // command again and loads the next grid.
+  task automatic retire_write_reset(input bit order6, input int offset, input bit pulse, input int grid);
+    int next;
+    int first;
+    int written;
+    int fall_edge;
+    int rise_edge;
+    int response;
+    int release_edge;
+    int taken_edge;
+    int latest;
+    int action_edge;
+    int ready_edges;
+    int waited;
+    bit resent;
+    string what;
+
+    next = (grid + 1) % 3;
+    what = $sformatf("order %0d, core reset at a %0s %0d", order6 ? 6 : 4, offset < 0 ? "-" : "+",
+                     offset < 0 ? -offset : offset);
+    if (pulse)
+      what = {what, " for one cycle"};
+    check_status(2, BEATS, 0, 1, 1, {what, ": grid loaded"});
+
+    // A and B gathered, A's record held on force_out and B's behind it
+    first = records_received;
+    force_ready_pct = 0;
+    send_particle(step_first[grid], 0);
+    send_particle(step_first[grid] + 1, 0);
+    wait_gather_idle();
+    tick(40);
+    check_status(2, BEATS, 0, 1, 0, {what, ": records of A and B waiting"});
+    if (force_out_valid !== 1'b1 || scoreboard.size() != 2 || records_received != first)
+      fail($sformatf("%s: force_out_valid %b with %0d records outstanding and %0d taken, expected A's record offered and B's waiting",
+                     what, force_out_valid, scoreboard.size(), records_received - first));
+
+    // the write and the reset, edge by edge
+    lost_particles.delete();
+    ready_edges = grid_ready_edges;
+    cfg_tick();
+    written = cycle + 16;
+    fall_edge = written + offset - 2;
+    rise_edge = pulse ? fall_edge : written + 10 + order6;
+    response = -1;
+    resent = 1'b0;
+    waited = 0;
+    while (response < 0 || cycle <= rise_edge + 4) begin
+      if (cycle == fall_edge) begin
+        rst_n = 1'b0;
+        if (pulse) begin
+          #(period_ns * 0.4);
+          rst_n = 1'b1;
+        end
+      end else if (cycle == rise_edge) begin
+        rst_n = 1'b1;
+      end
+      if (cycle == written - 2) begin
+        s_axil_awvalid = 1'b1;
+        s_axil_awaddr = ADDR_COMMAND;
+        s_axil_wvalid = 1'b1;
+        s_axil_wdata = COMMAND_GRID_RETIRE;
+        s_axil_wstrb = 4'hF;
+        s_axil_bready = 1'b1;
+      end
+      if (cycle == last_cfg_edge && cycle >= written) begin
+        if (aw_fired) begin
+          s_axil_awvalid = 1'b0;
+          s_axil_awaddr = $urandom;
+        end
+        if (w_fired) begin
+          s_axil_wvalid = 1'b0;
+          s_axil_wdata = $urandom;
+        end
+        if (b_fired) begin
+          s_axil_bready = 1'b0;
+          response = b_rise_edge - 2;
+          if (b_seen_resp !== 2'b00)
+            fail($sformatf("%s: COMMAND answered bresp %b", what, b_seen_resp));
+        end
+      end
+
+      // A and B are sent again through the reset, to be taken in the first cycle out of it
+      if (!resent && cycle == written + offset) begin
+        resent = 1'b1;
+        if (core_assert_edge != cycle)
+          fail($sformatf("%s: bench saw the core reset assert at edge %0d, expected %0d", what, core_assert_edge, cycle));
+        if (lost_particles.size() != 2 || lost_particles[0].index != step_first[grid]
+            || lost_particles[1].index != step_first[grid] + 1)
+          fail($sformatf("%s: %0d particles lost in the core reset, expected A and B", what, lost_particles.size()));
+        part_first_edge_after_release = -1;
+        force_ready_pct = 100;
+        resend_lost();
+      end
+      tick();
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("%s: COMMAND written at edge %0d not answered", what, written));
+        break;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+
+    // the response waits for the release only if the reset asserted before the command acted
+    release_edge = core_release_edge + RELEASE_EDGES;
+    $display("%s: COMMAND taken at edge a = %0d, reset asserted at edge %0d and released at %0d, answered at a + %0d",
+             what, written, core_assert_edge, release_edge, response - written);
+    if (aw_edge != written || w_edge != written)
+      fail($sformatf("%s: COMMAND address taken at edge %0d and data at %0d, expected %0d", what, aw_edge, w_edge, written));
+    if (part_first_edge_after_release != release_edge + 1)
+      fail($sformatf("%s: A sent again taken at edge %0d, expected %0d in the first cycle out of reset", what,
+                     part_first_edge_after_release, release_edge + 1));
+    if (offset >= 3) begin
+      if (response != written + 4)
+        fail($sformatf("%s: COMMAND answered at edge a + %0d, expected a + 4", what, response - written));
+    end else begin
+      taken_edge = release_edge + 1;
+      latest = taken_edge + ((taken_edge - written) % 2 == 0 ? 2 : 1);
+      if (response <= release_edge)
+        fail($sformatf("%s: COMMAND answered at edge %0d, before the release at edge %0d", what, response, release_edge));
+      else if (response < taken_edge || response > latest)
+        fail($sformatf("%s: COMMAND answered at edge %0d, expected %0d to %0d (reset released at edge %0d)", what,
+                       response, taken_edge, latest, release_edge));
+    end
+
+    // G stays loaded, and A and B are gathered against it
+    check_status(2, BEATS, ANY, ANY, ANY, {what, ": grid after the core reset"});
+    wait_gather_idle();
+    waited = 0;
+    while (records_received < first + 2 && waited < 200) begin
+      tick();
+      waited++;
+    end
+    if (records_received != first + 2)
+      fail($sformatf("%s: %0d records of A and B sent again, expected 2", what, records_received - first));
+    check_status(2, BEATS, 0, 1, 1, {what, ": grid after A and B sent again"});
+    check_counters({what, ": A and B sent again"});
+
+    // written again, as grid_in_ready has not been high since the first write
+    if (grid_ready_edges != ready_edges) begin
+      fail($sformatf("%s: grid_in_ready high at %0d edges since COMMAND was written, expected the grid kept", what,
+                     grid_ready_edges - ready_edges));
+    end else begin
+      axi_write(ADDR_COMMAND, COMMAND_GRID_RETIRE);
+      action_edge = response_edge - 1;
+      tick(8);
+      if (grid_ready_rise_edge <= action_edge || grid_ready_rise_edge > action_edge + 5)
+        fail($sformatf("%s: grid_in_ready rose at edge %0d after grid_retire written again acting at edge %0d, expected within four cycles after it",
+                       what, grid_ready_rise_edge, action_edge));
+    end
+    check_status(0, 0, 0, 1, 1, {what, ": after grid_retire written again"});
+
+    // the next grid and particles of its own step
+    send_grid(next);
+    for (int k = 2; k < 10; k++)
+      send_particle(step_first[next] + k, 0);
+    wait_grid_sent();
+    wait_drained();
+    check_status(2, BEATS, 0, 1, 1, {what, ": next grid loaded"});
+    check_counters({what, ": next grid"});
   endtask
 
   // flagged_reset, flagged_held: a core reset before the flagged record of a step is taken
@@ -4024,6 +4225,7 @@ module sge_tb;
     part_ready_low_run = 0;
     grid_ready_seen = 1'b0;
     grid_ready_rise_edge = -1;
+    grid_ready_edges = 0;
     response_edge = 0;
     response_delay = 0;
     read_edge = 0;
@@ -4057,7 +4259,8 @@ module sge_tb;
     known_test = test_name inside {"workload", "backpressure", "steps", "core_reset", "cfg_reset", "both_reset",
                                    "order_change", "edges", "extreme", "registers", "mixed", "empty_steps",
                                    "reset_edges", "step_energy", "result_full", "command_reset", "saturation",
-                                   "saturation_resets", "saturation_edge", "flagged_reset", "flagged_held"};
+                                   "saturation_resets", "saturation_edge", "flagged_reset", "flagged_held",
+                                   "retire_reset"};
     if (!known_test) begin
       fail({"unknown test ", test_name});
       finish_run();
@@ -4067,7 +4270,8 @@ module sge_tb;
     case (test_name)
       "backpressure": run_parts = '{"backpressure", "result_full"};
       "steps": run_parts = '{"steps", "empty_steps", "step_energy"};
-      "core_reset": run_parts = '{"core_reset", "reset_edges", "command_reset", "flagged_reset", "flagged_held"};
+      "core_reset": run_parts = '{"core_reset", "reset_edges", "command_reset", "retire_reset", "flagged_reset",
+                                  "flagged_held"};
       "extreme": run_parts = '{"extreme", "saturation"};
       "both_reset": run_parts = '{"both_reset", "saturation_resets"};
       default: run_parts = '{test_name};
@@ -4199,6 +4403,12 @@ module sge_tb;
   initial begin
     take_turn("command_reset");
     run_command_reset();
+    part_over = 1'b1;
+  end
+
+  initial begin
+    take_turn("retire_reset");
+    run_retire_reset();
     part_over = 1'b1;
   end
 
