@@ -4,21 +4,21 @@ sge,bench_cycles_per_particle_order6,54
 sge,bench_lanes,4
 sge,bench_latency_order4,39
 sge,bench_latency_order6,83
-sge,cell_area_um2,8705.7
+sge,cell_area_um2,8719.57
 sge,core_area_um2,35000.7
 sge,die_area_um2,36652.6
-sge,excepted_endpoints,934
+sge,excepted_endpoints,936
 sge,exceptions,10
-sge,hold_slack_ns,0.000862
+sge,hold_slack_ns,0.00333
 sge,lane_cycles_order4,64
 sge,lane_cycles_order6,216
 sge,max_delays_ns,10.8888
 sge,period_ns,0.8888
-sge,power_mw,58.8972
-sge,setup_slack_ns,0.010399
-sge,synth_cells,54038
-sge,timed_endpoints,42827
-sge,wire_length_um,404503
+sge,power_mw,58.7783
+sge,setup_slack_ns,0.00313
+sge,synth_cells,54276
+sge,timed_endpoints,42833
+sge,wire_length_um,405384
 sge_eco,bench_cycles_per_particle_order4,16
 sge_eco,bench_cycles_per_particle_order6,54
 sge_eco,bench_lanes,4
