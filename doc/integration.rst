@@ -985,8 +985,9 @@ instance**. The models carry the sign-off's 5% derates themselves: in their
 setup and hold checks, in their clock-to-output arcs (late arcs scaled by
 1.05, early arcs, those with an ``sdf_cond``, by 0.95) and in their clock
 tree path tables. Margins taken from the measured errors are added on top:
-2.0 ps on every input setup check and 0.5 ps on the late clock-to-output
-arcs (``flow/model_margins.py``, ``runs/14_timing_models.rst``).
+2.0 ps on every input setup check, 0.5 ps on the late clock-to-output
+arcs and 0.5 ps taken off the early ones (``flow/model_margins.py``,
+``runs/14_timing_models.rst``).
 
 ``make port-arcs`` times every bit of the particle, grid and force links,
 ``cfg_phase`` and AXI4-Lite on the routed block as the sign-off times it

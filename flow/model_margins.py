@@ -28,8 +28,9 @@ HOLD_MARGIN = 0.0
 # clock to output, late: 0.12 ps (SS, s_axil_rdata[30]), from the interpolation between the load
 # points of the writer's tables
 OUTPUT_LATE_MARGIN = 0.5
-# clock to output, early: none measured
-OUTPUT_EARLY_MARGIN = 0.0
+# clock to output, early: none measured on release 1.6's layout; 0.01 ps on release 1.10's (FF,
+# force_out_data[124] output min), rounded up as the others
+OUTPUT_EARLY_MARGIN = 0.5
 
 CHECKS = {"setup_rising": SETUP_MARGIN, "hold_rising": HOLD_MARGIN}
 DELAY_TABLES = ("cell_rise", "cell_fall")
