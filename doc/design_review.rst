@@ -686,3 +686,39 @@ table gives each failing case, the fix and the check that covers it.
        it, and a clock with no limit is a fault.
      - ``make clock-report-final``, and ``make test-clock-report`` with
        bank 5's clock pin made 400 ps late
+
+Release 1.10 review
+-------------------
+
+Release 1.10 mends one fault found in the delivered design of release 1.9,
+in the RTL, and lays the block out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 9 33 22
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R45
+     - A retire command that waited in the register file during a core
+       reset alone, or whose write was under way or performed during it,
+       was taken in the first cycle out of reset and acted with no record
+       outstanding, since the reset had emptied the queues. The grid was
+       retired at the next edge, ahead of the particles that the tile sends
+       again, and those were gathered against the next grid with no error
+       shown. The documents gave two rules for a command written during the
+       reset.
+     - serious
+     - A core reset alone drops a retire command that has not yet retired
+       its grid, one whose write is under way or waits for the core in any
+       cycle of the reset included. The core still takes the command after
+       the release and the write is answered, but the grid stays loaded
+       until the command that the tile writes again after the particles.
+       The documents give this one rule.
+     - testbench part ``retire_reset`` (run ``core_reset``) at both orders,
+       with the reset asserted at each edge from one before the write's
+       perform edge to one after the command would act, and the retire
+       check of ``command_reset``

@@ -9,11 +9,11 @@ through a clock gate of its own, and about 60,000 cells (60,126), runs on
 the block, in phase with the tile's divided clock through ``cfg_phase``.
 What is seen at its ports and registers is given in the interface document
 (``doc/interface.rst``), and the structure behind it in the specification
-(``doc/specification.rst``). The delivered layout is release 1.9's, laid
+(``doc/specification.rst``). The delivered layout is release 1.10's, laid
 out from the RTL in ``rtl/`` on release 1.2's outline, pins, pin order,
 macro places and power grid. Figures, positions and scan chains come from
-that layout as built in the working build from the code of ``9643aa6``, and
-from its sign-off and own checks (``runs/16_grid_retire_reset_sync.rst``),
+that layout as built in the working build from the code of ``20f3f4c``, and
+from its sign-off and own checks (``runs/17_retire_reset.rst``),
 unless the text names another run. What each release changed for the tile is given in
 the release notes (``doc/releases.rst``).
 
@@ -230,34 +230,34 @@ the root ahead of the ``cfg_clk`` tree that it drives, is left out.
      - FF
    * - insertion of ``clk``
      - 350
-     - 233.9 (258.9)
-     - 175.1 (193.7)
-     - 142.7 (157.3)
+     - 235.0 (253.5)
+     - 176.6 (187.9)
+     - 144.2 (153.1)
    * - insertion of ``cfg_clk``
      - 420
-     - 243.4 (251.5)
-     - 176.7 (182.3)
-     - 140.4 (145.3)
+     - 240.8 (244.7)
+     - 180.0 (183.4)
+     - 146.8 (149.9)
    * - SRAM clock pins, behind their gates
      - 350
-     - 266.9 (276.3)
-     - 197.9 (204.5)
-     - 159.4 (164.5)
+     - 270.1 (279.5)
+     - 200.8 (206.6)
+     - 162.0 (167.8)
    * - skew
      - 80
-     - 53.2
-     - 37.3
-     - 31.5
+     - 50.8
+     - 36.0
+     - 29.8
    * - offset of the means (``cfg_clk`` less ``clk``)
      -
-     - 9.4
-     - 1.6
-     - -2.3
+     - 5.8
+     - 3.4
+     - 2.5
 
 The tile balances its tree against the mean insertion of ``clk``. Each SRAM
 macro is clocked through its own clock gate, which stands beside the macro's
 clock pin and is fed where the neighbouring register leaves are, so the
-macro pins are clocked about 33 ps after the registers at SS. The SRAM clock
+macro pins are clocked about 35 ps after the registers at SS. The SRAM clock
 pins are sinks of the ``clk`` tree and are held to its insertion limit.
 
 Configuration clock
@@ -476,13 +476,13 @@ analysis.
      - Share of the 3% limit
      - Left to the tile
    * - ``VDD``
-     - 1.64% (11.5 mV)
-     - 55%
-     - 1.36% (9.5 mV)
+     - 1.60% (11.2 mV)
+     - 53%
+     - 1.40% (9.8 mV)
    * - ``VSS``
-     - 1.80% (12.6 mV)
-     - 60%
-     - 1.20% (8.4 mV)
+     - 1.59% (11.2 mV)
+     - 53%
+     - 1.41% (9.9 mV)
 
 The drops of the tile and the block add, so the tile's drop from its
 bumps to the block's M9 straps must stay within the last column for the 3%
@@ -494,7 +494,7 @@ Power on the workload
 ~~~~~~~~~~~~~~~~~~~~~
 
 The sign-off power analysis on the testbench's sustained workload reads
-58.9 mW at TT.
+58.8 mW at TT.
 
 .. list-table::
    :header-rows: 1
@@ -511,7 +511,7 @@ The sign-off power analysis on the testbench's sustained workload reads
      - 13.1 mW from their typical-only views, plus the specification's
        17 mW for the ten macros; an estimate
    * - total
-     - 58.9 mW
+     - 58.8 mW
      -
 
 The SRAM part is an estimate, and so is the drop above, which takes the
@@ -554,11 +554,11 @@ resets held steady.
    * - 6
      - ``scan_in[6]``, ``scan_out[6]``
      - 3
-     - 849
+     - 850
    * - 1
      - ``scan_in[1]``, ``scan_out[1]``
      - 4
-     - 850
+     - 849
    * - 3
      - ``scan_in[3]``, ``scan_out[3]``
      - 5
@@ -566,7 +566,7 @@ resets held steady.
    * - 0
      - ``scan_in[0]``, ``scan_out[0]``
      - 6
-     - 849
+     - 850
    * - 4
      - ``scan_in[4]``, ``scan_out[4]``
      - 7
@@ -577,7 +577,7 @@ resets held steady.
      - 850
 
 The chain lengths and their order are those of the placement log
-(``build/flow/place/place.log``), 6,794 scan flops in all, and the scan
+(``build/flow/place/place.log``), 6,795 scan flops in all, and the scan
 check (``make check-final``) finds every scan flop on a chain. A netlist simulation shifts through all chains of the
 routed netlist in test mode (``make netsim-scan-final``), and all eight
 chains passed on the final layout. The capture cycle (``test_mode`` high
@@ -587,9 +587,8 @@ registers through the bypass, and the first register of each synchronizer
 has a removal check against ``clk``. The flow's clock tree, global route
 and ECO stages read the capture constraints beside the functional and
 shift ones and repair hold and removal in all three modes at SS and FF. The
-sign-off reads capture removal slack of +74.9, +50.5 and +40.9 ps at SS, TT
-and FF, and capture hold slack of +1.3 ps at FF
-(``runs/16_grid_retire_reset_sync.rst``).
+sign-off reads capture removal slack of +76.7, +49.1 and +36.2 ps at SS, TT
+and FF, and capture hold slack of +3.3 ps at FF (``runs/17_retire_reset.rst``).
 
 Scan view
 ~~~~~~~~~
@@ -609,10 +608,10 @@ that leaves the element before it, ``scan_in[k]`` for the first cell. The
 scan flops (SDFH) have only an inverted output, so a link between two cells
 inverts unless an odd number of inverters stands on it; on the delivered
 netlist every link between cells inverts, so 848 of 849 cells are marked
-(849 of 850 in chains 1 and 7), and the first cell of each chain is not.
+(849 of 850 in chains 0, 6 and 7), and the first cell of each chain is not.
 ``ScanInversion`` gives the parity from ``scan_in[k]`` to ``scan_out[k]``:
 1 for the chains of 849 cells, 0 for those of 850. ``make check-views``
-holds the file's chains (cells, order, marks, lengths, and all 6,794 scan
+holds the file's chains (cells, order, marks, lengths, and all 6,795 scan
 flops) to the chains traced in the netlist view.
 
 Every cycle of the waveform table lasts 10 ns. Inputs change at 0 ns,
@@ -750,10 +749,10 @@ read, and the last order of an axis in the weight unit, which loads that
 axis's weight outputs. Both simulations evaluate each condition on the flop
 states before every capture edge and count the edges of the clock gates
 that it opens. Of the 1,024 patterns of the delivered netlist's run, 86 met
-the queue's pop, all of them drawn for it, 89 the last read and 132 the last
+the queue's pop, all of them drawn for it, 85 the last read and 123 the last
 order of an axis (``runs/12_constrained_capture.rst`` describes the test).
 
-Over the 1,024 patterns of the delivered netlist every one of the 6,794
+Over the 1,024 patterns of the delivered netlist every one of the 6,795
 scan flops captured a value other than its loaded one, so the list of flops
 allowed never to do so (``tests/capture/unchanged.txt``) is empty. Every
 clock gate that drives scan flops therefore opened in at least one capture.
@@ -767,11 +766,11 @@ Stuck-at coverage
 The stuck-at coverage of the capture mode comes from the project's own fault
 simulator and test generator (``atpg/``), run on the delivered netlist
 (``runs/15_stuck_at_coverage.rst`` describes the method, and the figures
-below come from the working build's coverage run of release 1.9,
-``runs/16_grid_retire_reset_sync.rst``). The fault list holds a stuck-at-0
+below come from the working build's coverage run of release 1.10,
+``runs/17_retire_reset.rst``). The fault list holds a stuck-at-0
 and a stuck-at-1 fault on every signal pin of every cell and macro instance
 and on every port, the clock tree's buffers, inverters and clock gates
-included: 466,710 faults, and 339,610 after collapsing by gate equivalence. The simulation models what
+included: 467,826 faults, and 339,886 after collapsing by gate equivalence. The simulation models what
 a tester can do. The resets and ``cfg_phase`` are pattern inputs, the clock
 gates are evaluated as logic, and the SRAM content is unknown until a
 pattern writes it. A fault is detected only at a bit of a strobed output or
@@ -790,25 +789,25 @@ faults less the tied and redundant ones.
      - Faults
      - Note
    * - detected by the capture patterns
-     - 274,156
+     - 274,456
      -
    * - detected by the chain test
-     - 32,320
-     - of 49,891 faults that can alter the shift
+     - 32,283
+     - of 49,842 faults that can alter the shift
    * - tied
      - 140
      - held at the stuck value by a tie cell or by ``test_mode``
    * - redundant
-     - 13,528
+     - 13,510
      -
    * - not detected
-     - 19,466
-     - 14,352 of them in the clock tree
+     - 19,497
+     - 14,308 of them in the clock tree
    * - test coverage
-     - 94.03%
+     - 94.02%
      - the aim of 98% is not met
    * - fault coverage
-     - 90.24%
+     - 90.25%
      -
 
 The patterns do not cover:
@@ -820,7 +819,7 @@ The patterns do not cover:
 * the clock tree class, in which a stuck clock leaves a flop in its unknown
   power-up state, so that no pattern is credited with the fault although a
   tester would see the chain test fail;
-* faults that show only through an SRAM write and a later read (1,829 in
+* faults that show only through an SRAM write and a later read (1,860 in
   the write cone, the crossbar and the queues), and the logic off the
   chains.
 
@@ -834,8 +833,8 @@ self-contained. It repeats the signals, groups, chains and timing of
 The block runs ``test_setup``, then the chain test as a ``load_unload``
 call, then for each pattern a ``load_unload`` call, which also unloads the
 pattern before it, and a ``capture_E`` call. A last ``load_unload`` call
-unloads the final pattern. The file holds 2,113 patterns, with one capture
-pulse in 1,759, two in 194, three in 152 and four in 8.
+unloads the final pattern. The file holds 2,127 patterns, with one capture
+pulse in 1,810, two in 190, three in 83 and four in 44.
 
 ``capture_E`` takes ``_pi`` once and holds it for E pulses of ``clk``, with
 ``test_mode`` high, ``scan_en`` low and ``scan_in`` at 0. In this file
@@ -844,12 +843,12 @@ each pulse. In a ``load_unload`` call each ``scan_in[k]`` and
 ``scan_out[k]`` carries one value per shift cycle over the 850 cycles of the
 longest chain, and a chain of 849 cells takes a 0 first on ``scan_in`` and
 shows an X last on ``scan_out``. Expected values are given as L and H, and
-a masked bit as X. The masked bits are 3.8% of the expected bits at the
+a masked bit as X. The masked bits are 3.9% of the expected bits at the
 strobes and the unloaded scan cells, and they are unobserved in the
 coverage figures above.
 
 The tile applies the file through the block's pins alone at 100 MHz, with
-the waveform of ``sge.stil``, in 1,801,253 cycles (18.0 ms). The patterns
+the waveform of ``sge.stil``, in 1,813,133 cycles (18.1 ms). The patterns
 assume no SRAM content and no access to a register by name.
 
 Views
@@ -958,20 +957,20 @@ tables the figures do not reproduce (``make test-clock-tree-paths``).
      - 0.3
      - 0.4
    * - earliest arrival at the registers and SRAMs, without derates
-     - 206.0
-     - 125.4
+     - 211.5
+     - 129.8
    * - ``min_clock_tree_path``, with the early derate
-     - 195.7
-     - 119.1
+     - 200.9
+     - 123.3
    * - latest arrival (an SRAM clock pin), without derates
-     - 271.3
-     - 163.2
+     - 273.8
+     - 166.3
    * - ``max_clock_tree_path``, with the late derate
-     - 284.9
-     - 171.4
+     - 287.5
+     - 174.6
 
 The tile balances its tree to the mean insertion of ``clk`` at the
-registers, given under Clocks (233.9 ps at SS from the ``clk`` pin with the
+registers, given under Clocks (235.0 ps at SS from the ``clk`` pin with the
 tile's driver). The two tables bound it from below and above. They are
 measured without the port driver, so they read lower than the clock report
 by the driver's delay.
@@ -1015,7 +1014,7 @@ positive figure would be optimistic; none is):
      - input setup
      - 115
      - -1.98
-     - -1.97
+     - -1.98
    * - particle link
      - input hold
      - 115
@@ -1024,58 +1023,58 @@ positive figure would be optimistic; none is):
    * - particle link
      - clock to output, late
      - 1
-     - -0.77
-     - -0.57
+     - -0.85
+     - -0.63
    * - particle link
      - clock to output, early
      - 1
-     - -0.02
-     - -0.07
+     - -1.02
+     - -0.69
    * - grid load link
      - input setup
      - 129
      - -1.98
-     - -1.98
-   * - grid load link
-     - input hold
-     - 129
-     - -0.01
-     - 0.00
-   * - grid load link
-     - clock to output, late
-     - 1
-     - -0.72
-     - -0.55
-   * - grid load link
-     - clock to output, early
-     - 1
-     - -0.37
-     - -0.14
-   * - force link
-     - input setup
-     - 1
-     - -1.95
-     - -1.95
-   * - force link
-     - input hold
-     - 1
-     - 0.00
-     - 0.00
-   * - force link
-     - clock to output, late
-     - 129
-     - -1.08
-     - -0.77
-   * - force link
-     - clock to output, early
-     - 129
-     - -0.38
-     - -0.20
-   * - ``cfg_phase``
-     - input setup
-     - 1
      - -1.97
-     - -1.96
+   * - grid load link
+     - input hold
+     - 129
+     - 0.00
+     - 0.00
+   * - grid load link
+     - clock to output, late
+     - 1
+     - -0.53
+     - -0.64
+   * - grid load link
+     - clock to output, early
+     - 1
+     - -0.90
+     - -0.64
+   * - force link
+     - input setup
+     - 1
+     - -1.72
+     - -1.70
+   * - force link
+     - input hold
+     - 1
+     - 0.00
+     - 0.00
+   * - force link
+     - clock to output, late
+     - 129
+     - -0.88
+     - -0.83
+   * - force link
+     - clock to output, early
+     - 129
+     - -1.03
+     - -0.72
+   * - ``cfg_phase``
+     - input setup
+     - 1
+     - -1.98
+     - -1.97
    * - ``cfg_phase``
      - input hold
      - 1
@@ -1084,23 +1083,23 @@ positive figure would be optimistic; none is):
    * - AXI4-Lite
      - input setup
      - 21
-     - -2.01
-     - -1.99
+     - -2.97
+     - -2.85
    * - AXI4-Lite
      - input hold
      - 21
-     - -0.01
-     - -0.01
+     - 0.00
+     - 0.00
    * - AXI4-Lite
      - clock to output, late
      - 37
-     - -1.00
-     - -0.95
+     - -0.94
+     - -0.98
    * - AXI4-Lite
      - clock to output, early
      - 37
-     - -0.47
-     - -0.22
+     - -0.88
+     - -0.77
 
 A tile that derates the model's instance as well, against this rule, adds
 the derate a second time to the clock-to-output arcs and reads them more
@@ -1120,7 +1119,7 @@ input checks do not change, since they carry no ``-cell_check`` derate.
      - input setup
      - 115
      - 1.98 (1.98)
-     - 1.97 (1.97)
+     - 1.98 (1.98)
    * - particle link
      - input hold
      - 115
@@ -1129,58 +1128,58 @@ input checks do not change, since they carry no ``-cell_check`` derate.
    * - particle link
      - clock to output, late
      - 1
-     - 28.22 (0.77)
-     - 16.95 (0.57)
+     - 29.08 (0.85)
+     - 17.23 (0.63)
    * - particle link
      - clock to output, early
      - 1
-     - 17.96 (0.02)
-     - 10.26 (0.07)
+     - 22.83 (1.02)
+     - 13.05 (0.69)
    * - grid load link
      - input setup
      - 129
      - 1.98 (1.98)
-     - 1.98 (1.98)
-   * - grid load link
-     - input hold
-     - 129
-     - 0.01 (0.01)
-     - 0.00 (0.00)
-   * - grid load link
-     - clock to output, late
-     - 1
-     - 25.27 (0.72)
-     - 14.51 (0.55)
-   * - grid load link
-     - clock to output, early
-     - 1
-     - 20.60 (0.37)
-     - 12.05 (0.14)
-   * - force link
-     - input setup
-     - 1
-     - 1.95 (1.95)
-     - 1.95 (1.95)
-   * - force link
-     - input hold
-     - 1
-     - 0.00 (0.00)
-     - 0.00 (0.00)
-   * - force link
-     - clock to output, late
-     - 129
-     - 25.96 (1.08)
-     - 15.17 (0.77)
-   * - force link
-     - clock to output, early
-     - 129
-     - 20.15 (0.38)
-     - 11.16 (0.20)
-   * - ``cfg_phase``
-     - input setup
-     - 1
      - 1.97 (1.97)
-     - 1.96 (1.96)
+   * - grid load link
+     - input hold
+     - 129
+     - 0.00 (0.00)
+     - 0.00 (0.00)
+   * - grid load link
+     - clock to output, late
+     - 1
+     - 21.94 (0.53)
+     - 13.45 (0.64)
+   * - grid load link
+     - clock to output, early
+     - 1
+     - 18.75 (0.90)
+     - 10.82 (0.64)
+   * - force link
+     - input setup
+     - 1
+     - 1.72 (1.72)
+     - 1.70 (1.70)
+   * - force link
+     - input hold
+     - 1
+     - 0.00 (0.00)
+     - 0.00 (0.00)
+   * - force link
+     - clock to output, late
+     - 129
+     - 25.83 (0.88)
+     - 16.04 (0.83)
+   * - force link
+     - clock to output, early
+     - 129
+     - 21.39 (1.03)
+     - 12.08 (0.72)
+   * - ``cfg_phase``
+     - input setup
+     - 1
+     - 1.98 (1.98)
+     - 1.97 (1.97)
    * - ``cfg_phase``
      - input hold
      - 1
@@ -1189,28 +1188,28 @@ input checks do not change, since they carry no ``-cell_check`` derate.
    * - AXI4-Lite
      - input setup
      - 21
-     - 2.01 (2.01)
-     - 1.99 (1.99)
+     - 2.97 (2.97)
+     - 2.85 (2.85)
    * - AXI4-Lite
      - input hold
      - 21
-     - 0.01 (0.01)
-     - 0.01 (0.01)
+     - 0.00 (0.00)
+     - 0.00 (0.00)
    * - AXI4-Lite
      - clock to output, late
      - 37
-     - 31.40 (1.00)
-     - 16.70 (0.95)
+     - 28.83 (0.94)
+     - 16.89 (0.98)
    * - AXI4-Lite
      - clock to output, early
      - 37
-     - 26.47 (0.47)
-     - 13.99 (0.22)
+     - 24.66 (0.88)
+     - 13.90 (0.77)
 
 Known limits
 ------------
 
-The delivered layout of release 1.9 is signed off in all three modes
+The delivered layout of release 1.10 is signed off in all three modes
 (``README.rst``). The limits below remain.
 
 .. list-table::
