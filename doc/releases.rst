@@ -1,7 +1,7 @@
 Salpinx-SGE releases
 ====================
 
-The block delivered to the tile is the layout of release 1.9, a new layout
+The block delivered to the tile is the layout of release 1.10, a new layout
 of its own RTL. Release 1.4 added the scan view to the hand-off,
 releases 1.4 and 1.5 the capture pattern test that checks the capture cycle
 on the delivered netlist, and release 1.8 the stuck-at coverage of the scan
@@ -21,6 +21,12 @@ folder, was taken through the README's commands (the test command
      - Commit
      - Change
      - Record
+   * - 1.10
+     - ``f5bd7a2``
+     - a retire command that waits for the core or is written during a core
+       reset is dropped by it, early clock-to-output margin in the timing
+       models, new layout
+     - ``runs/17_retire_reset.rst``
    * - 1.9
      - ``d911d2e``
      - grid kept until its flagged record is taken, resets asserted
@@ -66,6 +72,75 @@ folder, was taken through the README's commands (the test command
      - ``32d9dd0``
      - first layout
      - ``runs/01_first_synthesis.rst`` to ``runs/07_clean_rebuild.rst``
+
+Release 1.10
+------------
+
+Release 1.10 mends one fault of release 1.9 and lays the block out again.
+
+- **Retire command in a core reset.** A retire command that waited for the
+  core during a core reset alone, or whose write was under way or performed
+  during it, was taken in the first cycle out of reset and retired the grid
+  at once, since the reset had emptied the queues, so the particles that the
+  tile sends again were gathered against the next grid. A core reset alone
+  now drops a retire command that has not yet retired its grid in all these
+  cases. The core still takes the command after the release and answers the
+  write, and the tile writes the command again after the particles
+  (``doc/integration.rst``, Sequencing 6). Any other command written during
+  the reset acts after it, as before. The documents had given two rules for
+  a command written during the reset, and now give this one.
+
+The timing models also take 0.5 ps off their early clock-to-output arcs,
+because one such arc (``force_out_data[124]`` at FF) read 0.01 ps later than
+the block on this layout.
+
+The pins, their order, the outline, the floorplan, the power grid, the
+constraints and the route settings are release 1.9's. The hand-off views,
+the timing models and the pattern view are written anew from the new
+layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Release 1.9
+     - Release 1.10
+   * - worst setup at SS, worst hold at FF
+     - +10.4 ps, +0.86 ps
+     - +3.13 ps, +3.33 ps
+   * - power at TT, static drop
+     - 58.9 mW, 1.80%
+     - 58.8 mW, 1.60%
+   * - placed cells
+     - 59,957
+     - 60,287
+   * - largest clock insertion at SS
+     - 276.3 ps
+     - 279.5 ps
+   * - stuck-at test coverage, patterns
+     - 94.03%, 2,113
+     - 94.02%, 2,127
+
+The figures come from the working build at the code of ``20f3f4c``
+(``runs/17_retire_reset.rst``), which signed it off (SIGNOFF PASS, 29
+passed). One own check fails there, the stuck-at coverage, a listed miss as
+in release 1.8. The ECO's comparison with the sign-off, a listed miss in
+release 1.9, passes on this layout. The ECO's hold aim of 7 ps is missed on
+the ``cfg_phase`` path, whose setup at SS binds on the same buffers.
+
+Release 1.10 is built from commit ``f5bd7a2``. Its clean run passed the
+test command (16 passed and 0 failed in 10 minutes), and ``make signoff``
+built the layout from ``rtl/`` with the working build's final DEF (SHA-256
+``9c461d12...``) and signed it off in 52 minutes:
+
+::
+
+    SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``lock`` and ``record`` (22 of 22) passed, and so did every own check but
+the listed miss, with the working build's figures (stuck-at coverage
+94.02%).
 
 Release 1.9
 -----------

@@ -185,3 +185,21 @@ mismatch and no unknown, and 3.9% of the expected bits are masked. The 26
 planted copies agreed with their classes, 132 of 132 sampled redundant
 faults were proved in 99 s, and every bad input of these checks was
 refused.
+
+Clean run
+---------
+
+A new clone of the release commit ``f5bd7a2``, with an empty home folder,
+passed the test command (``.ci/run``: 16 passed, 0 failed, in 10 minutes 9
+seconds) and ran ``make signoff`` in 51 minutes 57 seconds. It built the
+layout from ``rtl/`` with the working build's final DEF (SHA-256
+``9c461d126699e175...``)::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS sge: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The own checks gave the working build's results: all passed, the port arcs
+with the early margin and the ECO comparison among them, but ``stuck-at``
+(94.02%), so ``make signoff`` exits 1 on that listed miss. The replay
+compared the pattern view with no mismatch, the 26 planted copies agreed,
+and 132 of 132 sampled redundant faults were proved in 97 s.

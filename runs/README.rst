@@ -401,3 +401,26 @@ the repair (``13_global_route_edges.rst``).
      - 59,957
      - 17,133
      - ``16_grid_retire_reset_sync.rst``
+   * - release 1.10: new layout of the RTL that drops a waiting retire
+       command in a core reset, release 1.9's settings, full sign-off
+     - ``20f3f4c``
+     - sign-off (PASS)
+     - +3.1
+     - 0
+     - +3.3 (FF)
+     - 0 (router's count)
+     - 0
+     - 60,287
+     - 17,147
+     - ``17_retire_reset.rst``
+   * - release 1.10, new clone, test command and full sign-off
+     - ``f5bd7a2``
+     - sign-off (PASS)
+     - +3.1
+     - 0
+     - +3.3 (FF)
+     - 0 (router's count)
+     - 0
+     - 60,287
+     - 17,147
+     - ``17_retire_reset.rst``
